@@ -1,0 +1,314 @@
+Ratline-MIMO implementation plan
+================================
+
+Ratline-MIMO is the 4x4 K-best MIMO detector of a Wi-Fi 7 access-point
+baseband, one instance per 80 MHz segment. It runs a sorted QR per tone,
+searches the real-valued tree of up to four streams on four identical lanes,
+and returns 32 six-bit max-log LLRs per tone. It is built in ASAP7 with
+OpenROAD-flow-scripts. Revision A0 is signed off at 1.08 GHz (925 ps), and
+revision B0 reaches 1.125 GHz (889 ps) by timing ECO on A0's routed databases.
+
+The ports, registers and stream formats are in the interface specification,
+and the arithmetic in the datapath specification. This page gives the
+hierarchy, the units and their pipelines, the memories, the clocks, the
+floorplan and the budgets derived from them.
+
+Hierarchy
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Hardened
+   * - Top
+     - ``ratline``
+     - 1
+     - top level
+   * - Front end
+     - ``frontend``
+     - ``u_frontend``
+     - yes
+   * - Lane
+     - ``lane``
+     - ``u_lane0`` to ``u_lane3``
+     - yes, placed four times
+
+The lane's size parameter ``K`` is a package constant (``ratline_pkg::K``),
+so every lane instance is the same hardened block.
+
+Data flow
+---------
+
+Samples enter the front end on the west. The front end sends one settings
+word and then one R word per tone on the R bus, and one vector word per
+received vector on the vector bus. The top steers tone ``t`` to lane
+``t mod 4``. Each lane stores its R words, searches each vector, and returns
+one LLR word per vector. The top merges the lanes' words back into tone order
+and sends them out on the east.
+
+Partition ports
+---------------
+
+Every partition input and output is registered next to its pin, the scan
+ports aside. Each partition has ``clk``, a synchronous active-low ``rst_n``
+driven from a register of the top, ``scan_en``, and ``scan_in`` and
+``scan_out`` of 8 bits.
+
+Front end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Use
+   * - ``in_data``, ``in_user``, ``in_last``
+     - 128, 2, 1
+     - in
+     - Input beat, as on ``s_axis``
+   * - ``in_valid``, ``in_ready``
+     - 1
+     - in, out
+     - 
+   * - ``cfg_nss_m1``, ``cfg_mod``, ``cfg_scale``, ``cfg_tones_m4``
+     - 2, 8, 10, 8
+     - in
+     - Register fields, copied at each PPDU's first column
+   * - ``r_data``, ``r_setting``
+     - 192, 1
+     - out
+     - R word, or settings word when ``r_setting`` is high
+   * - ``r_valid``, ``r_ready``
+     - 1
+     - out, in
+     - 
+   * - ``v_data``, ``v_first``, ``v_last``
+     - 128, 1, 1
+     - out
+     - Vector word. ``v_first`` on the first vector of a PPDU, ``v_last`` on the last vector of a data symbol.
+   * - ``v_valid``, ``v_ready``
+     - 1
+     - out, in
+     - 
+   * - ``ev_ppdu``, ``ev_error``, ``busy``
+     - 1
+     - out
+     - One-cycle pulses for the counters ``PPDUS`` and ``ERRORS``, and the input stage's share of ``BUSY``
+
+Lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Use
+   * - ``r_data``, ``r_setting``
+     - 192, 1
+     - in
+     - Settings word, then the lane's R words in tone order
+   * - ``r_valid``, ``r_ready``
+     - 1
+     - in, out
+     - 
+   * - ``v_data``, ``v_first``, ``v_last``
+     - 128, 1, 1
+     - in
+     - Vector word and its flags
+   * - ``v_valid``, ``v_ready``
+     - 1
+     - in, out
+     - 
+   * - ``llr_data``, ``llr_first``, ``llr_last``
+     - 192, 1, 1
+     - out
+     - LLR word and the flags of its vector
+   * - ``llr_valid``, ``llr_ready``
+     - 1
+     - out, in
+     - 
+
+A lane writes the R words that follow a settings word to addresses 0, 1, 2
+and so on of its R memory. A vector word reads the address in its bits 127
+to 120.
+
+Front end
+---------
+
+**Input stage.** It applies the input rules of the interface specification,
+copies the settings at each PPDU's first column, and counts tones and
+symbols. It passes each tone's four columns to the QR and each vector to the
+vector buffer, together with a first-of-PPDU flag and the PPDU's
+``TONES_M4`` in spare bits of the buffer word. A new PPDU's first column
+waits until the QR has taken every column of the previous preamble, so that
+the QR always works with the settings copy of its own PPDU.
+
+**Sort.** The column norms are summed as the columns arrive, and the order
+is fixed once the fourth column is in.
+
+**QR engine.** It takes one tone every 12 cycles or faster and performs the
+sixteen CORDIC angles of the datapath specification, from vectoring
+micro-rotations that decide the directions and rotation micro-rotations that
+apply them. It writes the angle word and sends the R word. The R word is
+scaled by each column's constellation amplitude after the last angle.
+
+**Angle memory.** Four ``fakeram_256x128`` macros. Tone ``t`` is at bank
+``t mod 4``, address ``t div 4``. The rotator's reads have priority, and a QR
+write that meets a read waits a cycle. The QR writes tone ``t`` of a PPDU
+only when the rotator has read every vector of earlier PPDUs, or, once the
+rotator has started the last data symbol before this PPDU, when it has passed
+tone ``t`` of that symbol.
+
+**Vector buffer.** Four ``fakeram_256x128`` macros forming a 1024-entry FIFO.
+Entry ``n`` is at bank ``n mod 4``, address ``(n div 4) mod 256``. Because
+``T`` is a multiple of 4, tone ``t`` is always in bank ``t mod 4``. The
+rotator's reads have priority, and the input stalls for a cycle when it meets
+one.
+
+**Rotator.** It reads a vector once the angle word of its tone is written for
+its PPDU and that tone's R word has been accepted at the ``r_`` port, applies
+the sixteen angles, and sends the vector word. It sustains one vector every 6
+cycles, faster than the lanes' one every ``K`` for ``K >= 8``. It sends a
+PPDU's settings word only after every vector of earlier PPDUs has left at the
+``v_`` port.
+
+**Outputs.** The R bus carries the settings word and then the R words in
+tone order. The vector bus carries vector words in tone order.
+
+Lane
+----
+
+**R memory.** One ``fakeram_256x128`` (R word bits 127 to 0) and one
+``fakeram_256x64`` (bits 191 to 128) at the same address. A write has
+priority over a read, and the read follows a cycle later.
+
+**Vector set-up.** The vector word and its R word are registered, and the
+per-layer constants are prepared: the real matrix ``G``, the slicing
+thresholds ``2kr`` and the odd multiples ``(2u+1)r`` of each diagonal, the
+level count of each position, and the root's first child.
+
+**Engines.** Engine A searches layers 8 to 5 and engine B layers 4 to 1.
+Each spends exactly ``K`` cycles on a layer, with no bubble between layers,
+and the two engines work on consecutive vectors. An engine has ``K`` slots.
+Every cycle its selection loop compares the ``K`` slots' head metrics all
+against all, takes the winner (lowest index on equal metrics) as the cycle's
+survivor, and advances the winner's slot to its next Schnorr-Euchner child.
+Survivor ``k`` of a layer is written into slot ``k`` of the next layer's
+register set, so the next layer starts in the cycle after the last survivor.
+
+The loop must close in one cycle, so everything that does not depend on the
+cycle's winner is prepared a win ahead. Each slot holds its head child and
+its next child, each with its metric, symbol and the first child that the
+path would have at the next layer (the look-ahead), and the two run states
+from which the child after next is formed. On a win the head takes the next
+child and the next child takes the better run's front. A child's look-ahead
+is computed in the cycle after the child is formed, which is always before
+it can win, because a child spends at least one cycle as the next child.
+
+Every path carries the partial residuals of the layers below it. When a
+survivor enters the next layer's slot, the residuals of the layers below that
+layer are updated by shift and add from its symbol. Products of a matrix
+entry and a symbol (an odd integer up to 15) use a shift-and-add table
+prepared per vector.
+
+**LLR unit.** It takes engine B's layer 1 survivors as they leave, one per
+cycle in metric order, multiplies each metric by ``SCALE``, and records for
+each bit the first path whose bit differs from the first path's. After the
+last survivor it forms the 32 LLRs.
+
+**LLR FIFO.** Three words, then the registered ``llr_`` port.
+
+Top
+---
+
+**Reset synchronisers.** ``rst_n`` is synchronised in the ``clk`` domain and
+``rst_ctrl_n`` in the ``clk_ctrl`` domain, three flops each, in the spine.
+The synchronised core reset is registered again to drive each partition's
+``rst_n`` and the top's own logic, and reaches the ``clk_ctrl`` domain
+through one more flop.
+
+**Registers.** The AXI4-Lite slave and the configuration registers are in the
+``clk_ctrl`` domain. The counters are in the ``clk`` domain and are read
+directly, since the two clocks are timed together.
+
+**Distribution.** The R bus and the vector bus are each one register stage,
+broadcast to the four lanes with a valid per lane. The stage keeps four
+credits per lane. A settings word goes to all four lanes, to each lane once
+every credit of that lane is back and the vector stage holds nothing for it.
+R word ``t`` of a PPDU goes to lane ``t mod 4``. Vector ``t`` goes to lane
+``t mod 4`` against a credit, and only once that lane has received the R word
+of the vector's address in the current PPDU. A credit returns when the lane's
+word leaves its merge register.
+
+**Merge and output.** The merge strip holds one LLR word register per lane.
+The output stage takes words from lanes 0, 1, 2, 3 in turn and registers
+them on ``m_axis``. Four credits cover a lane's three-word FIFO and its merge
+register, so the lane never holds a word that it cannot place.
+
+**Counters and status.** ``PPDUS`` counts ``ev_ppdu``, ``ERRORS`` counts
+``ev_error`` and ``WORDS`` counts output handshakes. ``BUSY`` is the front
+end's ``busy`` or any credit out.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` is the core clock. ``clk_ctrl`` is half its rate, with rising edges
+on every second rising edge of ``clk``, and the two are timed together as
+related clocks. Their crossings are ordinary timed paths with one core
+period. In scan shift both run at 100 MHz.
+
+All flops have synchronous resets, since no ASAP7 scan flop has an
+asynchronous one. Clock gates, SRAMs and synchronisers sit behind the wrapper
+modules ``clock_gate``, ``sram_256x128``, ``sram_256x64`` and
+``reset_sync``, which instantiate the kit's cells. A clock gate's enable is
+the functional enable or the domain's reset, because a synchronous reset
+needs an edge to act. Its test enable is ``scan_en``.
+
+Each level has eight scan chains. At the top a chain runs through the top's
+own flops, then the front end, then lanes 0 to 3. The ``clk_ctrl`` flops head
+chain 7, followed by a lockup latch. ``scan_en``, ``scan_in`` and
+``scan_out`` are buffered from their pins and never registered. No chain ends
+on a synchroniser's first stage.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Where
+     - Use
+     - Size (um)
+   * - ``fakeram_256x128``
+     - 4
+     - front end
+     - Angle words, one per tone
+     - 16.72 x 84.0
+   * - ``fakeram_256x128``
+     - 4
+     - front end
+     - Vector buffer, one symbol
+     - 16.72 x 84.0
+   * - ``fakeram_256x128``
+     - 1 per lane
+     - lane
+     - R word bits 127 to 0
+     - 16.72 x 84.0
+   * - ``fakeram_256x64``
+     - 1 per lane
+     - lane
+     - R word bits 191 to 128
+     - 16.72 x 42.0
+
+Every SRAM input is driven from a register and every output is registered
+before use. The macros' timing rests on a typical-only view with a 10%
+derate, so figures that depend on them are estimates. The kit's simulation
+model ORs a write into the old word, so simulation uses the project's own
+model in ``sim/``.

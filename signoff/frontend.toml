@@ -1,0 +1,2 @@
+include = ["signoff/frontend.limits.toml", "signoff/parts/frontend_function.toml", "signoff/parts/frontend_layout.toml"]
+design = "designs/frontend.json"

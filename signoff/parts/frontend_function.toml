@@ -1,0 +1,1 @@
+# frontend: bench, coverage and mutant settings

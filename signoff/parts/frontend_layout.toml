@@ -1,0 +1,1 @@
+# frontend: files, modes and layout settings

@@ -1,0 +1,1 @@
+# lane: bench, coverage and mutant settings

@@ -1,0 +1,1 @@
+# lane: files, modes and layout settings

@@ -1,0 +1,1 @@
+# ratline: bench, coverage and mutant settings

@@ -1,0 +1,1 @@
+# ratline: files, modes and layout settings
