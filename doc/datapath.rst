@@ -116,16 +116,22 @@ model's own test measures the loss against a floating-point QR at 256-QAM.
 R word
 ------
 
-The lane works in detector units of two input LSBs, which are eight internal
-LSBs. Each column of ``R`` is scaled by the amplitude of its stream's
-constellation, so that the lane's symbols are odd integers. With ``A_q`` from
-the table below for the stream ``perm[j]`` at position ``j``::
+Each column of ``R`` is scaled by the amplitude of its stream's
+constellation, so that the lane's symbols are odd integers. Because the
+amplitude of 256-QAM is only 0.077, each column is also raised by a power of
+two ``2^e`` that keeps the stored entry near full scale, and the lane takes
+that power out again. Without it a 256-QAM diagonal keeps only 5 to 25 levels
+of its 12 bits, and the rounding alone holds the bit error rate above 2% at
+any SNR. With ``A`` and ``e`` from the table below for the stream ``perm[j]``
+at position ``j``::
 
-    Rt[i][j] = (R[i][j] * A + 2^14) >>> 15      for each real part
+    Rt[i][j] = (R[i][j] * A * 2^e + 2^14) >>> 15      for each real part
 
 The diagonal is held as ``usat_12``, and the real and imaginary parts of the
 off-diagonal entries as ``sat_12``. The shift of 15 takes out the 12 bits of
-``A`` and the step from internal units (1/4 LSB) to detector units (2 LSB).
+``A`` and the step from internal units (1/4 LSB) to detector units (2 LSB,
+eight internal LSBs). An entry of column ``j`` is thus in units of
+``2^-e`` detector units.
 
 .. list-table::
    :header-rows: 1
@@ -133,21 +139,33 @@ off-diagonal entries as ``sat_12``. The shift of 15 takes out the 12 bits of
    * - Modulation
      - Levels per real dimension ``M``
      - ``A`` (``2^12 / sqrt(2(M^2-1)/3)``)
+     - ``e``
+     - ``A * 2^e``
    * - absent
      - 1
+     - 0
+     - 0
      - 0
    * - QPSK
      - 2
      - 2896
+     - 0
+     - 2896
    * - 16-QAM
      - 4
      - 1295
+     - 1
+     - 2590
    * - 64-QAM
      - 8
      - 632
+     - 2
+     - 2528
    * - 256-QAM
      - 16
      - 314
+     - 3
+     - 2512
 
 The 192-bit R word holds, from bit 0: the diagonal ``Rt[0][0]`` to
 ``Rt[3][3]`` at 12 bits each (bits 47 to 0), then the off-diagonal entries in
@@ -183,12 +201,16 @@ indexed by layer) has::
     G[2p+2][2q+1] = b     G[2p+2][2q+2] = a
     G[2p+1][2p+1] = G[2p+2][2p+2] = Rt[p][p]
 
-and zero elsewhere, so ``G`` is upper triangular. The received values are
-``z[2p+1] = yt[p].re`` and ``z[2p+2] = yt[p].im``.
+and zero elsewhere, so ``G`` is upper triangular. The lane works in fine
+units of 1/8 detector unit (one internal LSB of the QR). Each entry of ``G``
+in the columns of position ``q`` is therefore taken as the stored value
+shifted left by ``3 - e`` of that position, and the received values are
+``z[2p+1] = yt[p].re << 3`` and ``z[2p+2] = yt[p].im << 3``. All residuals,
+distances and metrics below are in fine units.
 
 A path that holds symbols ``v[j]`` for the layers ``j > L`` has, for each
 layer ``i <= L``, the partial residual ``b[i] = z[i] - sum over j > L of
-G[i][j] * v[j]`` (19 bits signed, never overflowing). Symbols are odd
+G[i][j] * v[j]`` (20 bits signed, never overflowing). Symbols are odd
 integers ``-(M-1) .. M-1``, or 0 on a layer of an absent position.
 
 Children of a path at layer L
@@ -213,8 +235,8 @@ with distance 0. Otherwise:
 4. The children after the first are taken in order of distance, the smaller
    first. On equal distances the outer child comes first.
 
-A child's metric is the parent's metric plus ``min(d, 8191)``. Metrics are
-16 bits unsigned and never overflow (8 times 8191 is 65528). The child's
+A child's metric is the parent's metric plus ``min(d, 32767)``. Metrics are
+18 bits unsigned and never overflow (8 times 32767 is 262136). The child's
 partial residuals are the parent's, less ``G[i][L] * v`` for each ``i < L``.
 
 Selection
@@ -246,7 +268,7 @@ symbol (layer ``2p+2``), most significant first.
 
 With ``S`` the PPDU's ``SCALE`` and ``P`` the first path:
 
-1. Each path's scaled metric is ``metric * S`` (26 bits).
+1. Each path's scaled metric is ``metric * S`` (30 bits).
 2. For each bit of each active position, the counter-hypothesis is the first
    path in the list whose bit differs from ``P``'s. The magnitude is
    ``min(31, (scaled_c - scaled_P + 2048) >>> 12)``, or 31 if no path
@@ -262,6 +284,6 @@ Search settings
 ---------------
 
 The settings word that opens a PPDU on the R bus carries ``NSS_M1`` in bits
-1 to 0, ``MOD`` in bits 9 to 2 and ``SCALE`` in bits 19 to 10. The lane
+1 to 0, ``MOD`` in bits 9 to 2 and ``SCALE`` in bits 21 to 10. The lane
 derives each position's level count from ``MOD[perm[p]]`` and marks positions
 ``p >= NSS`` absent.

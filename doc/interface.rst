@@ -246,8 +246,10 @@ A PPDU that is closed in the middle of a data symbol, by ``tlast`` or by the
 next PPDU's first column, has the rest of that symbol filled with zero
 vectors, so that every data symbol has ``T`` tones. Each filled vector is
 counted in ``ERRORS``, and ``s_axis_tready`` is low while they are inserted.
-Their LLRs are sent like any others. A PPDU whose preamble is cut short has
-no data symbols, and its LLRs never appear.
+Their LLRs are sent like any others. A PPDU that the next first column
+closes at a symbol boundary is complete, and nothing is filled or counted. A
+PPDU whose preamble is cut short has no data symbols, and its LLRs never
+appear. ``s_axis_tlast`` on a dropped beat has no effect.
 
 The PPDU's settings (``CONFIG``, ``LLR_SCALE`` and ``TONES``) are copied in
 the cycle in which its first column is accepted. A register write that lands
@@ -316,8 +318,8 @@ as 0 and ignore writes. ``s_axil_wstrb`` selects the bytes written.
    * - 0x008
      - ``LLR_SCALE``
      - RW
-     - 0x0000_0040
-     - [9:0] ``SCALE``, the LLR per metric unit in units of 2^-12
+     - 0x0000_0100
+     - [11:0] ``SCALE``, the LLR per metric unit in units of 2^-12
    * - 0x00C
      - ``TONES``
      - RW

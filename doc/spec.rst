@@ -75,7 +75,7 @@ Front end:
      - in, out
      - 
    * - ``cfg_nss_m1``, ``cfg_mod``, ``cfg_scale``, ``cfg_tones_m4``
-     - 2, 8, 10, 8
+     - 2, 8, 12, 8
      - in
      - Register fields, copied at each PPDU's first column
    * - ``r_data``, ``r_setting``

@@ -1,0 +1,357 @@
+Ratline-MIMO reference model
+============================
+
+The reference model computes, bit for bit, every word that the datapath
+specification defines: the R word, the angle word, the vector word, the
+survivor list and the LLR word, and around them the input stage rules and
+registers of the interface specification and the distribution of tones to the
+four lanes. It uses plain Python integers. numpy is used only to generate
+channels and noise and for the floating-point checks.
+
+You can use it in three ways. The generator writes the test cases that the
+benches read, the model's own test checks the model against hand-worked
+values and against floating point, and the model itself recomputes a case
+from its stimulus and compares every file.
+
+Running
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``python3 model/gen_cases.py``
+     - Writes every case into ``tests/cases`` (about 6 s, 1.4 MB)
+   * - ``python3 model/gen_cases.py qam256 mixed``
+     - Writes the named cases only
+   * - ``python3 model/test_model.py``
+     - Runs the model's test (about 20 s), ending with ``N passed, N failed``
+   * - ``python3 model/ratline_model.py tests/cases/*/``
+     - Recomputes each case from its ``stimulus.hex`` and reports any file that differs
+
+The survivor count ``K`` is read from the line ``localparam int K = ...;`` of
+the package ``ratline_pkg``. Both the generator and the model take ``--k N``
+to override it, and the K used is written into each case's ``meta.hex``. The
+generation is seeded, so the files are identical on every run. After a change
+to the model, regenerate the cases, because the test fails on any case that no
+longer matches.
+
+Model behaviour
+---------------
+
+The model reads the stimulus in order. A register write takes effect for
+every later beat, so a PPDU copies the registers as they stand when its first
+column is read. Beats are handled as the input table of the interface
+specification says, and the PPDU content is then passed through the front
+end, the distribution and the lanes.
+
+The following points are the model's reading where the specifications leave
+room, and the RTL and the benches must follow them.
+
+* A PPDU whose preamble is cut short still sends its settings word on the R
+  bus, followed by the R words of the tones whose four columns were all taken.
+  The lanes receive them, and no vector or LLR word follows. The same holds
+  for a PPDU that is closed after its preamble and before its first vector.
+* A PPDU that is closed by a first column exactly at the end of a data symbol
+  gets no filled vectors.
+* ``s_axis_tlast`` on a received vector that is dropped has no effect.
+* ``v_first`` and ``v_last`` stay with their vector. Tone 0 of a PPDU's first
+  symbol goes to lane 0, so only lane 0 sees ``v_first``. Tone ``T-1`` goes
+  to lane 3, so only lane 3 sees ``v_last``. The LLR words carry the same
+  flags out.
+* A PPDU left open at the end of the stimulus is not closed, so no vectors
+  are filled for it. Every case ends on ``tlast``.
+* The number of PPDUs in ``meta.hex`` counts the first columns accepted,
+  which is what ``PPDUS`` counts, including PPDUs that give no LLR word.
+
+Case files
+----------
+
+A case named ``NAME`` is the folder ``tests/cases/NAME``. Every file is text
+for ``$readmemh`` with one hexadecimal word per line, at a fixed width, most
+significant digit first, and with no comments.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Digits
+     - Line
+   * - ``stimulus.hex``
+     - 34
+     - One input operation: op in bits 135 to 132, flags in 131 to 128, payload in 127 to 0
+   * - ``expected.hex``
+     - 49
+     - One output LLR word in output order: ``m_axis_tuser`` in bit 193, ``m_axis_tlast`` in bit 192, ``m_axis_tdata`` in 191 to 0
+   * - ``r_words.hex``
+     - 49
+     - One word of the front end's R bus in order: ``r_setting`` in bit 192, ``r_data`` in 191 to 0
+   * - ``v_words.hex``
+     - 33
+     - One word of the front end's vector bus in order: ``v_first`` in bit 129, ``v_last`` in bit 128, ``v_data`` in 127 to 0
+   * - ``angle_words.hex``
+     - 32
+     - The angle word of each tone that the QR processed, in the order of the R words
+   * - ``laneL_in.hex``
+     - 50
+     - One word delivered to lane ``L``: op in bits 199 to 196, flags in 195 to 192, payload in 191 to 0
+   * - ``laneL_out.hex``
+     - 49
+     - One LLR word that lane ``L`` returns: ``llr_first`` in bit 193, ``llr_last`` in bit 192, ``llr_data`` in 191 to 0
+   * - ``meta.hex``
+     - 8
+     - Eight counts, listed below
+   * - ``lane_meta.hex``
+     - 8
+     - Line counts of ``lane0_out.hex`` to ``lane3_out.hex``
+   * - ``counters.hex``
+     - 8
+     - Final ``PPDUS``, ``WORDS`` and ``ERRORS``, in register order
+
+Bits above those listed are zero. The stimulus operations are as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Op
+     - Meaning
+     - Flags and payload
+   * - 0
+     - One AXI4-Stream input beat
+     - Flags bits 1 to 0 are ``s_axis_tuser`` and bit 2 is ``s_axis_tlast``. The payload is ``s_axis_tdata``.
+   * - 1
+     - One AXI4-Lite register write with all byte strobes set
+     - Payload bits 43 to 32 are the byte address and bits 31 to 0 the data
+   * - 2
+     - Idle, with ``s_axis_tvalid`` low
+     - Payload bits 31 to 0 are the cycle count
+
+The bench completes a register write, taking its B response, before it moves
+to the next line, while earlier beats may still be in flight in the core. Each
+case begins with the writes of ``CONFIG``, ``LLR_SCALE`` and ``TONES`` for its
+first PPDU.
+
+A lane input word with op 0 is an R bus word, with flags bit 0 as
+``r_setting``. Op 1 is a vector word, with flags bit 1 as ``v_first``, bit 2
+as ``v_last`` and the vector in payload bits 127 to 0. For each PPDU a lane
+file holds the settings word, then every R word of the lane in tone order,
+then the lane's vectors. A lane bench that drives the file in order meets the
+lane's input rules if it holds back each settings word until every LLR word of
+the previous PPDU has been taken. It may also send a vector ahead of later R
+words, as the top does, as long as the vector follows the R word of its
+address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``meta.hex`` line
+     - Count
+   * - 0
+     - Lines in ``stimulus.hex``
+   * - 1
+     - Lines in ``expected.hex``
+   * - 2
+     - ``K`` used by the model
+   * - 3
+     - PPDUs (first columns accepted)
+   * - 4 to 7
+     - Lines in ``lane0_in.hex`` to ``lane3_in.hex``
+
+Cases
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Content
+     - SNR (dB)
+     - ``SCALE``
+     - Exercises
+   * - ``workload``
+     - 4 streams of 256-QAM, 996 tones, 4 symbols, bits 127 to 96 zero
+     - 35
+     - 1023
+     - Throughput on symbols 2 and 3, power activity. Hard-decision BER 3.1%.
+   * - ``qam256``
+     - 4 streams of 256-QAM, 32 tones, 2 symbols
+     - 24
+     - 832
+     - The main bit-exact case. Tone 31 has four equal full-scale columns and full-scale vectors, which reach the 8191 distance clamp.
+   * - ``qpsk2``
+     - 2 streams of QPSK, 32 tones, 2 symbols, strong channels
+     - 9
+     - 612
+     - Large R entries. Tone 31 has two equal full-scale columns, which saturate an off-diagonal R entry.
+   * - ``mixed``
+     - QPSK, 16-QAM, 64-QAM and 256-QAM on streams 0 to 3, 32 tones, 2 symbols
+     - 30
+     - 1023
+     - Tones 0 to 23 take all 24 column orders. Tones 24 to 31 have equal norms (all four, pairs and triples), which keep the lower index first.
+   * - ``nss1``
+     - 1 stream of 16-QAM, 16 tones, 2 symbols, other ``MOD`` fields nonzero
+     - 14
+     - 823
+     - Absent streams, single-stream combining
+   * - ``nss3``
+     - 3 streams of 64-QAM, 16 tones, 2 symbols, stream 3 set to 16-QAM
+     - 22
+     - 1023
+     - One absent stream
+   * - ``back2back``
+     - PPDU A with 4 streams of 64-QAM, then writes of ``CONFIG`` and ``LLR_SCALE``, then PPDU B with 2 streams of 16-QAM, 32 tones and 2 symbols each, with no idle cycle
+     - 29, 16
+     - 1023, 885
+     - Settings copied per PPDU, a new PPDU's R words behind the last one's vectors
+   * - ``errors``
+     - 16 tones of 4 streams of 16-QAM in five PPDUs
+     - 16, 13
+     - 543, 233
+     - Every input stage rule, listed below. 28 errors.
+   * - ``restart``
+     - The tail of a PPDU begun before a core reset (11 columns and 22 vectors, the last with ``tlast``), then a PPDU of 4 streams of 16-QAM, 16 tones, 2 symbols
+     - 17
+     - 742
+     - Dropping without a first column. 33 errors.
+
+The ``errors`` case runs through the following, in order.
+
+1. Six junk beats before the first PPDU: vectors (one with ``tlast``), columns
+   and a beat with ``tuser = 2'b10``.
+2. PPDU 1, with a received vector after column 10 and a ``2'b10`` beat after
+   column 30 of its preamble, ``tlast`` on column 21 (ignored), and a ``2'b10``
+   beat and a column inside symbol 1. Symbol 2 ends on ``tlast`` after 9
+   vectors, so 7 vectors are filled. 20 idle cycles follow.
+3. PPDU 2, with a write of ``LLR_SCALE`` during symbol 2, which is closed by
+   the next first column after 5 vectors, so 11 vectors are filled.
+4. PPDU 3, which takes the new scale and is closed by the next first column
+   after exactly one symbol, so nothing is filled.
+5. PPDU 4, whose preamble is cut short after 26 columns by the next first
+   column. It sends its settings word and 6 R words, and no LLR words.
+6. PPDU 5, a normal PPDU of 2 symbols.
+
+Except in ``workload``, the ignored bits 127 to 96 of every beat are random,
+and the columns of absent streams hold weak random estimates, about 10 dB
+below the active ones, so that sorting them with the active columns would show.
+
+Stimulus generation
+-------------------
+
+Channels are Rayleigh, drawn independently per tone, and scaled so that the
+total received signal power at each antenna is ``P = 2 * 410^2`` LSB^2 for any
+stream count. The in-phase part of a received sample then has an rms value of
+410 LSB, five standard deviations below full scale, and clipping is rare.
+Symbols are drawn uniformly from the constellation at unit average power, and
+``y = H x + n`` is rounded and clipped to 12 bits. The SNR in the table is
+``P / N0`` at one antenna, with ``N0`` the complex noise power in LSB^2. The
+channel estimates sent in the preamble are the channel used for the vectors.
+
+LLR_SCALE rule
+--------------
+
+For one real dimension with spacing ``2r`` between symbols, the max-log LLR
+is ``r * D / sigma^2``, where ``D`` is the difference of the L1 metrics of the
+two hypotheses and ``sigma^2 = N0 / 8`` is the noise variance per real part in
+detector units. The generator sets one LLR unit to 0.5 nat, which places the
+saturation at 15.5 nat, and so::
+
+    SCALE = min(1023, max(1, round(8192 * r / sigma^2)))
+
+where ``r`` is the median diagonal entry of the scaled R over the active
+positions of all tones of the PPDU. The clamp is reached at 64-QAM and
+256-QAM from about 20 dB on (the rule asks for 9863 in ``workload``), so
+those LLRs come out smaller than max-log and saturate less often.
+
+Model test
+----------
+
+``model/test_model.py`` runs the checks below and prints each result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Checks
+   * - ``test_comp``
+     - ``comp`` against ``(311 v + 256) >>> 9`` over the 18-bit range
+   * - ``test_column_order``
+     - Lehmer code of all 24 orders, ties to the lower index, absent columns last
+   * - ``test_angle_word``
+     - Field positions and round trip of random angle words, and a tone worked by hand
+   * - ``test_qr``
+     - CORDIC R against a floating QR, rotated channel columns against R, R word and vector word fields
+   * - ``test_children``
+     - For every ``M`` and 3000 pairs of ``b`` and ``r``: every symbol once, non-decreasing exact distances, the outer child first on equal distances
+   * - ``test_search_exhaustive``
+     - With ``K`` at least the path count, survivor 0 has the exhaustive minimum metric
+   * - ``test_selection``
+     - Lowest slot on equal metrics, empty slots, absent layers, the 8191 clamp
+   * - ``test_llr_unit``
+     - First differing path, rounding, the cap of 31, sign and placement by stream
+   * - ``test_input_stage``
+     - Drops, zero fill, flags, settings copy, register fields and reset values
+   * - ``test_fixed_point_loss``
+     - BER against SNR at 256-QAM with 4 streams, described below
+   * - ``test_single_stream_mrc``
+     - One stream of 16-QAM against ideal four-antenna maximum-ratio combining, on Rayleigh columns and on columns orthogonal to antenna 0 and to the antenna sum
+   * - ``test_llr_scale``
+     - QPSK, one stream, small received values: LLRs within 1 of max-log with the rule's scale, and not saturated
+   * - ``test_cases_current``
+     - Every case in ``tests/cases`` matches the model
+
+Fixed-point loss
+----------------
+
+``test_fixed_point_loss`` detects 400 tones of 4 streams of 256-QAM with
+``K = 10`` in three ways: the datapath model, a floating-point QR whose R and
+rotated vector are rounded exactly as the R word and the vector word round
+them, and the floating-point QR unrounded. All three use the same K-best
+search and the same channels, symbols and noise. The figures below come from
+``python3 model/test_model.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SNR (dB)
+     - Datapath BER
+     - Rounded QR BER
+     - Floating QR BER
+   * - 24
+     - 0.1376
+     - 0.1373
+     - 0.1339
+   * - 28
+     - 0.0843
+     - 0.0859
+     - 0.0640
+   * - 32
+     - 0.0484
+     - 0.0456
+     - 0.0150
+   * - 36
+     - 0.0247
+     - 0.0260
+     - 0.0009
+   * - 40
+     - 0.0177
+     - 0.0175
+     - 0.0002
+
+At a BER of 5% the datapath needs 31.76 dB and the rounded QR 31.40 dB, so
+seven micro-rotations per angle cost 0.36 dB. The test requires less than
+1 dB. The rotations that the rotator applies to a vector are the same exact
+rotations that the QR applied to the channel, so the unresolved angle of up
+to 0.9 degrees adds no noise of its own. What it loses is the residual that
+each vectoring leaves in the entry it sets to 0, at most 1.6% of the pivot
+(``test_qr`` measures an error of 0.9% of the largest R entry in the median).
+That error sits about 40 dB below the signal, and near 31 dB it can cost
+about 0.5 dB. The bound of 1 dB leaves room for the spread of 400 tones and
+stays well below the 2.4 dB that the rounding of the R word and the vector
+word costs at the same point. A model with four micro-rotations per angle
+never reaches 5%.
+
+Note that the rounding of the R word dominates. At 256-QAM the scaled
+diagonal is only 5 to 25 detector units at these input levels, so the BER
+levels off near 2% and never reaches 1% however high the SNR is. The 5% point
+was chosen because it lies above that floor.
