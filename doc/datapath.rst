@@ -119,8 +119,8 @@ R word
 Each column of ``R`` is scaled by the amplitude of its stream's
 constellation, so that the lane's symbols are odd integers. Because the
 amplitude of 256-QAM is only 0.077, each column is also raised by a power of
-two ``2^e`` that keeps the stored entry near full scale, and the lane takes
-that power out again. Without it a 256-QAM diagonal keeps only 5 to 25 levels
+two ``2^e`` that gives every modulation about the range of QPSK, and the lane
+takes that power out again. Without it a 256-QAM diagonal keeps only 5 to 25 levels
 of its 12 bits, and the rounding alone holds the bit error rate above 2% at
 any SNR. With ``A`` and ``e`` from the table below for the stream ``perm[j]``
 at position ``j``::

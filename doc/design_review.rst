@@ -75,7 +75,7 @@ the reference model's fixed-point test and went through the same review.
    * - S2
      - With no noise scaling, the metric difference of an uncertain QPSK bit (about 200 metric units) saturates the six-bit LLR, so the decoder gets hard decisions.
      - serious
-     - The ``LLR_SCALE`` register gives the LLR per metric unit (10 bits, 2^-12 units). It is copied per PPDU and applied to each path's metric before the difference, rounding and saturation.
+     - The ``LLR_SCALE`` register gives the LLR per metric unit (12 bits, 2^-12 units). It is copied per PPDU and applied to each path's metric before the difference, rounding and saturation.
      - Model test: small LLR for an uncertain QPSK bit; the bench cases use scales derived from their noise power
    * - S3
      - After a core reset in mid-PPDU, the running source sends the rest of the PPDU. With only a column or vector flag, the input stage takes a middle tone as tone 0, or fills the vector buffer and hangs.
@@ -85,5 +85,5 @@ the reference model's fixed-point test and went through the same review.
    * - M1
      - The R word scaled each column by its constellation amplitude alone, so a 256-QAM diagonal (amplitude 0.077) kept only 5 to 25 levels of its 12 bits at normal input levels. The rounding of the outer points then held the 4-stream 256-QAM bit error rate near 2% at any SNR.
      - serious
-     - Each column is also raised by ``2^e`` (0 for QPSK to 3 for 256-QAM) so that its entries stay near full scale, and the lane works in fine units of 1/8 detector unit with 18-bit metrics. ``LLR_SCALE`` grows to 12 bits, since the finer metric and the higher modulations need up to about 1,200.
+     - Each column is also raised by ``2^e`` (0 for QPSK to 3 for 256-QAM) so that every modulation gets about the range of QPSK, and the lane works in fine units of 1/8 detector unit with 18-bit metrics. ``LLR_SCALE`` grows to 12 bits, because at 4 streams and 35 dB the higher modulations need over 1,023.
      - Model test (fixed point against floating point at 256-QAM, and the rounding floor) and the bench's ``qam256`` and ``workload`` cases

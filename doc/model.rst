@@ -22,13 +22,17 @@ Running
    * - Command
      - Result
    * - ``python3 model/gen_cases.py``
-     - Writes every case into ``tests/cases`` (about 6 s, 1.4 MB)
+     - Writes every case into ``tests/cases`` (about 7 s, 1.3 MB)
    * - ``python3 model/gen_cases.py qam256 mixed``
      - Writes the named cases only
    * - ``python3 model/test_model.py``
      - Runs the model's test (about 20 s), ending with ``N passed, N failed``
    * - ``python3 model/ratline_model.py tests/cases/*/``
      - Recomputes each case from its ``stimulus.hex`` and reports any file that differs
+
+The generator prints, for each case, its ``SCALE`` values, its event counts
+and, where every output word belongs to a vector that was sent, the
+hard-decision bit error rate of the first paths.
 
 The survivor count ``K`` is read from the line ``localparam int K = ...;`` of
 the package ``ratline_pkg``. Both the generator and the model take ``--k N``
@@ -92,7 +96,7 @@ significant digit first, and with no comments.
      - One word of the front end's vector bus in order: ``v_first`` in bit 129, ``v_last`` in bit 128, ``v_data`` in 127 to 0
    * - ``angle_words.hex``
      - 32
-     - The angle word of each tone that the QR processed, in the order of the R words
+     - One angle word per tone that passed through the QR, in the order of the R words
    * - ``laneL_in.hex``
      - 50
      - One word delivered to lane ``L``: op in bits 199 to 196, flags in 195 to 192, payload in 191 to 0
@@ -107,7 +111,7 @@ significant digit first, and with no comments.
      - Line counts of ``lane0_out.hex`` to ``lane3_out.hex``
    * - ``counters.hex``
      - 8
-     - Final ``PPDUS``, ``WORDS`` and ``ERRORS``, in register order
+     - Three lines: the final values of ``PPDUS``, ``WORDS`` and ``ERRORS``
 
 Bits above those listed are zero. The stimulus operations are as follows.
 
@@ -171,48 +175,48 @@ Cases
      - Exercises
    * - ``workload``
      - 4 streams of 256-QAM, 996 tones, 4 symbols, bits 127 to 96 zero
-     - 35
-     - 1023
-     - Throughput on symbols 2 and 3, power activity. Hard-decision BER 3.1%.
+     - 30
+     - 381
+     - Throughput on symbols 2 and 3, power activity. Hard-decision BER 3.8%.
    * - ``qam256``
      - 4 streams of 256-QAM, 32 tones, 2 symbols
      - 24
-     - 832
-     - The main bit-exact case. Tone 31 has four equal full-scale columns and full-scale vectors, which reach the 8191 distance clamp.
+     - 103
+     - The main bit-exact case. Tone 31 has four equal full-scale columns and full-scale vectors, which reach the 32767 distance clamp.
    * - ``qpsk2``
      - 2 streams of QPSK, 32 tones, 2 symbols, strong channels
      - 9
-     - 612
+     - 77
      - Large R entries. Tone 31 has two equal full-scale columns, which saturate an off-diagonal R entry.
    * - ``mixed``
      - QPSK, 16-QAM, 64-QAM and 256-QAM on streams 0 to 3, 32 tones, 2 symbols
      - 30
-     - 1023
+     - 801
      - Tones 0 to 23 take all 24 column orders. Tones 24 to 31 have equal norms (all four, pairs and triples), which keep the lower index first.
    * - ``nss1``
      - 1 stream of 16-QAM, 16 tones, 2 symbols, other ``MOD`` fields nonzero
      - 14
-     - 823
+     - 103
      - Absent streams, single-stream combining
    * - ``nss3``
      - 3 streams of 64-QAM, 16 tones, 2 symbols, stream 3 set to 16-QAM
      - 22
-     - 1023
+     - 160
      - One absent stream
    * - ``back2back``
      - PPDU A with 4 streams of 64-QAM, then writes of ``CONFIG`` and ``LLR_SCALE``, then PPDU B with 2 streams of 16-QAM, 32 tones and 2 symbols each, with no idle cycle
      - 29, 16
-     - 1023, 885
+     - 605, 110
      - Settings copied per PPDU, a new PPDU's R words behind the last one's vectors
    * - ``errors``
      - 16 tones of 4 streams of 16-QAM in five PPDUs
      - 16, 13
-     - 543, 233
+     - 68, 29
      - Every input stage rule, listed below. 28 errors.
    * - ``restart``
      - The tail of a PPDU begun before a core reset (11 columns and 22 vectors, the last with ``tlast``), then a PPDU of 4 streams of 16-QAM, 16 tones, 2 symbols
      - 17
-     - 742
+     - 93
      - Dropping without a first column. 33 errors.
 
 The ``errors`` case runs through the following, in order.
@@ -251,17 +255,22 @@ LLR_SCALE rule
 --------------
 
 For one real dimension with spacing ``2r`` between symbols, the max-log LLR
-is ``r * D / sigma^2``, where ``D`` is the difference of the L1 metrics of the
-two hypotheses and ``sigma^2 = N0 / 8`` is the noise variance per real part in
-detector units. The generator sets one LLR unit to 0.5 nat, which places the
-saturation at 15.5 nat, and so::
+is ``r * D / sigma^2``, where ``D`` is the difference of the L1 metrics of
+the two hypotheses and ``sigma^2`` is the noise variance per real part. All
+three are taken in the lane's fine units of 1/4 input LSB, in which
+``sigma^2 = 8 N0``. The generator sets one LLR unit to 0.5 nat, which places
+the saturation at 15.5 nat, and so::
 
-    SCALE = min(1023, max(1, round(8192 * r / sigma^2)))
+    SCALE = max(1, round(8192 * r / sigma^2))
 
-where ``r`` is the median diagonal entry of the scaled R over the active
-positions of all tones of the PPDU. The clamp is reached at 64-QAM and
-256-QAM from about 20 dB on (the rule asks for 9863 in ``workload``), so
-those LLRs come out smaller than max-log and saturate less often.
+where ``r`` is the median diagonal entry of ``G`` (the stored diagonal
+shifted left by ``3 - e``) over the active positions of all tones of the
+PPDU. Every case stays well inside the 12 bits of ``SCALE``, and the
+workload gets 381. With four streams at the generator's signal power the rule
+fits up to about 40 dB at 256-QAM, 37 dB at 64-QAM, 34 dB at 16-QAM and
+31 dB at QPSK, and fewer streams lower these limits. The generator refuses a
+PPDU whose rule would exceed 4095 rather than clamp it, because a clamped
+scale gives LLRs below max-log.
 
 Model test
 ----------
@@ -282,17 +291,17 @@ Model test
    * - ``test_qr``
      - CORDIC R against a floating QR, rotated channel columns against R, R word and vector word fields
    * - ``test_children``
-     - For every ``M`` and 3000 pairs of ``b`` and ``r``: every symbol once, non-decreasing exact distances, the outer child first on equal distances
+     - For every ``M`` and 3000 pairs of ``b`` and ``r`` in the fine-unit ranges: every symbol once, non-decreasing exact distances, the outer child first on equal distances
    * - ``test_search_exhaustive``
-     - With ``K`` at least the path count, survivor 0 has the exhaustive minimum metric
+     - With ``K`` at least the path count, survivor 0 has the exhaustive minimum metric in fine units
    * - ``test_selection``
-     - Lowest slot on equal metrics, empty slots, absent layers, the 8191 clamp
+     - Lowest slot on equal metrics, empty slots, absent layers, the 32767 clamp
    * - ``test_llr_unit``
-     - First differing path, rounding, the cap of 31, sign and placement by stream
+     - First differing path, rounding, the cap of 31 at the largest metric and ``SCALE``, bit 11 of ``SCALE``, sign and placement by stream
    * - ``test_input_stage``
-     - Drops, zero fill, flags, settings copy, register fields and reset values
+     - Drops, zero fill, flags, settings copy, register fields and reset values, ``SCALE`` in bits 21 to 10 of the settings word
    * - ``test_fixed_point_loss``
-     - BER against SNR at 256-QAM with 4 streams, described below
+     - BER against SNR at 256-QAM with 4 streams, the losses and the floor described below
    * - ``test_single_stream_mrc``
      - One stream of 16-QAM against ideal four-antenna maximum-ratio combining, on Rayleigh columns and on columns orthogonal to antenna 0 and to the antenna sum
    * - ``test_llr_scale``
@@ -307,8 +316,8 @@ Fixed-point loss
 ``K = 10`` in three ways: the datapath model, a floating-point QR whose R and
 rotated vector are rounded exactly as the R word and the vector word round
 them, and the floating-point QR unrounded. All three use the same K-best
-search and the same channels, symbols and noise. The figures below come from
-``python3 model/test_model.py``.
+search in fine units and the same channels, symbols and noise. The figures
+below come from ``python3 model/test_model.py``.
 
 .. list-table::
    :header-rows: 1
@@ -318,40 +327,89 @@ search and the same channels, symbols and noise. The figures below come from
      - Rounded QR BER
      - Floating QR BER
    * - 24
-     - 0.1376
-     - 0.1373
+     - 0.1340
+     - 0.1335
      - 0.1339
    * - 28
-     - 0.0843
-     - 0.0859
+     - 0.0709
+     - 0.0659
      - 0.0640
+   * - 30
+     - 0.0388
+     - 0.0374
+     - 0.0395
    * - 32
-     - 0.0484
-     - 0.0456
+     - 0.0165
+     - 0.0151
      - 0.0150
-   * - 36
-     - 0.0247
-     - 0.0260
-     - 0.0009
+   * - 35
+     - 0.0020
+     - 0.0013
+     - 0.0013
    * - 40
-     - 0.0177
-     - 0.0175
+     - 0.0009
+     - 0.0002
      - 0.0002
 
-At a BER of 5% the datapath needs 31.76 dB and the rounded QR 31.40 dB, so
-seven micro-rotations per angle cost 0.36 dB. The test requires less than
-1 dB. The rotations that the rotator applies to a vector are the same exact
-rotations that the QR applied to the channel, so the unresolved angle of up
-to 0.9 degrees adds no noise of its own. What it loses is the residual that
-each vectoring leaves in the entry it sets to 0, at most 1.6% of the pivot
-(``test_qr`` measures an error of 0.9% of the largest R entry in the median).
-That error sits about 40 dB below the signal, and near 31 dB it can cost
-about 0.5 dB. The bound of 1 dB leaves room for the spread of 400 tones and
-stays well below the 2.4 dB that the rounding of the R word and the vector
-word costs at the same point. A model with four micro-rotations per angle
-never reaches 5%.
+.. list-table::
+   :header-rows: 1
 
-Note that the rounding of the R word dominates. At 256-QAM the scaled
-diagonal is only 5 to 25 detector units at these input levels, so the BER
-levels off near 2% and never reaches 1% however high the SNR is. The 5% point
-was chosen because it lies above that floor.
+   * - BER
+     - Datapath (dB)
+     - Rounded QR (dB)
+     - Floating QR (dB)
+     - Micro-rotation loss (dB)
+     - Rounding loss (dB)
+   * - 5%
+     - 29.16
+     - 28.98
+     - 29.02
+     - 0.18
+     - -0.04
+   * - 1%
+     - 33.04
+     - 32.56
+     - 32.62
+     - 0.48
+     - -0.06
+
+The rounding of the R word and the vector word costs nothing that 400 tones
+can resolve. The scaled 256-QAM diagonal spans about 50 to 190 levels (5th to
+95th percentile), and the vector's rounding to detector units lies some
+17 dB below the noise even at 40 dB.
+
+What the datapath loses comes from the seven micro-rotations per angle. The
+rotations that the rotator applies to a vector are the same exact rotations
+that the QR applied to the channel, so the unresolved angle of up to
+0.9 degrees adds no noise of its own. The loss is the residual that each
+vectoring leaves in the entry it sets to 0, at most 1.6% of the pivot
+(``test_qr`` measures 0.9% of the largest R entry in the median). On an
+ill-conditioned tone, whose last diagonal is only a few stored units, that
+residual is comparable to the diagonal, and about 3 tones in 1000 keep their
+errors at any SNR. In runs up to 50 dB the datapath levels off between 0.05%
+and 0.1% from about 45 dB on, where the floating-point QRs make almost no
+errors, so the loss grows towards lower BER.
+
+The test's bounds are listed below. Runs of 2000 tones on two other channel
+draws gave micro-rotation losses of 0.24 to 0.35 dB at 5% and 0.67 to
+0.88 dB at 1%, rounding losses of at most 0.17 dB and a datapath BER of
+0.18% to 0.19% at 40 dB, and the bounds leave room for that spread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bound
+   * - Micro-rotation loss at a BER of 5%
+     - 1 dB
+   * - Micro-rotation loss at a BER of 1%
+     - 1.5 dB
+   * - Rounding loss at 5% and at 1%
+     - 0.5 dB
+   * - Datapath BER at 40 dB
+     - 0.5%
+
+The last two checks fail if the R word loses its ``2^e``. Scaled by ``A``
+alone, the 256-QAM diagonal keeps only 5 to 25 levels, the datapath reaches
+1.77% at 40 dB, the rounding costs 2.38 dB at 5%, and neither the datapath
+nor the rounded QR reaches 1% up to 40 dB.

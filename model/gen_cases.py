@@ -1,0 +1,395 @@
+# Ratline-MIMO test case generator
+
+import argparse
+import itertools
+import os
+import shutil
+import sys
+import time
+
+import numpy
+
+import ratline_model as model
+
+CASES_DIRECTORY = os.path.join(model.ROOT, "tests", "cases")
+
+# Per-antenna received signal power in input LSB^2 (in-phase rms about 410, 5 sigma below clipping)
+SIGNAL_POWER = 2 * 410.0 ** 2
+ABSENT_GAIN = 0.3
+NATS_PER_LLR = 0.5
+
+
+def config_word(nss, modulations):
+    mod = 0
+    for stream, code in enumerate(modulations):
+        mod |= code << (2 * stream)
+    return (nss - 1) | (mod << 2)
+
+
+def tones_word(tones):
+    return tones // 4 - 1
+
+
+def quantize(values):
+    return numpy.clip(numpy.round(values), -2047, 2047).astype(int)
+
+
+def complex_quantize(values):
+    return quantize(values.real) + 1j * quantize(values.imag)
+
+
+def random_channel(rng, tones, nss):
+    """Rayleigh columns in input LSBs, absent columns weaker."""
+    power = SIGNAL_POWER / nss
+    channel = (rng.normal(size=(tones, 4, 4)) + 1j * rng.normal(size=(tones, 4, 4))) * numpy.sqrt(power / 2)
+    channel[:, :, nss:] *= ABSENT_GAIN
+    return complex_quantize(channel)
+
+
+def random_symbols(rng, tones, modulations, nss):
+    """Odd-integer levels per stream and their unit-power values."""
+    levels = numpy.zeros((tones, 4), dtype=complex)
+    values = numpy.zeros((tones, 4), dtype=complex)
+    for stream in range(nss):
+        count = model.LEVELS[modulations[stream]]
+        alphabet = numpy.arange(-(count - 1), count, 2)
+        symbol = rng.choice(alphabet, tones) + 1j * rng.choice(alphabet, tones)
+        levels[:, stream] = symbol
+        values[:, stream] = symbol / numpy.sqrt(2 * (count * count - 1) / 3)
+    return levels, values
+
+
+def noise_power(snr_db):
+    return SIGNAL_POWER * 10 ** (-snr_db / 10)
+
+
+def received(rng, channel, values, snr_db):
+    noise = (rng.normal(size=values.shape) + 1j * rng.normal(size=values.shape)) * numpy.sqrt(noise_power(snr_db) / 2)
+    return complex_quantize(numpy.einsum("tac,tc->ta", channel, values) + noise)
+
+
+def beat_word(rng, samples, junk):
+    word = model.pack_samples([(int(value.real), int(value.imag)) for value in samples])
+    if junk:
+        word |= int(rng.integers(0, 1 << 32)) << 96
+    return word
+
+
+def fine_noise_variance(snr_db):
+    """Noise variance per real part in fine units of 1/4 input LSB."""
+    return noise_power(snr_db) / 2 * 4 ** 2
+
+
+def median_diagonal(channel, nss, modulations):
+    """Median active diagonal of G over the tones, in fine units."""
+    settings = model.Settings(config_word(nss, modulations), 0, 0)
+    diagonals = []
+    for tone in range(channel.shape[0]):
+        columns = [[(int(channel[tone, a, c].real), int(channel[tone, a, c].imag)) for a in range(4)]
+                   for c in range(4)]
+        _, r_word, _, perm = model.qr(columns, settings)
+        scaled = model.unpack_r_word(r_word)
+        exponents = model.position_exponents(perm, settings)
+        diagonals.extend(scaled[p][p][0] << (model.FINE_SHIFT - exponents[p]) for p in range(nss))
+    return float(numpy.median(diagonals))
+
+
+def llr_scale(channel, nss, modulations, snr_db):
+    """SCALE = 8192 r / sigma^2 in fine units, with r the median active diagonal."""
+    reference = median_diagonal(channel, nss, modulations)
+    scale = max(1, round(4096 * reference / (NATS_PER_LLR * fine_noise_variance(snr_db))))
+
+    # Refuse a case whose rule would need the clamp, so that its LLRs stay max-log
+    if scale > model.SCALE_MASK:
+        raise ValueError("SCALE %d for %.1f dB exceeds 12 bits" % (scale, snr_db))
+    return int(scale)
+
+
+class Ppdu:
+    """One PPDU's content: channel, symbols and received vectors."""
+
+    def __init__(self, rng, nss, modulations, tones, symbols, snr_db, channel=None, junk=True):
+        self.nss = nss
+        self.modulations = modulations
+        self.tones = tones
+        self.snr_db = snr_db
+        self.junk = junk
+        self.channel = random_channel(rng, tones, nss) if channel is None else channel
+        self.levels = []
+        self.vectors = []
+        for _ in range(symbols):
+            levels, values = random_symbols(rng, tones, modulations, nss)
+            self.levels.append(levels)
+            self.vectors.append(received(rng, self.channel, values, snr_db))
+        self.scale = llr_scale(self.channel, nss, modulations, snr_db)
+
+    def writes(self):
+        return [("write", model.ADDRESS_CONFIG, config_word(self.nss, self.modulations)),
+                ("write", model.ADDRESS_LLR_SCALE, self.scale),
+                ("write", model.ADDRESS_TONES, tones_word(self.tones))]
+
+    def column_beats(self, rng):
+        beats = []
+        for tone in range(self.tones):
+            for column in range(4):
+                user = 3 if tone == 0 and column == 0 else 1
+                beats.append(("beat", beat_word(rng, self.channel[tone, :, column], self.junk), user, 0))
+        return beats
+
+    def vector_beats(self, rng, symbol):
+        return [("beat", beat_word(rng, self.vectors[symbol][tone], self.junk), 0, 0)
+                for tone in range(self.tones)]
+
+    def beats(self, rng):
+        beats = self.column_beats(rng)
+        for symbol in range(len(self.vectors)):
+            beats += self.vector_beats(rng, symbol)
+        return mark_last(beats)
+
+
+def mark_last(beats):
+    kind, data, user, _ = beats[-1]
+    return beats[:-1] + [(kind, data, user, 1)]
+
+
+def column_beat(rng, user=1, last=0):
+    samples = complex_quantize((rng.normal(size=4) + 1j * rng.normal(size=4)) * 300)
+    return ("beat", beat_word(rng, samples, True), user, last)
+
+
+def vector_beat(rng, user=0, last=0):
+    samples = complex_quantize((rng.normal(size=4) + 1j * rng.normal(size=4)) * 400)
+    return ("beat", beat_word(rng, samples, True), user, last)
+
+
+def symbol_bits(symbol, levels):
+    width = levels.bit_length() - 1
+    bits = []
+    for part in (int(symbol.real), int(symbol.imag)):
+        level = (part + levels - 1) // 2
+        gray = level ^ (level >> 1)
+        bits.extend((gray >> (width - 1 - n)) & 1 for n in range(width))
+    return bits
+
+
+def hard_error_rate(sent, result):
+    """Bit error rate of the first paths against the symbols sent, or None if the words do not line up."""
+    expected = []
+    for ppdu in sent:
+        for levels in ppdu.levels:
+            for tone in range(ppdu.tones):
+                expected.append({stream: symbol_bits(levels[tone, stream], model.LEVELS[ppdu.modulations[stream]])
+                                 for stream in range(ppdu.nss)})
+    if not expected or len(expected) != len(result.hard):
+        return None
+    errors = bits = 0
+    for sent_bits, found in zip(expected, result.hard):
+        for stream, reference in sent_bits.items():
+            errors += sum(a != b for a, b in zip(reference, found[stream]))
+            bits += len(reference)
+    return errors / bits
+
+
+# Cases
+
+def case_workload(rng):
+    ppdu = Ppdu(rng, 4, [3, 3, 3, 3], 996, 4, 30.0, junk=False)
+    return ppdu.writes() + ppdu.beats(rng), [ppdu]
+
+
+def extreme_tone(rng, ppdu, tone, columns):
+    """Equal full-scale columns and full-scale vectors, which reach the R word and metric clamps."""
+    ppdu.channel[tone, :, :columns] = -2048 - 2048j
+    for vectors in ppdu.vectors:
+        vectors[tone] = rng.choice([-2048, 2047], 4) + 1j * rng.choice([-2048, 2047], 4)
+
+
+def case_qam256(rng):
+    ppdu = Ppdu(rng, 4, [3, 3, 3, 3], 32, 2, 24.0)
+    extreme_tone(rng, ppdu, 31, 4)
+    return ppdu.writes() + ppdu.beats(rng), [ppdu]
+
+
+def case_qpsk2(rng):
+    channel = complex_quantize(random_channel(rng, 32, 2) * 1.6)
+    ppdu = Ppdu(rng, 2, [0, 0, 2, 1], 32, 2, 9.0, channel=channel)
+    extreme_tone(rng, ppdu, 31, 2)
+    return ppdu.writes() + ppdu.beats(rng), [ppdu]
+
+
+def equal_norm_column(column, shift):
+    """Same L1 norm: antennas rotated by shift and each entry turned by 90 degrees."""
+    return numpy.roll(column, shift) * 1j
+
+
+def ordered_tone(rng, order, groups):
+    """Columns whose norms sort as order; columns in one group get equal norms."""
+    gains = [0.55, 0.75, 1.0, 1.3]
+    while True:
+        tone = numpy.zeros((4, 4), dtype=complex)
+        base = (rng.normal(size=(4, 4)) + 1j * rng.normal(size=(4, 4))) * numpy.sqrt(SIGNAL_POWER / 8)
+        for position, column in enumerate(order):
+            tone[:, column] = base[:, column] * gains[position]
+        tone = complex_quantize(tone)
+        for group in groups:
+            leader = group[0]
+            for index, column in enumerate(group[1:]):
+                tone[:, column] = equal_norm_column(tone[:, leader], index + 1)
+        columns = [[(int(tone[a, c].real), int(tone[a, c].imag)) for a in range(4)] for c in range(4)]
+        norms = [model.column_norm(column) for column in columns]
+        if model.column_order(norms, 4) == list(order):
+            if all(len({norms[c] for c in group}) == 1 for group in groups):
+                return tone
+
+
+def case_mixed(rng):
+    channel = numpy.zeros((32, 4, 4), dtype=complex)
+    for tone, order in enumerate(itertools.permutations(range(4))):
+        channel[tone] = ordered_tone(rng, order, [])
+
+    # Tie patterns: equal norms keep the lower column first
+    ties = [
+        ([0, 1, 2, 3], [[0, 1, 2, 3]]),
+        ([2, 3, 0, 1], [[2, 3], [0, 1]]),
+        ([3, 1, 2, 0], [[1, 2]]),
+        ([1, 0, 3, 2], [[0, 3]]),
+        ([1, 3, 0, 2], [[1, 3], [0, 2]]),
+        ([2, 0, 1, 3], [[0, 1, 3]]),
+        ([3, 0, 1, 2], [[0, 1, 2]]),
+        ([2, 0, 3, 1], [[0, 3]]),
+    ]
+    for index, (order, groups) in enumerate(ties):
+        channel[24 + index] = ordered_tone(rng, order, groups)
+    ppdu = Ppdu(rng, 4, [0, 1, 2, 3], 32, 2, 30.0, channel=channel)
+    return ppdu.writes() + ppdu.beats(rng), [ppdu]
+
+
+def case_nss1(rng):
+    ppdu = Ppdu(rng, 1, [1, 3, 0, 2], 16, 2, 14.0)
+    return ppdu.writes() + ppdu.beats(rng), [ppdu]
+
+
+def case_nss3(rng):
+    ppdu = Ppdu(rng, 3, [2, 2, 2, 1], 16, 2, 22.0)
+    return ppdu.writes() + ppdu.beats(rng), [ppdu]
+
+
+def case_back2back(rng):
+    first = Ppdu(rng, 4, [2, 2, 2, 2], 32, 2, 29.0)
+    second = Ppdu(rng, 2, [1, 1, 3, 0], 32, 2, 16.0)
+    stimulus = first.writes() + first.beats(rng)
+    stimulus += second.writes()[:2]
+    return stimulus + second.beats(rng), [first, second]
+
+
+def case_errors(rng):
+    nss, modulations, tones = 4, [1, 1, 1, 1], 16
+    ppdus = [Ppdu(rng, nss, modulations, tones, 2, snr) for snr in (16.0, 16.0, 13.0, 13.0, 13.0)]
+    stimulus = ppdus[0].writes()
+
+    # Drop junk ahead of the first PPDU
+    stimulus += [vector_beat(rng), vector_beat(rng, last=1), column_beat(rng), column_beat(rng),
+                 vector_beat(rng, user=2), vector_beat(rng)]
+
+    # Cut the last symbol by tlast after stray beats in preamble and data
+    columns = ppdus[0].column_beats(rng)
+    kind, data, user, _ = columns[21]
+    columns[21] = (kind, data, user, 1)
+    stimulus += columns[:10] + [vector_beat(rng)] + columns[10:30] + [vector_beat(rng, user=2)]
+    stimulus += columns[30:]
+    vectors = ppdus[0].vector_beats(rng, 0)
+    stimulus += vectors[:7] + [vector_beat(rng, user=2), column_beat(rng)] + vectors[7:]
+    stimulus += mark_last(ppdus[0].vector_beats(rng, 1)[:9])
+    stimulus += [("idle", 20)]
+
+    # Close in mid-symbol by the next first column, with a scale change on the way
+    stimulus += ppdus[1].column_beats(rng) + ppdus[1].vector_beats(rng, 0)
+    stimulus += [("write", model.ADDRESS_LLR_SCALE, ppdus[2].scale)]
+    stimulus += ppdus[1].vector_beats(rng, 1)[:5]
+
+    # Close on a symbol boundary, which fills nothing
+    stimulus += ppdus[2].column_beats(rng) + ppdus[2].vector_beats(rng, 0)
+
+    # Cut a preamble short, then run a normal PPDU
+    stimulus += ppdus[3].column_beats(rng)[:26]
+    stimulus += ppdus[4].beats(rng)
+    return stimulus, []
+
+
+def case_restart(rng):
+    ppdu = Ppdu(rng, 4, [1, 1, 1, 1], 16, 2, 17.0)
+    stimulus = ppdu.writes()
+
+    # Drop the tail of a PPDU that began before the reset
+    stimulus += [column_beat(rng) for _ in range(11)]
+    stimulus += [vector_beat(rng) for _ in range(16)]
+    stimulus += [vector_beat(rng) for _ in range(6)]
+    stimulus = stimulus[:-1] + [vector_beat(rng, last=1)]
+    return stimulus + ppdu.beats(rng), [ppdu]
+
+
+CASES = [
+    ("qam256", case_qam256, 101),
+    ("qpsk2", case_qpsk2, 102),
+    ("mixed", case_mixed, 103),
+    ("nss1", case_nss1, 104),
+    ("nss3", case_nss3, 105),
+    ("back2back", case_back2back, 106),
+    ("errors", case_errors, 107),
+    ("restart", case_restart, 108),
+    ("workload", case_workload, 109),
+]
+
+README = """Test cases
+==========
+
+Generated by model/gen_cases.py; do not edit. Each folder holds one case as
+hexadecimal text files for ``$readmemh``. The file formats, the cases and the
+command that regenerates them are described in the Ratline-MIMO reference
+model guide, sections Case files and Cases.
+"""
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes the Ratline-MIMO test cases")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--k", type=int, default=None, help="survivors per layer (default: package K)")
+    parser.add_argument("--output", default=CASES_DIRECTORY, help="cases folder")
+    arguments = parser.parse_args()
+    k = arguments.k or model.package_k()
+    names = arguments.names or [name for name, _, _ in CASES]
+    unknown = set(names) - {name for name, _, _ in CASES}
+    if unknown:
+        parser.error("unknown case: " + ", ".join(sorted(unknown)))
+
+    os.makedirs(arguments.output, exist_ok=True)
+    with open(os.path.join(arguments.output, "README.rst"), "w") as handle:
+        handle.write(README)
+    total = 0
+    for name, build, seed in CASES:
+        if name not in names:
+            continue
+        start = time.time()
+        rng = numpy.random.default_rng(seed)
+        stimulus, sent = build(rng)
+        model.STATS.counts.clear()
+        result = model.run(stimulus, k)
+        directory = os.path.join(arguments.output, name)
+        if os.path.isdir(directory):
+            shutil.rmtree(directory)
+        size = model.write_case(directory, stimulus, result, k)
+        total += size
+        scales = sorted({ppdu.settings.scale for ppdu in result.ppdus})
+        print("%-10s %5d beats  %5d words  %2d PPDUs  %3d errors  SCALE %-12s %7.1f kB  %5.1f s"
+              % (name, len(stimulus), len(result.expected), result.ppdu_count, result.errors,
+                 ",".join(str(scale) for scale in scales), size / 1000.0, time.time() - start))
+        rate = hard_error_rate(sent, result)
+        if rate is not None:
+            print("           hard-decision BER %.2f%%" % (100 * rate))
+        print("           events: " + ", ".join("%s %d" % item for item in sorted(model.STATS.counts.items())))
+    print("total %.1f kB" % (total / 1000.0))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
