@@ -63,7 +63,7 @@ The following checks run at every cycle of every run.
    * - Check
      - Rule
    * - Output words
-     - Every ``m_axis`` word, with its ``tuser`` and ``tlast``, equals the next line of ``expected.hex``. A word beyond the expected count, or one left missing 300 cycles after the last expected word, is an error. A mismatch prints both words and each LLR that differs.
+     - Every ``m_axis`` word, with its ``tuser`` and ``tlast``, equals the next line of ``expected.hex``. A mismatch prints both words and each LLR that differs. A missing word stops the run at the watchdog, and a word that arrives in the 300 cycles after the last expected one is an error.
    * - Stream handshake
      - Once ``m_axis_tvalid`` is high it stays high, with the same word, until the word is taken.
    * - AXI4-Lite responses
@@ -133,7 +133,7 @@ Runs
      - Both resets together in mid-traffic at their minimum lengths, with a read issued during them and a beat held from inside them, then the restart case.
      - The reset table of the interface specification
    * - ``+test=reset_sweep +cases=nss1 +seed=7``
-     - 24 resets: core, control and both, each 0 to 7 ``clk`` cycles into a register write and so at both phases of ``clk_ctrl``, each at its minimum length after 100 to 250 cycles of random traffic on every port (random PPDUs of few tones with damaged beats, random accesses, strobes and delays). In every second reset ``m_axis_tready`` is low before and during the reset. After each reset a read and, for a core reset, a beat are presented from inside it and must be taken within the bounds, the registers must hold their reset or kept values, and the counters must read 0 apart from the beat. A whole case follows the last reset.
+     - 24 resets: core, control and both, each 0 to 7 ``clk`` cycles into a register write and so at both phases of ``clk_ctrl``, each at its minimum length after 100 to 250 cycles of random traffic on every port (random PPDUs of few tones with damaged beats, random accesses, strobes and delays). In every second reset ``m_axis_tready`` is held low from the random traffic into the reset. After each reset a read and, for a core reset, a beat are presented from inside it and must be taken within the bounds, the registers must hold their reset or kept values, and the counters must read 0 apart from the beat. A whole case follows the last reset.
      - R6, R7, the minimum reset lengths of the interface specification
 
 Reset bounds
