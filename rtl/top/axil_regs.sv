@@ -27,7 +27,7 @@ module axil_regs (
   input  logic [31:0] errors,
   output logic [1:0]  cfg_nss_m1,
   output logic [7:0]  cfg_mod,
-  output logic [9:0]  cfg_scale,
+  output logic [11:0] cfg_scale,
   output logic [7:0]  cfg_tones_m4
 );
 
@@ -46,7 +46,7 @@ module axil_regs (
 
   logic        port_open;
   logic [9:0]  write_address;
-  logic [9:0]  write_data;
+  logic [11:0] write_data;
   logic [1:0]  write_strobe;
   logic        address_take;
   logic        data_take;
@@ -72,7 +72,7 @@ module axil_regs (
   logic [31:0] snapshot_errors;
 
   logic [9:0]  config_value;
-  logic [9:0]  scale_value;
+  logic [11:0] scale_value;
   logic [7:0]  tones_value;
 
   // Keep the ports closed during a core reset
@@ -86,7 +86,7 @@ module axil_regs (
 
   always_ff @(posedge clk_ctrl) begin
     if (s_axil_wready) begin
-      write_data <= s_axil_wdata[9:0];
+      write_data <= s_axil_wdata[11:0];
       write_strobe <= s_axil_wstrb[1:0];
     end
   end
@@ -125,7 +125,7 @@ module axil_regs (
   always_ff @(posedge clk_ctrl) begin
     if (!rst_n) begin
       config_value <= 10'h3FF;
-      scale_value <= 10'h040;
+      scale_value <= 12'h100;
       tones_value <= 8'hF8;
     end else if (write_fire & write_mapped) begin
       if (write_address[2:0] == INDEX_CONFIG) begin
@@ -138,7 +138,7 @@ module axil_regs (
         if (write_strobe[0])
           scale_value[7:0] <= write_data[7:0];
         if (write_strobe[1])
-          scale_value[9:8] <= write_data[9:8];
+          scale_value[11:8] <= write_data[11:8];
       end
       if (write_address[2:0] == INDEX_TONES) begin
         if (write_strobe[0])
@@ -190,7 +190,7 @@ module axil_regs (
     case (read_address[2:0])
       INDEX_ID: read_value = ID_VALUE;
       INDEX_CONFIG: read_value = {22'd0, config_value};
-      INDEX_LLR_SCALE: read_value = {22'd0, scale_value};
+      INDEX_LLR_SCALE: read_value = {20'd0, scale_value};
       INDEX_TONES: read_value = {24'd0, tones_value};
       INDEX_STATUS: read_value = {31'd0, snapshot_busy};
       INDEX_PPDUS: read_value = snapshot_ppdus;

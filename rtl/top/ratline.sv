@@ -48,7 +48,7 @@ module ratline (
   logic              in_ready;
   logic [1:0]        cfg_nss_m1;
   logic [7:0]        cfg_mod;
-  logic [9:0]        cfg_scale;
+  logic [11:0]       cfg_scale;
   logic [7:0]        cfg_tones_m4;
 
   logic [191:0]      frontend_r_data;
