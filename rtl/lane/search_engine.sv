@@ -1,0 +1,409 @@
+// K-slot search engine, one survivor per cycle
+module search_engine #(
+  parameter int K = 10,
+  parameter int NF = 6,
+  parameter int NS = 3,
+  parameter bit ROOT = 1'b0
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  // Schedule
+  input  logic                  active,
+  input  logic [3:0]            layer,
+  input  logic [3:0]            index,
+  input  logic                  load,
+
+  // Slot records for the next layer
+  input  logic [K*63-1:0]       load_head,
+  input  logic [K*63-1:0]       load_next,
+  input  logic [K*43-1:0]       load_fronts,
+  input  logic [K*18-1:0]       load_metric,
+  input  logic [K*20-1:0]       load_residual,
+  input  logic [K*NF*20-1:0]    load_fields,
+  input  logic [K*NS*4-1:0]     load_symbols,
+  input  logic [K-1:0]          load_late,
+
+  // Constants of the next layer
+  input  logic [15:0]           next_two_r,
+  input  logic [3:0]            next_top_level,
+  input  logic [15:0]           next_coupling,
+  input  logic [16:0]           next_coupling3,
+  input  logic                  next_needs_look,
+  input  logic [14:0]           next_diagonal,
+  input  logic [132:0]          next_odds,
+  input  logic [2:0]            next_kmax,
+  input  logic                  next_absent,
+
+  // Late child and path of the slot loaded last
+  input  logic [62:0]           late_child,
+  input  logic                  late_fronts_we,
+  input  logic [42:0]           late_fronts,
+  input  logic                  late_path_we,
+  input  logic [19:0]           late_residual,
+  input  logic [NF*20-1:0]      late_fields,
+  input  logic [NS*4-1:0]       late_symbols,
+
+  // Look-aheads of the first two children, from the builder
+  input  logic [K-1:0]          early_we,
+  input  logic [37:0]           early_look0,
+  input  logic [37:0]           early_look1,
+  input  logic [37:0]           early_look0_q,
+  input  logic [37:0]           early_look1_q,
+
+  // Winner of this cycle
+  output logic                  now_valid,
+  output logic [62:0]           now_head,
+
+  // Survivor, one cycle later
+  output logic                  s0_active,
+  output logic [3:0]            s0_layer,
+  output logic [3:0]            s0_index,
+  output logic                  s0_valid,
+  output logic [62:0]           s0_head,
+  output logic [37:0]           s1_look,
+  output logic                  s1_look_ok,
+  output logic [NF*20-1:0]      s1_fields,
+  output logic [NS*4-1:0]       s1_symbols
+);
+
+  logic [62:0]        head [K];
+  logic [42:0]        fronts [K];
+  logic [17:0]        metric [K];
+  logic [19:0]        residual [K];
+  logic [NF*20-1:0]   fields [K];
+  logic [NS*4-1:0]    symbols [K];
+  logic [1:0]         taken [K];
+
+  logic [K-1:0]       valid;
+  logic [K-1:0]       win;
+  logic               any;
+
+  logic [K-1:0]       forming;
+  logic               forming_late;
+
+  logic [15:0]        two_r;
+  logic [3:0]         top_level;
+  logic signed [15:0] coupling;
+  logic signed [16:0] coupling3;
+  logic               needs_look;
+  logic [14:0]        diagonal;
+  logic [132:0]       odds;
+  logic [2:0]         kmax;
+  logic               absent;
+
+  logic [42:0]        form_fronts_in;
+  logic [17:0]        form_metric_in;
+  logic [19:0]        form_residual_in;
+  logic               formed_valid;
+  logic [17:0]        formed_metric;
+  logic               formed_negative;
+  logic [3:0]         formed_magnitude;
+  logic [42:0]        formed_fronts;
+  logic [62:0]        formed_child;
+  logic [19:0]        formed_abs;
+  logic               formed_sign;
+  logic [62:0]        form_child;
+  logic [42:0]        form_fronts;
+  logic               form_fronts_we;
+
+  logic               job_valid;
+  logic [19:0]        job_magnitude;
+  logic               job_negative;
+  logic [17:0]        job_metric;
+  logic [K-1:0]       job_onehot;
+  logic               job_at_head;
+  logic [37:0]        job_look;
+  logic [37:0]        job_look_q;
+
+  logic [K-1:0]       slicer_we;
+  logic [K-1:0]       slicer_to_head;
+  logic               s0_late_slicer;
+  logic               s0_late_early;
+  logic [1:0]         s0_taken;
+  logic [62:0]        win_head;
+  logic [1:0]         win_taken;
+  logic               win_late_slicer;
+  logic               win_late_early;
+
+  // Slots
+  for (genvar j = 0; j < K; j++) begin : g_slot
+    search_slot #(
+      .NF(NF),
+      .NS(NS),
+      .LATE((ROOT && j == 0) || j >= K - 2)
+    ) u_slot (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .load(load),
+      .load_head(load_head[63*j +: 63]),
+      .load_next(load_next[63*j +: 63]),
+      .load_fronts(load_fronts[43*j +: 43]),
+      .load_metric(load_metric[18*j +: 18]),
+      .load_residual(load_residual[20*j +: 20]),
+      .load_fields(load_fields[NF*20*j +: NF*20]),
+      .load_symbols(load_symbols[NS*4*j +: NS*4]),
+      .win(win[j]),
+      .forming(forming[j]),
+      .form_child(form_child),
+      .form_fronts_we(forming[j] && form_fronts_we),
+      .form_fronts(form_fronts),
+      .path_we(forming[j] && forming_late && late_path_we),
+      .path_residual(late_residual),
+      .path_fields(late_fields),
+      .path_symbols(late_symbols),
+      .slicer_we(slicer_we[j]),
+      .slicer_to_head(slicer_to_head[j]),
+      .slicer_look(job_look),
+      .early_we(early_we[j]),
+      .early_look0(early_look0),
+      .early_look1(early_look1),
+      .head(head[j]),
+      .fronts(fronts[j]),
+      .metric(metric[j]),
+      .residual(residual[j]),
+      .fields(fields[j]),
+      .symbols(symbols[j]),
+      .taken(taken[j])
+    );
+    assign valid[j] = head[j][62];
+  end
+
+  // All-pairs compare of the head metrics, lowest index first on equal metrics
+  logic [K-1:0] no_worse [K];
+
+  always_comb begin
+    for (int i = 0; i < K; i++) begin
+      for (int j = 0; j < K; j++) begin
+        no_worse[i][j] = 1'b0;
+      end
+    end
+    for (int i = 0; i < K; i++) begin
+      for (int j = 0; j < K; j++) begin
+        if (j > i) begin
+          no_worse[i][j] = head[i][61:44] <= head[j][61:44];
+          no_worse[j][i] = !no_worse[i][j];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < K; i++) begin
+      win[i] = valid[i];
+      for (int j = 0; j < K; j++) begin
+        if (j != i) begin
+          win[i] = win[i] && (!valid[j] || no_worse[i][j]);
+        end
+      end
+    end
+  end
+
+  assign any = |win;
+
+  // Constants of the running layer
+  always_ff @(posedge clk) begin
+    if (load) begin
+      two_r <= next_two_r;
+      top_level <= next_top_level;
+      coupling <= next_coupling;
+      coupling3 <= next_coupling3;
+      needs_look <= next_needs_look;
+      diagonal <= next_diagonal;
+      odds <= next_odds;
+      kmax <= next_kmax;
+      absent <= next_absent;
+    end
+  end
+
+  // Slot whose next child is formed this cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      forming <= '0;
+      forming_late <= 1'b0;
+    end else if (load) begin
+      forming <= load_late;
+      forming_late <= 1'b1;
+    end else begin
+      forming <= active ? win : '0;
+      forming_late <= 1'b0;
+    end
+  end
+
+  // Former input from the slot being formed
+  always_comb begin
+    form_fronts_in = '0;
+    form_metric_in = '0;
+    form_residual_in = '0;
+    for (int j = 0; j < K; j++) begin
+      if (forming[j]) begin
+        form_fronts_in = form_fronts_in | fronts[j];
+        form_metric_in = form_metric_in | metric[j];
+        form_residual_in = form_residual_in | residual[j];
+      end
+    end
+  end
+
+  child_former u_former (
+    .fronts(form_fronts_in),
+    .parent_metric(form_metric_in),
+    .two_r(two_r),
+    .top_level(top_level),
+    .valid(formed_valid),
+    .metric(formed_metric),
+    .negative(formed_negative),
+    .magnitude(formed_magnitude),
+    .fronts_next(formed_fronts)
+  );
+
+  // Residual of the next layer for the new child
+  child_residual u_residual (
+    .residual(form_residual_in),
+    .negative(formed_negative),
+    .magnitude(formed_magnitude),
+    .coefficient(coupling),
+    .coefficient3(coupling3),
+    .negative2(1'b0),
+    .magnitude2(4'd0),
+    .coefficient2(16'sd0),
+    .coefficient2_3(17'sd0),
+    .result(),
+    .result_negative(formed_sign),
+    .result_abs(formed_abs)
+  );
+
+  assign formed_child = {formed_valid, formed_metric, formed_negative, formed_magnitude, 1'b0, 38'd0};
+  assign form_child = forming_late ? late_child : formed_child;
+  assign form_fronts = forming_late ? late_fronts : formed_fronts;
+  assign form_fronts_we = forming_late ? late_fronts_we : formed_valid;
+
+  // Look-ahead job for the child formed this cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_valid <= 1'b0;
+    end else begin
+      job_valid <= active && !load && !forming_late && formed_valid && needs_look && (|forming);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    job_magnitude <= formed_abs;
+    job_negative <= formed_sign;
+    job_metric <= formed_metric;
+    job_onehot <= forming;
+    job_at_head <= |(forming & win);
+  end
+
+  child_slicer u_slicer (
+    .magnitude(job_magnitude),
+    .negative(job_negative),
+    .metric(job_metric),
+    .diagonal(diagonal),
+    .odds(odds),
+    .kmax(kmax),
+    .absent(absent),
+    .look(job_look)
+  );
+
+  always_ff @(posedge clk) begin
+    job_look_q <= job_look;
+  end
+
+  // Write the look-ahead to the child it belongs to
+  always_comb begin
+    for (int j = 0; j < K; j++) begin
+      slicer_we[j] = job_valid && job_onehot[j] && !(job_at_head && win[j]);
+      slicer_to_head[j] = job_at_head || win[j];
+    end
+  end
+
+  // Winner's head, and where a look-ahead still in flight comes from.
+  // A child formed one cycle and promoted the next can win before its look-ahead
+  // is written, so the survivor takes it from the slicer's result register.
+  always_comb begin
+    win_head = '0;
+    win_taken = '0;
+    win_late_slicer = 1'b0;
+    win_late_early = 1'b0;
+    for (int j = 0; j < K; j++) begin
+      if (win[j]) begin
+        win_head = win_head | head[j];
+        win_taken = win_taken | taken[j];
+        win_late_slicer = win_late_slicer | (job_valid && job_onehot[j] && job_at_head);
+        win_late_early = win_late_early | (early_we[j] && taken[j] != 2'd2);
+      end
+    end
+  end
+
+  assign now_valid = any;
+  assign now_head = win_late_slicer ? {win_head[62:39], 1'b1, job_look} : win_head;
+
+  // Path of the survivor's parent, taken before the slots reload.
+  // The slot loaded last has its path written at the end of the first cycle, so
+  // take it from the builder when that slot wins the first cycle.
+  logic [NF*20-1:0] win_fields;
+  logic [NS*4-1:0]  win_symbols;
+
+  always_comb begin
+    win_fields = '0;
+    win_symbols = '0;
+    for (int j = 0; j < K; j++) begin
+      if (win[j] && forming[j] && forming_late) begin
+        win_fields = win_fields | late_fields;
+        win_symbols = win_symbols | late_symbols;
+      end else if (win[j]) begin
+        win_fields = win_fields | fields[j];
+        win_symbols = win_symbols | symbols[j];
+      end
+    end
+  end
+
+  // Survivor register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s0_active <= 1'b0;
+      s0_valid <= 1'b0;
+    end else begin
+      s0_active <= active;
+      s0_valid <= active && any;
+    end
+  end
+
+  logic s0_gclk;
+
+  clock_gate u_s0_gate (
+    .clk(clk),
+    .enable(active || !rst_n),
+    .test_enable(scan_en),
+    .gclk(s0_gclk)
+  );
+
+  always_ff @(posedge s0_gclk) begin
+    s0_layer <= layer;
+    s0_index <= index;
+    s0_head <= win_head;
+    s0_taken <= win_taken;
+    s0_late_slicer <= win_late_slicer;
+    s0_late_early <= win_late_early;
+    s1_fields <= win_fields;
+    s1_symbols <= win_symbols;
+  end
+
+  // Look-ahead of the survivor, late ones from their result registers
+  always_comb begin
+    s1_look = s0_head[37:0];
+    s1_look_ok = s0_head[38];
+    if (!s0_head[38]) begin
+      if (s0_late_slicer) begin
+        s1_look = job_look_q;
+        s1_look_ok = 1'b1;
+      end else if (s0_late_early) begin
+        s1_look = (s0_taken == 2'd0) ? early_look0_q : early_look1_q;
+        s1_look_ok = 1'b1;
+      end
+    end
+  end
+
+endmodule
