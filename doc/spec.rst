@@ -312,3 +312,29 @@ before use. The macros' timing rests on a typical-only view with a 10%
 derate, so figures that depend on them are estimates. The kit's simulation
 model ORs a write into the old word, so simulation uses the project's own
 model in ``sim/``.
+
+Size and the choice of K
+------------------------
+
+The lane's cells grow with ``K`` (slots, staging and survivor registers) and
+with ``K`` squared (the all-pairs comparators). At the first synthesis
+(Yosys, ASAP7 LVT at SS, flat, SRAMs as black boxes) the lane had 65,743
+cells and 15,271 flops at ``K = 10``, and 58,989 cells and 12,839 flops at
+``K = 8``. Every ``K`` from 8 to 14 therefore lies far above the estimate of
+21,000, and ``K = 8`` is the nearest to it. ``K`` is 8, which also keeps the
+lane under the synthesis bar of 63,000 cells (1.5 times its planned 42,000).
+The most area goes into the slot register sets, which hold a head and a
+next child with their look-aheads and the parent path, and into the staging
+registers that prepare the next layer's slots.
+
+At ``K = 8`` a lane takes one vector every 32 cycles, and the detector one
+every 8 cycles (135 M vectors/s at 1.08 GHz, against 72 M needed). The
+lane's latency is ``8K + 13`` cycles, 77 at ``K = 8``, within the bound of
+``8K + 40``. The rotator's one vector every 6 cycles stays faster than the
+lanes at this ``K``.
+
+The front end synthesised to 63,783 cells flat (2.8 times the estimate of
+23,000), of which the ten pipelined CORDIC units take about 41,000: the QR
+runs six units for one tone every 12 cycles and the rotator four units for
+one vector every 6 cycles. The top has 4,674 cells of its own, about half of
+its estimate of 9,000.

@@ -2,7 +2,7 @@
 package ratline_pkg;
 
   // Survivors per layer
-  localparam int K = 10;
+  localparam int K = 8;
 
   // Modulation codes of CONFIG.MOD
   localparam logic [1:0] MOD_QPSK = 2'd0;
