@@ -20,8 +20,11 @@ the files' dates. Each stage keeps a hash of its inputs in
 
    * - Target
      - What it does
-   * - ``make lane-synth``, ``lane-floorplan``, ``lane-place``
-     - One stage of the lane. The same targets exist for ``frontend``.
+   * - ``make lane-synth``, ``lane-floorplan``, ``lane-gplace``,
+       ``lane-place``
+     - One stage of the lane: synthesis, floorplan, global placement with
+       scan stitching, then repair and detailed placement. The same targets
+       exist for ``frontend`` and ``ratline``.
    * - ``make lane``
      - The lane through detailed placement, then its report, its checks and
        a picture (``build/lane/lane_place.png``)
@@ -40,8 +43,19 @@ Results are in ``build/LEVEL/results/asap7/LEVEL/base``: ``1_2_yosys.v``
 ``build/LEVEL/logs``. ``NUM_CORES`` (default 6) sets the threads of every
 tool. The picture needs ``xvfb-run`` (Debian package ``xvfb``).
 
-Routing, the abstracts of the partitions, the top's flow and the sign-off
-targets are not implemented yet, and their targets say so.
+Settings given on make's command line reach the flow and join every
+stage's key, so a changed setting reruns the stages. Two of them bound the
+repair effort while the RTL is far from its clock: ``TNS_END_PERCENT``
+(share of failing endpoints repaired, default 100) and
+``RATLINE_REPAIR_ITERATIONS`` (a cap on the placement repair's
+iterations), for example::
+
+    make lane-place TNS_END_PERCENT=10 RATLINE_REPAIR_ITERATIONS=600
+
+``make LEVEL-abstract`` writes a placed partition's abstract for the top
+(``build/LEVEL/abstract``), and ``make ratline`` runs the top through
+placement on those abstracts. Routing and the sign-off targets are not
+implemented yet, and their targets say so.
 
 Constraints
 -----------
@@ -270,15 +284,46 @@ One supply pair, ``VDD`` and ``VSS``.
      - 
    * - M7
      - 
-     - 0.544 um straps over the whole die, landing on the partitions' M6
-       (cuts at 0.078 um pitch)
+     - 0.544 um straps at 10.8 um pitch over the whole die, landing on the
+       partitions' M6 straps (V6 cuts at 0.34 by 0.08 um pitch, for the
+       deck's cut spacing)
    * - M8, M9
      - 
-     - a 1.6 um mesh (cuts at 0.114 um pitch), fed from the bumps
+     - a 1.6 um mesh at 21.6 um pitch (V8 cuts at 0.114 um pitch), fed from
+       the bumps
 
 The SRAMs' M4 rails meet the M5 straps through a macro grid. The static drop
 is split as the limits files give it: 1% inside each partition and 2% at the
 top, 3% in all, which leaves 2% of the 5% budget for the package.
+
+The top
+~~~~~~~
+
+The top's outline follows from the partitions' abstracts. From west to
+east it holds a 5 um strip for the port buffers, the front end, the 20 um
+spine, two lane columns and the 12 um merge strip, with an 8 um channel
+between each pair of neighbours. Lanes 0 and 1 form the north row and
+lanes 2 and 3 the south row, one band pitch (5.76 um) apart, and the front
+end is centred beside them. Every partition stands in R0 with its origin
+on a multiple of 5.76 um, so that the bands of all partitions line up with
+each other and with the top's M6 tracks. With the planned partitions this
+gives about 430 x 236 um.
+
+The ``s_axis`` pins are on the west edge on M6, facing the front end. The
+``s_axil`` pins, the clocks, the resets and the scan ports are on the north
+edge on M7, above the spine. The ``m_axis`` pins are on the east edge on
+M6, facing the merge strip.
+
+Abstracts
+~~~~~~~~~
+
+A partition's abstract is written from its placed database, one corner a
+session with only that corner's libraries loaded, so that each view keeps
+its own clock-to-output. The timing views come from the flow SDC with no
+driver on the clock, since the model would count the driver into every
+arc (the func SDC drops it when ``::views_undriven_clock`` is set). The
+LEF obstructs M1 to M5 over the whole block, and M6 everywhere but the
+bands and the M6 supply straps, which are the block's supply pins.
 
 Scan
 ----
@@ -295,6 +340,15 @@ stripe is walked from west to east in 2 um columns of alternating
 direction, so that ``scan_in`` (west) feeds a chain's head and ``scan_out``
 (east) takes its tail. Each end gets its own buffer at the pin, and the tie
 cell that held ``scan_out`` low in the RTL is removed.
+
+At the top, each chain runs from ``scan_in`` through a share of the top's
+own flops into the front end's ``scan_in``. The RTL already threads the
+partitions' chains from the front end through lanes 0 to 3 to the top's
+``scan_out``. The ``clk_ctrl`` flops head chain 7, followed by a lockup
+latch (``DLLx1``, open while ``clk_ctrl`` is low), so that the first
+``clk`` flop after them never sees its data change at the shared edge.
+The top's core flops are shared by height, chain 7 taking the northmost so
+that all chains come out about as long.
 
 Placement
 ---------

@@ -1,0 +1,126 @@
+# Ratline-MIMO implementation flow
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 6
+BUILD := $(CURDIR)/build
+STAGE := $(CURDIR)/scripts/stage.sh
+OPENROAD := openroad -threads $(NUM_CORES) -no_init -exit
+
+# The platform's list, plus DFFHQx4, which has no scan twin
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Synthesis maps to LVT alone, and the repairs swap to SLVT where needed
+SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+
+LANE_RTL ?= $(sort $(wildcard rtl/lane/*.sv))
+FRONTEND_RTL ?= $(sort $(wildcard rtl/frontend/*.sv))
+COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
+
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+stamp = $(BUILD)/$(1)/stamps/$(2).key
+orfs = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) RATLINE_BUILD=$(BUILD) NUM_CORES=$(NUM_CORES)
+
+# Command-line settings reach the flow through make, and join each stage's key
+overrides = \# $(MAKEOVERRIDES)
+
+# Stage inputs
+lane_rtl := $(COMMON_RTL) $(LANE_RTL)
+frontend_rtl := $(COMMON_RTL) $(FRONTEND_RTL)
+config_inputs = flow/$(1)/config.mk flow/common/asap7.mk
+sdc_inputs = constraints/$(1)_flow.sdc constraints/$(1)_func.sdc /opt/signoff/sdc.tcl
+partition_floorplan := $(addprefix flow/common/,outline.tcl bands.tcl pins.tcl scan_swap.tcl pdn_partition.tcl band_blockages.tcl)
+lane_floorplan := $(partition_floorplan) flow/lane/pins.tcl flow/lane/macros.tcl
+frontend_floorplan := $(partition_floorplan) flow/frontend/pins.tcl flow/frontend/macros.tcl
+ratline_floorplan := $(addprefix flow/common/,bands.tcl pins.tcl scan_swap.tcl) $(addprefix flow/ratline/,outline.tcl pins.tcl macros.tcl pdn.tcl)
+lane_stitch := flow/common/scan_stitch.tcl
+frontend_stitch := flow/common/scan_stitch.tcl
+ratline_stitch := flow/ratline/scan_stitch.tcl
+
+# The top reads the partitions' abstracts
+ratline_rtl := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv))
+ratline_blocks := $(foreach part,lane frontend,$(addprefix $(BUILD)/$(part)/abstract/$(part),.lef _slow.lib _fast.lib))
+
+.PHONY: help lane frontend ratline ci-flow early signoff route gds
+help:
+	@echo "Targets:"
+	@echo "  LEVEL-synth LEVEL-floorplan              one stage of lane, frontend or ratline"
+	@echo "  LEVEL-gplace LEVEL-place                  global placement, then repair and detailed placement"
+	@echo "  LEVEL                                     through placement, with report, checks and picture"
+	@echo "  LEVEL-abstract                            LEF and slow and fast Liberty of the placed partition"
+	@echo "  ci-flow                                   the lane through global placement, with its checks"
+	@echo "  early                                     signoff's early checks at every level"
+
+# Constraint checks in every mode, then the floorplan checks, on one database
+checks = failed=0; \
+	for mode in func shift flow; do \
+	  RATLINE_ROOT=$(CURDIR) RATLINE_BUILD=$(BUILD) RATLINE_LEVEL=$(1) RATLINE_DB=$(2) RATLINE_MODE=$$mode \
+	    $(OPENROAD) scripts/check_constraints.tcl > $(BUILD)/$(1)/$(3)_constraints_$$mode.txt 2>&1 || failed=1; \
+	  grep -E 'PASS|FAIL|^Checking' $(BUILD)/$(1)/$(3)_constraints_$$mode.txt; \
+	done; \
+	RATLINE_ROOT=$(CURDIR) RATLINE_BUILD=$(BUILD) RATLINE_LEVEL=$(1) RATLINE_DB=$(2) \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/$(1)/$(3)_floorplan.txt 2>&1 || failed=1; \
+	grep -E 'PASS|FAIL|^Checking' $(BUILD)/$(1)/$(3)_floorplan.txt; \
+	exit $$failed
+
+# Per-level stages, each rerun only when its inputs' contents change
+define level_rules
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-gplace $(1)-report $(1)-check $(1)-image $(1)-abstract
+$(1)-synth: $(if $(filter ratline,$(1)),lane-abstract frontend-abstract)
+	$(STAGE) $(call stamp,$(1),synth) "$(call orfs,$(1)) 'DONT_USE_CELLS=$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth $(overrides)" -- \
+	  $(call config_inputs,$(1)) $(call sdc_inputs,$(1)) $($(1)_rtl) $($(1)_blocks)
+
+$(1)-floorplan: $(1)-synth
+	$(STAGE) $(call stamp,$(1),floorplan) "$(call orfs,$(1)) 'DONT_USE_CELLS=$(DONT_USE)' do-floorplan $(overrides)" -- \
+	  $(call stamp,$(1),synth) $(call config_inputs,$(1)) $($(1)_floorplan)
+
+$(1)-gplace: $(1)-floorplan
+	$(STAGE) $(call stamp,$(1),gplace) "$(call orfs,$(1)) 'DONT_USE_CELLS=$(DONT_USE)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp $(overrides)" -- \
+	  $(call stamp,$(1),floorplan) $(call config_inputs,$(1)) $($(1)_stitch)
+
+$(1)-place: $(1)-gplace
+	$(STAGE) $(call stamp,$(1),place) "$(call orfs,$(1)) 'DONT_USE_CELLS=$(DONT_USE)' do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc $(overrides)" -- \
+	  $(call stamp,$(1),gplace) $(call config_inputs,$(1)) flow/common/place_repair.tcl
+
+$(1)-report: $(1)-place
+	RATLINE_ROOT=$(CURDIR) RATLINE_BUILD=$(BUILD) RATLINE_LEVEL=$(1) RATLINE_DB=$(call results,$(1))/3_place.odb \
+	  $(OPENROAD) scripts/report_place.tcl 2>&1 | tee $(BUILD)/$(1)/place_report.txt
+
+$(1)-check: $(1)-place
+	$$(call checks,$(1),$(call results,$(1))/3_place.odb,check)
+
+$(1)-image: $(1)-place
+	RATLINE_DB=$(call results,$(1))/3_place.odb RATLINE_IMAGE=$(BUILD)/$(1)/$(1)_place.png \
+	  xvfb-run -a openroad -no_init -exit scripts/save_image.tcl
+
+$(1)-abstract: $(1)-place
+	$(STAGE) $(call stamp,$(1),abstract) "mkdir -p $(BUILD)/$(1)/abstract && \
+	  for corner in slow fast; do \
+	    RATLINE_ROOT=$(CURDIR) RATLINE_LEVEL=$(1) RATLINE_CORNER=\$$$$corner RATLINE_DB=$(call results,$(1))/3_place.odb \
+	    RATLINE_ABSTRACT_DIR=$(BUILD)/$(1)/abstract $(OPENROAD) flow/common/abstract.tcl > $(BUILD)/$(1)/abstract/\$$$$corner.log 2>&1 || exit 1; \
+	  done" -- \
+	  $(call stamp,$(1),place) flow/common/abstract.tcl flow/common/bands.tcl $(call sdc_inputs,$(1))
+
+$(1): $(1)-place $(1)-report $(1)-check $(1)-image
+endef
+SHELL := /bin/bash
+$(foreach level,lane frontend ratline,$(eval $(call level_rules,$(level))))
+
+# CI: the lane through global placement, held to its constraints and floorplan
+ci-flow: lane-gplace
+	$(call checks,lane,$(call results,lane)/3_3_place_gp.odb,ci)
+
+# Signoff's early checks: the placed database where there is one, else the netlist
+early:
+	@failed=0; \
+	for level in lane frontend ratline; do \
+	  input=$$(ls $(BUILD)/$$level/results/asap7/$$level/base/3_place.odb $(BUILD)/$$level/results/asap7/$$level/base/1_2_yosys.v 2>/dev/null | head -1); \
+	  if [ -z "$$input" ]; then echo "early: $$level has no netlist yet"; failed=1; continue; fi; \
+	  echo "early: $$level from $$input"; \
+	  signoff run signoff/$$level.toml --early $$input || failed=1; \
+	done; \
+	exit $$failed
+
+route gds signoff:
+	@echo "$@: not implemented yet; the flow ends at placement"; exit 1
+
+include ci.mk

@@ -1,0 +1,43 @@
+# Top level, scan shift
+source /opt/signoff/sdc.tcl
+
+# Both clocks at the tester's 100 MHz, in phase
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name clk_ctrl -period 10000 [get_ports clk_ctrl]
+set_clock_uncertainty -setup 25 [get_clocks {clk clk_ctrl}]
+set_clock_uncertainty -hold 8 [get_clocks {clk clk_ctrl}]
+
+# Hold scan enable high while shifting
+set_case_analysis 1 [get_ports scan_en]
+
+# Drive and load at the pins
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Every port at 3 ns, from the mean clock arrival
+set core [at_mean_arrival clk]
+set control [at_mean_arrival clk_ctrl]
+set core_inputs [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid m_axis_tready scan_en scan_in[*]}]
+set core_outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tuser m_axis_tlast m_axis_tvalid scan_out[*]}]
+set axil_inputs [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready}]
+set axil_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid}]
+set_input_delay {*}$core -max 3000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 3000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+set_input_delay {*}$control -max 3000 $axil_inputs
+set_input_delay {*}$control -min 0 $axil_inputs
+set_output_delay {*}$control -max 3000 $axil_outputs
+set_output_delay {*}$control -min 0 $axil_outputs
+
+# Bound the asynchronous resets into their synchronisers' first stages
+set_max_delay 925 -ignore_clock_latency -from [get_ports {rst_n rst_ctrl_n}]
+
+# Drop their hold checks, since the synchronisers settle any arrival
+set_false_path -hold -from [get_ports {rst_n rst_ctrl_n}]

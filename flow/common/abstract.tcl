@@ -1,0 +1,91 @@
+# Abstract of a placed partition: LEF and one corner's Liberty
+#
+# Run in a session of its own for each corner, with only that corner's
+# libraries loaded, so that each view keeps its own clock-to-output.
+
+set level $::env(RATLINE_LEVEL)
+set corner $::env(RATLINE_CORNER)
+set out $::env(RATLINE_ABSTRACT_DIR)
+set platform /opt/orfs/flow/platforms/asap7
+source $platform/liberty_suppressions.tcl
+
+# Load one corner
+set tag [dict get {slow SS fast FF} $corner]
+set dir $platform/lib/NLDM
+foreach flavour {LVT SLVT} {
+  foreach family {AO INVBUF OA SIMPLE SEQ} {
+    foreach file [glob $dir/asap7sc7p5t_${family}_${flavour}_${tag}_nldm_*.lib*] {
+      read_liberty $file
+    }
+  }
+}
+foreach file [glob $dir/fakeram_256x*.lib] {
+  read_liberty $file
+}
+read_db $::env(RATLINE_DB)
+source $platform/setRC.tcl
+
+# Time the views without a driver on the clock, which the model would
+# otherwise count into every arc
+set ::views_undriven_clock 1
+read_sdc $::env(RATLINE_ROOT)/constraints/${level}_flow.sdc
+estimate_parasitics -placement
+write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
+puts "Wrote $out/${level}_$corner.lib"
+
+# The LEF once, from the slow session
+if {$corner ne "slow"} { exit }
+source $::env(RATLINE_ROOT)/flow/common/bands.tcl
+write_abstract_lef -bloat_occupied_layers $out/${level}_raw.lef
+
+# Obstruct M1 to M5 over the whole die, and M6 everywhere but the bands
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set width [expr {[$die dx] / $dbu}]
+set height [expr {[$die dy] / $dbu}]
+set obstruction "  OBS\n"
+foreach layer {M1 M2 M3 M4 M5} {
+  append obstruction "    LAYER $layer ;\n      RECT 0 0 $width $height ;\n"
+}
+
+# Leave the bands and the M6 supply straps (the partition's pins) open
+set m6 [[ord::get_db_tech] findLayer M6]
+set open {}
+foreach band [band_boxes] {
+  lappend open $band
+}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m6} {
+        lappend open [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+}
+append obstruction "    LAYER M6 ;\n"
+set low 0
+foreach gap [lsort -integer -index 0 $open] {
+  lassign $gap gap_low gap_high
+  if {$gap_low > $low} {
+    append obstruction "      RECT 0 [expr {$low / $dbu}] $width [expr {$gap_low / $dbu}] ;\n"
+  }
+  set low [expr {max($low, $gap_high)}]
+}
+if {$low < [$die yMax]} {
+  append obstruction "      RECT 0 [expr {$low / $dbu}] $width $height ;\n"
+}
+append obstruction "  END\n"
+
+set handle [open $out/${level}_raw.lef]
+set text [read $handle]
+close $handle
+if {![regsub {  OBS\n.*?  END\n(END \S+\n)} $text "$obstruction\\1" text]} {
+  error "no OBS section in the abstract"
+}
+set handle [open $out/$level.lef w]
+puts -nonewline $handle $text
+close $handle
+file delete $out/${level}_raw.lef
+puts "Wrote $out/$level.lef with [llength [band_boxes]] M6 bands open"

@@ -1,0 +1,30 @@
+# Lane partition
+export RATLINE_ROOT ?= $(realpath $(dir $(DESIGN_CONFIG))/../..)
+export RATLINE_LEVEL = lane
+
+export PLATFORM = asap7
+export DESIGN_NAME = lane
+export DESIGN_NICKNAME = lane
+
+# Sources
+LANE_RTL ?= $(sort $(wildcard $(RATLINE_ROOT)/rtl/lane/*.sv))
+export VERILOG_FILES = $(RATLINE_ROOT)/rtl/common/ratline_pkg.sv \
+                       $(RATLINE_ROOT)/rtl/common/clock_gate.sv \
+                       $(RATLINE_ROOT)/rtl/common/reset_sync.sv \
+                       $(RATLINE_ROOT)/rtl/common/sram_256x128.sv \
+                       $(RATLINE_ROOT)/rtl/common/sram_256x64.sv \
+                       $(LANE_RTL)
+export SDC_FILE = $(RATLINE_ROOT)/constraints/lane_flow.sdc
+
+# SRAM views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+include $(RATLINE_ROOT)/flow/common/asap7.mk
+
+# Floorplan
+export FLOOR_UTILIZATION = 48
+export FLOOR_ASPECT = 1.0
+export MACRO_COLUMN = 0.30

@@ -1,0 +1,44 @@
+# Top level
+export RATLINE_ROOT ?= $(realpath $(dir $(DESIGN_CONFIG))/../..)
+export RATLINE_LEVEL = ratline
+RATLINE_BUILD ?= $(RATLINE_ROOT)/build
+
+export PLATFORM = asap7
+export DESIGN_NAME = ratline
+export DESIGN_NICKNAME = ratline
+
+# Sources; the partitions come in as blocks
+export VERILOG_FILES = $(RATLINE_ROOT)/rtl/common/ratline_pkg.sv \
+                       $(RATLINE_ROOT)/rtl/common/clock_gate.sv \
+                       $(RATLINE_ROOT)/rtl/common/reset_sync.sv \
+                       $(sort $(wildcard $(RATLINE_ROOT)/rtl/top/*.sv))
+export SDC_FILE = $(RATLINE_ROOT)/constraints/ratline_flow.sdc
+
+# Abstracts of the placed partitions
+PARTITIONS = lane frontend
+export ADDITIONAL_LEFS = $(foreach part,$(PARTITIONS),$(RATLINE_BUILD)/$(part)/abstract/$(part).lef)
+export ADDITIONAL_LIBS = $(foreach part,$(PARTITIONS),$(RATLINE_BUILD)/$(part)/abstract/$(part)_slow.lib)
+
+include $(RATLINE_ROOT)/flow/common/asap7.mk
+
+# Each corner with its own views of the partitions
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach part,$(PARTITIONS),$(RATLINE_BUILD)/$(part)/abstract/$(part)_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach part,$(PARTITIONS),$(RATLINE_BUILD)/$(part)/abstract/$(part)_fast.lib)
+
+# Floorplan from the partitions' outlines
+export PRE_FLOORPLAN_TCL = $(RATLINE_ROOT)/flow/ratline/outline.tcl
+export PDN_TCL = $(RATLINE_ROOT)/flow/ratline/pdn.tcl
+export POST_PDN_TCL =
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TOP_STRIP = 5
+export TOP_SPINE = 20
+export TOP_MERGE = 12
+export TOP_CHANNEL = 8
+
+# The top routes up to M7; M8 and M9 carry power only
+export MAX_ROUTING_LAYER = M7
+
+# Scan through the top's own flops, then the partitions
+export POST_GLOBAL_PLACE_TCL = $(RATLINE_ROOT)/flow/ratline/scan_stitch.tcl

@@ -1,0 +1,131 @@
+# Top scan chains: the top's own flops, then the partitions
+
+# Each chain runs from scan_in through the top's flops into the front end,
+# whose chain the RTL already threads through lanes 0 to 3 to scan_out.
+# The clk_ctrl flops head chain 7, followed by a lockup latch.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chains $::env(SCAN_CHAINS)
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
+
+# Return the clock port that reaches a pin through buffers and clock gates
+proc clock_root {net} {
+  while 1 {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set iterm [$inst findITerm $input]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return "" }
+    set net [$iterm getNet]
+  }
+}
+
+# Sort the scan flops by domain, with their centres
+set core {}
+set control {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  set entry [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {[clock_root [[$inst findITerm CLK] getNet]] eq "clk_ctrl"} {
+    lappend control $entry
+  } else {
+    lappend core $entry
+  }
+}
+
+# Order flops west to east in 2 um columns of alternating direction
+proc walk {entries} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set keyed {}
+  foreach entry $entries {
+    lassign $entry inst x y
+    set slot [expr {$x / (2 * $dbu)}]
+    lappend keyed [list $inst $slot [expr {$slot % 2 == 0 ? $y : -$y}]]
+  }
+  return [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $entry 0}]
+}
+
+# Share the core flops by height: chain 7, the northmost, tops up the
+# control flops to an even length
+set total [expr {[llength $core] + [llength $control]}]
+set share [expr {($total + $chains - 1) / $chains}]
+set last_share [expr {max(0, min([llength $core], $share - [llength $control]))}]
+set by_height [lsort -integer -index 2 $core]
+set rest [expr {[llength $core] - $last_share}]
+set orders {}
+for {set chain 0} {$chain < $chains - 1} {incr chain} {
+  set first [expr {$chain * $rest / ($chains - 1)}]
+  set last [expr {($chain + 1) * $rest / ($chains - 1) - 1}]
+  lappend orders [walk [lrange $by_height $first $last]]
+}
+lappend orders [walk [lrange $by_height $rest end]]
+
+# Return the net on a flop's output, creating one if it has none
+proc output_net {flop} {
+  set iterm [$flop findITerm QN]
+  if {[$iterm getNet] eq "NULL"} {
+    $iterm connect [odb::dbNet_create [ord::get_db_block] scan_q_[$flop getId]]
+  }
+  return [$iterm getNet]
+}
+
+# Place a new cell at a port
+proc at_port {inst bterm} {
+  set box [$bterm getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+}
+
+set frontend ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "frontend"} { set frontend $inst }
+}
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set order [lindex $orders $chain]
+
+  # Feed the head from its own buffer at scan_in
+  set in_port [$block findBTerm "scan_in\[$chain\]"]
+  set in_buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
+  at_port $in_buffer $in_port
+  [$in_buffer findITerm A] connect [$in_port getNet]
+  set feed [odb::dbNet_create $block scan_in_chain_$chain]
+  [$in_buffer findITerm Y] connect $feed
+
+  # Control flops and the lockup latch first in the last chain
+  if {$chain == $chains - 1 && [llength $control]} {
+    foreach flop [walk $control] {
+      [$flop findITerm SI] connect $feed
+      set feed [output_net $flop]
+      puts -nonewline $report "[$flop getName] "
+    }
+    set latch [odb::dbInst_create $block $latch_master scan_lockup_$chain]
+    set box [$flop getBBox]
+    $latch setLocation [$box xMin] [$box yMin]
+    $latch setPlacementStatus PLACED
+    [$latch findITerm D] connect $feed
+    [$latch findITerm CLK] connect [[$block findBTerm clk_ctrl] getNet]
+    set feed [odb::dbNet_create $block scan_lockup_q_$chain]
+    [$latch findITerm Q] connect $feed
+    puts -nonewline $report "[$latch getName] "
+  }
+
+  foreach flop $order {
+    [$flop findITerm SI] connect $feed
+    set feed [output_net $flop]
+    puts -nonewline $report "[$flop getName] "
+  }
+
+  # Hand the chain to the front end
+  [$frontend findITerm "scan_in\[$chain\]"] connect $feed
+  puts $report ""
+  puts "Scan chain $chain: [llength $order] core flops[expr {$chain == $chains - 1 ? ", [llength $control] control flops and a lockup latch" : ""}]"
+}
+close $report
+
+# Tie the supplies of the new cells
+global_connect
