@@ -3,8 +3,36 @@
 # The control clock rises on every second core edge
 related_clocks = [["clk", "clk_ctrl"]]
 
+# Placed database until the flow reaches routing
 [files]
 synth = "build/ratline/results/asap7/ratline/base/1_2_yosys.v"
+odb = "build/ratline/results/asap7/ratline/base/3_place.odb"
+
+# Partitions, from the abstracts of their placed databases
+[[macro]]
+name = "lane"
+lef = "build/lane/abstract/lane.lef"
+lib = { slow = "build/lane/abstract/lane_slow.lib", typical = "build/lane/abstract/lane_typical.lib", fast = "build/lane/abstract/lane_fast.lib" }
+
+[[macro]]
+name = "frontend"
+lef = "build/frontend/abstract/frontend.lef"
+lib = { slow = "build/frontend/abstract/frontend_slow.lib", typical = "build/frontend/abstract/frontend_typical.lib", fast = "build/frontend/abstract/frontend_fast.lib" }
+
+# Kit SRAMs inside the partitions, simulated by the project's model
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+# The lockup latch after the control flops of chain 7
+[[allow]]
+what = "latch"
+names = ["scan_lockup_7"]
+reason = "holds the last control flop's scan data through the shared clock edge into the core flops of chain 7"
 
 [[mode]]
 name = "func"

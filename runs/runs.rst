@@ -1,0 +1,120 @@
+Run records
+===========
+
+Each row is a run that decided something. Timing is at SS 0.63 V 100 C with
+5% derates, 25 ps setup uncertainty and ideal clocks (no clock tree yet), as
+the flow's placement report gives it. No level has been routed, so overflow
+and DRC counts do not exist yet. Figures that depend on the SRAMs rest on the
+kit's typical-only fakeram view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps), SS / FF
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Cells
+   * - ``frontend_place``
+     - detailed placement
+     - +45.4
+     - 0
+     - +11.0 / -13.9
+     - not routed
+     - not run
+     - 9,526 and 11,236 of macros
+     - 62,263
+   * - ``lane_place``
+     - detailed placement
+     - -324.7
+     - -1,365
+     - +11.0 / -0.6
+     - not routed
+     - not run
+     - 12,509 and 2,107 of macros
+     - 89,060
+   * - top (``ratline``)
+     - not placed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
+Front end placement (frontend_place)
+------------------------------------
+
+``make frontend`` placed the front end at K = 8 on a 164.59 x 247.68 um die
+(3:2) at 52.1% utilisation, with the eight SRAMs in rows along the north and
+south edges, flipped in pairs so that two pin edges share a channel. Setup
+met with 45.4 ps to spare after repair with a 46 ps margin, so the front end
+sits at the B0 margin before the clock tree. SLVT is 3.7% of cells. The fast
+corner shows -13.9 ps of hold on the vector buffer's SRAM inputs, which is
+expected before the tree and hold repair. The die is larger than the plan's
+137 x 206 um because the front end synthesised to 63,783 cells against the
+estimate of 23,000. Report excerpt: ``frontend_place/place_report.txt``,
+floorplan checks: ``frontend_place/check_floorplan.txt`` (all pass), picture:
+``frontend_place/frontend_place.png``.
+
+Lane placement (lane_place)
+---------------------------
+
+``make lane`` placed the lane at K = 8 on a 168.91 x 167.04 um die, with its
+two SRAMs on the north side and the wide-bus pins in the M6 bands. Repair
+could not converge::
+
+    slow  setup WNS   -324.7 ps  TNS -1365447.4 ps  hold WNS     11.0 ps
+    u_engine_b.g_slot[6].u_slot.head_child[6]$_SDFF_PN0_/D ... -324.70 (VIOLATED)
+
+The worst paths run from an engine's winner flags through the shared child
+former and look-ahead slicer into the slot registers. In this library a
+20-bit add takes about 340 ps and a compare about 270 ps, and those stages
+hold two carry chains more than a 925 ps cycle allows. The selection loop
+itself closed with margin in the unplaced repair (+140 ps). The fix is an RTL
+change: a third queued child per slot, so that forming a child and slicing
+its look-ahead each get a cycle of their own. The repair also grew the lane
+from 76,236 synthesised cells to 89,060, which took utilisation to 53.2% and
+failed the floorplan check (48% +- 3); the check's other items pass
+(``lane_place/check_floorplan.txt``). The run took about 35 minutes, 19 of
+them in repair.
+
+K from the counted cells
+------------------------
+
+The first synthesis of the lane (Yosys, flat, LVT at SS) gave 65,743 cells
+at K = 10 and 58,989 at K = 8. Every K from 8 to 14 is far above the
+estimate of 21,000, so K = 8, the nearest, was chosen. The benches then gave
+``bench_vector_cycles`` 8 (ratio to K of 1.0) and ``bench_lane_latency`` 78
+(bound 104). The flow's own synthesis, with scan-ready flops and its
+buffering, gives 69,550 logic cells, over the 63,000 bar of signoff's size
+check; that miss is listed in the pending file.
+
+Fixed-point floor at 256-QAM
+----------------------------
+
+The reference model's fixed-point test showed the first R-word scaling
+holding 4-stream 256-QAM at a bit error rate of 1.77% at 40 dB, because a
+scaled 256-QAM diagonal kept only 5 to 25 levels of its 12 bits. Raising
+each column by ``2^e`` and searching in fine units brought it to 0.094% at
+40 dB, with seven micro-rotations costing 0.18 dB at 5% BER
+(``python3 model/test_model.py``).
+
+Mutants
+-------
+
+``signoff run signoff/NAME.toml --only mutants -j 5``: the lane caught
+enough with 8 survivors (318 s), the front end with 4 (208 s). The top
+caught 25 of 30 in the draw over all modules at K = 8 (904 s), one short of
+the bar. Four of its five survivors were traced by reading the RTL against
+the specification and cannot change an output (a lane constant that no
+engine reads, rotator tags that a reset of legal length always empties, equal
+slicer constants for layers 7 and 8, a compare that is equal for every
+permutation), but the tool did not prove them. The fifth, the lane's R-memory
+write meeting a vector read, is not reached by any top-level run; a directed
+stall run that aimed at it did not catch it and was not kept.
