@@ -40,7 +40,9 @@
   "model": "model/ratline_model.py",
   "macros": [
     {"name": "fakeram_256x128", "model": ["sim/fakeram_256x128.v"]},
-    {"name": "fakeram_256x64", "model": ["sim/fakeram_256x64.v"]}
+    {"name": "fakeram_256x64", "model": ["sim/fakeram_256x64.v"]},
+    {"name": "frontend"},
+    {"name": "lane"}
   ],
   "platform": "asap7",
   "flow": {

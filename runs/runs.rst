@@ -108,8 +108,13 @@ each column by ``2^e`` and searching in fine units brought it to 0.094% at
 Mutants
 -------
 
-``signoff run signoff/NAME.toml --only mutants -j 5``: the lane caught
-enough with 8 survivors (318 s), the front end with 4 (208 s). The top
+``signoff run signoff/NAME.toml --only mutants -j 5``: at K = 10 the lane
+caught enough with 8 survivors (318 s) and the front end with 4 (208 s). At
+K = 8, in a trial of the CI run from a clean clone, the front end still
+passed (288 s), but the lane caught 25 of 30 in the draw over all modules,
+one short of the bar; its survivors are engine B's absent-layer flag, a
+metric bit of one slot, two residual bits of engine A's builder and the
+repair unit's sign. The top
 caught 25 of 30 in the draw over all modules at K = 8 (904 s), one short of
 the bar. Four of its five survivors were traced by reading the RTL against
 the specification and cannot change an output (a lane constant that no
