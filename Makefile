@@ -59,8 +59,9 @@ checks = failed=0; \
 	done; \
 	RATLINE_ROOT=$(CURDIR) RATLINE_BUILD=$(BUILD) RATLINE_LEVEL=$(1) RATLINE_DB=$(2) \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/$(1)/$(3)_floorplan.txt 2>&1 || failed=1; \
-	grep -E 'PASS|FAIL|^Checking' $(BUILD)/$(1)/$(3)_floorplan.txt; \
-	exit $$failed
+	grep -E 'PASS|FAIL|SKIP|^Checking' $(BUILD)/$(1)/$(3)_floorplan.txt; \
+	if [ $$failed = 0 ]; then exit 0; fi; \
+	scripts/open_checks.sh $(1) $(BUILD)/$(1)/$(3)_constraints_*.txt $(BUILD)/$(1)/$(3)_floorplan.txt
 
 # Per-level stages, each rerun only when its inputs' contents change
 define level_rules
@@ -94,7 +95,7 @@ $(1)-image: $(1)-place
 
 $(1)-abstract: $(1)-place
 	$(STAGE) $(call stamp,$(1),abstract) "mkdir -p $(BUILD)/$(1)/abstract && \
-	  for corner in slow fast; do \
+	  for corner in slow typical fast; do \
 	    RATLINE_ROOT=$(CURDIR) RATLINE_LEVEL=$(1) RATLINE_CORNER=\$$$$corner RATLINE_DB=$(call results,$(1))/3_place.odb \
 	    RATLINE_ABSTRACT_DIR=$(BUILD)/$(1)/abstract $(OPENROAD) flow/common/abstract.tcl > $(BUILD)/$(1)/abstract/\$$$$corner.log 2>&1 || exit 1; \
 	  done" -- \

@@ -75,7 +75,9 @@ Each level has two sign-off modes and one flow file, all in ps and fF.
        at 3 ns
    * - ``constraints/LEVEL_flow.sdc``
      - The functional file with ``scan_en`` released, so that the flow sees
-       the shift paths and repairs their hold
+       the shift paths and repairs their hold. Paths from ``scan_en`` get ten
+       core periods for setup, since it changes only while shifting at
+       10 ns, where sign-off times it.
 
 Every mode has 25 ps of setup and 8 ps of hold uncertainty, derates of 5%
 early and late on cell and net delays, and 10% on the SRAMs, whose views
@@ -84,7 +86,10 @@ are typical only. Inputs are driven by a ``BUFx4`` and outputs carry
 registers (``at_mean_arrival``), so that it stays right once the tree is
 built. Before the tree it is simply ``-clock clk``.
 
-The top's budgets come from the specification.
+The top's budgets come from the specification. The partitions' budgets,
+derived in the next section, are also given to sign-off as the partitions'
+``[[timing.port]]`` entries (inputs and outputs at 555 ps in functional
+mode and 3 ns in shift, ``BUFx4`` drivers, 10 fF loads).
 
 .. list-table::
    :header-rows: 1
@@ -281,7 +286,8 @@ One supply pair, ``VDD`` and ``VSS``.
    * - M6
      - a 0.288 um pair every 5.76 um, midway between two bands; these are
        the partition's supply pins
-     - 
+     - the same pairs at the same places over the top's own rows, so the
+       bands stay free everywhere
    * - M7
      - 
      - 0.544 um straps at 10.8 um pitch over the whole die, landing on the
@@ -318,8 +324,8 @@ Abstracts
 ~~~~~~~~~
 
 A partition's abstract is written from its placed database, one corner a
-session with only that corner's libraries loaded, so that each view keeps
-its own clock-to-output. The timing views come from the flow SDC with no
+session with only that corner's libraries loaded (slow, typical and fast),
+so that each view keeps its own clock-to-output. The timing views come from the flow SDC with no
 driver on the clock, since the model would count the driver into every
 arc (the func SDC drops it when ``::views_undriven_clock`` is set). The
 LEF obstructs M1 to M5 over the whole block, and M6 everywhere but the
@@ -358,7 +364,9 @@ placement, a hook repairs setup with a margin of 46 ps (5% of 925 ps)
 against the 925 ps constraints, legalises again, and connects the supplies
 of every added cell. The margin leaves the 36 ps that the 889 ps revision
 needs, plus 10 ps for the estimate, so that its timing ECO touches only a
-few instances.
+few instances. The floorplan's sizing pass uses the same setup margin. Hold
+is repaired after the clock tree, with a margin of 10 ps, because hold
+inside a block reads a few picoseconds worse when the top is timed flat.
 
 Checks
 ------
@@ -373,8 +381,9 @@ clock edge through a clock gate whose SE is held at 1, so the check holds SE
 low at the gates alone before it counts endpoints.
 
 ``scripts/check_floorplan.tcl`` holds a placed partition to its floorplan
-and scan targets: the flow's settings, the utilisation (within 3 points)
-and the core's shape (within 10%), each macro's orientation, grid and pin
+and scan targets: the flow's settings, the utilisation (2 points below to
+5 points above the target, since repair and scan buffers come after the
+outline is sized) and the core's shape (within 10%), each macro's orientation, grid and pin
 edge, the keep-outs around macros, each pin's side, layer and band, the M6
 bands (blocked, and clear of the partition's metal), no metal above M6, the
 eight chains traced from ``scan_in`` to ``scan_out`` through every scan

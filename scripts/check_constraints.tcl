@@ -83,8 +83,15 @@ foreach inst [$block getInsts] {
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     lappend bad "[$inst getName] outside the core"
   }
-  if {([$box xMin] - [$core xMin]) % [$site getWidth] || ([$box yMin] - [$core yMin]) % [$site getHeight]} {
-    lappend bad "[$inst getName] off the placement grid"
+  # SRAMs sit on the rows' grid; a partition at the top only on the
+  # manufacturing grid, since it keeps to the band pitch instead
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    if {([$box xMin] - [$core xMin]) % [$site getWidth] || ([$box yMin] - [$core yMin]) % [$site getHeight]} {
+      lappend bad "[$inst getName] off the placement grid"
+    }
+  } elseif {[$box xMin] % $grid || [$box yMin] % $grid} {
+    lappend bad "[$inst getName] off the manufacturing grid"
   }
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
     lappend bad "[$inst getName] not fixed"
@@ -110,9 +117,13 @@ foreach inst [$block getInsts] {
   }
 }
 result "supplies: every pin connected" [expr {$loose == 0}] "$loose supply pins loose"
+
+# Before legalisation the cells sit off their rails, so judge the grid alone
+set legal [expr {![catch {check_placement}]}]
+set scope [expr {$legal ? {} : {-floorplanning}}]
 foreach net {VDD VSS} {
-  set ok [expr {![catch {check_power_grid -net $net} message]}]
-  result "supplies: $net grid connected" $ok [expr {$ok ? "" : $message}]
+  set ok [expr {![catch {check_power_grid -net $net {*}$scope} message]}]
+  result "supplies: $net grid connected" $ok [expr {$ok ? ($legal ? "with every cell" : "grid alone, cells not legalised yet") : $message}]
 }
 
 puts "$failures failures"

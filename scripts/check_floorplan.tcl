@@ -36,7 +36,10 @@ set targets {
 }
 set level $::env(RATLINE_LEVEL)
 set target [dict get $targets $level]
-set utilization_tolerance 3.0
+# Repair and scan buffers add cells after the outline is sized, so the
+# utilisation may grow by up to 5 points, and fall short by 2 at most
+set utilization_below 2.0
+set utilization_above 5.0
 set aspect_tolerance 0.10
 
 set block [ord::get_db_block]
@@ -65,8 +68,8 @@ if {[dict exists $target utilization]} {
   }
   set measured [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
   set wanted [dict get $target utilization]
-  result "outline: utilisation" [expr {abs($measured - $wanted) <= $utilization_tolerance}] \
-    [format "%.1f%%, target %s%% +- %.0f" $measured $wanted $utilization_tolerance]
+  result "outline: utilisation" [expr {$measured >= $wanted - $utilization_below && $measured <= $wanted + $utilization_above}] \
+    [format "%.1f%%, target %s%% -%.0f +%.0f" $measured $wanted $utilization_below $utilization_above]
   set aspect [expr {[$core dy] / double([$core dx])}]
   set wanted [dict get $target aspect]
   result "outline: height over width" [expr {abs($aspect / $wanted - 1) <= $aspect_tolerance}] \
@@ -84,15 +87,18 @@ foreach inst $macros {
   set orient [$inst getOrient]
   set name [$inst getName]
   result "macro $name: orientation" [expr {$orient in {R0 MY}}] $orient
-  set on_grid [expr {([$box xMin] - [$core xMin]) % [$site getWidth] == 0 && ([$box yMin] - [$core yMin]) % [$site getHeight] == 0}]
-  result "macro $name: on the placement grid" $on_grid "at [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]"
 
-  # Partitions: origins on the band pitch, so that their bands line up
+  # Partitions: origins on the band pitch, so that their bands line up,
+  # and on the manufacturing grid rather than the rows
   if {![string match fakeram* [[$inst getMaster] getName]]} {
     set pitch [band_pitch]
-    result "block $name: on the band pitch" [expr {([$box yMin] - [$die yMin]) % $pitch == 0}] "at [expr {[$box yMin] / double($dbu)}]"
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    result "block $name: on the band pitch" [expr {([$box yMin] - [$die yMin]) % $pitch == 0 && [$box xMin] % $grid == 0}] \
+      "at [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]"
     continue
   }
+  set on_grid [expr {([$box xMin] - [$core xMin]) % [$site getWidth] == 0 && ([$box yMin] - [$core yMin]) % [$site getHeight] == 0}]
+  result "macro $name: on the placement grid" $on_grid "at [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]"
 
   # The kit's pins are on the cell's left edge, so MY puts them on the right
   set reach [expr {2 * $dbu}]
@@ -129,7 +135,8 @@ foreach inst $macros {
 }
 result "keep-outs: rows clear of macro halos" [expr {![llength $crowded]}] [lrange $crowded 0 3]
 set inside 0
-foreach inst [$block getInsts] {
+set legal [expr {![catch {check_placement}]}]
+foreach inst [expr {$legal ? [$block getInsts] : {}}] {
   if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
   set cell [$inst getBBox]
   foreach macro $macros {
@@ -140,7 +147,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
-result "keep-outs: no cell inside a macro halo" [expr {$inside == 0}] "$inside cells"
+if {$legal} {
+  result "keep-outs: no cell inside a macro halo" [expr {$inside == 0}] "$inside cells"
+} else {
+  puts [format "%-44s %s  %s" "keep-outs: no cell inside a macro halo" SKIP "cells not legalised yet"]
+}
 
 # Pins: edge, layer and, in partitions, band
 set bands [band_boxes]

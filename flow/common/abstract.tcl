@@ -10,7 +10,7 @@ set platform /opt/orfs/flow/platforms/asap7
 source $platform/liberty_suppressions.tcl
 
 # Load one corner
-set tag [dict get {slow SS fast FF} $corner]
+set tag [dict get {slow SS typical TT fast FF} $corner]
 set dir $platform/lib/NLDM
 foreach flavour {LVT SLVT} {
   foreach family {AO INVBUF OA SIMPLE SEQ} {
