@@ -123,3 +123,16 @@ slicer constants for layers 7 and 8, a compare that is equal for every
 permutation), but the tool did not prove them. The fifth, the lane's R-memory
 write meeting a vector read, is not reached by any top-level run; a directed
 stall run that aimed at it did not catch it and was not kept.
+
+CI trial from a clean clone
+---------------------------
+
+``bash .ci/run`` in a fresh clone with an empty ``HOME`` took 32 minutes on
+15 cores. The model test, the benches at every level and the three early
+checks passed. It failed on three items, each since dealt with: the top's
+design check wanted the partitions among ``design.json``'s macros (added),
+the lane's mutants at K = 8 caught 25 of 30 (listed as open), and the lane's
+checks at global placement failed the supply grid, the SRAM halos and the
+utilisation. The grid and halo checks read cells that are not yet legalised
+and now wait for legalisation; the utilisation (53.1% against 48%) is listed
+as open. The trial was not repeated after these changes.
