@@ -1,11 +1,11 @@
-# Continuous integration: function checks, the lane through global placement, early checks
+# Continuous integration: model test, four-state check, function checks, the lane through global placement, early checks
 
 CI_OUT := $(BUILD)/ci
 CI_JOBS ?= 4
 
 .PHONY: ci model-test ci-function ci-early
 
-ci: model-test
+ci: model-test four-state
 	@mkdir -p $(CI_OUT)
 	@echo "ci: function checks and the lane flow side by side"
 	@$(MAKE) --no-print-directory ci-function > $(CI_OUT)/function.log 2>&1 & function_pid=$$!; \
@@ -42,4 +42,15 @@ ci-early: frontend-synth
 	signoff run signoff/lane.toml --early $(call results,lane)/3_3_place_gp.odb --out $(CI_OUT)/lane-early || failed=1; \
 	signoff run signoff/frontend.toml --early $(call results,frontend)/1_2_yosys.v --out $(CI_OUT)/frontend-early || failed=1; \
 	signoff run signoff/ratline.toml --early $(BUILD)/ratline/early/ratline.v --out $(CI_OUT)/ratline-early || failed=1; \
+	exit $$failed
+
+# Four-state check of the top's RTL, and scan shift of each placed partition
+.PHONY: four-state scan-shift
+
+four-state:
+	@scripts/four_state.sh
+
+scan-shift:
+	@failed=0; \
+	for level in frontend lane; do scripts/scan_shift.sh $$level || failed=1; done; \
 	exit $$failed

@@ -27,13 +27,14 @@
       "+test=workload +cases=workload",
       "+test=stall +cases=back2back +stall=6000",
       "+test=cases +cases=back2back,mixed,errors +gaps=30 +drops=30 +seed=11",
-      "+test=cases +cases=nss1,qpsk2,nss3,mixed",
+      "+test=cases +cases=nss1,qpsk1,qpsk2,nss3,mixed",
       "+test=cases +cases=qam256,errors",
       "+test=registers +cases=qpsk2 +seed=3",
       "+test=reset_core +cases=mixed +restart=restart +seed=4",
       "+test=reset_ctrl +cases=nss3 +seed=5",
       "+test=reset_both +cases=qam256 +restart=restart +seed=6",
-      "+test=reset_sweep +cases=nss1 +seed=7"
+      "+test=reset_sweep +cases=nss1 +seed=7",
+      "+test=cases +cases=ranks +gaps=10 +drops=20 +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -22,12 +22,14 @@
     "plusargs": [
       "+test=latency +cases=workload +lane=0",
       "+test=latency +cases=qam256,mixed,qpsk2 +lane=1",
-      "+test=latency +cases=nss1,nss3,back2back +lane=2",
+      "+test=latency +cases=nss1,qpsk1,nss3,back2back +lane=2",
       "+test=latency +cases=errors,restart,mixed +lane=3",
       "+test=random +cases=back2back,errors,mixed +lane=0 +gaps=30 +drops=40 +seed=1",
       "+test=random +cases=qpsk2,nss3,qam256 +lane=3 +gaps=20 +drops=60 +seed=2",
       "+test=reset +cases=mixed +lane=2 +seed=3",
-      "+test=reset +cases=back2back +lane=1 +seed=4"
+      "+test=reset +cases=back2back +lane=1 +seed=4",
+      "+test=latency +cases=ranks +lane=0",
+      "+test=random +cases=ranks +lane=1 +gaps=10 +drops=30 +seed=5"
     ]
   },
   "spec": "doc/spec.rst",

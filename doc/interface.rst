@@ -398,6 +398,13 @@ configuration registers, which return to their reset values. It is
 synchronised by three flops in the ``clk_ctrl`` domain. Its minimum length is
 8 ``clk_ctrl`` cycles.
 
+Every control output is known from the first edge with the reset seen:
+``m_axis_tuser`` and ``m_axis_tlast`` are low after a core reset, and
+``s_axil_bresp`` and ``s_axil_rresp`` are OKAY after a control reset, until
+the first word or response replaces them. Data outputs (``m_axis_tdata``,
+``s_axil_rdata``) have no reset and are defined only while their valid is
+high.
+
 .. list-table::
    :header-rows: 1
 

@@ -22,7 +22,7 @@ Running
    * - Command
      - Result
    * - ``python3 model/gen_cases.py``
-     - Writes every case into ``tests/cases`` (about 7 s, 1.3 MB)
+     - Writes every case into ``tests/cases`` (about 8 s, 1.5 MB)
    * - ``python3 model/gen_cases.py qam256 mixed``
      - Writes the named cases only
    * - ``python3 model/test_model.py``
@@ -187,7 +187,12 @@ Cases
      - 2 streams of QPSK, 32 tones, 2 symbols, strong channels
      - 9
      - 77
-     - Large R entries. Tone 31 has two equal full-scale columns, which saturate an off-diagonal R entry.
+     - Large R entries. Tone 31 has two equal full-scale columns, which saturate an off-diagonal R entry. Tone 30 has a full-scale column and its quarter-turned copy, whose off-diagonal entry reaches -2049 and is clamped to -2048.
+   * - ``qpsk1``
+     - 1 stream of QPSK, 16 tones, 2 symbols
+     - 12
+     - 163
+     - Final lists with fewer than K paths, so that empty survivors reach the LLR unit
    * - ``mixed``
      - QPSK, 16-QAM, 64-QAM and 256-QAM on streams 0 to 3, 32 tones, 2 symbols
      - 30
@@ -218,6 +223,11 @@ Cases
      - 17
      - 93
      - Dropping without a first column. 33 errors.
+   * - ``ranks``
+     - 4 streams of 256-QAM, 256 tones, 2 symbols, column 3 nearly a copy of column 2 (1.15 times its gain, 2% leak)
+     - 20
+     - 600
+     - A small diagonal and a large coupling at position 3, with ``SCALE`` well above the rule so that a metric a few fine units off moves an LLR. Hard-decision BER 34.9%.
 
 The ``errors`` case runs through the following, in order.
 

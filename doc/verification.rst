@@ -10,6 +10,10 @@ compare every output word with the reference model's cases in
 parameter or writes a file. The front end is tested where it stands, inside
 the top, by the top-level testbench.
 
+Two further simulations run outside the sign-off command: a four-state
+simulation of the top's RTL, which looks for control outputs left X by a
+missing reset, and a scan shift simulation of each placed partition.
+
 You run every bench run of a level with the sign-off command, from the
 project's root:
 
@@ -114,9 +118,9 @@ Runs
    * - ``+test=cases +cases=back2back,mixed,errors +gaps=30 +drops=30 +seed=11``
      - Three cases with random idle cycles on ``s_axis`` and ``m_axis_tready`` low in 30% of the cycles.
      - R4, back-pressure on both streams
-   * - ``+test=cases +cases=nss1,qpsk2,nss3,mixed``
-     - One, two and three streams, and every column order and norm tie with mixed modulations, each case after both resets.
-     - R5, the column order of the datapath specification
+   * - ``+test=cases +cases=nss1,qpsk1,qpsk2,nss3,mixed``
+     - One, two and three streams, and every column order and norm tie with mixed modulations, each case after both resets. A single QPSK stream has four paths, so half of the survivors are empty. Two tones of ``qpsk2`` clamp an off-diagonal R entry, one at 2047 and one at -2048.
+     - R5, the column order of the datapath specification, the clamps of the R word
    * - ``+test=cases +cases=qam256,errors``
      - Four streams of 256-QAM, then dropped beats, a symbol cut by ``tlast``, a PPDU closed in mid-symbol by the next first column, a preamble cut short and a scale change in flight, with ``ERRORS`` checked.
      - R2, the input rules of the interface specification
@@ -135,6 +139,9 @@ Runs
    * - ``+test=reset_sweep +cases=nss1 +seed=7``
      - 24 resets: core, control and both, each 0 to 7 ``clk`` cycles into a register write and so at both phases of ``clk_ctrl``, each at its minimum length after 100 to 250 cycles of random traffic on every port (random PPDUs of few tones with damaged beats, random accesses, strobes and delays). In every second reset ``m_axis_tready`` is held low from the random traffic into the reset. After each reset a read and, for a core reset, a beat are presented from inside it and must be taken within the bounds, the registers must hold their reset or kept values, and the counters must read 0 apart from the beat. A whole case follows the last reset.
      - R6, R7, the minimum reset lengths of the interface specification
+   * - ``+test=cases +cases=ranks +gaps=10 +drops=20 +seed=12``
+     - The 256 ill-conditioned tones of the ``ranks`` case, described under Lane testbench, with random gaps and ``m_axis_tready`` low in 20% of the cycles.
+     - Small diagonals in the QR and the search
 
 Reset bounds
 ~~~~~~~~~~~~
@@ -206,8 +213,9 @@ at the top apply: ``llr_valid`` holds its word until taken, and is low from
      - 249 tones of four 256-QAM streams over four symbols at the full vector rate
    * - ``+test=latency +cases=qam256,mixed,qpsk2 +lane=1``
      - 256-QAM, mixed modulations and column orders, and two QPSK streams with an R word at its clamps
-   * - ``+test=latency +cases=nss1,nss3,back2back +lane=2``
-     - One and three streams, and two PPDUs back to back with new settings
+   * - ``+test=latency +cases=nss1,qpsk1,nss3,back2back +lane=2``
+     - One and three streams, a single QPSK stream with empty survivors, and
+       two PPDUs back to back with new settings
    * - ``+test=latency +cases=errors,restart,mixed +lane=3``
      - The PPDUs that the input rules leave from damaged streams, with filled zero vectors
    * - ``+test=random +cases=back2back,errors,mixed +lane=0 +gaps=30 +drops=40 +seed=1``
@@ -218,10 +226,27 @@ at the top apply: ``llr_valid`` holds its word until taken, and is low from
      - ``rst_n`` for 12 cycles after a third to two thirds of the words, with ``llr_ready`` held low before it, then the case again from its start. No word from before the reset may appear.
    * - ``+test=reset +cases=back2back +lane=1 +seed=4``
      - The same across a PPDU boundary
+   * - ``+test=latency +cases=ranks +lane=0``
+     - Ill-conditioned tones at a raised ``SCALE``, so that survivors come from
+       late children and later slots and most LLRs stay below 31
+   * - ``+test=random +cases=ranks +lane=1 +gaps=10 +drops=30 +seed=5``
+     - The same case on lane 1, with random gaps and ``llr_ready`` low in 30%
+       of the cycles
 
 The lane's reset is synchronous and registered once inside the lane, so the
 bench holds it for 12 cycles in mid-traffic: the top's minimum of 16 less
 its three synchroniser flops and its own register.
+
+The ``ranks`` case is one PPDU of 256 tones of four 256-QAM streams at
+20 dB, in which column 3 repeats column 2 at 1.15 times its gain with 2% of
+an independent column added. Position 3 then has a diagonal of a few units
+and a large coupling to position 2, so the search keeps many near-equal
+paths and reaches the third and later children of the third to fifth slots.
+Its ``SCALE`` is set to 600, above the generator's rule, so that a metric
+that is a few fine units wrong moves an LLR. These runs catch faults in a
+slot's parent metric, in the partial residuals that a builder stages for a
+slot, and in the builder's repair of a late look-ahead, which no other case
+reaches.
 
 Plusargs
 --------
@@ -263,6 +288,206 @@ Plusargs
      - both
      - ``clk`` period, added by the sign-off command
 
+Coverage and mutants
+--------------------
+
+You measure both with the sign-off command, each level in its own folder:
+
+.. code-block:: sh
+
+   signoff run signoff/lane.toml --only coverage --out build/signoff/lane-coverage
+   signoff run signoff/lane.toml --only mutants -j 3 --out build/signoff/lane-mutants
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants, all modules
+     - Mutants, control logic
+   * - Lane
+     - 99.7%
+     - 99.1%
+     - 29 of 30
+     - 16 of 20
+   * - Front end (in the top bench)
+     - 99.7%
+     - 99.3%
+     - 30 of 30
+     - 16 of 20
+   * - Top
+     - 99.7%
+     - 99.2%
+     - 25 of 30
+     - 14 of 20
+
+Three clamps are left out of the coverage of ``qr_engine`` and
+``rotator``, with their reasons in the level's function settings: the upper
+clamp of a diagonal R entry and both clamps of a vector word sample. The
+input range cannot reach them. The lower clamp of an off-diagonal entry is reached by
+tone 30 of ``qpsk2``, a full-scale column and its quarter-turned copy.
+
+The top's draw leaves five mutants that no run can catch, which keeps it
+below the bar of 26. The lane's draw leaves one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Survivor
+     - Why no run can catch it
+   * - Lane: engine B's absent-layer flag stuck at 0
+     - The flag only changes the look-ahead that engine B's slicer forms for
+       a later child. Engine B slices layers 3 to 1, and only layer 3
+       (position 1) can be absent, with one stream. Layer 4 then belongs to
+       the same absent position and gives each path one child, so no later
+       child is ever formed there.
+   * - Top: lane 0, builder A's column constant ``G[1][5]`` with its shift
+       condition inverted
+     - Builder A's constants for layer 5 update the records of layer-5
+       survivors, but those survivors go to builder B, and engine A starts
+       its next vector from the root. No record built with them is loaded.
+   * - Top: the rotator's tag flags without their reset
+     - During a reset the rotator's frame counter stays at its last step, so
+       the 15 flags shift once a cycle with nothing taken. A reset of the
+       legal 16 cycles empties them. Only a shorter reset leaves a tag.
+   * - Top: lane 0's R-memory read granted during a write
+     - A write never meets a read at the top. Every vector of a PPDU enters
+       behind all of its columns, and the QR holds only a few tones when the
+       last column is taken, so the last R word of a PPDU reaches lanes 3,
+       2, 1 and 0 at least 11, 17, 23 and 29 cycles before each lane's first
+       vector read of that PPDU. A lane takes the next PPDU's R words only
+       after the last LLR word of the previous one has left. The lane bench
+       reaches the meeting and catches the same fault.
+   * - Top: lane 3's slicer layer, 7 instead of 8 for the root
+     - The slicer's constants depend only on the position, and layers 8 and
+       7 are both position 3.
+   * - Top: the sort's Lehmer code, bit 0 of ``order[3]`` forced to 0 in
+       ``order[3] < order[2]``
+     - The compare changes only when ``order[2]`` equals ``order[3]``, and
+       the order is always a permutation.
+
+The margins of the R-memory row were measured with a monitor added to a
+copy of the top bench, on every run. The bench itself does not look inside
+the design.
+
+Four-state check
+----------------
+
+The benches run in Verilator, which has no X, so a flop that lacks its
+reset can hide there. ``scripts/four_state.sh`` simulates the top's RTL in
+Icarus Verilog, with the kit-cell and SRAM models of ``sim/`` and the bench
+``sim/four_state_tb.sv``, and fails if a control output is X or Z in any
+cycle after the first reset has ended:
+
+.. code-block:: sh
+
+   scripts/four_state.sh                # every output in every cycle
+   scripts/four_state.sh --qualified    # flags and responses only while their valid is high
+   scripts/four_state.sh /tmp/merge.sv  # a file that stands in for rtl/top/merge.sv
+   make four-state                      # the strict check
+
+All inputs are driven to known values. Both resets are held for 32 cycles
+from power-up, then the bench reads every register, plays the ``nss1`` case
+with ``m_axis_tready`` low in a quarter of the cycles, resets the core and
+then the control domain in mid-traffic, resets both and plays the case
+again. It prints its progress, every output that was unknown with its
+count and last cycle, and ``FOUR_STATE PASS`` or ``FOUR_STATE FAIL``. The
+script ends with ``four_state: PASS`` or ``four_state: FAIL`` and fails
+when a tool, source or case file is missing, when the compile fails, or
+when the simulation times out (900 s) or gives no verdict. A run takes
+about 45 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Judged
+   * - ``s_axis_tready``, ``m_axis_tvalid``, every AXI4-Lite ready and valid
+     - Every cycle
+   * - ``m_axis_tuser``, ``m_axis_tlast``
+     - Every cycle, or with ``--qualified`` while ``m_axis_tvalid`` is high
+   * - ``s_axil_bresp``, ``s_axil_rresp``
+     - Every cycle, or with ``--qualified`` while their valid is high
+
+The strict check failed on the first RTL that it met: ``m_axis_tuser`` and
+``m_axis_tlast`` were X from the end of the first reset until the first LLR
+word (cycle 595 of the run), ``s_axil_bresp`` until the first write
+response (cycle 208) and ``s_axil_rresp`` until the first read response
+(cycle 136), because their registers had no reset. Those four registers now
+reset (interface specification, "Resets"), and the strict check passes with
+0 unknown samples in 2,491 cycles. With ``m_axis_tvalid``'s reset removed
+from a copy of ``rtl/top/merge.sv`` outside the repository, both checks
+fail, since the valid stays X.
+
+Scan shift simulation
+---------------------
+
+``scripts/scan_shift.sh LEVEL`` shifts a pattern through the eight scan
+chains of the lane's or the front end's placed netlist. By default it writes
+the netlist from ``build/LEVEL/results/asap7/LEVEL/base/3_place.odb`` with
+OpenROAD's ``write_verilog``. It also takes another database or a netlist
+file as its second argument. The top is not supported yet, because its
+chains run through the partitions, which its netlist holds as blocks.
+
+.. code-block:: sh
+
+   scripts/scan_shift.sh frontend
+   scripts/scan_shift.sh lane build/lane/results/asap7/lane/base/3_3_place_gp.odb
+   make scan-shift                      # the front end and the lane, placed
+
+``scripts/scan_shift.py`` traces each chain from ``scan_in[i]`` through
+buffers, inverters and lockup latches to the ``SI`` pin of the next scan
+flop, and on to ``scan_out[i]``. The order of the flops and the inversions
+(each ``SDFH`` stores its ``SI`` and drives ``QN``, so every flop inverts)
+come from the netlist alone. A net that reaches no scan flop or more than
+one, a chain that ends at another chain's output, and a scan flop on no
+chain all fail here.
+
+The simulation keeps only the logic that the shift uses: the scan flops,
+the chain buffers and the cones of every ``CLK`` and ``SE`` pin. The ``D``
+pins of the flops and the ``ENA`` pins of the clock gates are tied low, so
+each gate must open through its ``SE``, which ``scan_en`` drives. The cell
+models are the kit's Verilog models from
+``$FLOW_HOME/platforms/asap7/verilog/stdcell``, renamed from the RVT
+library to the LVT and SLVT cells that the netlist uses, without their
+timing checks, and with 10 ps on each flop and latch output. The delay keeps
+the data from racing the clock gates, which add delta cycles to their
+clocks in a simulation without delays. The generated models and bench are
+written under ``build/verification/scan_shift/LEVEL`` and are not kept.
+
+With ``scan_en`` high and the clock at 10 ns, the bench drives a random bit
+stream into every ``scan_in`` for twice the longest chain. After as many
+cycles as the longest chain it checks every scan flop's ``QN`` against the
+bit that its place in the chain must hold, and in every cycle after the
+chain is full it compares ``scan_out`` with the bit driven one chain length
+earlier, inverted if the chain inverts. The script ends with
+``scan_shift: PASS`` or ``scan_shift: FAIL``, and fails when a tool, the
+database, a kit model or the verdict is missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and input
+     - Chains
+     - Result
+   * - Front end, ``3_place.odb``
+     - 1,428 or 1,429 flops each, 11,426 in all. Chains 3 and 7 invert.
+     - PASS, 11,426 flops and 11,502 output bits checked, about 4 minutes
+   * - Front end, ``4_cts.odb``
+     - The same chains, with the clock tree's buffers in the cones
+     - PASS, about 6 minutes
+   * - Front end, one ``SI`` pin tied low
+     - Chain 4 broken
+     - FAIL in the tracing (no successor)
+   * - Front end, one ``SE`` pin tied low
+     - Chain 4 loads that flop's ``D``
+     - FAIL in the simulation (1,126 mismatches)
+   * - Lane
+     - 
+     - Not run: no placed database yet
+
 Limits of the benches
 ---------------------
 
@@ -283,3 +508,10 @@ The benches judge the ports only, so note the following.
   flight are cut by the mid-traffic resets only.
 * The lane bench checks no ready level during reset, because the lane's own
   ports have no reset table.
+* The four-state check judges the control outputs only, on one short case.
+  Data outputs (``m_axis_tdata``, ``s_axil_rdata``) may be X while their
+  valid is low, and are not judged.
+* The scan shift simulation checks shifting only. Capture, with
+  ``scan_en`` low for a cycle, is not simulated, because the ``D`` inputs
+  are tied low. It runs without delays, so it proves the chains' order,
+  inversions, scan enables and clock gates, and not their timing.

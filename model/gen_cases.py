@@ -214,6 +214,16 @@ def case_qpsk2(rng):
     channel = complex_quantize(random_channel(rng, 32, 2) * 1.6)
     ppdu = Ppdu(rng, 2, [0, 0, 2, 1], 32, 2, 9.0, channel=channel)
     extreme_tone(rng, ppdu, 31, 2)
+
+    # Tone 30: a full-scale column and its quarter-turned copy, whose off-diagonal
+    # entry comes out at -2049 and is clamped to -2048
+    ppdu.channel[30, :, 0] = [-2048 - 2048j, -2048 + 2047j, -2048 - 2048j, -2048 - 2048j]
+    ppdu.channel[30, :, 1] = [2047 - 2048j, -2047 - 2048j, 2047 - 2048j, 2047 - 2048j]
+    return ppdu.writes() + ppdu.beats(rng), [ppdu]
+
+
+def case_qpsk1(rng):
+    ppdu = Ppdu(rng, 1, [0, 2, 3, 1], 16, 2, 12.0)
     return ppdu.writes() + ppdu.beats(rng), [ppdu]
 
 
@@ -328,6 +338,24 @@ def case_restart(rng):
     return stimulus + ppdu.beats(rng), [ppdu]
 
 
+def repeated_column_channel(rng, tones, leak):
+    """Column 3 nearly repeats column 2 at 1.15 times its gain, so position 3 has a small diagonal and a large coupling."""
+    channel = (rng.normal(size=(tones, 4, 4)) + 1j * rng.normal(size=(tones, 4, 4))) * numpy.sqrt(SIGNAL_POWER / 8)
+    channel[:, :, 2] *= 1.3
+    turn = numpy.exp(1j * rng.uniform(0, 2 * numpy.pi, (tones, 1)))
+    channel[:, :, 3] = 1.15 * turn * channel[:, :, 2] + leak * channel[:, :, 3]
+    peak = numpy.maximum(1.0, numpy.abs(channel).max(axis=(1, 2), keepdims=True) / 1400)
+    return complex_quantize(channel / peak)
+
+
+def case_ranks(rng):
+    ppdu = Ppdu(rng, 4, [3, 3, 3, 3], 256, 2, 20.0, channel=repeated_column_channel(rng, 256, 0.02))
+
+    # Raise SCALE well above the rule, so that a metric a few fine units off moves an LLR
+    ppdu.scale = 600
+    return ppdu.writes() + ppdu.beats(rng), [ppdu]
+
+
 CASES = [
     ("qam256", case_qam256, 101),
     ("qpsk2", case_qpsk2, 102),
@@ -338,6 +366,8 @@ CASES = [
     ("errors", case_errors, 107),
     ("restart", case_restart, 108),
     ("workload", case_workload, 109),
+    ("ranks", case_ranks, 110),
+    ("qpsk1", case_qpsk1, 111),
 ]
 
 README = """Test cases

@@ -117,7 +117,9 @@ module axil_regs (
   end
 
   always_ff @(posedge clk_ctrl) begin
-    if (write_fire)
+    if (!rst_n)
+      s_axil_bresp <= RESP_OKAY;
+    else if (write_fire)
       s_axil_bresp <= write_mapped ? RESP_OKAY : RESP_SLVERR;
   end
 
@@ -200,10 +202,15 @@ module axil_regs (
   end
 
   always_ff @(posedge clk_ctrl) begin
-    if (read_held) begin
+    if (read_held)
       s_axil_rdata <= read_mapped ? read_value : 32'd0;
+  end
+
+  always_ff @(posedge clk_ctrl) begin
+    if (!rst_n)
+      s_axil_rresp <= RESP_OKAY;
+    else if (read_held)
       s_axil_rresp <= read_mapped ? RESP_OKAY : RESP_SLVERR;
-    end
   end
 
   assign cfg_nss_m1 = config_value[1:0];

@@ -83,8 +83,16 @@ module merge (
 
   always_ff @(posedge output_clk) begin
     m_axis_tdata <= merge_data[turn];
-    m_axis_tuser <= merge_first[turn];
-    m_axis_tlast <= merge_last[turn];
+  end
+
+  always_ff @(posedge output_clk) begin
+    if (!rst_n) begin
+      m_axis_tuser <= 1'b0;
+      m_axis_tlast <= 1'b0;
+    end else begin
+      m_axis_tuser <= merge_first[turn];
+      m_axis_tlast <= merge_last[turn];
+    end
   end
 
   assign word_sent = m_axis_tvalid & m_axis_tready;
