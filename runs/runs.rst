@@ -37,15 +37,15 @@ kit's typical-only fakeram view and are estimates.
      - not run
      - 12,509 and 2,107 of macros
      - 89,060
-   * - top (``ratline``)
-     - not placed
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+   * - ``ratline_place`` (estimate: lane view from its floorplan)
+     - detailed placement
+     - -12.1
+     - -0.02
+     - +12.0 / +0.3
+     - not routed
+     - not run
+     - 1,777 and 153,626 of partitions
+     - 8,674
 
 Front end placement (frontend_place)
 ------------------------------------
@@ -83,6 +83,23 @@ from 76,236 synthesised cells to 89,060, which took utilisation to 53.2% and
 failed the floorplan check (48% +- 3); the check's other items pass
 (``lane_place/check_floorplan.txt``). The run took about 35 minutes, 19 of
 them in repair.
+
+Top placement (ratline_place)
+-----------------------------
+
+``make -o lane-abstract -o frontend-abstract ratline`` placed the top for the
+first time, on a 581.90 x 357.12 um die, with the front end's view from its
+placement and the lane's from its floorplan (the lane is being changed), so
+every lane figure is an estimate. Setup missed by 12.1 ps at SS on three
+endpoints: the head of scan chain 0, 200 um from ``scan_in``, and two merge
+``credit_return`` flops that the placer put in the spine, far from
+``m_axis_tready``. Two earlier runs stopped in global placement
+(RSZ-2008 while rebuffering ``scan_en``, then EST-0104 in the stitch hook),
+and a global-route probe on the third did not converge until M6 and M7 kept
+their full capacity and the rows were kept out of the row channel. All 21
+floorplan items pass. The full record, with the before-and-after table, is
+``ratline_place/record.rst``, with the pictures ``ratline_place.png`` and
+``ratline_place_spine.png``.
 
 K from the counted cells
 ------------------------

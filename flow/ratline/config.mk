@@ -31,7 +31,9 @@ export PDN_TCL = $(RATLINE_ROOT)/flow/ratline/pdn.tcl
 export POST_PDN_TCL =
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
-export MACRO_ROWS_HALO_Y = 2
+# Rows stop 3 um above and below a partition, which leaves the 5.76 um
+# channel between the lane rows to the wires alone
+export MACRO_ROWS_HALO_Y = 3
 export TOP_STRIP = 5
 export TOP_SPINE = 20
 export TOP_MERGE = 12
@@ -39,6 +41,11 @@ export TOP_CHANNEL = 8
 
 # The top routes up to M7; M8 and M9 carry power only
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(RATLINE_ROOT)/flow/ratline/fastroute.tcl
+
+# Final report with resistance on the mesh layers
+export PRE_FINAL_REPORT_TCL = $(RATLINE_ROOT)/flow/ratline/final_rc.tcl
 
 # Scan through the top's own flops, then the partitions
+export PRE_GLOBAL_PLACE_TCL = $(RATLINE_ROOT)/flow/ratline/gplace_hold.tcl
 export POST_GLOBAL_PLACE_TCL = $(RATLINE_ROOT)/flow/ratline/scan_stitch.tcl

@@ -1,18 +1,16 @@
 # Top pins
 source $::env(RATLINE_ROOT)/flow/common/pins.tcl
 
-# Spread ports evenly over one layer's tracks along part of an edge; low and
-# high are in um along the edge
-proc place_edge_pins {edge layer low high patterns} {
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# Spread ports evenly over a list of track positions (DBU) on one edge
+proc place_edge_pins {edge layer tracks patterns} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
-  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
-  set vertical [expr {$edge in {north south}}]
-  set tracks {}
-  foreach position [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}] {
-    if {$position >= $low * $dbu && $position <= $high * $dbu} { lappend tracks $position }
-  }
   set names [port_names $patterns]
   set count [llength $names]
   if {$count > [llength $tracks]} {
@@ -27,36 +25,60 @@ proc place_edge_pins {edge layer low high patterns} {
       east { set location [list [expr {[$die xMax] / double($dbu) - $length / 2}] $position] }
       north { set location [list $position [expr {[$die yMax] / double($dbu) - $length / 2}]] }
     }
-    set size [expr {$vertical ? [list 0.032 $length] : [list $length 0.032]}]
+    set size [expr {$edge eq "north" ? [list 0.032 $length] : [list $length 0.032]}]
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size
     incr index
   }
-  puts "Placed $count pins on the $edge edge on $layer"
+  puts "Placed $count pins on the $edge edge on $layer over [llength $tracks] tracks"
 }
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set width [expr {[$die dx] / double($dbu)}]
-set height [expr {[$die dy] / double($dbu)}]
+# M6 band tracks between two heights in um, clear of the top's M6 straps
+proc band_tracks_between {low high} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set tracks {}
+  foreach y [band_track_positions] {
+    if {$y >= $low * $dbu && $y <= $high * $dbu} { lappend tracks $y }
+  }
+  return $tracks
+}
+
+# Partition sizes and the front end's height, as the macro placement sets it
+set lane [[ord::get_db] findMaster lane]
 set frontend [[ord::get_db] findMaster frontend]
+set lane_height [expr {[$lane getHeight] / double($dbu)}]
 set frontend_width [expr {[$frontend getWidth] / double($dbu)}]
 set frontend_height [expr {[$frontend getHeight] / double($dbu)}]
+set band 5.76
+set south [expr {$band * ceil([$core yMin] / double($dbu) / $band)}]
+set middle [expr {$south + $lane_height + $band / 2}]
+set frontend_y [expr {$band * ceil(($middle - $frontend_height / 2) / $band - 1e-9)}]
 
 # Sample stream on the west, facing the front end
-set middle [expr {$height / 2}]
-place_edge_pins west M6 [expr {$middle - $frontend_height / 2}] [expr {$middle + $frontend_height / 2}] {
+place_edge_pins west M6 [band_tracks_between $frontend_y [expr {$frontend_y + $frontend_height}]] {
   s_axis_tdata* s_axis_tuser* s_axis_tlast s_axis_tvalid s_axis_tready
 }
 
-# Register port, clocks, resets and scan on the north, above the spine
-set spine [expr {1.08 + $::env(TOP_STRIP) + 2 * $::env(TOP_CHANNEL) + $frontend_width}]
-place_edge_pins north M7 $spine [expr {$spine + $::env(TOP_SPINE)}] {
+# Register port, clocks, resets and scan on the north above the spine, on
+# M7 tracks clear of the M7 supply straps (pitch 10.8 um, pair 1.408 um wide
+# from 2 um past the core's west edge), so that each pin can run south on M7
+set spine [expr {[$core xMin] / double($dbu) + $::env(TOP_STRIP) + 2 * $::env(TOP_CHANNEL) + $frontend_width}]
+set m7 [[ord::get_db_tech] findLayer M7]
+set strap_low [expr {2.0 - 0.2}]
+set strap_high [expr {2.0 + 2 * 0.544 + 0.32 + 0.2}]
+set tracks {}
+foreach x [[$block findTrackGrid $m7] getGridX] {
+  set um [expr {$x / double($dbu)}]
+  set phase [expr {fmod($um - [$core xMin] / double($dbu), 10.8)}]
+  if {$um >= $spine && $um <= $spine + $::env(TOP_SPINE) && ($phase < $strap_low || $phase > $strap_high)} {
+    lappend tracks $x
+  }
+}
+place_edge_pins north M7 $tracks {
   clk clk_ctrl rst_n rst_ctrl_n scan_en scan_in* scan_out*
   s_axil_aw* s_axil_w* s_axil_b* s_axil_ar* s_axil_r*
 }
 
 # LLR stream on the east, facing the merge strip
-place_edge_pins east M6 2 [expr {$height - 2}] {
+place_edge_pins east M6 [band_tracks_between $south [expr {$south + 2 * $lane_height + $band}]] {
   m_axis_tdata* m_axis_tuser m_axis_tlast m_axis_tvalid m_axis_tready
 }

@@ -127,5 +127,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 close $report
 
+# Release scan enable and buffer its port, which buffer_ports skipped
+unset_dont_touch [get_nets scan_en]
+set port [$block findBTerm scan_en]
+set port_net [$port getNet]
+set enable_buffer [odb::dbInst_create $block $buffer_master input_scan_en]
+at_port $enable_buffer $port
+set enable_net [odb::dbNet_create $block scan_en_buffered]
+foreach iterm [$port_net getITerms] {
+  $iterm connect $enable_net
+}
+[$enable_buffer findITerm A] connect $port_net
+[$enable_buffer findITerm Y] connect $enable_net
+puts "Scan enable: port buffer drives [$enable_net getITermCount] pins"
+
 # Tie the supplies of the new cells
 global_connect

@@ -60,13 +60,6 @@ from = ["rst_n", "rst_ctrl_n"]
 modes = ["shift"]
 reason = "the tester holds both resets inactive while shifting, and the synchroniser flops stay out of the chains"
 
-# Hardened partitions; their views come from the partitions' own runs
-[[macro]]
-name = "frontend"
-
-[[macro]]
-name = "lane"
-
 # Every top pin is driven by a BUFx4 and carries 10 fF, as in the SDC
 [[timing.port]]
 name = "*"
