@@ -190,7 +190,9 @@ priority over a read, and the read follows a cycle later.
 **Vector set-up.** The vector word and its R word are registered, and the
 per-layer constants are prepared: the real matrix ``G``, the slicing
 thresholds ``2kr`` and the odd multiples ``(2u+1)r`` of each diagonal, the
-level count of each position, and the root's first child.
+level count of each position, and the root's first child. The constants and
+the magnitude that each slicing of the root needs are registered a cycle ahead
+of it.
 
 **Engines.** Engine A searches layers 8 to 5 and engine B layers 4 to 1.
 Each spends exactly ``K`` cycles on a layer, with no bubble between layers,
@@ -206,9 +208,25 @@ cycle's winner is prepared a win ahead. Each slot holds its head child and
 its next child, each with its metric, symbol and the first child that the
 path would have at the next layer (the look-ahead), and the two run states
 from which the child after next is formed. On a win the head takes the next
-child and the next child takes the better run's front. A child's look-ahead
-is computed in the cycle after the child is formed, which is always before
-it can win, because a child spends at least one cycle as the next child.
+child and the next child takes the better run's front.
+
+A child is formed in the cycle after its slot wins. Both runs' next children
+are formed at once, with their metrics and the residuals that their
+look-aheads need, and the run to take picks one of them. The look-ahead is
+sliced in the following cycle into a register and written to the child a cycle
+later. A child can win while its look-ahead is being sliced or before it is
+written, and the survivor then takes the look-ahead from the slicer's
+register. When the last winner of a layer is such a child, the next layer's
+last slot takes its first child from that register in the layer's first
+cycle, in the compare as well as in the slot's record. The look-aheads of
+each survivor's first two children at the next layer are sliced as the
+survivor is built into the next layer's record, and they too are written from
+registers a cycle after their slicing.
+
+Every add and compare on these paths is a parallel-prefix carry tree
+(``prefix_adder``), and sums of three or more terms are first reduced to two
+by carry-save stages, because a ripple carry of 18 to 21 bits does not fit
+in a cycle next to the muxes around it.
 
 Every path carries the partial residuals of the layers below it. When a
 survivor enters the next layer's slot, the residuals of the layers below that
@@ -329,8 +347,8 @@ registers that prepare the next layer's slots.
 
 At ``K = 8`` a lane takes one vector every 32 cycles, and the detector one
 every 8 cycles (135 M vectors/s at 1.08 GHz, against 72 M needed). The
-lane's latency is ``8K + 13`` cycles, 77 at ``K = 8``, within the bound of
-``8K + 40``. The rotator's one vector every 6 cycles stays faster than the
+lane's worst latency in the lane bench is 79 cycles at ``K = 8``, within the
+bound of ``8K + 40``. The rotator's one vector every 6 cycles stays faster than the
 lanes at this ``K``.
 
 The front end synthesised to 63,783 cells flat (2.8 times the estimate of

@@ -76,8 +76,58 @@ module child_residual (
   assign ones = {1'b0, !negative, 1'b0} + {1'b0, !negative2, 1'b0};
 
   // Sum the result and its negation in parallel, so the magnitude needs no carry after the sum
-  assign sum = 21'(residual) + a + b + c + d + 21'(ones);
-  assign difference = ~21'(residual) + ~a + ~b + ~c + ~d + 21'(5) - 21'(ones);
+  logic [20:0] base;
+  logic [20:0] offset;
+  logic [20:0] sum_s [3];
+  logic [20:0] sum_c [3];
+  logic [20:0] difference_s [3];
+  logic [20:0] difference_c [3];
+
+  assign base = 21'(residual);
+  assign offset = 21'(3'd5 - ones);
+
+  // Reduce six terms to two by carry-save stages
+  assign sum_s[0] = base ^ a ^ b;
+  assign sum_c[0] = {(base[19:0] & a[19:0]) | (base[19:0] & b[19:0]) | (a[19:0] & b[19:0]), 1'b0};
+  assign sum_s[1] = c ^ d ^ 21'(ones);
+  assign sum_c[1] = {(c[19:0] & d[19:0]) | (c[19:0] & 20'(ones)) | (d[19:0] & 20'(ones)), 1'b0};
+  assign sum_s[2] = sum_s[0] ^ sum_c[0] ^ sum_s[1];
+  assign sum_c[2] = {(sum_s[0][19:0] & sum_c[0][19:0]) | (sum_s[0][19:0] & sum_s[1][19:0]) | (sum_c[0][19:0] & sum_s[1][19:0]), 1'b0};
+
+  assign difference_s[0] = ~base ^ ~a ^ ~b;
+  assign difference_c[0] = {(~base[19:0] & ~a[19:0]) | (~base[19:0] & ~b[19:0]) | (~a[19:0] & ~b[19:0]), 1'b0};
+  assign difference_s[1] = ~c ^ ~d ^ offset;
+  assign difference_c[1] = {(~c[19:0] & ~d[19:0]) | (~c[19:0] & offset[19:0]) | (~d[19:0] & offset[19:0]), 1'b0};
+  assign difference_s[2] = difference_s[0] ^ difference_c[0] ^ difference_s[1];
+  assign difference_c[2] = {(difference_s[0][19:0] & difference_c[0][19:0]) | (difference_s[0][19:0] & difference_s[1][19:0]) | (difference_c[0][19:0] & difference_s[1][19:0]), 1'b0};
+
+  // Last carry-save stage and the carry tree
+  logic [20:0] sum_a;
+  logic [20:0] sum_b;
+  logic [20:0] difference_a;
+  logic [20:0] difference_b;
+
+  assign sum_a = sum_s[2] ^ sum_c[2] ^ sum_c[1];
+  assign sum_b = {(sum_s[2][19:0] & sum_c[2][19:0]) | (sum_s[2][19:0] & sum_c[1][19:0]) | (sum_c[2][19:0] & sum_c[1][19:0]), 1'b0};
+  assign difference_a = difference_s[2] ^ difference_c[2] ^ difference_c[1];
+  assign difference_b = {(difference_s[2][19:0] & difference_c[2][19:0]) | (difference_s[2][19:0] & difference_c[1][19:0]) | (difference_c[2][19:0] & difference_c[1][19:0]), 1'b0};
+
+  prefix_adder #(.W(21)) u_sum_add (
+    .a(sum_a),
+    .b(sum_b),
+    .carry_in(1'b0),
+    .sum(sum),
+    .carry_out()
+  );
+
+  prefix_adder #(.W(21)) u_difference_add (
+    .a(difference_a),
+    .b(difference_b),
+    .carry_in(1'b0),
+    .sum(difference),
+    .carry_out()
+  );
+
   assign result = sum[19:0];
   assign result_negative = result[19];
   assign result_abs = result_negative ? difference[19:0] : sum[19:0];

@@ -465,14 +465,15 @@ module lane
   logic [19:0]        a_late_residual;
   logic [NFA*20-1:0]  a_late_fields;
   logic [NSA*4-1:0]   a_late_symbols;
+  logic [K-1:0]       a_early_slicing;
   logic [K-1:0]       a_early_we;
-  logic [37:0]        a_early_look0;
-  logic [37:0]        a_early_look1;
   logic [37:0]        a_early_look0_q;
   logic [37:0]        a_early_look1_q;
 
   logic               a_now_valid;
   logic [62:0]        a_now_head;
+  logic               a_now_late;
+  logic [37:0]        a_look_q;
   logic               a_s0_active;
   logic [3:0]         a_s0_layer;
   logic [3:0]         a_s0_index;
@@ -515,13 +516,16 @@ module lane
     .late_residual(a_late_residual),
     .late_fields(a_late_fields),
     .late_symbols(a_late_symbols),
+    .early_slicing(a_early_slicing),
     .early_we(a_early_we),
-    .early_look0(a_early_look0),
-    .early_look1(a_early_look1),
     .early_look0_q(a_early_look0_q),
     .early_look1_q(a_early_look1_q),
+    .load_pending(a_now_late && !a_start),
+    .pending_look(a_look_q),
     .now_valid(a_now_valid),
     .now_head(a_now_head),
+    .now_late(a_now_late),
+    .look_q(a_look_q),
     .s0_active(a_s0_active),
     .s0_layer(a_s0_layer),
     .s0_index(a_s0_index),
@@ -549,14 +553,16 @@ module lane
   logic [19:0]        b_late_residual;
   logic [NFB*20-1:0]  b_late_fields;
   logic [NSB*4-1:0]   b_late_symbols;
+  logic [K-1:0]       b_early_slicing;
   logic [K-1:0]       b_early_we;
-  logic [37:0]        b_early_look0;
-  logic [37:0]        b_early_look1;
   logic [37:0]        b_early_look0_q;
   logic [37:0]        b_early_look1_q;
 
   logic               b_now_valid;
   logic [62:0]        b_now_head;
+  logic               b_now_late;
+  logic [37:0]        b_look_q;
+  logic               b_pending_from_a;
   logic               b_s0_active;
   logic [3:0]         b_s0_layer;
   logic [3:0]         b_s0_index;
@@ -566,6 +572,12 @@ module lane
   logic               b_s1_look_ok;
   logic [NFB*20-1:0]  b_s1_fields;
   logic [NSB*4-1:0]   b_s1_symbols;
+
+  // Take a pending head look-ahead from engine A after engine B's start, since
+  // engine B's last slot then comes from engine A's last winner
+  always_ff @(posedge clk) begin
+    b_pending_from_a <= b_start;
+  end
 
   search_engine #(.K(K), .NF(NFB), .NS(NSB)) u_engine_b (
     .clk(clk),
@@ -599,13 +611,16 @@ module lane
     .late_residual(b_late_residual),
     .late_fields(b_late_fields),
     .late_symbols(b_late_symbols),
+    .early_slicing(b_early_slicing),
     .early_we(b_early_we),
-    .early_look0(b_early_look0),
-    .early_look1(b_early_look1),
     .early_look0_q(b_early_look0_q),
     .early_look1_q(b_early_look1_q),
+    .load_pending(b_start ? a_now_late : b_now_late),
+    .pending_look(b_pending_from_a ? a_look_q : b_look_q),
     .now_valid(b_now_valid),
     .now_head(b_now_head),
+    .now_late(b_now_late),
+    .look_q(b_look_q),
     .s0_active(b_s0_active),
     .s0_layer(b_s0_layer),
     .s0_index(b_s0_index),
@@ -672,9 +687,8 @@ module lane
     .late_residual(a_late_residual),
     .late_fields(a_late_fields),
     .late_symbols(a_late_symbols),
+    .early_slicing(a_early_slicing),
     .early_we(a_early_we),
-    .early_look0(a_early_look0),
-    .early_look1(a_early_look1),
     .early_look0_q(a_early_look0_q),
     .early_look1_q(a_early_look1_q)
   );
@@ -740,9 +754,8 @@ module lane
     .late_residual(b_late_residual),
     .late_fields(b_late_fields),
     .late_symbols(b_late_symbols),
+    .early_slicing(b_early_slicing),
     .early_we(b_early_we),
-    .early_look0(b_early_look0),
-    .early_look1(b_early_look1),
     .early_look0_q(b_early_look0_q),
     .early_look1_q(b_early_look1_q)
   );

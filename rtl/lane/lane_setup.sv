@@ -43,6 +43,7 @@ module lane_setup (
   localparam logic [2:0] CHILD = 3'd4;
   localparam logic [2:0] READY = 3'd5;
   localparam logic [2:0] HELD = 3'd6;
+  localparam logic [2:0] PREP = 3'd7;
 
   logic [2:0]   state;
   logic         take;
@@ -52,12 +53,10 @@ module lane_setup (
   logic         load_levels;
 
   logic signed [19:0] z [1:8];
-  logic [3:0]   slice_layer;
   logic [2:0]   slice_kmax;
   logic         slice_absent;
   logic [14:0]  slice_diagonal;
   logic [132:0] slice_odds;
-  logic signed [19:0] slice_value;
   logic [19:0]  slice_magnitude;
   logic [17:0]  slice_metric;
   logic [37:0]  slice_look;
@@ -96,8 +95,11 @@ module lane_setup (
         end
         WAIT: begin
           if (word_valid) begin
-            state <= ROOT;
+            state <= PREP;
           end
+        end
+        PREP: begin
+          state <= ROOT;
         end
         ROOT: begin
           state <= CHILD;
@@ -169,31 +171,67 @@ module lane_setup (
     end
   end
 
-  // First child of the root at layer 8, then its own first child at layer 7
-  assign slice_layer = (state == ROOT) ? 4'd8 : 4'd7;
-  assign slice_value = (state == ROOT) ? z[8] : z[7];
-  assign slice_magnitude = slice_value[19] ? 20'(-slice_value) : 20'(slice_value);
-  assign slice_metric = (state == ROOT) ? 18'd0 : first_look[37:20];
+  // First child of the root at layer 8, then its own first child at layer 7.
+  // Register the constants and the magnitude a cycle ahead of each slicing, so
+  // that the slicer starts from flops.
+  logic [3:0]         prep_layer;
+  logic signed [19:0] prep_value;
+  logic [19:0]        prep_negated;
+  logic [2:0]         prep_kmax;
+  logic               prep_absent;
+  logic [14:0]        prep_diagonal;
+  logic [132:0]       prep_odds;
+  logic               slice_gclk;
+  logic               slice_negative;
+
+  assign prep_layer = (state == PREP) ? 4'd8 : 4'd7;
+  assign prep_value = (state == PREP) ? z[8] : z[7];
+
+  prefix_adder #(.W(20)) u_negate (
+    .a(~prep_value),
+    .b(20'd0),
+    .carry_in(1'b1),
+    .sum(prep_negated),
+    .carry_out()
+  );
 
   layer_consts u_consts (
     .r_word(word),
     .levels(levels),
-    .layer(slice_layer),
+    .layer(prep_layer),
     .two_r(),
     .top_level(),
-    .kmax(slice_kmax),
-    .absent(slice_absent),
-    .diagonal(slice_diagonal),
-    .odds(slice_odds),
+    .kmax(prep_kmax),
+    .absent(prep_absent),
+    .diagonal(prep_diagonal),
+    .odds(prep_odds),
     .coupling(),
     .coupling3(),
     .column(),
     .column3()
   );
 
+  clock_gate u_slice_gate (
+    .clk(clk),
+    .enable(state == PREP || state == ROOT || !rst_n),
+    .test_enable(scan_en),
+    .gclk(slice_gclk)
+  );
+
+  always_ff @(posedge slice_gclk) begin
+    slice_magnitude <= prep_value[19] ? prep_negated : 20'(prep_value);
+    slice_negative <= prep_value[19];
+    slice_kmax <= prep_kmax;
+    slice_absent <= prep_absent;
+    slice_diagonal <= prep_diagonal;
+    slice_odds <= prep_odds;
+  end
+
+  assign slice_metric = (state == ROOT) ? 18'd0 : first_look[37:20];
+
   child_slicer u_slicer (
     .magnitude(slice_magnitude),
-    .negative(slice_value[19]),
+    .negative(slice_negative),
     .metric(slice_metric),
     .diagonal(slice_diagonal),
     .odds(slice_odds),

@@ -66,20 +66,55 @@ module layer_consts (
   assign stored = (layer >= 4'd1 && layer <= 4'd8) ? r_word[12 * position +: 12] : 12'd0;
   assign diagonal = absent ? 15'd0 : 15'({3'd0, stored} << (3'd4 - bits));
   assign two_r = {diagonal, 1'b0};
+
   logic [18:0] times1;
-  logic [18:0] times3;
+  logic [18:0] odd_a [7];
+  logic [18:0] odd_b [7];
+  logic        odd_carry [7];
+  logic [18:0] times11_sum;
+  logic [18:0] times11_carry;
+  logic [18:0] times13_sum;
+  logic [18:0] times13_carry;
 
   assign times1 = {4'd0, diagonal};
-  assign times3 = (times1 << 1) + times1;
 
-  // Odd multiples 3r to 15r
-  assign odds[0 +: 19] = times3;
-  assign odds[19 +: 19] = (times1 << 2) + times1;
-  assign odds[38 +: 19] = (times1 << 3) - times1;
-  assign odds[57 +: 19] = (times1 << 3) + times1;
-  assign odds[76 +: 19] = (times1 << 3) + times3;
-  assign odds[95 +: 19] = (times1 << 4) - times3;
-  assign odds[114 +: 19] = (times1 << 4) - times1;
+  // Odd multiples 3r to 15r, each from shifted copies in one carry tree
+  assign times11_sum = (times1 << 3) ^ (times1 << 1) ^ times1;
+  assign times11_carry = {((times1[17:0] << 3) & (times1[17:0] << 1)) | ((times1[17:0] << 3) & times1[17:0]) | ((times1[17:0] << 1) & times1[17:0]), 1'b0};
+  assign times13_sum = (times1 << 4) ^ ~(times1 << 1) ^ ~times1;
+  assign times13_carry = {((times1[17:0] << 4) & ~(times1[17:0] << 1)) | ((times1[17:0] << 4) & ~times1[17:0]) | (~(times1[17:0] << 1) & ~times1[17:0]), 1'b1};
+
+  assign odd_a[0] = times1 << 1;
+  assign odd_b[0] = times1;
+  assign odd_carry[0] = 1'b0;
+  assign odd_a[1] = times1 << 2;
+  assign odd_b[1] = times1;
+  assign odd_carry[1] = 1'b0;
+  assign odd_a[2] = times1 << 3;
+  assign odd_b[2] = ~times1;
+  assign odd_carry[2] = 1'b1;
+  assign odd_a[3] = times1 << 3;
+  assign odd_b[3] = times1;
+  assign odd_carry[3] = 1'b0;
+  assign odd_a[4] = times11_sum;
+  assign odd_b[4] = times11_carry;
+  assign odd_carry[4] = 1'b0;
+  assign odd_a[5] = times13_sum;
+  assign odd_b[5] = times13_carry;
+  assign odd_carry[5] = 1'b1;
+  assign odd_a[6] = times1 << 4;
+  assign odd_b[6] = ~times1;
+  assign odd_carry[6] = 1'b1;
+
+  for (genvar k = 0; k < 7; k++) begin : g_odd
+    prefix_adder #(.W(19)) u_odd_add (
+      .a(odd_a[k]),
+      .b(odd_b[k]),
+      .carry_in(odd_carry[k]),
+      .sum(odds[19 * k +: 19]),
+      .carry_out()
+    );
+  end
 
   // Coupling to the layer below and the column above it
   always_comb begin
@@ -99,12 +134,30 @@ module layer_consts (
     end
   end
 
-  assign coupling3 = 17'($signed(coupling)) + (17'($signed(coupling)) <<< 1);
+  // Three times the coupling and the column
+  logic [16:0] triple_in [7];
+  logic [16:0] triple_out [7];
 
-  always_comb begin
-    for (int j = 0; j < 6; j++) begin
-      column3[17 * j +: 17] = 17'($signed(column[16 * j +: 16])) + (17'($signed(column[16 * j +: 16])) <<< 1);
-    end
+  assign triple_in[0] = 17'($signed(coupling));
+
+  for (genvar j = 0; j < 6; j++) begin : g_column_in
+    assign triple_in[j + 1] = 17'($signed(column[16 * j +: 16]));
+  end
+
+  for (genvar j = 0; j < 7; j++) begin : g_triple
+    prefix_adder #(.W(17)) u_triple_add (
+      .a(triple_in[j]),
+      .b(triple_in[j] << 1),
+      .carry_in(1'b0),
+      .sum(triple_out[j]),
+      .carry_out()
+    );
+  end
+
+  assign coupling3 = triple_out[0];
+
+  for (genvar j = 0; j < 6; j++) begin : g_column_out
+    assign column3[17 * j +: 17] = triple_out[j + 1];
   end
 
 endmodule

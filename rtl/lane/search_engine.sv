@@ -45,16 +45,21 @@ module search_engine #(
   input  logic [NF*20-1:0]      late_fields,
   input  logic [NS*4-1:0]       late_symbols,
 
-  // Look-aheads of the first two children, from the builder
+  // Look-aheads of the first two children, from the builder's registers
+  input  logic [K-1:0]          early_slicing,
   input  logic [K-1:0]          early_we,
-  input  logic [37:0]           early_look0,
-  input  logic [37:0]           early_look1,
   input  logic [37:0]           early_look0_q,
   input  logic [37:0]           early_look1_q,
 
-  // Winner of this cycle
+  // Head look-ahead of the last slot still in flight at the load, and its value a cycle later
+  input  logic                  load_pending,
+  input  logic [37:0]           pending_look,
+
+  // Winner of this cycle, and whether its look-ahead is still in the slicer
   output logic                  now_valid,
   output logic [62:0]           now_head,
+  output logic                  now_late,
+  output logic [37:0]           look_q,
 
   // Survivor, one cycle later
   output logic                  s0_active,
@@ -127,12 +132,42 @@ module search_engine #(
   logic               win_late_slicer;
   logic               win_late_early;
 
+  // Head of the last slot while its look-ahead is pending.
+  // The last winner of a layer can be a child whose look-ahead is still in the
+  // slicer, so the last slot's first child is taken from the result register in
+  // the first cycle of the next layer, and written into the slot then.
+  logic          pending;
+  logic [23:0]   pending_child;
+  logic [K-1:0]  pending_we;
+  logic [62:0]   view [K];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else begin
+      pending <= load && load_pending;
+    end
+  end
+
+  assign pending_child = {1'b1, pending_look[37:20], pending_look[19], (top_level == 4'd0) ? 4'd0 : {pending_look[18:16], 1'b1}};
+
+  always_comb begin
+    for (int j = 0; j < K; j++) begin
+      view[j] = head[j];
+      pending_we[j] = 1'b0;
+    end
+    if (pending) begin
+      view[K-1][62:39] = pending_child;
+      pending_we[K-1] = !win[K-1];
+    end
+  end
+
   // Slots
   for (genvar j = 0; j < K; j++) begin : g_slot
     search_slot #(
       .NF(NF),
       .NS(NS),
-      .LATE((ROOT && j == 0) || j >= K - 2)
+      .LATE((ROOT && j == 0) || j >= K - 3)
     ) u_slot (
       .clk(clk),
       .rst_n(rst_n),
@@ -156,23 +191,42 @@ module search_engine #(
       .path_symbols(late_symbols),
       .slicer_we(slicer_we[j]),
       .slicer_to_head(slicer_to_head[j]),
-      .slicer_look(job_look),
+      .slicer_look(job_look_q),
       .early_we(early_we[j]),
-      .early_look0(early_look0),
-      .early_look1(early_look1),
+      .early_look0(early_look0_q),
+      .early_look1(early_look1_q),
       .head(head[j]),
       .fronts(fronts[j]),
       .metric(metric[j]),
       .residual(residual[j]),
       .fields(fields[j]),
       .symbols(symbols[j]),
-      .taken(taken[j])
+      .taken(taken[j]),
+      .pending_we(pending_we[j]),
+      .pending_child(pending_child)
     );
-    assign valid[j] = head[j][62];
+    assign valid[j] = view[j][62];
   end
 
   // All-pairs compare of the head metrics, lowest index first on equal metrics
   logic [K-1:0] no_worse [K];
+  logic [K-1:0] not_above [K];
+
+  for (genvar i = 0; i < K; i++) begin : g_row
+    for (genvar j = 0; j < K; j++) begin : g_column
+      if (j > i) begin : g_pair
+        prefix_adder #(.W(18)) u_compare (
+          .a(view[j][61:44]),
+          .b(~view[i][61:44]),
+          .carry_in(1'b1),
+          .sum(),
+          .carry_out(not_above[i][j])
+        );
+      end else begin : g_none
+        assign not_above[i][j] = 1'b0;
+      end
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < K; i++) begin
@@ -183,8 +237,8 @@ module search_engine #(
     for (int i = 0; i < K; i++) begin
       for (int j = 0; j < K; j++) begin
         if (j > i) begin
-          no_worse[i][j] = head[i][61:44] <= head[j][61:44];
-          no_worse[j][i] = !no_worse[i][j];
+          no_worse[i][j] = not_above[i][j];
+          no_worse[j][i] = !not_above[i][j];
         end
       end
     end
@@ -246,8 +300,18 @@ module search_engine #(
     end
   end
 
+  logic        formed_take;
+  logic        outer_negative;
+  logic [3:0]  outer_magnitude;
+  logic        inner_negative;
+  logic [3:0]  inner_magnitude;
+
   child_former u_former (
     .fronts(form_fronts_in),
+    .outer_term(18'($signed(form_fronts_in[36:21]))),
+    .outer_carry(1'b0),
+    .inner_term(18'($signed(form_fronts_in[15:0]))),
+    .inner_carry(1'b0),
     .parent_metric(form_metric_in),
     .two_r(two_r),
     .top_level(top_level),
@@ -255,14 +319,24 @@ module search_engine #(
     .metric(formed_metric),
     .negative(formed_negative),
     .magnitude(formed_magnitude),
-    .fronts_next(formed_fronts)
+    .fronts_next(formed_fronts),
+    .take(formed_take),
+    .outer_negative(outer_negative),
+    .outer_magnitude(outer_magnitude),
+    .inner_negative(inner_negative),
+    .inner_magnitude(inner_magnitude)
   );
 
-  // Residual of the next layer for the new child
-  child_residual u_residual (
+  // Residual of the next layer for either run's child, ahead of the choice of run
+  logic        outer_sign;
+  logic [19:0] outer_abs;
+  logic        inner_sign;
+  logic [19:0] inner_abs;
+
+  child_residual u_outer_residual (
     .residual(form_residual_in),
-    .negative(formed_negative),
-    .magnitude(formed_magnitude),
+    .negative(outer_negative),
+    .magnitude(outer_magnitude),
     .coefficient(coupling),
     .coefficient3(coupling3),
     .negative2(1'b0),
@@ -270,9 +344,27 @@ module search_engine #(
     .coefficient2(16'sd0),
     .coefficient2_3(17'sd0),
     .result(),
-    .result_negative(formed_sign),
-    .result_abs(formed_abs)
+    .result_negative(outer_sign),
+    .result_abs(outer_abs)
   );
+
+  child_residual u_inner_residual (
+    .residual(form_residual_in),
+    .negative(inner_negative),
+    .magnitude(inner_magnitude),
+    .coefficient(coupling),
+    .coefficient3(coupling3),
+    .negative2(1'b0),
+    .magnitude2(4'd0),
+    .coefficient2(16'sd0),
+    .coefficient2_3(17'sd0),
+    .result(),
+    .result_negative(inner_sign),
+    .result_abs(inner_abs)
+  );
+
+  assign formed_sign = formed_take ? outer_sign : inner_sign;
+  assign formed_abs = formed_take ? outer_abs : inner_abs;
 
   assign formed_child = {formed_valid, formed_metric, formed_negative, formed_magnitude, 1'b0, 38'd0};
   assign form_child = forming_late ? late_child : formed_child;
@@ -307,38 +399,76 @@ module search_engine #(
     .look(job_look)
   );
 
+  // Register the look-ahead and follow its child for one more cycle.
+  // The slicer then ends on a flop, and the look-ahead is written a cycle later.
+  logic       write_valid;
+  logic [K-1:0] write_onehot;
+  logic       write_at_head;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= job_valid && !load && !(job_at_head && |(job_onehot & win));
+    end
+  end
+
   always_ff @(posedge clk) begin
     job_look_q <= job_look;
+    write_onehot <= job_onehot;
+    write_at_head <= job_at_head || |(job_onehot & win);
   end
+
+  assign look_q = job_look_q;
 
   // Write the look-ahead to the child it belongs to
   always_comb begin
     for (int j = 0; j < K; j++) begin
-      slicer_we[j] = job_valid && job_onehot[j] && !(job_at_head && win[j]);
-      slicer_to_head[j] = job_at_head || win[j];
+      slicer_we[j] = write_valid && write_onehot[j] && !(write_at_head && win[j]);
+      slicer_to_head[j] = write_at_head || win[j];
     end
   end
 
   // Winner's head, and where a look-ahead still in flight comes from.
   // A child formed one cycle and promoted the next can win before its look-ahead
-  // is written, so the survivor takes it from the slicer's result register.
+  // is sliced, so the survivor takes it from the slicer's result register. One
+  // that wins in the cycle after the slicing takes it from the same register,
+  // before it is written. The builder's look-aheads for the slots loaded late
+  // take the same two paths.
+  logic win_late_write;
+  logic win_early_write;
+  logic [1:0] win_early_taken;
+
   always_comb begin
     win_head = '0;
     win_taken = '0;
     win_late_slicer = 1'b0;
+    win_late_write = 1'b0;
     win_late_early = 1'b0;
+    win_early_write = 1'b0;
+    win_early_taken = '0;
     for (int j = 0; j < K; j++) begin
       if (win[j]) begin
-        win_head = win_head | head[j];
+        win_head = win_head | view[j];
         win_taken = win_taken | taken[j];
         win_late_slicer = win_late_slicer | (job_valid && job_onehot[j] && job_at_head);
-        win_late_early = win_late_early | (early_we[j] && taken[j] != 2'd2);
+        win_late_write = win_late_write | (write_valid && write_onehot[j] && write_at_head);
+        win_late_early = win_late_early | (early_slicing[j] && taken[j] != 2'd2);
+        win_early_write = win_early_write | (early_we[j] && taken[j] != 2'd2);
+        win_early_taken = win_early_taken | taken[j];
       end
+    end
+    if (win_late_write) begin
+      win_head[38:0] = {1'b1, job_look_q};
+    end
+    if (win_early_write) begin
+      win_head[38:0] = {1'b1, (win_early_taken == 2'd0) ? early_look0_q : early_look1_q};
     end
   end
 
   assign now_valid = any;
-  assign now_head = win_late_slicer ? {win_head[62:39], 1'b1, job_look} : win_head;
+  assign now_head = win_head;
+  assign now_late = win_late_slicer;
 
   // Path of the survivor's parent, taken before the slots reload.
   // The slot loaded last has its path written at the end of the first cycle, so

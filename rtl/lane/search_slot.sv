@@ -45,7 +45,11 @@ module search_slot #(
   output logic [19:0]        residual,
   output logic [NF*20-1:0]   fields,
   output logic [NS*4-1:0]    symbols,
-  output logic [1:0]         taken
+  output logic [1:0]         taken,
+
+  // Head child whose look-ahead was still in flight at the load
+  input  logic               pending_we,
+  input  logic [23:0]        pending_child
 );
 
   // Child fields: valid, metric, symbol, then the look-ahead and its flag
@@ -72,7 +76,7 @@ module search_slot #(
   logic head_look_en;
   logic head_look_gclk;
 
-  assign head_child_en = load || win;
+  assign head_child_en = load || win || pending_we;
   assign head_look_en = load || win || (slicer_we && slicer_to_head) || early_head;
 
   clock_gate u_head_child_gate (
@@ -87,6 +91,8 @@ module search_slot #(
       head_child <= '0;
     end else if (load) begin
       head_child <= load_head[62:39];
+    end else if (pending_we) begin
+      head_child <= pending_child;
     end else begin
       head_child <= forming ? form_child[62:39] : next_child;
     end

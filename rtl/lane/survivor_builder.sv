@@ -70,10 +70,10 @@ module survivor_builder #(
   output logic [NF*20-1:0]     late_fields,
   output logic [NS*4-1:0]      late_symbols,
 
-  // Look-aheads of the first two children of the slots loaded late
+  // Look-aheads of the first two children of the slots loaded late, being sliced
+  // and then written from their registers a cycle later
+  output logic [K-1:0]         early_slicing,
   output logic [K-1:0]         early_we,
-  output logic [37:0]          early_look0,
-  output logic [37:0]          early_look1,
   output logic [37:0]          early_look0_q,
   output logic [37:0]          early_look1_q
 );
@@ -110,17 +110,42 @@ module survivor_builder #(
   end
 
   // Virtual run fronts and first child from a look-ahead
-  function automatic logic [42:0] start_fronts(input logic [37:0] look);
+  function automatic logic [42:0] start_fronts(input logic [37:0] look, input logic [15:0] negated);
     logic [3:0]  odd;
     logic [15:0] error;
     odd = {look[18:16], 1'b1};
     error = {1'b0, look[14:0]};
-    start_fronts = {look[19], !look[15], odd, look[15] ? error : -error, {1'b0, odd}, look[15] ? -error : error};
+    start_fronts = {look[19], !look[15], odd, look[15] ? error : negated, {1'b0, odd}, look[15] ? negated : error};
   endfunction
 
   function automatic logic [62:0] first_child(input logic valid, input logic [37:0] look, input logic none);
     first_child = {valid, look[37:20], look[19], none ? 4'd0 : {look[18:16], 1'b1}, 1'b0, 38'd0};
   endfunction
+
+  // Add terms of the virtual fronts, each a distance or its complement with a carry
+  function automatic logic [37:0] front_terms(input logic [37:0] look);
+    logic [17:0] error;
+    error = {3'd0, look[14:0]};
+    front_terms = look[15] ? {error, 1'b0, ~error, 1'b1} : {~error, 1'b1, error, 1'b0};
+  endfunction
+
+  // Negated errors of the look-aheads that start run fronts
+  logic [37:0] front_look [3];
+  logic [15:0] front_negated [3];
+
+  assign front_look[0] = in_look;
+  assign front_look[1] = repair_look_in;
+  assign front_look[2] = root_look;
+
+  for (genvar n = 0; n < 3; n++) begin : g_negate
+    prefix_adder #(.W(16)) u_negate (
+      .a(~{1'b0, front_look[n][14:0]}),
+      .b(16'd0),
+      .carry_in(1'b1),
+      .sum(front_negated[n]),
+      .carry_out()
+    );
+  end
 
   // Update of the partial residuals by the survivor's symbol
   logic signed [19:0] updated [NF_IN];
@@ -182,10 +207,23 @@ module survivor_builder #(
   logic [62:0] child1;
 
   assign child0 = first_child(in_valid, in_look, absent);
-  assign fronts0 = start_fronts(in_look);
+  assign fronts0 = start_fronts(in_look, front_negated[0]);
+
+  logic        child1_take;
+  logic        child1_outer_negative;
+  logic [3:0]  child1_outer_magnitude;
+  logic        child1_inner_negative;
+  logic [3:0]  child1_inner_magnitude;
+  logic [37:0] terms0;
+
+  assign terms0 = front_terms(in_look);
 
   child_former u_former (
     .fronts(fronts0),
+    .outer_term(terms0[37:20]),
+    .outer_carry(terms0[19]),
+    .inner_term(terms0[18:1]),
+    .inner_carry(terms0[0]),
     .parent_metric(in_head[61:44]),
     .two_r(two_r),
     .top_level(top_level),
@@ -193,7 +231,12 @@ module survivor_builder #(
     .metric(child1_metric),
     .negative(child1_negative),
     .magnitude(child1_magnitude),
-    .fronts_next(fronts1)
+    .fronts_next(fronts1),
+    .take(child1_take),
+    .outer_negative(child1_outer_negative),
+    .outer_magnitude(child1_outer_magnitude),
+    .inner_negative(child1_inner_negative),
+    .inner_magnitude(child1_inner_magnitude)
   );
 
   assign child1 = {in_valid && child1_valid, child1_metric, child1_negative, child1_magnitude, 1'b0, 38'd0};
@@ -222,20 +265,44 @@ module survivor_builder #(
     .result_abs(abs0)
   );
 
-  child_residual u_residual1 (
+  // Residual for the second child on either run, ahead of the choice of run
+  logic        outer_sign1;
+  logic [19:0] outer_abs1;
+  logic        inner_sign1;
+  logic [19:0] inner_abs1;
+
+  child_residual u_outer_residual1 (
     .residual(first_residual),
     .negative(in_head[43]),
     .magnitude(in_root ? 4'd0 : in_head[42:39]),
     .coefficient(column[15:0]),
     .coefficient3(column3[16:0]),
-    .negative2(child1[43]),
-    .magnitude2(child1[42:39]),
+    .negative2(child1_outer_negative),
+    .magnitude2(child1_outer_magnitude),
     .coefficient2(coupling),
     .coefficient2_3(coupling3),
     .result(),
-    .result_negative(sign1),
-    .result_abs(abs1)
+    .result_negative(outer_sign1),
+    .result_abs(outer_abs1)
   );
+
+  child_residual u_inner_residual1 (
+    .residual(first_residual),
+    .negative(in_head[43]),
+    .magnitude(in_root ? 4'd0 : in_head[42:39]),
+    .coefficient(column[15:0]),
+    .coefficient3(column3[16:0]),
+    .negative2(child1_inner_negative),
+    .magnitude2(child1_inner_magnitude),
+    .coefficient2(coupling),
+    .coefficient2_3(coupling3),
+    .result(),
+    .result_negative(inner_sign1),
+    .result_abs(inner_abs1)
+  );
+
+  assign sign1 = child1_take ? outer_sign1 : inner_sign1;
+  assign abs1 = child1_take ? outer_abs1 : inner_abs1;
 
   // Survivor whose look-ahead is still missing
   logic lacking;
@@ -259,6 +326,8 @@ module survivor_builder #(
   logic [132:0] s2_odds;
   logic [2:0]  s2_kmax;
   logic        s2_absent;
+  logic [37:0] early_look0;
+  logic [37:0] early_look1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -309,28 +378,64 @@ module survivor_builder #(
     .look(early_look1)
   );
 
+  // Third stage: the look-aheads leave from registers
+  logic        s3_active;
+  logic        s3_valid;
+  logic        s3_lacking;
+  logic        s3_root;
+  logic [3:0]  s3_index;
+  logic        s3_needs_look;
+
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3_active <= 1'b0;
+      s3_valid <= 1'b0;
+    end else begin
+      s3_active <= s2_active;
+      s3_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s3_lacking <= s2_lacking;
+    s3_root <= s2_root;
+    s3_index <= s2_index;
+    s3_needs_look <= s2_needs_look;
     early_look0_q <= early_look0;
     early_look1_q <= early_look1;
   end
 
-  // Look-aheads for slots already running
+  // Look-aheads being sliced for slots already running
   always_comb begin
-    early_we = '0;
+    early_slicing = '0;
     if (s2_valid && s2_needs_look) begin
       if (s2_root) begin
-        early_we[0] = 1'b1;
+        early_slicing[0] = 1'b1;
       end else if (s2_index == 4'(K - 1) || s2_index == 4'(K - 2)) begin
-        early_we[s2_index] = 1'b1;
+        early_slicing[s2_index] = 1'b1;
+      end
+    end
+  end
+
+  // Look-aheads written to slots already running
+  always_comb begin
+    early_we = '0;
+    if (s3_valid && s3_needs_look) begin
+      if (s3_root) begin
+        early_we[0] = 1'b1;
+      end else if (s3_index == 4'(K - 1) || s3_index == 4'(K - 2) || s3_index == 4'(K - 3)) begin
+        early_we[s3_index] = 1'b1;
       end
     end
   end
 
   // Repair of a first survivor whose look-ahead came late.
   // The last slot's first child can win the first cycle of a layer before its
-  // look-ahead exists. Build that survivor's record over three cycles with a unit
+  // look-ahead exists. Build that survivor's record over four cycles with a unit
   // of its own, because the stages above are busy with the survivors that follow.
-  logic [1:0]  repair_step;
+  // Each slicing is registered before it is written, so the slicer ends on a flop.
+  logic [2:0]  repair_step;
+  logic [37:0] repair_look_q;
   logic [62:0] repair_child0;
   logic [42:0] repair_fronts0;
   logic        repair_valid1;
@@ -364,10 +469,18 @@ module survivor_builder #(
   logic [NS*4-1:0]    stage_symbols [K];
 
   assign repair_child0 = first_child(1'b1, repair_look_in, absent);
-  assign repair_fronts0 = start_fronts(repair_look_in);
+  assign repair_fronts0 = start_fronts(repair_look_in, front_negated[1]);
+
+  logic [37:0] repair_terms0;
+
+  assign repair_terms0 = front_terms(repair_look_in);
 
   child_former u_repair_former (
     .fronts(repair_fronts0),
+    .outer_term(repair_terms0[37:20]),
+    .outer_carry(repair_terms0[19]),
+    .inner_term(repair_terms0[18:1]),
+    .inner_carry(repair_terms0[0]),
     .parent_metric(stage_metric[0]),
     .two_r(two_r),
     .top_level(top_level),
@@ -375,11 +488,16 @@ module survivor_builder #(
     .metric(repair_metric1),
     .negative(repair_negative1),
     .magnitude(repair_magnitude1),
-    .fronts_next(repair_fronts1)
+    .fronts_next(repair_fronts1),
+    .take(),
+    .outer_negative(),
+    .outer_magnitude(),
+    .inner_negative(),
+    .inner_magnitude()
   );
 
-  assign repair_cru_negative = (repair_step == 2'd1) ? repair_child0[43] : repair_h1_negative;
-  assign repair_cru_magnitude = (repair_step == 2'd1) ? repair_child0[42:39] : repair_h1_magnitude;
+  assign repair_cru_negative = (repair_step == 3'd1) ? repair_child0[43] : repair_h1_negative;
+  assign repair_cru_magnitude = (repair_step == 3'd1) ? repair_child0[42:39] : repair_h1_magnitude;
 
   child_residual u_repair_residual (
     .residual(stage_residual[0]),
@@ -396,9 +514,9 @@ module survivor_builder #(
     .result_abs(repair_abs)
   );
 
-  assign repair_slice_abs = (repair_step == 2'd2) ? repair_abs0 : repair_abs1;
-  assign repair_slice_sign = (repair_step == 2'd2) ? repair_sign0 : repair_sign1;
-  assign repair_slice_metric = (repair_step == 2'd2) ? repair_metric0 : repair_h1_metric;
+  assign repair_slice_abs = (repair_step == 3'd2) ? repair_abs0 : repair_abs1;
+  assign repair_slice_sign = (repair_step == 3'd2) ? repair_sign0 : repair_sign1;
+  assign repair_slice_metric = (repair_step == 3'd2) ? repair_metric0 : repair_h1_metric;
 
   child_slicer u_repair_slicer (
     .magnitude(repair_slice_abs),
@@ -413,16 +531,18 @@ module survivor_builder #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      repair_step <= 2'd0;
+      repair_step <= 3'd0;
     end else if (lacking) begin
-      repair_step <= 2'd1;
-    end else if (repair_step != 2'd0) begin
-      repair_step <= repair_step + 2'd1;
+      repair_step <= 3'd1;
+    end else if (repair_step == 3'd4) begin
+      repair_step <= 3'd0;
+    end else if (repair_step != 3'd0) begin
+      repair_step <= repair_step + 3'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (repair_step == 2'd1) begin
+    if (repair_step == 3'd1) begin
       repair_abs0 <= repair_abs;
       repair_sign0 <= repair_sign;
       repair_metric0 <= repair_child0[61:44];
@@ -430,10 +550,11 @@ module survivor_builder #(
       repair_h1_magnitude <= repair_magnitude1;
       repair_h1_metric <= repair_metric1;
     end
-    if (repair_step == 2'd2) begin
+    if (repair_step == 3'd2) begin
       repair_abs1 <= repair_abs;
       repair_sign1 <= repair_sign;
     end
+    repair_look_q <= repair_look;
   end
 
   // Staging of the slot records, each part behind its own clock gate
@@ -458,10 +579,10 @@ module survivor_builder #(
     logic [NS*4-1:0]  symbols_q;
 
     assign write = in_active && !in_root && in_index == 4'(j);
-    assign look_write = s2_active && !s2_root && !s2_lacking && s2_index == 4'(j);
-    assign fix_children = (j == 0) && repair_step == 2'd1;
-    assign fix_head_look = (j == 0) && repair_step == 2'd2;
-    assign fix_next_look = (j == 0) && repair_step == 2'd3;
+    assign look_write = (j < K - 3) && s3_active && !s3_root && !s3_lacking && s3_index == 4'(j);
+    assign fix_children = (j == 0) && repair_step == 3'd1;
+    assign fix_head_look = (j == 0) && repair_step == 3'd3;
+    assign fix_next_look = (j == 0) && repair_step == 3'd4;
 
     clock_gate u_child_gate (
       .clk(clk),
@@ -505,9 +626,9 @@ module survivor_builder #(
 
     always_ff @(posedge head_look_gclk) begin
       if (look_write) begin
-        head_look <= {1'b1, early_look0};
+        head_look <= {1'b1, early_look0_q};
       end else if (fix_head_look) begin
-        head_look <= {1'b1, repair_look};
+        head_look <= {1'b1, repair_look_q};
       end else begin
         head_look <= 39'd0;
       end
@@ -522,9 +643,9 @@ module survivor_builder #(
 
     always_ff @(posedge next_look_gclk) begin
       if (look_write) begin
-        next_look <= {1'b1, early_look1};
+        next_look <= {1'b1, early_look1_q};
       end else if (fix_next_look) begin
-        next_look <= {1'b1, repair_look};
+        next_look <= {1'b1, repair_look_q};
       end else begin
         next_look <= 39'd0;
       end
@@ -540,9 +661,12 @@ module survivor_builder #(
   end
 
   // Records for the layer start.
-  // Take the last three slots from the stages still working on them, because their
-  // survivors leave too late to be staged. The last slot gets its head from the
-  // winner of this cycle and the rest of its record in the next cycle.
+  // Take the last four slots from the stages still working on them, because their
+  // survivors leave too late to be staged. The fourth from the end takes its
+  // look-aheads from their registers, and the third gets them in the next cycle.
+  // The second takes its record from the first stage. The last gets its head from
+  // the winner of this cycle and the rest of its record, fronts included, in the
+  // next cycle, so its fronts are not loaded here.
   always_comb begin
     load_head = '0;
     load_next = '0;
@@ -554,7 +678,7 @@ module survivor_builder #(
     load_late = '0;
     if (root_load) begin
       load_head[0 +: 63] = root_head;
-      load_fronts[0 +: 43] = start_fronts(root_look);
+      load_fronts[0 +: 43] = start_fronts(root_look, front_negated[2]);
       load_late[0] = root_head[62];
     end else begin
       for (int j = 0; j < K - 2; j++) begin
@@ -566,8 +690,8 @@ module survivor_builder #(
         load_fields[NF*20*j +: NF*20] = stage_fields[j];
         load_symbols[NS*4*j +: NS*4] = stage_symbols[j];
       end
-      load_head[63*(K-3) +: 39] = {1'b1, early_look0};
-      load_next[63*(K-3) +: 39] = {1'b1, early_look1};
+      load_head[63*(K-4) +: 39] = {1'b1, early_look0_q};
+      load_next[63*(K-4) +: 39] = {1'b1, early_look1_q};
       load_head[63*(K-2) +: 63] = child0;
       load_next[63*(K-2) +: 63] = child1;
       load_fronts[43*(K-2) +: 43] = fronts1;
@@ -576,7 +700,6 @@ module survivor_builder #(
       load_fields[NF*20*(K-2) +: NF*20] = next_fields;
       load_symbols[NS*4*(K-2) +: NS*4] = next_symbols;
       load_head[63*(K-1) +: 63] = first_child(now_valid, now_head[37:0], absent);
-      load_fronts[43*(K-1) +: 43] = start_fronts(now_head[37:0]);
       load_metric[18*(K-1) +: 18] = now_head[61:44];
       load_late[K-1] = now_valid;
     end
