@@ -20,6 +20,12 @@ results = $(BUILD)/$(1)/results/asap7/$(1)/base
 stamp = $(BUILD)/$(1)/stamps/$(2).key
 orfs = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) RATLINE_BUILD=$(BUILD) NUM_CORES=$(NUM_CORES)
 
+# From the clock tree on, the flow also reads flow/common/route.mk, which
+# includes the level's config.mk. Its settings join only the later stages'
+# keys, so a change there restarts the flow at the clock tree.
+orfs_late = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/common/route.mk RATLINE_LEVEL_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(BUILD)/$(1) RATLINE_BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
+
 # Command-line settings reach the flow through make, and join each stage's key
 overrides = \# $(MAKEOVERRIDES)
 
@@ -28,25 +34,41 @@ lane_rtl := $(COMMON_RTL) $(LANE_RTL)
 frontend_rtl := $(COMMON_RTL) $(FRONTEND_RTL)
 config_inputs = flow/$(1)/config.mk flow/common/asap7.mk
 sdc_inputs = constraints/$(1)_flow.sdc constraints/$(1)_func.sdc /opt/signoff/sdc.tcl
-partition_floorplan := $(addprefix flow/common/,outline.tcl bands.tcl pins.tcl scan_swap.tcl pdn_partition.tcl band_blockages.tcl)
+partition_floorplan := $(addprefix flow/common/,outline.tcl bands.tcl pins.tcl scan_swap.tcl pdn_partition.tcl band_blockages.tcl macro_tracks.tcl)
 lane_floorplan := $(partition_floorplan) flow/lane/pins.tcl flow/lane/macros.tcl
 frontend_floorplan := $(partition_floorplan) flow/frontend/pins.tcl flow/frontend/macros.tcl
-ratline_floorplan := $(addprefix flow/common/,bands.tcl pins.tcl scan_swap.tcl) $(addprefix flow/ratline/,outline.tcl pins.tcl macros.tcl pdn.tcl)
+ratline_floorplan := $(addprefix flow/common/,bands.tcl pins.tcl scan_swap.tcl) $(addprefix flow/ratline/,outline.tcl pins.tcl macros.tcl pdn.tcl fastroute.tcl)
 lane_stitch := flow/common/scan_stitch.tcl
 frontend_stitch := flow/common/scan_stitch.tcl
-ratline_stitch := flow/ratline/scan_stitch.tcl
+ratline_stitch := flow/ratline/scan_stitch.tcl flow/ratline/gplace_hold.tcl
+late_inputs = $(call config_inputs,$(1)) flow/common/route.mk flow/common/rc.tcl $(if $(filter ratline,$(1)),flow/ratline/final_rc.tcl)
+cts_hooks := $(addprefix flow/common/,cts_sram_clocks.tcl cts_repair.tcl)
+route_hooks := flow/common/route_fill.tcl
+
+# The abstract's source: the routed database, or the placed one while a
+# partition is not yet routed on its current RTL
+abstract_from_lane := place
+abstract_from_frontend := place
+abstract_db_place := 3_place.odb
+abstract_db_final := 6_final.odb
 
 # The top reads the partitions' abstracts
 ratline_rtl := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv))
 ratline_blocks := $(foreach part,lane frontend,$(addprefix $(BUILD)/$(part)/abstract/$(part),.lef _slow.lib _fast.lib))
 
-.PHONY: help lane frontend ratline ci-flow early signoff route gds
+.PHONY: help lane frontend ratline ci-flow early signoff
 help:
 	@echo "Targets:"
 	@echo "  LEVEL-synth LEVEL-floorplan              one stage of lane, frontend or ratline"
 	@echo "  LEVEL-gplace LEVEL-place                  global placement, then repair and detailed placement"
 	@echo "  LEVEL                                     through placement, with report, checks and picture"
-	@echo "  LEVEL-abstract                            LEF and slow and fast Liberty of the placed partition"
+	@echo "  LEVEL-cts LEVEL-grt                       clock tree with repair, then global route with repair"
+	@echo "  LEVEL-route LEVEL-final LEVEL-gds         detailed route, final database, GDS"
+	@echo "  LEVEL-final-report LEVEL-final-check      figures and checks of the routed level"
+	@echo "  LEVEL-final-image                         picture of the routed level"
+	@echo "  LEVEL-abstract                            LEF and slow, typical and fast Liberty of a partition"
+	@echo "  LEVEL-signoff                             the level to GDS, then signoff run signoff/LEVEL.toml"
+	@echo "  signoff                                   every level to GDS and through signoff"
 	@echo "  ci-flow                                   the lane through global placement, with its checks"
 	@echo "  early                                     signoff's early checks at every level"
 
@@ -66,6 +88,7 @@ checks = failed=0; \
 # Per-level stages, each rerun only when its inputs' contents change
 define level_rules
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-gplace $(1)-report $(1)-check $(1)-image $(1)-abstract
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-final-report $(1)-final-check $(1)-final-image $(1)-signoff
 $(1)-synth: $(if $(filter ratline,$(1)),lane-abstract frontend-abstract)
 	$(STAGE) $(call stamp,$(1),synth) "$(call orfs,$(1)) 'DONT_USE_CELLS=$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth $(overrides)" -- \
 	  $(call config_inputs,$(1)) $(call sdc_inputs,$(1)) $($(1)_rtl) $($(1)_blocks)
@@ -93,13 +116,51 @@ $(1)-image: $(1)-place
 	RATLINE_DB=$(call results,$(1))/3_place.odb RATLINE_IMAGE=$(BUILD)/$(1)/$(1)_place.png \
 	  xvfb-run -a openroad -no_init -exit scripts/save_image.tcl
 
-$(1)-abstract: $(1)-place
+# Clock tree, then setup and hold repair in the post-tree hook
+$(1)-cts: $(1)-place
+	$(STAGE) $(call stamp,$(1),cts) "$(call orfs_late,$(1)) do-4_1_cts do-4_cts $(overrides)" -- \
+	  $(call stamp,$(1),place) $(call late_inputs,$(1)) $(call sdc_inputs,$(1)) $(cts_hooks)
+
+$(1)-grt: $(1)-cts
+	$(STAGE) $(call stamp,$(1),grt) "$(call orfs_late,$(1)) do-5_1_grt $(overrides)" -- \
+	  $(call stamp,$(1),cts) $(call late_inputs,$(1))
+
+$(1)-route: $(1)-grt
+	$(STAGE) $(call stamp,$(1),route) "$(call orfs_late,$(1)) do-5_2_route $(overrides)" -- \
+	  $(call stamp,$(1),grt) $(call late_inputs,$(1)) $(route_hooks)
+
+$(1)-final: $(1)-route
+	$(STAGE) $(call stamp,$(1),final) "$(call orfs_late,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report $(overrides)" -- \
+	  $(call stamp,$(1),route) $(call late_inputs,$(1))
+
+$(1)-gds: $(1)-final
+	$(STAGE) $(call stamp,$(1),gds) "$(call orfs_late,$(1)) do-gds $(overrides)" -- \
+	  $(call stamp,$(1),final) $(call late_inputs,$(1))
+
+$(1)-final-report: $(1)-final
+	RATLINE_ROOT=$(CURDIR) RATLINE_BUILD=$(BUILD) RATLINE_LEVEL=$(1) RATLINE_DB=$(call results,$(1))/6_final.odb \
+	  $(OPENROAD) scripts/report_route.tcl 2>&1 | tee $(BUILD)/$(1)/final_report.txt
+
+$(1)-final-check: $(1)-final
+	$$(call checks,$(1),$(call results,$(1))/6_final.odb,final_check)
+
+$(1)-final-image: $(1)-final
+	RATLINE_DB=$(call results,$(1))/6_final.odb RATLINE_IMAGE=$(BUILD)/$(1)/$(1)_final.png RATLINE_ROUTING=1 \
+	  xvfb-run -a openroad -no_init -exit scripts/save_image.tcl
+
+$(1)-signoff: $(1)-gds
+	signoff run signoff/$(1).toml
+
+# Views for the top, one corner a session
+$(1)-abstract: $(1)-$(abstract_from_$(1))
 	$(STAGE) $(call stamp,$(1),abstract) "mkdir -p $(BUILD)/$(1)/abstract && \
 	  for corner in slow typical fast; do \
-	    RATLINE_ROOT=$(CURDIR) RATLINE_LEVEL=$(1) RATLINE_CORNER=\$$$$corner RATLINE_DB=$(call results,$(1))/3_place.odb \
+	    RATLINE_ROOT=$(CURDIR) RATLINE_LEVEL=$(1) RATLINE_CORNER=\$$$$corner RATLINE_STAGE=$(abstract_from_$(1)) \
+	    RATLINE_DB=$(call results,$(1))/$(abstract_db_$(abstract_from_$(1))) \
 	    RATLINE_ABSTRACT_DIR=$(BUILD)/$(1)/abstract $(OPENROAD) flow/common/abstract.tcl > $(BUILD)/$(1)/abstract/\$$$$corner.log 2>&1 || exit 1; \
 	  done" -- \
-	  $(call stamp,$(1),place) flow/common/abstract.tcl flow/common/bands.tcl $(call sdc_inputs,$(1))
+	  $(call stamp,$(1),$(abstract_from_$(1))) flow/common/abstract.tcl flow/common/bands.tcl flow/common/rc.tcl $(call sdc_inputs,$(1))
 
 $(1): $(1)-place $(1)-report $(1)-check $(1)-image
 endef
@@ -121,7 +182,9 @@ early:
 	done; \
 	exit $$failed
 
-route gds signoff:
-	@echo "$@: not implemented yet; the flow ends at placement"; exit 1
+# Every level to GDS, then signoff. The top's part is its own flow's, so
+# its target is a hook that the top's settings can replace.
+SIGNOFF_TOP ?= ratline-signoff
+signoff: lane-signoff frontend-signoff $(SIGNOFF_TOP)
 
 include ci.mk

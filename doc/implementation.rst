@@ -28,6 +28,18 @@ the files' dates. Each stage keeps a hash of its inputs in
    * - ``make lane``
      - The lane through detailed placement, then its report, its checks and
        a picture (``build/lane/lane_place.png``)
+   * - ``make lane-cts``, ``lane-grt``, ``lane-route``, ``lane-final``,
+       ``lane-gds``
+     - One stage after placement: clock tree with repair, global route with
+       repair, detailed route, the final database, the GDS
+   * - ``make lane-final-report``, ``lane-final-image``
+     - Figures of the routed lane (``build/lane/final_report.txt``) and its
+       picture with the wires (``build/lane/lane_final.png``)
+   * - ``make lane-signoff``
+     - The lane to GDS, then ``signoff run signoff/lane.toml``
+   * - ``make signoff``
+     - Every level to GDS and through sign-off. The top's part is the
+       target named by ``SIGNOFF_TOP`` (default ``ratline-signoff``).
    * - ``make ci-flow``
      - The lane through global placement, with the constraint and floorplan
        checks. It fails on an unconstrained endpoint, a query in the SDC
@@ -38,10 +50,21 @@ the files' dates. Each stage keeps a hash of its inputs in
        placed database where there is one, else on the netlist
 
 Results are in ``build/LEVEL/results/asap7/LEVEL/base``: ``1_2_yosys.v``
-(netlist), ``2_floorplan.odb``, ``3_3_place_gp.odb`` (global placement) and
-``3_place.odb`` (detailed placement with repair). Logs are in
-``build/LEVEL/logs``. ``NUM_CORES`` (default 6) sets the threads of every
-tool. The picture needs ``xvfb-run`` (Debian package ``xvfb``).
+(netlist), ``2_floorplan.odb``, ``3_3_place_gp.odb`` (global placement),
+``3_place.odb`` (detailed placement with repair), ``4_cts.odb``,
+``5_1_grt.odb``, ``5_2_route.odb``, ``6_final.odb`` and ``6_final.gds``.
+Logs are in ``build/LEVEL/logs``. ``NUM_CORES`` (default 6) sets the threads
+of every tool. The picture needs ``xvfb-run`` (Debian package ``xvfb``).
+
+The stages through placement read the level's ``config.mk`` and
+``flow/common/asap7.mk``. From the clock tree on, the flow also reads
+``flow/common/route.mk``, which includes the level's ``config.mk`` and adds
+the later stages' settings. Those settings join only the later stages' keys,
+so a change there reruns the flow from the clock tree, not from synthesis.
+A level's own ``config.mk`` can override any of them. Stages of one level
+take a lock in ``build/LEVEL/stamps``, so a second make in the same build
+(the top pulls in the partitions' stages) waits and then finds them up to
+date.
 
 Settings given on make's command line reach the flow and join every
 stage's key, so a changed setting reruns the stages. Two of them bound the
@@ -52,10 +75,11 @@ iterations), for example::
 
     make lane-place TNS_END_PERCENT=10 RATLINE_REPAIR_ITERATIONS=600
 
-``make LEVEL-abstract`` writes a placed partition's abstract for the top
+``make LEVEL-abstract`` writes a partition's abstract for the top
 (``build/LEVEL/abstract``), and ``make ratline`` runs the top through
-placement on those abstracts. Routing and the sign-off targets are not
-implemented yet, and their targets say so.
+placement on those abstracts. The abstract comes from the routed database,
+or from the placed one while a partition is not yet routed on its current
+RTL (``abstract_from_LEVEL`` in the ``Makefile``).
 
 Constraints
 -----------
@@ -235,16 +259,23 @@ about 3,500 um2 of cells at 52%.
 Macros
 ~~~~~~
 
-The kit's SRAMs have every pin on their left edge, on M4, so R0 puts the
-pins on the west and MY on the east. Both orientations keep the macro's
-power rails horizontal.
+The kit's SRAMs have every pin on their left edge, on M4, so MX keeps the
+pins on the west and MY puts them on the east. Both orientations keep the
+macro's power rails horizontal. Note that the detailed router reaches a
+west-facing pin only when the pin's centre lies on an M4 track (DRT-0255
+otherwise). The pins are centred 12 nm above a multiple of 48 nm in the
+macro, and the tracks 12 nm above a multiple of 48 nm from the die's
+origin, so every macro row stands at the nearest row that puts its pins on
+the tracks (``flow/common/macro_tracks.tcl``). For the front end this is
+y = 1.08 um for the south row and 160.92 um for the north row.
 
 * The lane's two SRAMs stand back to back on the north edge, 30% of the
-  core's width from the west: ``fakeram_256x128`` in R0 with its pins
-  towards the input side, and ``fakeram_256x64`` in MY with its pins towards
-  the engines. They share a back edge, so no channel is lost between them.
+  core's width from the west: ``fakeram_256x128`` with its pins towards the
+  input side, and ``fakeram_256x64`` in MY with its pins towards the
+  engines. They share a back edge, so no channel is lost between them.
+  Each stands at the highest row that puts its pins on the M4 tracks.
 * The front end's eight ``fakeram_256x128`` stand in two rows of four,
-  centred on the north and south edges. Each pair is placed MY then R0 with
+  centred on the north and south edges. Each pair is placed MY then MX with
   a 12 um channel between, so that both pin edges face one channel.
 
 Each macro sits on the placement grid (0.054 um sites, 0.27 um rows), and
@@ -312,20 +343,71 @@ between each pair of neighbours. Lanes 0 and 1 form the north row and
 lanes 2 and 3 the south row, one band pitch (5.76 um) apart, and the front
 end is centred beside them. Every partition stands in R0 with its origin
 on a multiple of 5.76 um, so that the bands of all partitions line up with
-each other and with the top's M6 tracks. With the planned partitions this
-gives about 430 x 236 um.
+each other and with the top's M6 tracks. The die's height adds a band
+pitch on each side of the lane rows and the 1.08 um margins, rounded up to
+the band pitch, so the south row starts 5.76 um above the die's edge and
+the north row ends 11.52 um below it.
 
-The ``s_axis`` pins are on the west edge on M6, facing the front end. The
+With a 168.91 x 167.04 um lane and a 164.59 x 247.68 um front end, the die
+is 581.90 x 357.12 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Origin (um)
+     - Neighbour to the east, gap
+   * - ``u_frontend``
+     - 14.094, 51.84
+     - spine, 8 um channel on each side
+   * - ``u_lane0``, ``u_lane2``
+     - 214.704, 178.56 and 214.704, 5.76
+     - east lanes, 8.05 um
+   * - ``u_lane1``, ``u_lane3``
+     - 391.662, 178.56 and 391.662, 5.76
+     - merge strip, 8 um channel
+
+Rows stop 2 um from a partition's sides and 3 um from its top and bottom,
+so the 5.76 um channel between the lane rows holds no cells and is left to
+the wires. The top's own cells (about 1,700 um2) take a small part of the
+free rows, so utilisation is not a target at this level.
+
+The ``s_axis`` pins are on the west edge, facing the front end, and the
+``m_axis`` pins on the east edge, facing the merge strip. Both sit on M6
+tracks inside the bands, which the top's M6 supply pairs leave free. The
 ``s_axil`` pins, the clocks, the resets and the scan ports are on the north
-edge on M7, above the spine. The ``m_axis`` pins are on the east edge on
-M6, facing the merge strip.
+edge on M7, above the spine, on tracks that clear the M7 straps.
+
+Over a partition the top can route horizontally only in the M6 bands and
+vertically only on M7. The shared R and vector buses cross the west lanes
+in the bands on their way to the east lanes, so the global router keeps
+the full capacity of M6 and M7 (adjustment 0) and derates M2 to M5 by 25%.
+M8 and M9 carry only the supply mesh. The platform gives them no
+resistance, so a hook before the final report sets the extraction rules'
+values, or the power analysis stops (PSM-0021).
+
+Note that ``scan_en`` reaches about 2,200 SE pins across the die, the front
+end's far edge among them. The timing-driven pass of global placement
+stops on it (RSZ-2008), so the net is marked dont-touch before the ports
+are buffered, and the scan hook releases it and gives its port a buffer.
+``repair_design`` after global placement then builds its tree.
+
+The partitions' views carry a clock insertion delay
+(``max_clock_tree_path``) that the top's tree builder balances against.
+A view written from a partition without a clock tree reads one unbuffered
+net (7.4 ns at SS on the placed front end), so build the top's tree only on
+views from partitions that have their own.
 
 Abstracts
 ~~~~~~~~~
 
-A partition's abstract is written from its placed database, one corner a
-session with only that corner's libraries loaded (slow, typical and fast),
-so that each view keeps its own clock-to-output. The timing views come from the flow SDC with no
+A partition's abstract is written from its routed database (``6_final.odb``),
+one corner a session with only that corner's libraries loaded (slow,
+typical and fast), so that each view keeps its own clock-to-output. Each
+session extracts the wires and times the tree as built, so the views carry
+the partition's real clock latency. Until a partition is routed on its
+current RTL, its abstract comes from the placed database with ideal clocks
+and estimated wires instead. The timing views come from the flow SDC with no
 driver on the clock, since the model would count the driver into every
 arc (the func SDC drops it when ``::views_undriven_clock`` is set). The
 LEF obstructs M1 to M5 over the whole block, and M6 everywhere but the
@@ -347,6 +429,14 @@ direction, so that ``scan_in`` (west) feeds a chain's head and ``scan_out``
 (east) takes its tail. Each end gets its own buffer at the pin, and the tie
 cell that held ``scan_out`` low in the RTL is removed.
 
+No chain may end on a synchroniser's first stage, because the crossing check
+would then see that stage drive something other than the next flop. The
+partitions have no synchroniser: their ``rst_n`` comes from a register of
+the top and is timed as a synchronous input. The synchroniser flops at the
+top (``u_stage*``) stay plain, so they are in no chain, and the floorplan
+check fails if a chain's last flop takes its D from an input pin through
+buffers alone.
+
 At the top, each chain runs from ``scan_in`` through a share of the top's
 own flops into the front end's ``scan_in``. The RTL already threads the
 partitions' chains from the front end through lanes 0 to 3 to the top's
@@ -367,6 +457,55 @@ needs, plus 10 ps for the estimate, so that its timing ECO touches only a
 few instances. The floorplan's sizing pass uses the same setup margin. Hold
 is repaired after the clock tree, with a margin of 10 ps, because hold
 inside a block reads a few picoseconds worse when the top is timed flat.
+
+Clock tree
+----------
+
+The tree is built of ``BUFx12`` alone, from the flow's settings in
+``flow/common/route.mk``. Clock wires are estimated as M5 (about 19 ohm/um)
+rather than at the platform's 51 ohm/um, since the tree is routed on M4 to
+M6 and the platform's figure overstates its insertion delay.
+
+The tree builder would put the SRAMs on a macro tree of their own, clocked
+well ahead of the flops, and every SRAM input would then need hold buffers.
+A hook therefore takes the SRAMs' clock pins off the net before the tree is
+built. Afterwards each SRAM gets a ``BUFx12`` of its own at its clock pin,
+fed from the net one level above the nearest leaf of the register tree below
+its old net. The search passes through buffers only, so the SRAM stays
+behind the same clock gate, and its clock arrives close to its neighbouring
+flops'. Hung directly on a leaf, an SRAM 56 um from the leaf's buffer saw
+78 ps of wire delay and 175 ps of slew at its clock pin, and the front end
+needed about 1,000 more hold buffers.
+
+The flow's own repair after the tree is switched off
+(``SKIP_CTS_REPAIR_TIMING``). The post-tree hook reads the flow SDC again
+with ``::clock_tree_built`` set, so that the port budgets count from the
+registers' mean clock arrival, then repairs setup (46 ps margin) and hold
+(10 ps margin) at both corners and legalises. The kit's SRAM views ask for
+50 ps of hold on every input at every corner, which the 12 um channel in
+front of each pin edge leaves room for.
+
+Routing
+-------
+
+Global routing uses the platform's layer adjustment (0.25 on M2 to M6) and
+repairs slew, capacitance and timing once more from its own parasitics.
+Signals and the tree stay on M2 to M6 (the tree on M4 to M6), and the M6
+bands are blocked, so only the pins reach into them.
+
+The rows are filled ahead of detailed routing (filler and decap cells,
+both flavours), so that the router sees the decap cells' metal. Decap cells
+added after routing can break spacing to the wires. The final stage then
+finds no gap left to fill. It writes ``6_final.odb``, its DEF and netlist,
+and the flow's final report, and ``make LEVEL-gds`` streams
+``6_final.gds``. The SRAMs have no layout in the kit and stream as empty
+cells, which sign-off treats as black boxes.
+
+``make LEVEL-final-report`` reads the final database with both corners,
+extracts it once and reads the parasitics into each corner separately,
+since one read serves only one corner. It reports setup and hold at both
+corners with propagated clocks, the mean clock arrival, the cells and
+areas, the global route's overflow and the detailed router's violations.
 
 Checks
 ------

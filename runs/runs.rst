@@ -37,6 +37,15 @@ kit's typical-only fakeram view and are estimates.
      - not run
      - 12,509 and 2,107 of macros
      - 89,060
+   * - ``frontend_route``
+     - global route (detailed route failed, DRT-0255)
+     - +39.5
+     - 0
+     - +1.3 (FF, flow's estimate)
+     - 0
+     - not reached
+     - 10,532 after the tree
+     - 75,350
    * - ``ratline_place`` (estimate: lane view from its floorplan)
      - detailed placement
      - -12.1
@@ -83,6 +92,18 @@ from 76,236 synthesised cells to 89,060, which took utilisation to 53.2% and
 failed the floorplan check (48% +- 3); the check's other items pass
 (``lane_place/check_floorplan.txt``). The run took about 35 minutes, 19 of
 them in repair.
+
+Front end past placement (frontend_route)
+-----------------------------------------
+
+``make frontend-grt`` took the front end through the clock tree (+43.6 ps
+at SS, hold +5.6 ps at FF) and global routing with no overflow (+39.5 ps
+by the flow's own estimate). Detailed routing then stopped three times with
+DRT-0255 on nets into the west-facing SRAMs. A cut-down copy of the
+database showed the cause: a west-facing fakeram pin is reached only when
+its centre lies on an M4 track, and the rows stood half or a quarter pitch
+off. Macro rows are now placed on the tracks, and the front end was run
+again from the floorplan. The record is ``frontend_route/record.rst``.
 
 Top placement (ratline_place)
 -----------------------------

@@ -86,7 +86,7 @@ foreach inst $macros {
   set box [$inst getBBox]
   set orient [$inst getOrient]
   set name [$inst getName]
-  result "macro $name: orientation" [expr {$orient in {R0 MY}}] $orient
+  result "macro $name: orientation" [expr {$orient in {R0 MX MY}}] $orient
 
   # Partitions: origins on the band pitch, so that their bands line up,
   # and on the manufacturing grid rather than the rows
@@ -101,6 +101,7 @@ foreach inst $macros {
   result "macro $name: on the placement grid" $on_grid "at [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]"
 
   # The kit's pins are on the cell's left edge, so MY puts them on the right
+  # and MX keeps them on the left
   set reach [expr {2 * $dbu}]
   if {$orient eq "MY"} {
     set face [list [$box xMax] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]]
@@ -298,6 +299,7 @@ foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
 }
 set seen [dict create]
+set tails [dict create]
 set lengths {}
 set broken {}
 for {set chain 0} {$chain < 8} {incr chain} {
@@ -324,6 +326,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
       break
     }
     dict set seen [$what getName] $chain
+    dict set tails $chain $what
     incr length
     set net [[$what findITerm QN] getNet]
     if {$net eq "NULL"} {
@@ -337,6 +340,30 @@ result "scan: eight chains from scan_in to scan_out" [expr {![llength $broken]}]
 result "scan: every scan flop in a chain" [expr {[dict size $seen] == $scan_flops}] "[dict size $seen] of $scan_flops"
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 result "scan: chains balanced" [expr {$spread <= 1 + [tcl::mathfunc::max {*}$lengths] / 100}] "spread $spread"
+
+# No chain ends on a synchroniser's first stage: a flop kept plain for one,
+# or one whose D comes from an input pin through buffers alone
+proc port_behind {net} {
+  while 1 {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![passes [$driver getInst]]} { return "" }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+proc first_stage {flop} {
+  if {[string match [flow_setting SCAN_KEEP_PLAIN] [$flop getName]]} { return 1 }
+  set net [[$flop findITerm D] getNet]
+  expr {$net ne "NULL" && [port_behind $net] ne ""}
+}
+set first_stages {}
+dict for {chain tail} $tails {
+  if {[first_stage $tail]} { lappend first_stages "chain $chain ends on [$tail getName]" }
+}
+result "scan: no chain ends on a first stage" [expr {![llength $first_stages]}] \
+  "[dict size $tails] tails [lrange $first_stages 0 2]"
 
 # Scan enable reaches every SE pin through buffers only
 proc driven_by_port {net port} {

@@ -1,14 +1,15 @@
-# Picture of a placed level
+# Picture of a placed or routed level
 read_db $::env(RATLINE_DB)
 
-# Draw cells, macros, pins and blockages without the power grid
+# Draw cells, macros, pins and blockages without the power grid, and
+# the signal wires of a routed level
 proc draw_placement {} {
   gui::fit
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Shape Types/Routing/*" visible [info exists ::env(RATLINE_ROUTING)]
   gui::set_display_controls "Misc/Instances/Pins" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true

@@ -10,6 +10,16 @@ key_file=$1
 command=$2
 shift 3
 
+# Take the level's lock first. A second make in the same build (the top
+# pulls in the partitions' stages) waits here and then finds the stage up
+# to date, rather than running it over the first.
+mkdir -p "$(dirname "$key_file")"
+exec 9> "$(dirname "$key_file")/lock"
+if ! flock -n 9; then
+  echo "stage $(basename "$key_file" .key): waiting for another run in $(dirname "$key_file")"
+  flock 9
+fi
+
 # Hash the command and every input file's content, in a fixed order
 key=$( {
   echo "$command"
@@ -28,9 +38,8 @@ if [ -f "$key_file" ] && [ "$(cat "$key_file")" = "$key" ]; then
 fi
 
 echo "stage $(basename "$key_file" .key): running"
-mkdir -p "$(dirname "$key_file")"
 rm -f "$key_file"
 start=$(date +%s)
-bash -c "$command"
+bash -c "$command" 9>&-
 echo "$key" > "$key_file"
 echo "stage $(basename "$key_file" .key): done in $(( $(date +%s) - start )) s"

@@ -1,4 +1,4 @@
-# Abstract of a placed partition: LEF and one corner's Liberty
+# Abstract of a partition: LEF and one corner's Liberty
 #
 # Run in a session of its own for each corner, with only that corner's
 # libraries loaded, so that each view keeps its own clock-to-output.
@@ -23,13 +23,23 @@ foreach file [glob $dir/fakeram_256x*.lib] {
   read_liberty $file
 }
 read_db $::env(RATLINE_DB)
-source $platform/setRC.tcl
+source $::env(RATLINE_ROOT)/flow/common/rc.tcl
 
 # Time the views without a driver on the clock, which the model would
-# otherwise count into every arc
+# otherwise count into every arc. A routed partition is timed with its tree
+# and extracted wires.
 set ::views_undriven_clock 1
+set routed [expr {$::env(RATLINE_STAGE) ne "place"}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(RATLINE_ROOT)/constraints/${level}_flow.sdc
-estimate_parasitics -placement
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
 puts "Wrote $out/${level}_$corner.lib"
 

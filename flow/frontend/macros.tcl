@@ -2,8 +2,11 @@
 
 # Place the angle memory and the vector buffer as two rows of four, one
 # along the north edge and one along the south edge. Each pair is flipped
-# so that its pin edges face one shared channel: MY on the left, R0 on the
+# so that its pin edges face one shared channel: MY on the left, MX on the
 # right. The rows are centred on the core.
+#
+# Each row stands where its pins meet the M4 tracks (macro_track_y).
+source $::env(RATLINE_ROOT)/flow/common/macro_tracks.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -32,14 +35,16 @@ set channel_sites [expr {int(round($::env(MACRO_CHANNEL) * $dbu / double($site_w
 set row_sites [expr {4 * $macro_sites + 2 * $channel_sites}]
 set start [expr {[$core xMin] + $site_width * (([$core dx] / $site_width - $row_sites) / 2)}]
 
-set north_y [expr {[$core yMin] + $row_height * (([$core dy] - $macro_height) / $row_height)}]
-set south_y [$core yMin]
+set top_y [expr {[$core yMin] + $row_height * (([$core dy] - $macro_height) / $row_height)}]
+set sample [lindex [dict get $groups [lindex $rows 0]] 0 1]
+set north_y [macro_track_y $block $sample MX $top_y -1]
+set south_y [macro_track_y $block $sample MX [$core yMin] 1]
 foreach group $rows y [list $north_y $south_y] {
   set x $start
   set index 0
   foreach entry [lsort -dictionary -index 0 [dict get $groups $group]] {
     set inst [lindex $entry 1]
-    set orient [expr {$index % 2 == 0 ? "MY" : "R0"}]
+    set orient [expr {$index % 2 == 0 ? "MY" : "MX"}]
     place_macro -macro_name [$inst getName] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -orientation $orient -exact
     set x [expr {$x + $macro_sites * $site_width + ($index % 2 == 0 ? $channel_sites * $site_width : 0)}]
     incr index

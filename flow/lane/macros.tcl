@@ -1,7 +1,9 @@
 # Lane SRAMs
 
 # Place the R memory pair back to back on the north edge, with the wide
-# macro's pins facing west and the narrow one's facing east
+# macro's pins facing west and the narrow one's facing east, each at the
+# highest row that puts its pins on the M4 tracks
+source $::env(RATLINE_ROOT)/flow/common/macro_tracks.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -30,7 +32,7 @@ set x [expr {[$core xMin] + $site_width * round(($column - [$core xMin]) / doubl
 foreach {inst orient} [list $wide R0 $narrow MY] {
   set height [[$inst getMaster] getHeight]
   set rows [expr {([$core yMax] - $height - [$core yMin]) / $row_height}]
-  set y [expr {[$core yMin] + $rows * $row_height}]
+  set y [macro_track_y $block $inst $orient [expr {[$core yMin] + $rows * $row_height}] -1]
   place_macro -macro_name [$inst getName] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -orientation $orient -exact
   set sites [expr {int(ceil([[$inst getMaster] getWidth] / double($site_width)))}]
   set x [expr {$x + $sites * $site_width}]

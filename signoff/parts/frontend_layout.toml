@@ -1,9 +1,10 @@
 # frontend: files, modes and layout settings
 
-# Placed database until the flow reaches routing
+# Routed outputs of make frontend-gds
 [files]
 synth = "build/frontend/results/asap7/frontend/base/1_2_yosys.v"
-odb = "build/frontend/results/asap7/frontend/base/3_place.odb"
+odb = "build/frontend/results/asap7/frontend/base/6_final.odb"
+gds = "build/frontend/results/asap7/frontend/base/6_final.gds"
 
 [[mode]]
 name = "func"
