@@ -307,10 +307,10 @@ You measure both with the sign-off command, each level in its own folder:
      - Mutants, all modules
      - Mutants, control logic
    * - Lane
-     - 99.7%
-     - 99.1%
+     - 100%
+     - 99.4%
      - 29 of 30
-     - 16 of 20
+     - 18 of 20
    * - Front end (in the top bench)
      - 99.7%
      - 99.3%
@@ -319,8 +319,16 @@ You measure both with the sign-off command, each level in its own folder:
    * - Top
      - 99.7%
      - 99.2%
-     - 25 of 30
-     - 14 of 20
+     - 25 of 30 (restructured lane)
+     - 12 of 20 (restructured lane)
+
+The lane's figures, and the top's mutant figures, are those of the
+lane's restructured search paths (prefix adders and registered slicers).
+The front end's figures and the top's coverage were measured before that
+change. On the restructured lane the top's control-logic draw catches 12
+of 20, below the bar of 14, and its all-modules draw leaves a carry bit of
+a slicer's threshold compare that no top case reaches. Both need directed
+cases.
 
 Three clamps are left out of the coverage of ``qr_engine`` and
 ``rotator``, with their reasons in the level's function settings: the upper
