@@ -37,6 +37,15 @@ kit's typical-only fakeram view and are estimates.
      - not run
      - 12,509 and 2,107 of macros
      - 89,060
+   * - ``lane_place2`` (prefix adders, registered slicers)
+     - detailed placement
+     - -243.6
+     - -643
+     - +11.0 / -0.5
+     - not routed
+     - not run
+     - 12,635 and 2,107 of macros
+     - 88,862
    * - ``frontend_route``
      - global route (detailed route failed, DRT-0255)
      - +39.5
@@ -93,6 +102,26 @@ failed the floorplan check (48% +- 3); the check's other items pass
 (``lane_place/check_floorplan.txt``). The run took about 35 minutes, 19 of
 them in repair.
 
+Lane placement after the first restructure (lane_place2)
+--------------------------------------------------------
+
+``make lane`` in the working copy of the lane's first restructure (prefix
+adders, both runs formed at once, slicers ending on a flop; the RTL of the
+commit that brought them) placed the lane on a 170.21 x 172.80 um die at
+51.4%, now within the 48% -2 +5 target. Setup improved from -324.7 to
+-243.6 ps and TNS from -1,365 to -643 ns, but the miss is now spread evenly
+over the engines' and builders' slicer stages and their constants::
+
+    slow  setup WNS   -243.6 ps  TNS  -643377.0 ps  hold WNS     11.0 ps
+    u_builder_b.s2_abs1[1]$_DFF_P_/D  874.88 1118.47 -243.58 (VIOLATED)
+    u_engine_a.odds[92]$_DFFE_PP_/D   876.74 1117.06 -240.32 (VIOLATED)
+
+One slicer a cycle (threshold compares, odd-multiple select, add, select)
+is left on each path. The next step splits it into a compare stage and an
+add stage, which in the engine needs a third queued child per slot. Report
+excerpt ``lane_place2/place_report.txt``, picture
+``lane_place2/lane_place.png``.
+
 Front end past placement (frontend_route)
 -----------------------------------------
 
@@ -103,7 +132,12 @@ DRT-0255 on nets into the west-facing SRAMs. A cut-down copy of the
 database showed the cause: a west-facing fakeram pin is reached only when
 its centre lies on an M4 track, and the rows stood half or a quarter pitch
 off. Macro rows are now placed on the tracks, and the front end was run
-again from the floorplan. The record is ``frontend_route/record.rst``.
+again from the floorplan: clock tree and global route again with no
+overflow (setup +43.2 ps and hold +10.0 ps by the flow's own repair), and
+detailed routing passed the point where it had stopped (50% of the first
+pass, 3,433 violations in progress, no DRT-0255) when this record was
+written; its end, the GDS and the sign-off run are not recorded. The record
+is ``frontend_route/record.rst``.
 
 Top placement (ratline_place)
 -----------------------------

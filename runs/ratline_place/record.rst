@@ -102,6 +102,18 @@ resets four more control outputs in ``axil_regs`` and ``merge``.
      - +12.0 / +0.3
      - 8,674
      - 1,926
+   * - run 6 (run 5's settings, the restructured lane's floorplan view)
+     - -14.0
+     - -18.1
+     - +11.9 / +0.1
+     - 8,685
+     - not probed
+
+Run 6 placed the top again on the restructured lane's view (170.21 x
+172.80 um), which grew the die to 584.50 x 368.64 um. Its misses are a merge
+output register fed from ``m_axis_tready`` (-14.0 ps) and two of the same
+``credit_return`` flops, and every floorplan item passes again
+(``check_floorplan.txt`` and ``place_report.txt`` are run 6's).
 
 Run 5, SS, ideal clocks, functional mode::
 
