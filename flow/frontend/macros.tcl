@@ -5,7 +5,7 @@
 # so that its pin edges face one shared channel: MY on the left, MX on the
 # right. The rows are centred on the core.
 #
-# Each row stands where its pins meet the M4 tracks (macro_track_y).
+# Each macro stands where its pins meet the M4 tracks (macro_track_y).
 source $::env(RATLINE_ROOT)/flow/common/macro_tracks.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -37,14 +37,22 @@ set start [expr {[$core xMin] + $site_width * (([$core dx] / $site_width - $row_
 
 set top_y [expr {[$core yMin] + $row_height * (([$core dy] - $macro_height) / $row_height)}]
 set sample [lindex [dict get $groups [lindex $rows 0]] 0 1]
-set north_y [macro_track_y $block $sample MX $top_y -1]
-set south_y [macro_track_y $block $sample MX [$core yMin] 1]
-foreach group $rows y [list $north_y $south_y] {
+
+# Find each orientation its own height in the row, since MX mirrors the
+# pins' offsets from the tracks and MY keeps them (the two differ by 12 nm)
+set north_y [dict create]
+set south_y [dict create]
+foreach orient {MY MX} {
+  dict set north_y $orient [macro_track_y $block $sample $orient $top_y -1]
+  dict set south_y $orient [macro_track_y $block $sample $orient [$core yMin] 1]
+}
+foreach group $rows heights [list $north_y $south_y] {
   set x $start
   set index 0
   foreach entry [lsort -dictionary -index 0 [dict get $groups $group]] {
     set inst [lindex $entry 1]
     set orient [expr {$index % 2 == 0 ? "MY" : "MX"}]
+    set y [dict get $heights $orient]
     place_macro -macro_name [$inst getName] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -orientation $orient -exact
     set x [expr {$x + $macro_sites * $site_width + ($index % 2 == 0 ? $channel_sites * $site_width : 0)}]
     incr index
