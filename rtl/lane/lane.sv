@@ -230,7 +230,6 @@ module lane
   logic [15:0] an_coupling;
   logic [16:0] an_coupling3;
   logic [14:0] an_diagonal;
-  logic [132:0] an_odds;
   logic [2:0]  an_kmax;
   logic        an_absent;
   logic [15:0] bn_two_r;
@@ -238,7 +237,6 @@ module lane
   logic [15:0] bn_coupling;
   logic [16:0] bn_coupling3;
   logic [14:0] bn_diagonal;
-  logic [132:0] bn_odds;
   logic [2:0]  bn_kmax;
   logic        bn_absent;
 
@@ -267,7 +265,7 @@ module lane
     .kmax(an_kmax),
     .absent(an_absent),
     .diagonal(an_diagonal),
-    .odds(an_odds),
+    .odds(),
     .coupling(),
     .coupling3(),
     .column(),
@@ -299,7 +297,7 @@ module lane
     .kmax(bn_kmax),
     .absent(bn_absent),
     .diagonal(bn_diagonal),
-    .odds(bn_odds),
+    .odds(),
     .coupling(),
     .coupling3(),
     .column(),
@@ -332,7 +330,6 @@ module lane
   logic [15:0] ab_coupling;
   logic [16:0] ab_coupling3;
   logic [14:0] ab_diagonal;
-  logic [132:0] ab_odds;
   logic [2:0]  ab_kmax;
   logic        ab_look_absent;
   logic [95:0] bb_column;
@@ -344,7 +341,6 @@ module lane
   logic [15:0] bb_coupling;
   logic [16:0] bb_coupling3;
   logic [14:0] bb_diagonal;
-  logic [132:0] bb_odds;
   logic [2:0]  bb_kmax;
   logic        bb_look_absent;
 
@@ -389,7 +385,7 @@ module lane
     .kmax(ab_kmax),
     .absent(ab_look_absent),
     .diagonal(ab_diagonal),
-    .odds(ab_odds),
+    .odds(),
     .coupling(),
     .coupling3(),
     .column(),
@@ -437,7 +433,7 @@ module lane
     .kmax(bb_kmax),
     .absent(bb_look_absent),
     .diagonal(bb_diagonal),
-    .odds(bb_odds),
+    .odds(),
     .coupling(),
     .coupling3(),
     .column(),
@@ -506,7 +502,6 @@ module lane
     .next_coupling3(an_coupling3),
     .next_needs_look(a_next_layer >= 4'd2),
     .next_diagonal(an_diagonal),
-    .next_odds(an_odds),
     .next_kmax(an_kmax),
     .next_absent(an_absent),
     .late_child(a_late_child),
@@ -601,7 +596,6 @@ module lane
     .next_coupling3(bn_coupling3),
     .next_needs_look(b_next_layer >= 4'd2),
     .next_diagonal(bn_diagonal),
-    .next_odds(bn_odds),
     .next_kmax(bn_kmax),
     .next_absent(bn_absent),
     .late_child(b_late_child),
@@ -666,7 +660,6 @@ module lane
     .bank_coupling3(ab_coupling3),
     .bank_needs_look(ab_layer >= 4'd3),
     .bank_diagonal(ab_diagonal),
-    .bank_odds(ab_odds),
     .bank_kmax(ab_kmax),
     .bank_look_absent(ab_look_absent),
     .repair_look_in(a_early_look0_q),
@@ -733,7 +726,6 @@ module lane
     .bank_coupling3(bb_coupling3),
     .bank_needs_look(bb_layer >= 4'd3),
     .bank_diagonal(bb_diagonal),
-    .bank_odds(bb_odds),
     .bank_kmax(bb_kmax),
     .bank_look_absent(bb_look_absent),
     .repair_look_in(b_stream_a ? a_early_look0_q : b_early_look0_q),

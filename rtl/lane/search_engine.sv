@@ -32,7 +32,6 @@ module search_engine #(
   input  logic [16:0]           next_coupling3,
   input  logic                  next_needs_look,
   input  logic [14:0]           next_diagonal,
-  input  logic [132:0]          next_odds,
   input  logic [2:0]            next_kmax,
   input  logic                  next_absent,
 
@@ -266,9 +265,33 @@ module search_engine #(
       coupling3 <= next_coupling3;
       needs_look <= next_needs_look;
       diagonal <= next_diagonal;
-      odds <= next_odds;
       kmax <= next_kmax;
       absent <= next_absent;
+    end
+  end
+
+  // Form the odd multiples in the cycle after the load.
+  // The slicer first needs them two cycles after the load, so they leave the
+  // load's path.
+  logic         odds_due;
+  logic [132:0] odds_formed;
+
+  odd_multiples u_odds (
+    .diagonal(diagonal),
+    .odds(odds_formed)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      odds_due <= 1'b0;
+    end else begin
+      odds_due <= load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (odds_due) begin
+      odds <= odds_formed;
     end
   end
 

@@ -40,7 +40,6 @@ module survivor_builder #(
   input  logic [16:0]          bank_coupling3,
   input  logic                 bank_needs_look,
   input  logic [14:0]          bank_diagonal,
-  input  logic [132:0]         bank_odds,
   input  logic [2:0]           bank_kmax,
   input  logic                 bank_look_absent,
 
@@ -89,7 +88,6 @@ module survivor_builder #(
   logic signed [16:0] coupling3;
   logic               needs_look;
   logic [14:0]        diagonal;
-  logic [132:0]       odds;
   logic [2:0]         kmax;
   logic               look_absent;
 
@@ -104,7 +102,6 @@ module survivor_builder #(
     coupling3 <= bank_coupling3;
     needs_look <= bank_needs_look;
     diagonal <= bank_diagonal;
-    odds <= bank_odds;
     kmax <= bank_kmax;
     look_absent <= bank_look_absent;
   end
@@ -338,6 +335,14 @@ module survivor_builder #(
       s2_valid <= in_active && in_valid;
     end
   end
+
+  // Form the odd multiples from the aligned diagonal, a stage ahead of the slicers
+  logic [132:0] odds;
+
+  odd_multiples u_odds (
+    .diagonal(diagonal),
+    .odds(odds)
+  );
 
   always_ff @(posedge clk) begin
     s2_lacking <= lacking;
