@@ -36,16 +36,17 @@ module lane_setup (
   output logic [6*20-1:0] root_fields
 );
 
-  localparam logic [2:0] IDLE = 3'd0;
-  localparam logic [2:0] READ = 3'd1;
-  localparam logic [2:0] WAIT = 3'd2;
-  localparam logic [2:0] ROOT = 3'd3;
-  localparam logic [2:0] CHILD = 3'd4;
-  localparam logic [2:0] READY = 3'd5;
-  localparam logic [2:0] HELD = 3'd6;
-  localparam logic [2:0] PREP = 3'd7;
+  localparam logic [3:0] IDLE = 4'd0;
+  localparam logic [3:0] READ = 4'd1;
+  localparam logic [3:0] WAIT = 4'd2;
+  localparam logic [3:0] ROOT = 4'd3;
+  localparam logic [3:0] CHILD = 4'd4;
+  localparam logic [3:0] READY = 4'd5;
+  localparam logic [3:0] HELD = 4'd6;
+  localparam logic [3:0] PREP = 4'd7;
+  localparam logic [3:0] FORM = 4'd8;
 
-  logic [2:0]   state;
+  logic [3:0]   state;
   logic         take;
   logic         vector_gclk;
   logic [127:0] vector;
@@ -95,8 +96,11 @@ module lane_setup (
         end
         WAIT: begin
           if (word_valid) begin
-            state <= PREP;
+            state <= FORM;
           end
+        end
+        FORM: begin
+          state <= PREP;
         end
         PREP: begin
           state <= ROOT;
@@ -173,14 +177,16 @@ module lane_setup (
 
   // First child of the root at layer 8, then its own first child at layer 7.
   // Register the constants and the magnitude a cycle ahead of each slicing, so
-  // that the slicer starts from flops.
+  // that the slicer starts from flops. Both layers are of position 3, so the
+  // diagonal is taken one cycle earlier still, and its odd multiples formed from
+  // the register.
   logic [3:0]         prep_layer;
   logic signed [19:0] prep_value;
   logic [19:0]        prep_negated;
   logic [2:0]         prep_kmax;
   logic               prep_absent;
   logic [14:0]        prep_diagonal;
-  logic [132:0]       prep_odds;
+  logic [132:0]       slice_formed_odds;
   logic               slice_gclk;
   logic               slice_negative;
 
@@ -204,7 +210,7 @@ module lane_setup (
     .kmax(prep_kmax),
     .absent(prep_absent),
     .diagonal(prep_diagonal),
-    .odds(prep_odds),
+    .odds(),
     .coupling(),
     .coupling3(),
     .column(),
@@ -213,7 +219,7 @@ module lane_setup (
 
   clock_gate u_slice_gate (
     .clk(clk),
-    .enable(state == PREP || state == ROOT || !rst_n),
+    .enable(state == FORM || state == PREP || state == ROOT || !rst_n),
     .test_enable(scan_en),
     .gclk(slice_gclk)
   );
@@ -224,8 +230,13 @@ module lane_setup (
     slice_kmax <= prep_kmax;
     slice_absent <= prep_absent;
     slice_diagonal <= prep_diagonal;
-    slice_odds <= prep_odds;
+    slice_odds <= slice_formed_odds;
   end
+
+  odd_multiples u_odds (
+    .diagonal(slice_diagonal),
+    .odds(slice_formed_odds)
+  );
 
   assign slice_metric = (state == ROOT) ? 18'd0 : first_look[37:20];
 
