@@ -11,19 +11,6 @@ module prefix_adder #(
 
   localparam int LEVELS = $clog2(W);
 
-  // Bits that take a partner at a level, and the partner of each block
-  function automatic logic [W-1:0] upper_mask(input int level);
-    for (int i = 0; i < W; i++) begin
-      upper_mask[i] = ((i >> (level - 1)) & 1) == 1;
-    end
-  endfunction
-
-  function automatic logic [W-1:0] partner_mask(input int level);
-    for (int i = 0; i < W; i++) begin
-      partner_mask[i] = (i % (2 << (level - 1))) == (1 << (level - 1)) - 1;
-    end
-  endfunction
-
   logic [W-1:0] propagate;
   logic [W-1:0] generate_in;
 
@@ -31,9 +18,10 @@ module prefix_adder #(
   assign propagate = a ^ b;
   assign generate_in = (a & b) | {{(W - 1){1'b0}}, propagate[0] & carry_in};
 
-  // Join each block with the top bit of the block below it, as in Sklansky's tree.
-  // Each level spreads its partner bits upwards by shifts, which leave plain
-  // wires once the masks are folded in.
+  // Join every bit with the bit a span below it, the span doubling at each
+  // level, as in Kogge and Stone's tree. Every node drives two others at most,
+  // so no level waits on a long net. Bits below the span are complete and pass
+  // through.
   for (genvar l = 0; l <= LEVELS; l++) begin : g_level
     logic [W-1:0] group_g;
     logic [W-1:0] group_p;
@@ -42,23 +30,11 @@ module prefix_adder #(
       assign group_g = generate_in;
       assign group_p = propagate;
     end else begin : g_tree
-      localparam logic [W-1:0] UPPER = upper_mask(l);
-      localparam logic [W-1:0] PARTNER = partner_mask(l);
+      localparam int SPAN = 1 << (l - 1);
+      localparam logic [W-1:0] DONE = (W)'((1 << SPAN) - 1);
 
-      logic [W-1:0] spread_g;
-      logic [W-1:0] spread_p;
-
-      always_comb begin
-        spread_g = (g_level[l-1].group_g & PARTNER) << 1;
-        spread_p = (g_level[l-1].group_p & PARTNER) << 1;
-        for (int k = 0; k < l - 1; k++) begin
-          spread_g = spread_g | (spread_g << (1 << k));
-          spread_p = spread_p | (spread_p << (1 << k));
-        end
-      end
-
-      assign group_g = g_level[l-1].group_g | (g_level[l-1].group_p & spread_g & UPPER);
-      assign group_p = g_level[l-1].group_p & (spread_p | ~UPPER);
+      assign group_g = g_level[l-1].group_g | (g_level[l-1].group_p & (g_level[l-1].group_g << SPAN));
+      assign group_p = g_level[l-1].group_p & ((g_level[l-1].group_p << SPAN) | DONE);
     end
   end
 
