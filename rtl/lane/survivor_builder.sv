@@ -436,11 +436,15 @@ module survivor_builder #(
 
   // Repair of a first survivor whose look-ahead came late.
   // The last slot's first child can win the first cycle of a layer before its
-  // look-ahead exists. Build that survivor's record over four cycles with a unit
+  // look-ahead exists. Build that survivor's record over five cycles with a unit
   // of its own, because the stages above are busy with the survivors that follow.
-  // Each slicing is registered before it is written, so the slicer ends on a flop.
+  // The look-ahead is registered as it arrives, and each slicing takes two
+  // cycles, its level and odd multiple registered between them. The last write
+  // to the slot's record then comes two cycles before the next layer start at
+  // the smallest K.
   logic [2:0]  repair_step;
-  logic [37:0] repair_look_q;
+  logic [37:0] repair_look_hold;
+  logic [15:0] repair_negated_hold;
   logic [62:0] repair_child0;
   logic [42:0] repair_fronts0;
   logic        repair_valid1;
@@ -455,6 +459,13 @@ module survivor_builder #(
   logic [19:0] repair_slice_abs;
   logic        repair_slice_sign;
   logic [17:0] repair_slice_metric;
+  logic [2:0]  repair_slice_level;
+  logic [19:0] repair_slice_odd;
+  logic [19:0] repair_level_abs;
+  logic        repair_level_sign;
+  logic [17:0] repair_level_metric;
+  logic [2:0]  repair_level;
+  logic [19:0] repair_level_odd;
   logic [37:0] repair_look;
   logic [19:0] repair_abs0;
   logic        repair_sign0;
@@ -473,12 +484,21 @@ module survivor_builder #(
   logic [NF*20-1:0]   stage_fields [K];
   logic [NS*4-1:0]    stage_symbols [K];
 
-  assign repair_child0 = first_child(1'b1, repair_look_in, absent);
-  assign repair_fronts0 = start_fronts(repair_look_in, front_negated[1]);
+  // Hold the late look-ahead and its negated distance
+  always_ff @(posedge clk) begin
+    if (repair_step == 3'd1) begin
+      repair_look_hold <= repair_look_in;
+      repair_negated_hold <= front_negated[1];
+    end
+  end
+
+  // First two children from the held look-ahead
+  assign repair_child0 = first_child(1'b1, repair_look_hold, absent);
+  assign repair_fronts0 = start_fronts(repair_look_hold, repair_negated_hold);
 
   logic [37:0] repair_terms0;
 
-  assign repair_terms0 = front_terms(repair_look_in);
+  assign repair_terms0 = front_terms(repair_look_hold);
 
   child_former u_repair_former (
     .fronts(repair_fronts0),
@@ -501,8 +521,9 @@ module survivor_builder #(
     .inner_magnitude()
   );
 
-  assign repair_cru_negative = (repair_step == 3'd1) ? repair_child0[43] : repair_h1_negative;
-  assign repair_cru_magnitude = (repair_step == 3'd1) ? repair_child0[42:39] : repair_h1_magnitude;
+  // Residual of the first child, then of the second
+  assign repair_cru_negative = (repair_step == 3'd2) ? repair_child0[43] : repair_h1_negative;
+  assign repair_cru_magnitude = (repair_step == 3'd2) ? repair_child0[42:39] : repair_h1_magnitude;
 
   child_residual u_repair_residual (
     .residual(stage_residual[0]),
@@ -519,17 +540,35 @@ module survivor_builder #(
     .result_abs(repair_abs)
   );
 
-  assign repair_slice_abs = (repair_step == 3'd2) ? repair_abs0 : repair_abs1;
-  assign repair_slice_sign = (repair_step == 3'd2) ? repair_sign0 : repair_sign1;
-  assign repair_slice_metric = (repair_step == 3'd2) ? repair_metric0 : repair_h1_metric;
+  // Level of the first child's look-ahead, then of the second
+  assign repair_slice_abs = (repair_step == 3'd3) ? repair_abs0 : repair_abs1;
+  assign repair_slice_sign = (repair_step == 3'd3) ? repair_sign0 : repair_sign1;
+  assign repair_slice_metric = (repair_step == 3'd3) ? repair_metric0 : repair_h1_metric;
 
-  child_slicer u_repair_slicer (
+  child_level u_repair_level (
     .magnitude(repair_slice_abs),
-    .negative(repair_slice_sign),
-    .metric(repair_slice_metric),
     .diagonal(s2_diagonal),
     .odds(s2_odds),
     .kmax(s2_kmax),
+    .level(repair_slice_level),
+    .odd(repair_slice_odd)
+  );
+
+  always_ff @(posedge clk) begin
+    repair_level_abs <= repair_slice_abs;
+    repair_level_sign <= repair_slice_sign;
+    repair_level_metric <= repair_slice_metric;
+    repair_level <= repair_slice_level;
+    repair_level_odd <= repair_slice_odd;
+  end
+
+  // Distance and metric a cycle later, written straight to the slot's record
+  child_metric u_repair_metric (
+    .magnitude(repair_level_abs),
+    .negative(repair_level_sign),
+    .metric(repair_level_metric),
+    .level(repair_level),
+    .odd(repair_level_odd),
     .absent(s2_absent),
     .look(repair_look)
   );
@@ -539,7 +578,7 @@ module survivor_builder #(
       repair_step <= 3'd0;
     end else if (lacking) begin
       repair_step <= 3'd1;
-    end else if (repair_step == 3'd4) begin
+    end else if (repair_step == 3'd5) begin
       repair_step <= 3'd0;
     end else if (repair_step != 3'd0) begin
       repair_step <= repair_step + 3'd1;
@@ -547,7 +586,7 @@ module survivor_builder #(
   end
 
   always_ff @(posedge clk) begin
-    if (repair_step == 3'd1) begin
+    if (repair_step == 3'd2) begin
       repair_abs0 <= repair_abs;
       repair_sign0 <= repair_sign;
       repair_metric0 <= repair_child0[61:44];
@@ -555,11 +594,10 @@ module survivor_builder #(
       repair_h1_magnitude <= repair_magnitude1;
       repair_h1_metric <= repair_metric1;
     end
-    if (repair_step == 3'd2) begin
+    if (repair_step == 3'd3) begin
       repair_abs1 <= repair_abs;
       repair_sign1 <= repair_sign;
     end
-    repair_look_q <= repair_look;
   end
 
   // Staging of the slot records, each part behind its own clock gate
@@ -585,9 +623,9 @@ module survivor_builder #(
 
     assign write = in_active && !in_root && in_index == 4'(j);
     assign look_write = (j < K - 3) && s3_active && !s3_root && !s3_lacking && s3_index == 4'(j);
-    assign fix_children = (j == 0) && repair_step == 3'd1;
-    assign fix_head_look = (j == 0) && repair_step == 3'd3;
-    assign fix_next_look = (j == 0) && repair_step == 3'd4;
+    assign fix_children = (j == 0) && repair_step == 3'd2;
+    assign fix_head_look = (j == 0) && repair_step == 3'd4;
+    assign fix_next_look = (j == 0) && repair_step == 3'd5;
 
     clock_gate u_child_gate (
       .clk(clk),
@@ -633,7 +671,7 @@ module survivor_builder #(
       if (look_write) begin
         head_look <= {1'b1, early_look0_q};
       end else if (fix_head_look) begin
-        head_look <= {1'b1, repair_look_q};
+        head_look <= {1'b1, repair_look};
       end else begin
         head_look <= 39'd0;
       end
@@ -650,7 +688,7 @@ module survivor_builder #(
       if (look_write) begin
         next_look <= {1'b1, early_look1_q};
       end else if (fix_next_look) begin
-        next_look <= {1'b1, repair_look_q};
+        next_look <= {1'b1, repair_look};
       end else begin
         next_look <= 39'd0;
       end
