@@ -45,6 +45,7 @@ module lane_setup (
   localparam logic [3:0] HELD = 4'd6;
   localparam logic [3:0] PREP = 4'd7;
   localparam logic [3:0] FORM = 4'd8;
+  localparam logic [3:0] FIRST = 4'd9;
 
   logic [3:0]   state;
   logic         take;
@@ -106,6 +107,9 @@ module lane_setup (
           state <= ROOT;
         end
         ROOT: begin
+          state <= FIRST;
+        end
+        FIRST: begin
           state <= CHILD;
         end
         CHILD: begin
@@ -151,7 +155,7 @@ module lane_setup (
 
   clock_gate u_setup_gate (
     .clk(clk),
-    .enable(load_levels || state == ROOT || state == CHILD || !rst_n),
+    .enable(load_levels || state == FIRST || state == CHILD || !rst_n),
     .test_enable(scan_en),
     .gclk(setup_gclk)
   );
@@ -166,7 +170,7 @@ module lane_setup (
         end
       end
     end
-    if (state == ROOT) begin
+    if (state == FIRST) begin
       first_look <= slice_look;
     end
     if (state == CHILD) begin
@@ -177,7 +181,7 @@ module lane_setup (
 
   // First child of the root at layer 8, then its own first child at layer 7.
   // Register the constants and the magnitude a cycle ahead of each slicing, so
-  // that the slicer starts from flops. Both layers are of position 3, so the
+  // that the slicer starts from flops. The two slicings overlap by a cycle. Both layers are of position 3, so the
   // diagonal is taken one cycle earlier still, and its odd multiples formed from
   // the register.
   logic [3:0]         prep_layer;
@@ -238,15 +242,40 @@ module lane_setup (
     .odds(slice_formed_odds)
   );
 
-  assign slice_metric = (state == ROOT) ? 18'd0 : first_look[37:20];
+  // Slice in two cycles, the level and odd multiple registered between them
+  logic [2:0]  slice_level;
+  logic [19:0] slice_odd;
+  logic [19:0] level_magnitude;
+  logic        level_negative;
+  logic [2:0]  level_q;
+  logic [19:0] level_odd;
 
-  child_slicer u_slicer (
+  child_level u_level (
     .magnitude(slice_magnitude),
-    .negative(slice_negative),
-    .metric(slice_metric),
     .diagonal(slice_diagonal),
     .odds(slice_odds),
     .kmax(slice_kmax),
+    .level(slice_level),
+    .odd(slice_odd)
+  );
+
+  always_ff @(posedge clk) begin
+    if (state == ROOT || state == FIRST) begin
+      level_magnitude <= slice_magnitude;
+      level_negative <= slice_negative;
+      level_q <= slice_level;
+      level_odd <= slice_odd;
+    end
+  end
+
+  assign slice_metric = (state == FIRST) ? 18'd0 : first_look[37:20];
+
+  child_metric u_metric (
+    .magnitude(level_magnitude),
+    .negative(level_negative),
+    .metric(slice_metric),
+    .level(level_q),
+    .odd(level_odd),
     .absent(slice_absent),
     .look(slice_look)
   );
