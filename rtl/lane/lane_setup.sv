@@ -36,16 +36,18 @@ module lane_setup (
   output logic [6*20-1:0] root_fields
 );
 
-  localparam logic [2:0] IDLE = 3'd0;
-  localparam logic [2:0] READ = 3'd1;
-  localparam logic [2:0] WAIT = 3'd2;
-  localparam logic [2:0] ROOT = 3'd3;
-  localparam logic [2:0] CHILD = 3'd4;
-  localparam logic [2:0] READY = 3'd5;
-  localparam logic [2:0] HELD = 3'd6;
-  localparam logic [2:0] PREP = 3'd7;
+  localparam logic [3:0] IDLE = 4'd0;
+  localparam logic [3:0] READ = 4'd1;
+  localparam logic [3:0] WAIT = 4'd2;
+  localparam logic [3:0] ROOT = 4'd3;
+  localparam logic [3:0] CHILD = 4'd4;
+  localparam logic [3:0] READY = 4'd5;
+  localparam logic [3:0] HELD = 4'd6;
+  localparam logic [3:0] PREP = 4'd7;
+  localparam logic [3:0] FORM = 4'd8;
+  localparam logic [3:0] FIRST = 4'd9;
 
-  logic [2:0]   state;
+  logic [3:0]   state;
   logic         take;
   logic         vector_gclk;
   logic [127:0] vector;
@@ -95,13 +97,19 @@ module lane_setup (
         end
         WAIT: begin
           if (word_valid) begin
-            state <= PREP;
+            state <= FORM;
           end
+        end
+        FORM: begin
+          state <= PREP;
         end
         PREP: begin
           state <= ROOT;
         end
         ROOT: begin
+          state <= FIRST;
+        end
+        FIRST: begin
           state <= CHILD;
         end
         CHILD: begin
@@ -147,7 +155,7 @@ module lane_setup (
 
   clock_gate u_setup_gate (
     .clk(clk),
-    .enable(load_levels || state == ROOT || state == CHILD || !rst_n),
+    .enable(load_levels || state == FIRST || state == CHILD || !rst_n),
     .test_enable(scan_en),
     .gclk(setup_gclk)
   );
@@ -162,7 +170,7 @@ module lane_setup (
         end
       end
     end
-    if (state == ROOT) begin
+    if (state == FIRST) begin
       first_look <= slice_look;
     end
     if (state == CHILD) begin
@@ -173,14 +181,16 @@ module lane_setup (
 
   // First child of the root at layer 8, then its own first child at layer 7.
   // Register the constants and the magnitude a cycle ahead of each slicing, so
-  // that the slicer starts from flops.
+  // that the slicer starts from flops. The two slicings overlap by a cycle. Both layers are of position 3, so the
+  // diagonal is taken one cycle earlier still, and its odd multiples formed from
+  // the register.
   logic [3:0]         prep_layer;
   logic signed [19:0] prep_value;
   logic [19:0]        prep_negated;
   logic [2:0]         prep_kmax;
   logic               prep_absent;
   logic [14:0]        prep_diagonal;
-  logic [132:0]       prep_odds;
+  logic [132:0]       slice_formed_odds;
   logic               slice_gclk;
   logic               slice_negative;
 
@@ -204,7 +214,7 @@ module lane_setup (
     .kmax(prep_kmax),
     .absent(prep_absent),
     .diagonal(prep_diagonal),
-    .odds(prep_odds),
+    .odds(),
     .coupling(),
     .coupling3(),
     .column(),
@@ -213,7 +223,7 @@ module lane_setup (
 
   clock_gate u_slice_gate (
     .clk(clk),
-    .enable(state == PREP || state == ROOT || !rst_n),
+    .enable(state == FORM || state == PREP || state == ROOT || !rst_n),
     .test_enable(scan_en),
     .gclk(slice_gclk)
   );
@@ -224,18 +234,48 @@ module lane_setup (
     slice_kmax <= prep_kmax;
     slice_absent <= prep_absent;
     slice_diagonal <= prep_diagonal;
-    slice_odds <= prep_odds;
+    slice_odds <= slice_formed_odds;
   end
 
-  assign slice_metric = (state == ROOT) ? 18'd0 : first_look[37:20];
+  odd_multiples u_odds (
+    .diagonal(slice_diagonal),
+    .odds(slice_formed_odds)
+  );
 
-  child_slicer u_slicer (
+  // Slice in two cycles, the level and odd multiple registered between them
+  logic [2:0]  slice_level;
+  logic [19:0] slice_odd;
+  logic [19:0] level_magnitude;
+  logic        level_negative;
+  logic [2:0]  level_q;
+  logic [19:0] level_odd;
+
+  child_level u_level (
     .magnitude(slice_magnitude),
-    .negative(slice_negative),
-    .metric(slice_metric),
     .diagonal(slice_diagonal),
     .odds(slice_odds),
     .kmax(slice_kmax),
+    .level(slice_level),
+    .odd(slice_odd)
+  );
+
+  always_ff @(posedge clk) begin
+    if (state == ROOT || state == FIRST) begin
+      level_magnitude <= slice_magnitude;
+      level_negative <= slice_negative;
+      level_q <= slice_level;
+      level_odd <= slice_odd;
+    end
+  end
+
+  assign slice_metric = (state == FIRST) ? 18'd0 : first_look[37:20];
+
+  child_metric u_metric (
+    .magnitude(level_magnitude),
+    .negative(level_negative),
+    .metric(slice_metric),
+    .level(level_q),
+    .odd(level_odd),
     .absent(slice_absent),
     .look(slice_look)
   );
