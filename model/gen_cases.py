@@ -18,6 +18,13 @@ SIGNAL_POWER = 2 * 410.0 ** 2
 ABSENT_GAIN = 0.3
 NATS_PER_LLR = 0.5
 
+# SCALE of the tie case, well above the rule, so that a path a few fine units off moves an LLR
+TIE_SCALE = 600
+TIE_TONES = 16
+
+# SCALE of the unsaturated case, so that the last paths of the list show in the LLRs
+UNSATURATED_SCALE = 8
+
 
 def config_word(nss, modulations):
     mod = 0
@@ -356,6 +363,207 @@ def case_ranks(rng):
     return ppdu.writes() + ppdu.beats(rng), [ppdu]
 
 
+def tone_search_setup(columns, settings):
+    """Angle word, G, level count per layer and column order of one tone."""
+    angle_word, r_word, _, perm = model.qr(columns, settings)
+    matrix = model.real_matrix(model.unpack_r_word(r_word), model.position_exponents(perm, settings))
+    levels = [1] * 9
+    for p in range(settings.nss):
+        levels[2 * p + 1] = levels[2 * p + 2] = model.LEVELS[settings.modulation(perm[p])]
+    return angle_word, matrix, levels, perm
+
+
+def ranked_search(matrix, z, levels, k, lower_tie=None):
+    """Survivors of every layer, each with its rank among its parent's children.
+
+    With lower_tie = (layer, threshold), a parent at that layer that is the third
+    or later child of its own parent, and whose magnitude sits exactly on
+    2 * threshold * r, takes the level below the threshold first. That is the
+    other reading of the tie, under which the first two children swap.
+    """
+    slots = [(model.Path(0, {}, z), 0)] + [None] * (k - 1)
+    layers = {}
+    for layer in range(8, 0, -1):
+        r = matrix[layer][layer]
+        candidates = []
+        for entry in slots:
+            if entry is None:
+                candidates.append([])
+                continue
+            parent, rank = entry
+            kids = model.children(parent.residual[layer], r, levels[layer])
+            if lower_tie and lower_tie[0] == layer and rank >= 2 and lower_tie[1] < levels[layer] // 2 \
+                    and abs(parent.residual[layer]) == 2 * lower_tie[1] * r:
+                kids = [kids[1], kids[0]] + kids[2:]
+            candidates.append([(parent.metric + min(distance, model.METRIC_CLAMP), symbol, index)
+                               for index, (symbol, distance) in enumerate(kids)])
+        heads = [0] * k
+        survivors = []
+        for _ in range(k):
+            winner = None
+            best = 0
+            for slot, kids in enumerate(candidates):
+                if heads[slot] < len(kids) and (winner is None or kids[heads[slot]][0] < best):
+                    winner = slot
+                    best = kids[heads[slot]][0]
+            if winner is None:
+                survivors.append(None)
+                continue
+            metric, symbol, index = candidates[winner][heads[winner]]
+            heads[winner] += 1
+            parent = slots[winner][0]
+            residual = list(parent.residual)
+            for i in range(1, layer):
+                residual[i] -= matrix[i][layer] * symbol
+            symbols = dict(parent.symbols)
+            symbols[layer] = symbol
+            survivors.append((model.Path(metric, symbols, residual), index))
+        layers[layer] = survivors
+        slots = survivors
+    return layers
+
+
+def search_word(layers, perm, settings):
+    return model.llr_word([entry[0] if entry else None for entry in layers[1]], perm, settings)[0]
+
+
+def samples_of(vector):
+    return [(int(value.real), int(value.imag)) for value in vector]
+
+
+def rotated_of(vector, angle_word):
+    return model.rotate_vector(samples_of(vector), angle_word)[0]
+
+
+def shift_rotated(rng, channel, perm, angle_word, vector, steps, position):
+    """Received vector whose rotated in-phase part at position moves by steps, with the
+    positions above it unchanged, or None. Moves along the position's column of a
+    floating-point QR, and varies the rounding in the directions of the lower positions."""
+    base = rotated_of(vector, angle_word)
+    basis, _ = numpy.linalg.qr(channel[:, perm])
+    direction = basis[:, position]
+    probe = rotated_of(complex_quantize(vector + 40 * direction), angle_word)
+    response = complex(probe[position][0] - base[position][0], probe[position][1] - base[position][1]) / 40
+    if response == 0:
+        return None
+    coefficient = steps / response
+    for attempt in range(300):
+        moved = vector + coefficient * direction
+        if attempt:
+            moved = moved + sum((rng.normal() + 1j * rng.normal()) * 1.5 * basis[:, p] for p in range(position))
+        if attempt > 150:
+            moved = moved + 0.3 * (rng.normal(size=4) + 1j * rng.normal(size=4))
+        candidate = complex_quantize(moved)
+        rotated = rotated_of(candidate, angle_word)
+        if rotated[position] == (base[position][0] + steps, base[position][1]) \
+                and rotated[position + 1:] == base[position + 1:]:
+            return candidate
+    return None
+
+
+def tie_vector(rng, channel, values, settings, threshold, snr_db, k):
+    """A received vector in which a later child at layer 6 has its layer-5 magnitude
+    exactly on the threshold 2 * threshold * r, placed where the order of the two
+    children at the tie changes the LLR word, or None."""
+    columns = [[(int(channel[a, c].real), int(channel[a, c].imag)) for a in range(4)] for c in range(4)]
+    angle_word, matrix, levels, perm = tone_search_setup(columns, settings)
+    r = matrix[5][5]
+    vector = received(rng, channel[None], values[None], snr_db)[0]
+    z = model.fine_vector(rotated_of(vector, angle_word))
+    for entry in ranked_search(matrix, z, levels, k)[6]:
+        if entry is None or entry[1] < 2:
+            continue
+        for target in (2 * threshold * r, -2 * threshold * r):
+            offset = target - entry[0].residual[5]
+            if offset % 8 or abs(offset) > 1600:
+                continue
+
+            # z[5] is the rotated in-phase part of position 2 in steps of 8
+            moved = shift_rotated(rng, channel, perm, angle_word, vector, offset // 8, 2)
+            if moved is None:
+                continue
+            z = model.fine_vector(rotated_of(moved, angle_word))
+            spec = search_word(ranked_search(matrix, z, levels, k), perm, settings)
+            other = search_word(ranked_search(matrix, z, levels, k, (5, threshold)), perm, settings)
+            if spec != other:
+                return moved
+    return None
+
+
+def dependent_channel(rng, leak):
+    """Column 2 nearly a mix of columns 0 and 1, so that its diagonal at position 2 is small."""
+    channel = (rng.normal(size=(4, 4)) + 1j * rng.normal(size=(4, 4))) * numpy.sqrt(SIGNAL_POWER / 8)
+    channel[:, 0] *= 0.8
+    channel[:, 1] *= 0.9
+    channel[:, 3] *= 1.4
+    turns = numpy.exp(1j * rng.uniform(0, 2 * numpy.pi, 2))
+    channel[:, 2] = 0.7 * (turns[0] * channel[:, 0] + turns[1] * channel[:, 1]) + leak * channel[:, 2]
+    return complex_quantize(channel)
+
+
+def case_ties(rng):
+    """Later children at layer 6 that slice layer 5 exactly on a threshold.
+
+    The lane slices the look-ahead of a third or later child in its engine, and
+    that of a first or second child in its builder, so these ties reach the
+    engine's threshold compares."""
+    k = model.package_k()
+    nss, modulations, tones, snr_db = 4, [3, 3, 3, 3], TIE_TONES, 20.0
+    settings = model.Settings(config_word(nss, modulations), TIE_SCALE, tones_word(tones))
+    channel = numpy.zeros((tones, 4, 4), dtype=complex)
+    vectors = numpy.zeros((tones, 4), dtype=complex)
+    for tone in range(tones):
+        # Threshold 5 in the first half, each of 1 to 7 in turn in the second
+        threshold = 5 if tone < tones // 2 else 1 + tone % 7
+        for _ in range(20000):
+            candidate = dependent_channel(rng, 0.2)
+            _, values = random_symbols(rng, 1, modulations, nss)
+            vector = tie_vector(rng, candidate, values[0], settings, threshold, snr_db, k)
+            if vector is not None:
+                channel[tone] = candidate
+                vectors[tone] = vector
+                break
+        else:
+            raise RuntimeError("no tie at threshold %d found for tone %d" % (threshold, tone))
+    ppdu = Ppdu(rng, nss, modulations, tones, 1, snr_db, channel=channel)
+    ppdu.vectors = [vectors]
+    ppdu.scale = TIE_SCALE
+    return ppdu.writes() + ppdu.beats(rng), []
+
+
+def case_short(rng):
+    """PPDUs of 4 to 16 tones back to back, whose first vectors reach the rotator before their tones' QR."""
+    stimulus = []
+    sent = []
+    for tones in [4, 8, 4, 12, 4, 16, 8, 4, 12, 4]:
+        nss = int(rng.integers(1, 5))
+        modulations = [int(code) for code in rng.integers(0, 4, 4)]
+        ppdu = Ppdu(rng, nss, modulations, tones, int(rng.integers(1, 3)), 22.0)
+        stimulus += ppdu.writes() + ppdu.beats(rng)
+        sent.append(ppdu)
+    return stimulus, sent
+
+
+def unequal_channel(rng, tones, nss, ratio):
+    """Column 1 stronger than column 0 by ratio."""
+    channel = random_channel(rng, tones, nss).astype(complex)
+    channel[:, :, 0] *= 0.5
+    if nss > 1:
+        channel[:, :, 1] *= 0.5 * ratio
+    return complex_quantize(channel)
+
+
+def case_unsaturated(rng):
+    """Noisy QPSK and 16-QAM at a SCALE so low that almost no LLR reaches 31."""
+    first = Ppdu(rng, 2, [0, 0, 0, 0], 32, 2, 10.0, channel=unequal_channel(rng, 32, 2, 2.0))
+    second = Ppdu(rng, 1, [1, 1, 1, 1], 32, 2, 14.0, channel=unequal_channel(rng, 32, 1, 1.0))
+    stimulus = []
+    for ppdu in (first, second):
+        ppdu.scale = UNSATURATED_SCALE
+        stimulus += ppdu.writes() + ppdu.beats(rng)
+    return stimulus, [first, second]
+
+
 CASES = [
     ("qam256", case_qam256, 101),
     ("qpsk2", case_qpsk2, 102),
@@ -368,6 +576,9 @@ CASES = [
     ("workload", case_workload, 109),
     ("ranks", case_ranks, 110),
     ("qpsk1", case_qpsk1, 111),
+    ("ties", case_ties, 112),
+    ("short", case_short, 113),
+    ("unsaturated", case_unsaturated, 114),
 ]
 
 README = """Test cases
