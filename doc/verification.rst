@@ -121,9 +121,9 @@ Runs
    * - ``+test=cases +cases=nss1,qpsk1,qpsk2,nss3,mixed``
      - One, two and three streams, and every column order and norm tie with mixed modulations, each case after both resets. A single QPSK stream has four paths, so half of the survivors are empty. Two tones of ``qpsk2`` clamp an off-diagonal R entry, one at 2047 and one at -2048.
      - R5, the column order of the datapath specification, the clamps of the R word
-   * - ``+test=cases +cases=qam256,errors``
-     - Four streams of 256-QAM, then dropped beats, a symbol cut by ``tlast``, a PPDU closed in mid-symbol by the next first column, a preamble cut short and a scale change in flight, with ``ERRORS`` checked.
-     - R2, the input rules of the interface specification
+   * - ``+test=cases +cases=qam256,errors,ties,short,unsaturated``
+     - Four streams of 256-QAM, then dropped beats, a symbol cut by ``tlast``, a PPDU closed in mid-symbol by the next first column, a preamble cut short and a scale change in flight, with ``ERRORS`` checked. Then the three directed cases described below.
+     - R2, the input rules of the interface specification, threshold ties, short PPDUs, LLRs below saturation
    * - ``+test=registers +cases=qpsk2 +seed=3``
      - Reset values, read and write of every field with reserved bits, all 16 byte-strobe patterns and random ones, unaligned addresses, writes to read-only registers, SLVERR on unmapped offsets (reads 0, writes nothing), address before data and data before address, read and write of one register together (the read returns the old value), held B and R responses with the next request waiting, writes and reads back to back on both channels, ``WORDS`` read while it counts, and register writes just after the last first column that must not reach that PPDU.
      - The register table and the requests that meet, of the interface specification
@@ -142,6 +142,38 @@ Runs
    * - ``+test=cases +cases=ranks +gaps=10 +drops=20 +seed=12``
      - The 256 ill-conditioned tones of the ``ranks`` case, described under Lane testbench, with random gaps and ``m_axis_tready`` low in 20% of the cycles.
      - Small diagonals in the QR and the search
+
+Directed cases
+~~~~~~~~~~~~~~
+
+Three cases aim at behaviour that random channels almost never reach. They
+are written by the model's case generator like the others, and each one
+passes on the RTL and fails on the mutants named under Coverage and
+mutants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Case
+     - Content
+     - Reaches
+   * - ``ties``
+     - One PPDU of 16 tones of four 256-QAM streams at 20 dB, one symbol, ``SCALE`` 600. In every vector a path that is the third or later child of its parent at layer 6 has its layer-5 magnitude exactly on a threshold ``2kr``, with ``k = 5`` in tones 0 to 7 and ``k`` from 1 to 7 in tones 8 to 15. The generator keeps a vector only if taking the level below the threshold for that path would change the LLR word. Column 2 is nearly a mix of columns 0 and 1, which gives position 2 a small diagonal and many near-equal paths.
+     - The rule ``m >= 2kr`` of the datapath specification (section Children of a path at layer L) at a tie, where the first two children swap if it is read as ``m > 2kr``. Lane internals: a third or later child has its look-ahead sliced in the engine, a first or second child in the builder, so these ties test engine A's threshold compares.
+   * - ``short``
+     - Ten PPDUs of 4, 8, 12 and 16 tones back to back, with random stream counts and modulations, one or two symbols each.
+     - A new PPDU's first vector reaches the rotator before the QR has written its tone's angle word, and must wait for it (implementation plan, section Front end).
+   * - ``unsaturated``
+     - Two QPSK streams at 10 dB with column 1 twice as strong as column 0, then one 16-QAM stream at 14 dB, 32 tones and two symbols each, both at ``SCALE`` 8, so that almost no LLR reaches 31.
+     - Every path of the final list, the last included, shows in some LLR, so a survivor that is lost or replaced changes the word. Lane internals: engine B's selection in the steps where most slots are empty or have run out of children.
+
+The ``ties`` case takes about two minutes to generate, because the generator
+tries random channels and vectors until each tone has a tie that shows in its
+LLR word. Its expected words follow from the datapath specification alone,
+so it stays a valid test if the lane's slicers are split differently. It may
+then reach the compares of another slicer, so rerun the mutants after such a
+change.
 
 Reset bounds
 ~~~~~~~~~~~~
@@ -317,18 +349,20 @@ You measure both with the sign-off command, each level in its own folder:
      - 30 of 30
      - 16 of 20
    * - Top
-     - 99.7%
-     - 99.2%
-     - 25 of 30 (restructured lane)
-     - 12 of 20 (restructured lane)
+     - 99.8%
+     - 99.3%
+     - 26 of 30
+     - 15 of 20
 
-The lane's figures, and the top's mutant figures, are those of the
-lane's restructured search paths (prefix adders and registered slicers).
-The front end's figures and the top's coverage were measured before that
-change. On the restructured lane the top's control-logic draw catches 12
-of 20, below the bar of 14, and its all-modules draw leaves a carry bit of
-a slicer's threshold compare that no top case reaches. Both need directed
-cases.
+The lane's figures and the top's are those of the lane's restructured
+search paths (prefix adders and registered slicers). The front end's figures
+were measured before that change. On the restructured lane the top's draws
+first caught 25 of 30 and 12 of 20, below the bars of 26 and 14. The
+directed cases (section Directed cases) catch four more: ``ties`` the carry
+into a threshold-5 compare of engine A's slicer in lane 1, ``short`` the
+rotator's read permission for a vector of a new PPDU, and ``unsaturated`` two
+of engine B's win conditions, in which slot 3 wins only against slots that
+are empty or have run out of children.
 
 Three clamps are left out of the coverage of ``qr_engine`` and
 ``rotator``, with their reasons in the level's function settings: the upper
@@ -336,8 +370,9 @@ clamp of a diagonal R entry and both clamps of a vector word sample. The
 input range cannot reach them. The lower clamp of an off-diagonal entry is reached by
 tone 30 of ``qpsk2``, a full-scale column and its quarter-turned copy.
 
-The top's draw leaves five mutants that no run can catch, which keeps it
-below the bar of 26. The lane's draw leaves one.
+The survivors that no run can catch are listed below. The top's
+all-modules draw leaves four of them and its control draw two, and the
+lane's draw leaves one. The slicer-layer row is from an earlier draw.
 
 .. list-table::
    :header-rows: 1
@@ -375,10 +410,47 @@ below the bar of 26. The lane's draw leaves one.
        ``order[3] < order[2]``
      - The compare changes only when ``order[2]`` equals ``order[3]``, and
        the order is always a permutation.
+   * - Top: the input stage's copy of the last PPDU's tone count
+       (``setting_last_tones``) loaded in every cycle except at a first
+       column
+     - The QR takes the copy with the PPDU's settings, at least a cycle after
+       the first column. Loaded in every other cycle, the copy follows the
+       tone count of the last vector written, and differs from the count at
+       the first column only if a vector written in the cycle before it
+       changed that count. The last vector before a first column belongs to
+       the previous PPDU, and every vector of a PPDU, filled ones included,
+       writes the same count. The new PPDU's own vectors follow its
+       preamble, which the QR takes only after the settings. The QR
+       therefore receives the same count.
+   * - Top: lane 3's R-memory word register loaded in every cycle
+     - The register holds a vector's R word from its read until engine A
+       starts on the vector. The memory's output changes only when the
+       memory is read or written. The next read waits for engine A's start,
+       every R word of a PPDU is written before the lane's first vector read
+       of that PPDU (see the read-grant row), and the next PPDU's R words
+       arrive only once the lane holds no vector. The extra loads therefore
+       bring in the value that the register already holds.
 
-The margins of the R-memory row were measured with a monitor added to a
-copy of the top bench, on every run. The bench itself does not look inside
-the design.
+The margins of the R-memory rows were measured with a monitor added to a
+copy of the top bench, on every run. On the current runs the monitor saw no
+R-memory write between a vector's read and engine A's start and no read
+meeting a write in any lane. With the window widened to every state it
+counted 76 writes in the ``short`` case, so it does see the writes. The
+bench itself does not look inside the design.
+
+Three control survivors can be reached but have no directed case yet:
+
+* Lane 1, engine B, slot 6's run fronts loaded in every cycle. The fronts
+  only form the slot's third child, which can be survivor 7 of a layer only
+  when the first children of two lower slots lie more than ``2r`` beyond the
+  outermost level.
+* Lane 2, engine A, slot 4's look-ahead still in the slicer taken as the
+  winner's when another slot wins, and lane 0, engine B, the flag for a
+  look-ahead from the builder's early registers inverted. Both change a
+  survivor only when its look-ahead is missing and the builder does not
+  re-slice it. In every other case the builder's repair of a missing
+  look-ahead gives the right value, so random and ill-conditioned channels
+  did not reveal them.
 
 Four-state check
 ----------------
