@@ -371,7 +371,7 @@ input range cannot reach them. The lower clamp of an off-diagonal entry is reach
 tone 30 of ``qpsk2``, a full-scale column and its quarter-turned copy.
 
 The survivors that no run can catch are listed below. The top's
-all-modules draw leaves four of them and its control draw two, and the
+all-modules draw leaves four of them and its control draw one, and the
 lane's draw leaves one. The slicer-layer row is from an earlier draw.
 
 .. list-table::
@@ -422,24 +422,25 @@ lane's draw leaves one. The slicer-layer row is from an earlier draw.
        writes the same count. The new PPDU's own vectors follow its
        preamble, which the QR takes only after the settings. The QR
        therefore receives the same count.
-   * - Top: lane 3's R-memory word register loaded in every cycle
-     - The register holds a vector's R word from its read until engine A
-       starts on the vector. The memory's output changes only when the
-       memory is read or written. The next read waits for engine A's start,
-       every R word of a PPDU is written before the lane's first vector read
-       of that PPDU (see the read-grant row), and the next PPDU's R words
-       arrive only once the lane holds no vector. The extra loads therefore
-       bring in the value that the register already holds.
 
-The margins of the R-memory rows were measured with a monitor added to a
+The margins of the R-memory row were measured with a monitor added to a
 copy of the top bench, on every run. On the current runs the monitor saw no
 R-memory write between a vector's read and engine A's start and no read
 meeting a write in any lane. With the window widened to every state it
 counted 76 writes in the ``short`` case, so it does see the writes. The
 bench itself does not look inside the design.
 
-Three control survivors can be reached but have no directed case yet:
+Four control survivors have no directed case yet:
 
+* Lane 3's R-memory word register loaded in every cycle. The register holds
+  a vector's R word from its read until engine A starts on the vector, and
+  the memory's output changes only when it is read or written. The next
+  read waits for engine A's start, and in the PPDUs of 16 tones or more of
+  the runs every R word was written before the lane's first vector read. In a shorter PPDU a
+  later R word of the same lane can follow a vector read, and only timing
+  keeps it after engine A's start. The monitor found no such write in any
+  run, nor with ``short`` played at 50% and 90% output drops (three seeds
+  each).
 * Lane 1, engine B, slot 6's run fronts loaded in every cycle. The fronts
   only form the slot's third child, which can be survivor 7 of a layer only
   when the first children of two lower slots lie more than ``2r`` beyond the
