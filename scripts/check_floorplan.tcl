@@ -1,25 +1,20 @@
 # Floorplan and scan checks of a placed level
 source $::env(RATLINE_ROOT)/scripts/load_level.tcl
 source $::env(RATLINE_ROOT)/flow/common/bands.tcl
-set failures 0
+source $::env(RATLINE_ROOT)/scripts/check_common.tcl
 
-proc result {name ok detail} {
-  puts [format "%-44s %s  %s" $name [expr {$ok ? "PASS" : "FAIL"}] $detail]
-  if {!$ok} { incr ::failures }
-}
-
-# Targets of each level: utilisation, core height over width, top routing
-# layer, and the edge and layer of each pin
+# Targets of each level: core height over width, top routing layer, and the
+# edge and layer of each pin
 set targets {
   lane {
-    utilization 48 aspect 1.0 top_layer M6 bands 1
+    aspect 1.0 top_layer M6 bands 1
     pins {
       west M6 {r_* v_* clk rst_n scan_en scan_in*}
       east M6 {llr_* scan_out*}
     }
   }
   frontend {
-    utilization 52 aspect 1.5 top_layer M6 bands 1
+    aspect 1.5 top_layer M6 bands 1
     pins {
       west M6 {in_* cfg_* clk rst_n scan_en scan_in*}
       east M6 {r_* v_* ev_* busy scan_out*}
@@ -36,10 +31,6 @@ set targets {
 }
 set level $::env(RATLINE_LEVEL)
 set target [dict get $targets $level]
-# Repair and scan buffers add cells after the outline is sized, so the
-# utilisation may grow by up to 5 points, and fall short by 2 at most
-set utilization_below 2.0
-set utilization_above 5.0
 set aspect_tolerance 0.10
 
 set block [ord::get_db_block]
@@ -54,22 +45,15 @@ set setting [flow_setting MAX_ROUTING_LAYER]
 result "settings: MAX_ROUTING_LAYER" [expr {$setting eq $top_layer}] "$setting, target $top_layer"
 set setting [flow_setting SCAN_CHAINS]
 result "settings: SCAN_CHAINS" [expr {$setting == 8}] $setting
-if {[dict exists $target utilization]} {
+if {[dict exists $::utilisation_targets $level]} {
+  set wanted [dict get $::utilisation_targets $level]
   set setting [flow_setting FLOOR_UTILIZATION]
-  result "settings: FLOOR_UTILIZATION" [expr {$setting == [dict get $target utilization]}] "$setting, target [dict get $target utilization]"
+  result "settings: FLOOR_UTILIZATION" [expr {$setting == $wanted}] "$setting, target $wanted"
   set setting [flow_setting FLOOR_ASPECT]
   result "settings: FLOOR_ASPECT" [expr {abs($setting - [dict get $target aspect]) < 1e-6}] "$setting, target [dict get $target aspect]"
 
   # Utilisation: cells, taps and macros over the core
-  set area 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
-  }
-  set measured [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
-  set wanted [dict get $target utilization]
-  result "outline: utilisation" [expr {$measured >= $wanted - $utilization_below && $measured <= $wanted + $utilization_above}] \
-    [format "%.1f%%, target %s%% -%.0f +%.0f" $measured $wanted $utilization_below $utilization_above]
+  utilisation_result "outline: utilisation" $level [utilisation $block]
   set aspect [expr {[$core dy] / double([$core dx])}]
   set wanted [dict get $target aspect]
   result "outline: height over width" [expr {abs($aspect / $wanted - 1) <= $aspect_tolerance}] \
@@ -217,46 +201,22 @@ foreach band $bands {
   if {!$covered} { incr open_bands }
 }
 result "bands: every band blocked on M6" [expr {$open_bands == 0}] "[llength $bands] bands, $open_bands open"
-set intruders 0
-foreach net [$block getNets] {
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [$box getTechLayer] ne $m6} continue
-      foreach band $bands {
-        if {[$box yMin] < [lindex $band 1] && [$box yMax] > [lindex $band 0]} { incr intruders }
-      }
-    }
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia] || [$shape getTechLayer] ne $m6} continue
-      if {[$shape xMin] > [$die xMin] + $stub && [$shape xMax] < [$die xMax] - $stub} {
-        foreach band $bands {
-          if {[$shape yMin] < [lindex $band 1] && [$shape yMax] > [lindex $band 0]} { incr intruders }
-        }
-      }
-    }
-  }
-}
-result "bands: no partition metal inside" [expr {$intruders == 0}] "$intruders shapes"
+lassign [band_intruders $block $bands $stub] signal special
+set intruders [concat $signal $special]
+result "bands: no partition metal inside" [expr {![llength $intruders]}] "[llength $intruders] shapes [lrange $intruders 0 2]"
 }
 
 # Routing layers: nothing above the level's top layer but the top's supply
 set level_top [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
 set high 0
 foreach net [$block getNets] {
+  set boxes [wire_boxes $net]
   if {$level eq "lane" || $level eq "frontend"} {
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {![$box isVia] && [[$box getTechLayer] getRoutingLevel] > $level_top} { incr high }
-      }
-    }
+    lappend boxes {*}[special_boxes $net]
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $level_top} { incr high }
+  foreach box $boxes {
+    foreach layer [lindex $box 0] {
+      if {[$layer getRoutingLevel] > $level_top} { incr high }
     }
   }
 }
@@ -384,5 +344,4 @@ foreach inst [$block getInsts] {
 }
 result "scan: SE pins driven from scan_en" [expr {$loose == 0}] "$loose loose"
 
-puts "$failures failures"
-exit [expr {$failures ? 1 : 0}]
+finish
