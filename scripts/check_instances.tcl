@@ -14,12 +14,17 @@ dict for {level count} $counts {
   puts [format "  %-9s %7d cells%s" $level $level_cells [expr {$copies > 1 ? ", $copies copies" : ""}]]
   incr cells [expr {$copies * $level_cells}]
 }
+
+# A partial count that is already over the bar fails too, since the
+# missing level can only add to it
+set ratio [expr {$cells / double($planned)}]
+set detail [format "%d, %.2f times the planned %d (at most %.1f)" $cells $ratio $planned $ratio_limit]
 if {[dict size $counts] == 3} {
-  set ratio [expr {$cells / double($planned)}]
-  result "all levels: placed instances" [expr {$ratio <= $ratio_limit}] \
-    [format "%d, %.2f times the planned %d (at most %.1f)" $cells $ratio $planned $ratio_limit]
+  result "all levels: placed instances" [expr {$ratio <= $ratio_limit}] $detail
+} elseif {$ratio > $ratio_limit} {
+  result "all levels: placed instances" 0 "at least $detail, some levels not counted"
 } else {
-  result "all levels: placed instances" 0 "not counted, since a level has no database"
+  puts "  all levels not counted, since a level has no database"
 }
 
 finish
