@@ -71,6 +71,7 @@ help:
 	@echo "  signoff                                   every level to GDS and through signoff"
 	@echo "  ci-flow                                   the lane through global placement, with its checks"
 	@echo "  early                                     signoff's early checks at every level"
+	@echo "  targets                                   the targets that signoff does not measure, on the latest databases"
 
 # Constraint checks in every mode, then the floorplan checks, on one database
 checks = failed=0; \
@@ -181,6 +182,32 @@ early:
 	  signoff run signoff/$$level.toml --early $$input || failed=1; \
 	done; \
 	exit $$failed
+
+# Targets that signoff does not measure, on each level's latest database,
+# the partitions' abstracts and the signoff runs' reports. A missing input
+# fails its check.
+latest_db = $(lastword $(wildcard $(addprefix $(call results,$(1))/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
+SIGNOFF_OUT ?= $(BUILD)/signoff
+TARGETS_OUT := $(BUILD)/targets
+level_dbs = RATLINE_LANE_DB=$(call latest_db,lane) RATLINE_FRONTEND_DB=$(call latest_db,frontend) RATLINE_TOP_DB=$(call latest_db,ratline)
+
+.PHONY: targets
+targets:
+	@mkdir -p $(TARGETS_OUT); failed=0; \
+	for check in utilisation slvt instances channels; do \
+	  echo "targets: $$check"; \
+	  RATLINE_ROOT=$(CURDIR) $(level_dbs) $(OPENROAD) scripts/check_$$check.tcl > $(TARGETS_OUT)/$$check.txt 2>&1 || failed=1; \
+	  grep -E 'PASS|FAIL|^Reading|^  |failures$$' $(TARGETS_OUT)/$$check.txt; \
+	done; \
+	$(foreach level,lane frontend,echo "targets: $(level) bands"; \
+	  RATLINE_ROOT=$(CURDIR) RATLINE_LEVEL=$(level) RATLINE_DB=$(call latest_db,$(level)) RATLINE_LEF=$(BUILD)/$(level)/abstract/$(level).lef \
+	    $(OPENROAD) scripts/check_bands.tcl > $(TARGETS_OUT)/$(level)_bands.txt 2>&1 || failed=1; \
+	  grep -E 'PASS|FAIL|^Checking|^  |failures$$' $(TARGETS_OUT)/$(level)_bands.txt;) \
+	echo "targets: IR drop"; \
+	python3 scripts/check_ir_split.py $(addprefix $(SIGNOFF_OUT)/,ratline frontend lane) > $(TARGETS_OUT)/ir.txt 2>&1 || failed=1; \
+	cat $(TARGETS_OUT)/ir.txt; \
+	if [ $$failed = 0 ]; then exit 0; fi; \
+	scripts/open_checks.sh "" $(TARGETS_OUT)/*.txt
 
 # Every level to GDS, then signoff. The top's part is its own flow's, so
 # its target is a hook that the top's settings can replace.

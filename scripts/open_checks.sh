@@ -3,6 +3,7 @@
 # Each FAIL line of the check reports must have a row in signoff/pending whose
 # key is the level and the item's name, lower case, with every other character
 # turned into an underscore; such a miss is open and does not stop the run.
+# With an empty level the key is the item's name alone.
 set -uo pipefail
 level=$1
 shift
@@ -25,7 +26,7 @@ for report in "$@"; do
   fi
   while IFS= read -r line; do
     item=$(printf '%s\n' "$line" | sed -E 's/ {2,}FAIL.*//')
-    key=${level}_$(printf '%s' "$item" | tr 'A-Z' 'a-z' | sed -E 's/[^a-z0-9]+/_/g; s/_+$//')
+    key=${level:+${level}_}$(printf '%s' "$item" | tr 'A-Z' 'a-z' | sed -E 's/[^a-z0-9]+/_/g; s/_+$//')
     if grep -q "^$key " "$pending" 2>/dev/null; then
       echo "open: $key ($(basename "$report"))"
     else
