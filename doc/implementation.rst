@@ -522,9 +522,92 @@ low at the gates alone before it counts endpoints.
 ``scripts/check_floorplan.tcl`` holds a placed partition to its floorplan
 and scan targets: the flow's settings, the utilisation (2 points below to
 5 points above the target, since repair and scan buffers come after the
-outline is sized) and the core's shape (within 10%), each macro's orientation, grid and pin
+outline is sized, with filler and decap cells left out) and the core's shape (within 10%), each macro's orientation, grid and pin
 edge, the keep-outs around macros, each pin's side, layer and band, the M6
 bands (blocked, and clear of the partition's metal), no metal above M6, the
 eight chains traced from ``scan_in`` to ``scan_out`` through every scan
 flop, and ``scan_en`` on every SE pin. Each check prints its result, and
 the script exits non-zero on any miss.
+
+Targets that sign-off does not measure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make targets`` holds the design to the specification's targets that
+``signoff`` does not judge. It runs one script for each, on the latest
+database of every level (``6_final.odb``, else ``5_route.odb``,
+``4_cts.odb`` or ``3_place.odb``), on the partitions' abstracts in
+``build/LEVEL/abstract`` and on the reports of the sign-off runs in
+``build/signoff``. To judge another build, give ``BUILD=PATH``, and
+``TARGETS_OUT=PATH`` for the reports when that build is not yours to write
+into. Each item prints PASS or FAIL with its figure, and each script ends
+with its count of failures. A missing database, abstract or report fails
+the item that needs it (``lane: database``). As with the floorplan checks,
+a miss fails the target unless ``signoff/pending`` holds a row for it,
+keyed by the item's name in lower case with underscores
+(``frontend_utilisation``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Target
+     - Input
+   * - ``check_utilisation.tcl``
+     - Cells, taps and macros over the core: lane 48%, front end 52%, with
+       the floorplan check's tolerance
+     - Each partition's database
+   * - ``check_slvt.tcl``
+     - SLVT at most 35% of cells at each level, and over the detector with
+       the lane counted four times
+     - Every level's database
+   * - ``check_channels.tcl``
+     - Plain channels between partitions at most 10 um
+     - The top's database
+   * - ``check_bands.tcl``
+     - No M6 wire or special wire of a partition inside a band, and the
+       abstract obstructs M6 everywhere but the bands and the M6 straps
+     - Each partition's routed database and its abstract LEF
+   * - ``check_ir_split.py``
+     - Each level's static drop within its share, and the top's and the
+       worst partition's together at most 3%
+     - Each level's sign-off report
+   * - ``check_instances.tcl``
+     - About 116,000 placed instances
+     - Every level's database
+
+Cells are the instances other than macros, taps, filler and decap cells
+(the kit marks the last two as spacers), as sign-off counts its placed
+cells. The top's own cells leave out the partitions. The whole detector is
+counted only when every level has a database, but a partial instance count
+that is already over its bar fails, since the missing level can only add to
+it.
+
+Two partitions face each other across a gap when their boxes overlap in
+one direction and no other partition lies between them. Only a gap between
+two lanes is a plain channel. The gap between the front end and the west
+lanes holds the spine and its two channels, so it is printed and not held.
+The check also fails unless it finds exactly four channels between the
+lanes, so that a lane moved out of the 2 x 2 array cannot pass unseen.
+
+A signal wire may enter a band within 1.5 um of the west or east edge,
+where the pins are and the band's blockage stops. Any other M6 shape in a
+band fails, a via's M6 plate included. A database with no routed net fails
+the item ``routed database``, because its signal wires cannot be judged.
+The abstract is read as text. Its M6 rectangles and the die are cut into
+pieces at every edge, and each piece must be obstructed unless it lies in a
+band or under an M6 strap, and open if it does.
+
+The drop of each rail comes from the item ``drop/VDD`` or ``drop/VSS`` of
+the ir check in each run's ``report.json``, as sign-off measured it, and
+each level's share from ``ir_drop_pct`` in its limits file (2% for the top,
+1% for a partition). Sign-off holds each level to the same share. The check
+adds the top's drop to the worst partition's, which is the most that a cell
+inside a partition can see, and holds the sum to 3%.
+
+The specification gives about 116,000 placed instances, and no tolerance.
+The limits files give each level a ceiling of twice its estimate (18,000
+cells for the top, 46,000 for the front end, 42,000 for a lane), and
+sign-off's size check allows 1.5 times that ceiling on the synthesised
+netlist. The instance check applies the same ratio to the specification's
+figure, so it allows at most 174,000, and prints the ratio. It has no lower
+bound, as the size check has none.
