@@ -496,6 +496,106 @@ database, a kit model or the verdict is missing.
      - 
      - Not run: no placed database yet
 
+Target checks
+-------------
+
+Each script of ``make targets`` (see the implementation guide, section
+Checks) was run once on a bad input and seen to fail. The bad databases are
+copies of the front end's ``3_place.odb``, changed by a short odb script
+that is not kept. The top had no database yet, so the channel check was
+tried on a stand-in: a block with the partitions' outlines at the origins
+that the implementation guide gives (section The top), which passes, and a
+copy with ``u_lane1`` moved 5 um east. The IR reports are hand-written
+``report.json`` files in the form of sign-off's ir items, since no sign-off
+run has reached the ir check yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Bad input
+     - FAIL line
+   * - ``check_utilisation.tcl``
+     - Every third logic cell removed
+     - ``frontend: utilisation  FAIL  44.3%, target 52% -2 +5``
+   * - ``check_slvt.tcl``
+     - Every LVT cell swapped to its SLVT twin
+     - ``frontend: SLVT share  FAIL  100.0% (62389 of 62389 cells), limit 35%``
+   * - ``check_channels.tcl``
+     - Stand-in top, ``u_lane1`` 5 um east
+     - ``ratline: channel u_lane0 to u_lane1  FAIL  13.046 um, at most 10``
+   * - ``check_bands.tcl``
+     - An M6 signal wire from x = 20 to 60 um in the fifth band, and an M6
+       special wire of VDD in the tenth
+     - ``frontend: M6 bands, signal wires  FAIL  1 shapes in 43 bands {_000502_ at 19.984 23.984 um}``
+       and ``frontend: M6 bands, special wires  FAIL  1 shapes {VDD at 30.000 52.340 um}``
+   * - ``check_bands.tcl``
+     - Abstract with the M6 obstruction from 4.032 to 5.76 um removed
+     - ``frontend: abstract, M6 obstructed elsewhere  FAIL  1 open pieces {0.000 4.032 um}``
+   * - ``check_bands.tcl``
+     - Abstract with that obstruction raised to 6.0 um, into the second band
+     - ``frontend: abstract, bands and straps open  FAIL  43 bands, 86 straps, 1 pieces obstructed {0.000 5.760 um}``
+   * - ``check_ir_split.py``
+     - Lane report with 1.4% on VDD, top 1.8%
+     - ``lane: IR drop VDD  FAIL  1.400%, share 1.0%`` and
+       ``all levels: IR drop VDD  FAIL  3.200% (top 1.800% and lane 1.400%), at most 3.0%``
+   * - ``check_instances.tcl``
+     - The front end's database given as the lane's, with no top
+     - ``all levels: placed instances  FAIL  at least 311945, 2.69 times the planned 116000 (at most 1.5), some levels not counted``
+
+The scripts were run from the project's root as ``make targets`` runs them,
+for example:
+
+.. code-block:: sh
+
+   RATLINE_ROOT=$PWD RATLINE_FRONTEND_DB=frontend_fewer_cells.odb \
+     openroad -no_init -exit scripts/check_utilisation.tcl
+   RATLINE_ROOT=$PWD RATLINE_LEVEL=frontend RATLINE_DB=frontend_band_wires.odb \
+     RATLINE_LEF=frontend.lef openroad -no_init -exit scripts/check_bands.tcl
+   RATLINE_ROOT=$PWD RATLINE_TOP_DB=top_lane1_east.odb \
+     openroad -no_init -exit scripts/check_channels.tcl
+   python3 scripts/check_ir_split.py reports/ratline reports/frontend reports/lane
+
+The same inputs without the change pass: the front end's placed database
+(52.1% utilisation, 3.7% SLVT, no M6 shape in a band), its abstract written
+by ``flow/common/abstract.tcl`` from that database (43 bands and 86 straps
+open, M6 obstructed elsewhere), the stand-in top (channels of 8.046 um
+between the lane columns and 5.76 um between the rows), and reports with
+1.8% at the top and at most 0.95% in a partition (2.75% in all).
+
+On the current build, with the lane placed and the front end through the
+clock tree, ``make targets`` gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Input
+     - Result
+   * - Utilisation
+     - Lane ``3_place.odb``, front end ``4_cts.odb``
+     - PASS: lane 52.1%, front end 55.3% (52.1% placed)
+   * - SLVT share
+     - The same
+     - PASS: lane 8.3% (9,015 of 108,269 cells), front end 4.1% (3,122 of
+       76,287). The whole is not counted without the top.
+   * - Placed instances
+     - The same
+     - FAIL: at least 509,363 without the top, 4.39 times 116,000. Listed
+       in ``signoff/pending``.
+   * - Channels
+     - 
+     - FAIL: the top has no database
+   * - M6 bands
+     - The same databases. The abstracts were written from the placed
+       databases by ``flow/common/abstract.tcl`` outside the build.
+     - No M6 shape in a band at either level, and both abstracts pass (lane
+       31 bands and 62 straps open, front end 43 and 86). The routed item
+       fails at both levels, since neither is routed yet.
+   * - IR split
+     - 
+     - FAIL: no sign-off run has reached the ir check
+
 Limits of the benches
 ---------------------
 
