@@ -563,8 +563,8 @@ open, M6 obstructed elsewhere), the stand-in top (channels of 8.046 um
 between the lane columns and 5.76 um between the rows), and reports with
 1.8% at the top and at most 0.95% in a partition (2.75% in all).
 
-On the current build, with the lane placed and the front end through the
-clock tree, ``make targets`` gives:
+On the current build, with both partitions through the clock tree,
+``make targets`` gives:
 
 .. list-table::
    :header-rows: 1
@@ -573,15 +573,16 @@ clock tree, ``make targets`` gives:
      - Input
      - Result
    * - Utilisation
-     - Lane ``3_place.odb``, front end ``4_cts.odb``
-     - PASS: lane 52.1%, front end 55.3% (52.1% placed)
+     - ``4_cts.odb`` of the lane and the front end
+     - Lane FAIL, 57.0% (52.1% placed), listed in ``signoff/pending``.
+       Front end PASS, 55.3% (52.1% placed).
    * - SLVT share
      - The same
-     - PASS: lane 8.3% (9,015 of 108,269 cells), front end 4.1% (3,122 of
+     - PASS: lane 11.1% (13,796 of 124,314 cells), front end 4.1% (3,122 of
        76,287). The whole is not counted without the top.
    * - Placed instances
      - The same
-     - FAIL: at least 509,363 without the top, 4.39 times 116,000. Listed
+     - FAIL: at least 573,543 without the top, 4.94 times 116,000. Listed
        in ``signoff/pending``.
    * - Channels
      - 
