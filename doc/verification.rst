@@ -501,8 +501,8 @@ Target checks
 
 Each script of ``make targets`` (see the implementation guide, section
 Checks) was run once on a bad input and seen to fail. The bad databases are
-copies of the front end's ``3_place.odb``, changed by a short odb script
-that is not kept. The top had no database yet, so the channel check was
+copies of the front end's or the lane's ``3_place.odb``, changed by a short
+odb script that is not kept. The top had no database yet, so the channel check was
 tried on a stand-in: a block with the partitions' outlines at the origins
 that the implementation guide gives (section The top), which passes, and a
 copy with ``u_lane1`` moved 5 um east. The IR reports are hand-written
@@ -529,6 +529,12 @@ run has reached the ir check yet.
        special wire of VDD in the tenth
      - ``frontend: M6 bands, signal wires  FAIL  1 shapes in 43 bands {_000502_ at 19.984 23.984 um}``
        and ``frontend: M6 bands, special wires  FAIL  1 shapes {VDD at 30.000 52.340 um}``
+   * - ``check_bands.tcl``
+     - Lane copy: an M6 wire 1 um long from the west edge into a band,
+       which the stub allows, and an M5 wire ending on a ``VIA56`` inside
+       another band
+     - ``lane: M6 bands, signal wires  FAIL  1 shapes in 31 bands {_000700_ at 49.977 47.013 um}``,
+       the via alone
    * - ``check_bands.tcl``
      - Abstract with the M6 obstruction from 4.032 to 5.76 um removed
      - ``frontend: abstract, M6 obstructed elsewhere  FAIL  1 open pieces {0.000 4.032 um}``
