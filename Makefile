@@ -6,11 +6,14 @@ BUILD := $(CURDIR)/build
 STAGE := $(CURDIR)/scripts/stage.sh
 OPENROAD := openroad -threads $(NUM_CORES) -no_init -exit
 
-# The platform's list, plus DFFHQx4, which has no scan twin
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# The platform's list, plus DFFHQx4, which has no scan twin. The weak
+# cells are named by family so that hold repair can use the HB delay cells:
+# the scan chains' flop-to-flop hold paths took one BUFx2 a flop.
+WEAK_CELLS := A2O1A1*xp* AOI*xp* HAxp* INVxp* MAJIxp* NAND*xp* NOR*xp* O2A1O1*xp* OAI*xp* XNOR2xp* XOR2xp*
+DONT_USE := *x1p*_ASAP7* $(addsuffix _ASAP7*,$(WEAK_CELLS)) SDF* ICG* DFFHQx4_ASAP7*
 
 # Synthesis maps to LVT alone, and the repairs swap to SLVT where needed
-SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+SYNTH_DONT_USE := $(DONT_USE) HB*_ASAP7* *_ASAP7_75t_SL
 
 LANE_RTL ?= $(sort $(wildcard rtl/lane/*.sv))
 FRONTEND_RTL ?= $(sort $(wildcard rtl/frontend/*.sv))

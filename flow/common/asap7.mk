@@ -15,7 +15,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Margins against the 925 ps constraints
 export SETUP_SLACK_MARGIN = 46
-export HOLD_SLACK_MARGIN = 10
+# Hold inside a partition reads a few ps worse in flat timing than alone,
+# so the partitions keep 6 ps of hold margin over the SDC's uncertainty
+export HOLD_SLACK_MARGIN = 6
 export RATLINE_SETUP_MARGIN = 46
 
 # Floorplan hooks
