@@ -50,8 +50,8 @@ route_hooks := flow/common/route_fill.tcl
 
 # The abstract's source: the routed database, or the placed one while a
 # partition is not yet routed on its current RTL
-abstract_from_lane := place
-abstract_from_frontend := place
+abstract_from_lane := final
+abstract_from_frontend := final
 abstract_db_place := 3_place.odb
 abstract_db_final := 6_final.odb
 
@@ -164,7 +164,7 @@ $(1)-abstract: $(1)-$(abstract_from_$(1))
 	    RATLINE_DB=$(call results,$(1))/$(abstract_db_$(abstract_from_$(1))) \
 	    RATLINE_ABSTRACT_DIR=$(BUILD)/$(1)/abstract $(OPENROAD) flow/common/abstract.tcl > $(BUILD)/$(1)/abstract/\$$$$corner.log 2>&1 || exit 1; \
 	  done" -- \
-	  $(call stamp,$(1),$(abstract_from_$(1))) flow/common/abstract.tcl flow/common/bands.tcl flow/common/rc.tcl $(call sdc_inputs,$(1))
+	  $(call stamp,$(1),$(abstract_from_$(1))) flow/common/abstract.tcl flow/common/corner_libraries.tcl flow/common/bands.tcl flow/common/rc.tcl $(call sdc_inputs,$(1))
 
 $(1): $(1)-place $(1)-report $(1)-check $(1)-image
 endef

@@ -10,18 +10,8 @@ set platform /opt/orfs/flow/platforms/asap7
 source $platform/liberty_suppressions.tcl
 
 # Load one corner
-set tag [dict get {slow SS typical TT fast FF} $corner]
-set dir $platform/lib/NLDM
-foreach flavour {LVT SLVT} {
-  foreach family {AO INVBUF OA SIMPLE SEQ} {
-    foreach file [glob $dir/asap7sc7p5t_${family}_${flavour}_${tag}_nldm_*.lib*] {
-      read_liberty $file
-    }
-  }
-}
-foreach file [glob $dir/fakeram_256x*.lib] {
-  read_liberty $file
-}
+source $::env(RATLINE_ROOT)/flow/common/corner_libraries.tcl
+read_corner_libraries [dict get {slow SS typical TT fast FF} $corner]
 read_db $::env(RATLINE_DB)
 source $::env(RATLINE_ROOT)/flow/common/rc.tcl
 
