@@ -64,6 +64,24 @@ kit's typical-only fakeram view and are estimates.
      - not run
      - 1,777 and 153,626 of partitions
      - 8,674
+   * - ``lane_place3``
+     - detailed placement (clock tree and repair: -53.1 ps; global route stopped)
+     - -23.3
+     - -19.3
+     - +7.6 / -0.5
+     - not routed
+     - not run
+     - 13,901 and 2,107 of macros
+     - 108,269
+   * - ``frontend_route2``
+     - detailed route, stopped (DRT-0255)
+     - +42.6 at global route
+     - 0
+     - not read
+     - 0
+     - not reached
+     - not read
+     - not read
 
 Front end placement (frontend_place)
 ------------------------------------
@@ -208,3 +226,41 @@ checks at global placement failed the supply grid, the SRAM halos and the
 utilisation. The grid and halo checks read cells that are not yet legalised
 and now wait for legalisation; the utilisation (53.1% against 48%) is listed
 as open. The trial was not repeated after these changes.
+
+lane_place3
+-----------
+
+The lane's synthesis was run twice from one RTL (commit 643ca42's parent),
+with ABC's speed script and with its area script and the clock target
+(``ABC_AREA = 1``). The floorplan's repair ended at -213.7 ps with the speed
+script and at +6.8 ps with the area script, for 13,546 against 12,535 um2 of
+cells (93,495 against 77,851 cells). A hierarchical synthesis was started
+and stopped: its cell area was 20,900 um2 and its repair stood at -204 ps.
+
+The lane was then placed with the area script: WNS -23.3 ps, TNS -19.3 ns at
+SS after repair with the 46 ps margin, 52.1% utilisation, 8.3% SLVT, and
+every floorplan and scan item passes (``check_floorplan.txt``). After the
+clock tree the setup repair ended at -53.1 ps and the hold repair inserted
+13,112 BUFx2 (+5.8% area, 57.0% utilisation), nearly one for each scan
+flop-to-flop path. Global route read -119 ps before its repair, which was
+stopped. The HB delay cells are now free for hold repair and the hold margin
+is 6 ps; the slicer split was merged after this run, so the next lane run
+starts from synthesis. No picture was made, since this machine has no
+``xvfb-run``.
+
+frontend_route2
+---------------
+
+The front end was rebuilt from synthesis to detailed route with every SRAM
+row on the M4 tracks. Global route ended with 0 overflow and
+``Clock clk slack 42.609``. Detailed route stopped again:
+
+.. code-block:: text
+
+   [ERROR DRT-0255] Maze Route cannot find path of net u_vectors.g_bank\[0\].u_sram.rdata\[9\] in worker of routeBox ( 51870 0 ) ( 55860 3990 ).
+
+The row heights had been found for MX alone. The MY banks, whose pins face
+east, keep the pins' offsets that MX mirrors, and bank 0's ``rd_out[9]``
+centre stood at y = 3.732 um, half a pitch off the M4 tracks (12 + 48k nm).
+Each orientation now gets its own height in the row. The rerun had not ended
+when this record was written.

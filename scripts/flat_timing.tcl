@@ -1,0 +1,65 @@
+# Flat timing across the hierarchy
+#
+# One mode and one corner a session. With RATLINE_VIEW=flat the partitions
+# come from their final netlists and extracted parasitics, each copy with
+# its own read_spef -path; with RATLINE_VIEW=abstract they come from their
+# Liberty views, as the top's own runs time them.
+
+set root $::env(RATLINE_ROOT)
+set build $::env(RATLINE_BUILD)
+set mode $::env(RATLINE_MODE)
+set corner $::env(RATLINE_CORNER)
+set view $::env(RATLINE_VIEW)
+set platform /opt/orfs/flow/platforms/asap7
+source $platform/liberty_suppressions.tcl
+
+proc final_file {level suffix} {
+  set path $::build/$level/results/asap7/$level/base/6_final.$suffix
+  if {![file exists $path]} {
+    error "missing $path"
+  }
+  return $path
+}
+
+# Load the corner's libraries
+source $root/flow/common/corner_libraries.tcl
+read_corner_libraries [dict get {slow SS fast FF} $corner]
+
+# Read the netlists
+set partitions {u_frontend frontend u_lane0 lane u_lane1 lane u_lane2 lane u_lane3 lane}
+if {$view eq "flat"} {
+  read_verilog [final_file frontend v]
+  read_verilog [final_file lane v]
+} else {
+  foreach level {frontend lane} {
+    read_liberty $build/$level/abstract/${level}_$corner.lib
+  }
+}
+read_verilog [final_file ratline v]
+link_design ratline
+puts "flat_timing: linked ratline ($view, $mode, $corner), [llength [get_cells -hierarchical *]] instances"
+
+# Read the parasitics
+read_spef [final_file ratline spef]
+if {$view eq "flat"} {
+  foreach {instance level} $partitions {
+    read_spef -path $instance [final_file $level spef]
+  }
+}
+
+# Constrain the mode with the tree built
+set ::clock_tree_built 1
+read_sdc $root/constraints/ratline_$mode.sdc
+set_propagated_clock [all_clocks]
+
+# Report
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+set setup_tns [sta::total_negative_slack_cmd max]
+set hold_tns [sta::total_negative_slack_cmd min]
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+report_checks -path_delay max -fields {slew cap} -digits 1
+report_checks -path_delay min -fields {slew cap} -digits 1
+puts [format "flat_timing: %s %s %s setup WNS %.1f ps TNS %.1f ps hold WNS %.1f ps TNS %.1f ps" \
+  $view $mode $corner $setup $setup_tns $hold $hold_tns]
