@@ -188,11 +188,57 @@ Lane
 priority over a read, and the read follows a cycle later.
 
 **Vector set-up.** The vector word and its R word are registered, and the
-per-layer constants are prepared: the real matrix ``G``, the slicing
-thresholds ``2kr`` and the odd multiples ``(2u+1)r`` of each diagonal, the
-level count of each position, and the root's first child. The constants and
-the magnitude that each slicing of the root needs are registered a cycle ahead
-of it.
+level count of each position is loaded from the settings. Engine A takes the R
+word and the level counts with the root, engine B takes them from engine A,
+and each engine forms a layer's constants from them (``layer_consts``: the
+layer's entries of ``G``, its diagonal and level count) as it loads the layer.
+The set-up itself slices the root's first child at layer 8 and that child's
+own first child at layer 7, which engine A takes with the root. Both layers
+are of position 3, so one diagonal serves both slicings. It is registered two
+cycles ahead of the first slicing, and its odd multiples a cycle ahead. The
+magnitude and the other constants of each slicing are registered a cycle ahead
+of it. Each slicing takes its two slicer stages in consecutive cycles, and the
+two slicings overlap by a cycle. The set-up's state register has 4 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Work
+     - Next
+   * - ``IDLE``
+     - ``v_ready`` is high. The vector word is registered as it is taken.
+     - ``READ`` when a vector is taken
+   * - ``READ``
+     - Requests the R memory read at the vector's address
+     - ``WAIT`` on the grant
+   * - ``WAIT``
+     - Waits for the R word, and loads the level counts when it comes
+     - ``FORM`` when the word is valid
+   * - ``FORM``
+     - Registers the diagonal of position 3
+     - ``PREP``
+   * - ``PREP``
+     - Registers the odd multiples, and layer 8's magnitude, sign and
+       constants
+     - ``ROOT``
+   * - ``ROOT``
+     - Level stage of layer 8. Registers layer 7's magnitude, sign and
+       constants.
+     - ``FIRST``
+   * - ``FIRST``
+     - Metric stage of layer 8 from metric 0, and level stage of layer 7
+     - ``CHILD``
+   * - ``CHILD``
+     - Metric stage of layer 7 from the layer-8 child's metric. Registers
+       the root's look-ahead and its head child.
+     - ``READY``
+   * - ``READY``
+     - ``ready`` to engine A
+     - ``HELD`` on ``start``
+   * - ``HELD``
+     - Holds the vector until engine A releases it, then raises ``v_ready``
+     - ``IDLE`` on ``release_vector``
 
 **Engines.** Engine A searches layers 8 to 5 and engine B layers 4 to 1.
 Each spends exactly ``K`` cycles on a layer, with no bubble between layers,
@@ -223,16 +269,100 @@ each survivor's first two children at the next layer are sliced as the
 survivor is built into the next layer's record, and they too are written from
 registers a cycle after their slicing.
 
+The last slot's first child can also win the first cycle of a layer before
+its own look-ahead exists. That survivor goes to slot 0 of the next layer,
+and the builder completes its record with a repair unit of its own, because
+the builder's stages are busy with the survivors that follow. The repair
+takes five steps, with its own pair of slicer stages (see Slicer below),
+and at ``K = 8`` its last write comes two cycles before the next layer
+starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Repair work
+   * - 1
+     - Registers the late look-ahead and its negated distance as they arrive
+   * - 2
+     - Forms the first two children from the registered look-ahead and writes
+       them to the record, and forms the first child's residual
+   * - 3
+     - Level stage for the first child's look-ahead, and the second child's
+       residual
+   * - 4
+     - Metric stage for the first child's look-ahead, which is written to
+       the head, and level stage for the second child's
+   * - 5
+     - Metric stage for the second child's look-ahead, which is written to
+       the next child
+
 Every add and compare on these paths is a parallel-prefix carry tree
 (``prefix_adder``), and sums of three or more terms are first reduced to two
 by carry-save stages, because a ripple carry of 18 to 21 bits does not fit
-in a cycle next to the muxes around it.
+in a cycle next to the muxes around it. The tree is Kogge and Stone's: at
+each level every bit joins the bit a span below it, the span doubling from
+one level to the next. Every node drives two others at most, so no level
+waits on a long net.
 
 Every path carries the partial residuals of the layers below it. When a
 survivor enters the next layer's slot, the residuals of the layers below that
 layer are updated by shift and add from its symbol. Products of a matrix
 entry and a symbol (an odd integer up to 15) use a shift-and-add table
 prepared per vector.
+
+**Slicer.** A slicing gives the first child that a path will have at the
+next layer (its look-ahead) from the path's magnitude ``m``, sign and metric.
+It has two stages, each a module of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Module
+     - Work
+   * - Level
+     - ``child_level``
+     - Compares ``m`` with the thresholds ``2kr`` for ``k`` from 1 to
+       ``M/2 - 1``, gives the level ``u``, and picks the odd multiple
+       ``(2u+1)r`` by the top edge of the compares' thermometer code
+   * - Metric
+     - ``child_metric``
+     - Forms the distance and the child's metric on both sides of the odd
+       multiple, selects by the distance's sign, and clamps the distance at
+       32767
+
+``child_slicer`` joins the two stages in one cycle. In the repair unit and
+the root's set-up, a register between the stages holds the level and the odd
+multiple with the magnitude and the sign.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Stages
+   * - Engine, one slicer
+     - Both in one cycle (``child_slicer``), from registered inputs into the
+       look-ahead register
+   * - Builder, two slicers for the first two children
+     - Both in one cycle (``child_slicer``), into the look-ahead registers
+   * - Builder's repair unit
+     - Level stage, register, then metric stage in the next cycle. One pair
+       of stages serves both children in turn.
+   * - Root, in the vector set-up
+     - Level stage, register, then metric stage in the next cycle. Layer 7's
+       level stage runs in the same cycle as layer 8's metric stage.
+
+The thresholds are even multiples of the diagonal ``r``. ``2r``, ``4r`` and
+``8r`` are shifts of ``r``, and ``6r``, ``10r``, ``12r`` and ``14r`` shifts
+of the odd multiples ``3r``, ``5r``, ``3r`` and ``7r``. The odd multiples
+``3r`` to ``15r`` come from ``odd_multiples``, seven adders on shifted copies
+of ``r``. Every slicer takes them from a register that is loaded a cycle
+after the diagonal's own register, so that forming them stays off the path
+that loads a layer's constants. The engine forms them in the cycle after it
+loads a layer's constants, the builder from its first stage's diagonal for
+the slicers of its second stage, and the set-up from the diagonal that it
+registers a cycle ahead of them.
 
 **LLR unit.** It takes engine B's layer 1 survivors as they leave, one per
 cycle in metric order, multiplies each metric by ``SCALE``, and records for
@@ -347,9 +477,9 @@ registers that prepare the next layer's slots.
 
 At ``K = 8`` a lane takes one vector every 32 cycles, and the detector one
 every 8 cycles (135 M vectors/s at 1.08 GHz, against 72 M needed). The
-lane's worst latency in the lane bench is 79 cycles at ``K = 8``, within the
-bound of ``8K + 40``. The rotator's one vector every 6 cycles stays faster than the
-lanes at this ``K``.
+lane's worst latency in the lane bench is 81 cycles at ``K = 8``, within the
+bound of ``8K + 40`` (104 cycles). The rotator's one vector every 6 cycles
+stays faster than the lanes at this ``K``.
 
 The front end synthesised to 63,783 cells flat (2.8 times the estimate of
 23,000), of which the ten pipelined CORDIC units take about 41,000: the QR
