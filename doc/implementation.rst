@@ -203,20 +203,54 @@ Synthesis
      - LVT comes first, so flops and clock buffers are LVT. SLVT is loaded
        for the repairs.
    * - ``DONT_USE_CELLS``
-     - the platform's list and ``DFFHQx4``
+     - the platform's list, its weak cells named by family, and ``DFFHQx4``
      - Yosys would map every flop to ``DFFHQx4``, which has no scan twin.
-       The list is given on make's command line, because the platform
-       overwrites it.
-   * - SLVT in synthesis
+       The platform's pattern ``*xp*`` also covers the ``HB`` delay cells,
+       so the weak cells (``INVxp*``, ``NAND*xp*`` and the like) are named
+       by family and the ``HB`` cells stay free for hold repair. The list is
+       given on make's command line, because the platform overwrites it.
+   * - SLVT and ``HB`` cells in synthesis
      - not used
-     - ABC maps to LVT alone (SLVT is added to the don't-use list for this
-       stage only), so SLVT appears only where the repairs swap it in.
+     - ABC maps to LVT alone and without delay cells (both are added to the
+       don't-use list for this stage only), so SLVT and ``HB`` cells appear
+       only where the repairs put them.
    * - ``ADDER_MAP_FILE``, ``SYNTH_ARGS``
      - empty, ``-noabc``
      - The stock full-adder map gives slow carry chains at this clock.
    * - ``ABC_CLOCK_PERIOD_IN_PS``
      - 925
      - 
+   * - ``ABC_AREA`` (lane only)
+     - 1
+     - ABC's area script, run with the clock target above. The search paths
+       chain compares, selects and adds in one cycle, and only this script
+       leaves the floorplan's repair near the clock (figures below).
+
+The lane's mapping was chosen on the floorplan stage of the lane, run on
+2026-12-24 on the build of commit 643ca42, with the RTL as it stood before
+the slicer was split into two stages. Both runs map with the clock target
+of 925 ps. The slack is the worst setup slack at the end of the floorplan's
+repair, which aims at the 46 ps margin and stops short of it in both runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ABC script
+     - Instances
+     - Synthesised area (um2)
+     - Worst slack (ps)
+   * - Speed (``ABC_AREA = 0``)
+     - 77,851
+     - 12,535
+     - -213.7
+   * - Area (``ABC_AREA = 1``)
+     - 93,495
+     - 13,546
+     - +6.8
+
+Instances and area are those of the synthesised netlist, the two SRAMs
+included. The area script costs 8% more area and 20% more instances. The
+front end and the top keep the speed script.
 
 Floorplan
 ---------
@@ -455,8 +489,12 @@ against the 925 ps constraints, legalises again, and connects the supplies
 of every added cell. The margin leaves the 36 ps that the 889 ps revision
 needs, plus 10 ps for the estimate, so that its timing ECO touches only a
 few instances. The floorplan's sizing pass uses the same setup margin. Hold
-is repaired after the clock tree, with a margin of 10 ps, because hold
+is repaired after the clock tree, with a margin of 6 ps, because hold
 inside a block reads a few picoseconds worse when the top is timed flat.
+Hold repair can use the ``HB`` delay cells. Without them the lane's
+clock-tree stage inserted 13,112 ``BUFx2``, one for nearly every scan
+flop-to-flop path, which added 5.8% to the area and took the utilisation to
+57.0%.
 
 Clock tree
 ----------
@@ -481,7 +519,7 @@ The flow's own repair after the tree is switched off
 (``SKIP_CTS_REPAIR_TIMING``). The post-tree hook reads the flow SDC again
 with ``::clock_tree_built`` set, so that the port budgets count from the
 registers' mean clock arrival, then repairs setup (46 ps margin) and hold
-(10 ps margin) at both corners and legalises. The kit's SRAM views ask for
+(6 ps margin) at both corners and legalises. The kit's SRAM views ask for
 50 ps of hold on every input at every corner, which the 12 um channel in
 front of each pin edge leaves room for.
 
