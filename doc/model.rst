@@ -22,7 +22,10 @@ Running
    * - Command
      - Result
    * - ``python3 model/gen_cases.py``
-     - Writes every case into ``tests/cases`` (about 8 s, 1.5 MB)
+     - Writes every case into ``tests/cases`` (about 2 minutes, 1.6 MB).
+       ``ties`` alone takes nearly all of the time, because the generator
+       tries random channels and vectors until each of its tones has a tie
+       that shows in the LLR word.
    * - ``python3 model/gen_cases.py qam256 mixed``
      - Writes the named cases only
    * - ``python3 model/test_model.py``
@@ -228,6 +231,21 @@ Cases
      - 20
      - 600
      - A small diagonal and a large coupling at position 3, with ``SCALE`` well above the rule so that a metric a few fine units off moves an LLR. Hard-decision BER 34.9%.
+   * - ``ties``
+     - 4 streams of 256-QAM, 16 tones, 1 symbol, column 2 nearly a mix of columns 0 and 1
+     - 20
+     - 600
+     - Threshold ties. In every vector a third or later child at layer 6 has its layer-5 magnitude exactly on ``2kr`` (``k = 5`` in tones 0 to 7, ``k`` from 1 to 7 in tones 8 to 15), and the vector is kept only if reading the rule as ``m > 2kr`` would change the LLR word. ``SCALE`` is set well above the rule, as in ``ranks``.
+   * - ``short``
+     - Ten PPDUs of 4 to 16 tones back to back, random stream counts and modulations, 1 or 2 symbols each
+     - 22
+     - 94 to 484
+     - A new PPDU's first vector reaching the rotator before the QR has written its tone's angle word
+   * - ``unsaturated``
+     - PPDU A with 2 streams of QPSK, column 1 twice as strong as column 0, then PPDU B with 1 stream of 16-QAM, 32 tones and 2 symbols each
+     - 10, 14
+     - 8, 8
+     - LLRs below saturation. ``SCALE`` is set so low that almost no LLR reaches 31, and every path of the final list, the last included, shows in some LLR.
 
 The ``errors`` case runs through the following, in order.
 
