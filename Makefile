@@ -48,16 +48,18 @@ late_inputs = $(call config_inputs,$(1)) flow/common/route.mk flow/common/rc.tcl
 cts_hooks := $(addprefix flow/common/,cts_sram_clocks.tcl cts_repair.tcl)
 route_hooks := flow/common/route_fill.tcl
 
-# The abstract's source: the routed database, or the placed one while a
-# partition is not yet routed on its current RTL
-abstract_from_lane := final
-abstract_from_frontend := final
+# The abstract's source: the routed database, or the placed or clock-tree
+# one while a partition is not yet routed on its current RTL
+abstract_from_lane ?= final
+abstract_from_frontend ?= final
 abstract_db_place := 3_place.odb
+abstract_db_cts := 4_cts.odb
 abstract_db_final := 6_final.odb
 
 # The top reads the partitions' abstracts
 ratline_rtl := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv))
 ratline_blocks := $(foreach part,lane frontend,$(addprefix $(BUILD)/$(part)/abstract/$(part),.lef _slow.lib _fast.lib))
+ratline_gds := $(foreach part,lane frontend,$(call results,$(part))/6_final.gds)
 
 .PHONY: help lane frontend ratline ci-flow early signoff
 help:
@@ -140,7 +142,7 @@ $(1)-final: $(1)-route
 
 $(1)-gds: $(1)-final
 	$(STAGE) $(call stamp,$(1),gds) "$(call orfs_late,$(1)) do-gds $(overrides)" -- \
-	  $(call stamp,$(1),final) $(call late_inputs,$(1))
+	  $(call stamp,$(1),final) $(call late_inputs,$(1)) $($(1)_gds)
 
 $(1)-final-report: $(1)-final
 	RATLINE_ROOT=$(CURDIR) RATLINE_BUILD=$(BUILD) RATLINE_LEVEL=$(1) RATLINE_DB=$(call results,$(1))/6_final.odb \

@@ -1,7 +1,11 @@
 # Continuous integration: model test, four-state check, function checks, the lane through global placement, early checks
 
 CI_OUT := $(BUILD)/ci
-CI_JOBS ?= 4
+
+# The top's mutants take longest, so they get most of the jobs
+CI_JOBS_lane ?= 3
+CI_JOBS_frontend ?= 3
+CI_JOBS_ratline ?= 8
 
 .PHONY: ci model-test ci-function ci-early
 
@@ -25,10 +29,9 @@ model-test:
 # Lock, design, bench and mutants at every level, each with its own folder
 ci-function:
 	@failed=0; \
-	for level in lane frontend ratline; do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/$$level-function \
-	    > $(CI_OUT)/$$level-function.log 2>&1 & \
-	done; \
+	$(foreach level,lane frontend ratline,\
+	  signoff run signoff/$(level).toml --only lock,design,bench,mutants -j $(CI_JOBS_$(level)) --out $(CI_OUT)/$(level)-function \
+	    > $(CI_OUT)/$(level)-function.log 2>&1 &) \
 	for job in $$(jobs -p); do wait $$job || failed=1; done; \
 	for level in lane frontend ratline; do \
 	  echo "== $$level"; grep -v '^        note' $(CI_OUT)/$$level-function.log; \

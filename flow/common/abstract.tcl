@@ -17,10 +17,11 @@ source $::env(RATLINE_ROOT)/flow/common/rc.tcl
 
 # Time the views without a driver on the clock, which the model would
 # otherwise count into every arc. A routed partition is timed with its tree
-# and extracted wires.
+# and extracted wires, one after the clock tree with its tree and
+# estimated wires.
 set ::views_undriven_clock 1
-set routed [expr {$::env(RATLINE_STAGE) ne "place"}]
-if {$routed} {
+set routed [expr {$::env(RATLINE_STAGE) eq "final"}]
+if {$::env(RATLINE_STAGE) ne "place"} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(RATLINE_ROOT)/constraints/${level}_flow.sdc

@@ -14,10 +14,11 @@ export VERILOG_FILES = $(RATLINE_ROOT)/rtl/common/ratline_pkg.sv \
                        $(sort $(wildcard $(RATLINE_ROOT)/rtl/top/*.sv))
 export SDC_FILE = $(RATLINE_ROOT)/constraints/ratline_flow.sdc
 
-# Abstracts of the placed partitions
+# Abstracts and layouts of the partitions
 PARTITIONS = lane frontend
 export ADDITIONAL_LEFS = $(foreach part,$(PARTITIONS),$(RATLINE_BUILD)/$(part)/abstract/$(part).lef)
 export ADDITIONAL_LIBS = $(foreach part,$(PARTITIONS),$(RATLINE_BUILD)/$(part)/abstract/$(part)_slow.lib)
+export ADDITIONAL_GDS = $(foreach part,$(PARTITIONS),$(RATLINE_BUILD)/$(part)/results/asap7/$(part)/base/6_final.gds)
 
 include $(RATLINE_ROOT)/flow/common/asap7.mk
 

@@ -1,9 +1,9 @@
 # lane: files, modes and layout settings
 
-# Placed database until the flow reaches routing
 [files]
 synth = "build/lane/results/asap7/lane/base/1_2_yosys.v"
-odb = "build/lane/results/asap7/lane/base/3_place.odb"
+odb = "build/lane/results/asap7/lane/base/6_final.odb"
+gds = "build/lane/results/asap7/lane/base/6_final.gds"
 
 [[mode]]
 name = "func"

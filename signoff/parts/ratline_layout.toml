@@ -3,20 +3,23 @@
 # The control clock rises on every second core edge
 related_clocks = [["clk", "clk_ctrl"]]
 
-# Placed database until the flow reaches routing
+# Routed outputs of make ratline-gds
 [files]
 synth = "build/ratline/results/asap7/ratline/base/1_2_yosys.v"
-odb = "build/ratline/results/asap7/ratline/base/3_place.odb"
+odb = "build/ratline/results/asap7/ratline/base/6_final.odb"
+gds = "build/ratline/results/asap7/ratline/base/6_final.gds"
 
-# Partitions, from the abstracts of their placed databases
+# Partitions, from the abstracts of their routed databases
 [[macro]]
 name = "lane"
 lef = "build/lane/abstract/lane.lef"
+gds = "build/lane/results/asap7/lane/base/6_final.gds"
 lib = { slow = "build/lane/abstract/lane_slow.lib", typical = "build/lane/abstract/lane_typical.lib", fast = "build/lane/abstract/lane_fast.lib" }
 
 [[macro]]
 name = "frontend"
 lef = "build/frontend/abstract/frontend.lef"
+gds = "build/frontend/results/asap7/frontend/base/6_final.gds"
 lib = { slow = "build/frontend/abstract/frontend_slow.lib", typical = "build/frontend/abstract/frontend_typical.lib", fast = "build/frontend/abstract/frontend_fast.lib" }
 
 # Kit SRAMs inside the partitions, simulated by the project's model
