@@ -48,18 +48,35 @@ late_inputs = $(call config_inputs,$(1)) flow/common/route.mk flow/common/rc.tcl
 cts_hooks := $(addprefix flow/common/,cts_sram_clocks.tcl cts_repair.tcl)
 route_hooks := flow/common/route_fill.tcl
 
+# The hold ECO's margin over the SDC's uncertainty, the routing layers and
+# the global-route adjustments of each level
+ECO_HOLD_MARGIN ?= 3
+results_eco = $(BUILD)/$(1)/results/asap7/$(1)/eco
+max_layer_lane := M6
+max_layer_frontend := M6
+max_layer_ratline := M7
+fastroute_lane := $(FLOW_HOME)/platforms/asap7/fastroute.tcl
+fastroute_frontend := $(FLOW_HOME)/platforms/asap7/fastroute.tcl
+fastroute_ratline := $(CURDIR)/flow/ratline/fastroute.tcl
+
 # The abstract's source: the routed database, or the placed or clock-tree
 # one while a partition is not yet routed on its current RTL
 abstract_from_lane ?= final
-abstract_from_frontend ?= final
+abstract_from_frontend ?= eco
 abstract_db_place := 3_place.odb
 abstract_db_cts := 4_cts.odb
 abstract_db_final := 6_final.odb
+abstract_db_eco := ../eco/6_final.odb
+
+# The stage whose database signoff reads: the hold ECO's where a level has one
+signoff_from_lane ?= gds
+signoff_from_frontend ?= eco
+signoff_from_ratline ?= gds
 
 # The top reads the partitions' abstracts
 ratline_rtl := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv))
 ratline_blocks := $(foreach part,lane frontend,$(addprefix $(BUILD)/$(part)/abstract/$(part),.lef _slow.lib _fast.lib))
-ratline_gds := $(foreach part,lane frontend,$(call results,$(part))/6_final.gds)
+ratline_gds := $(call results,lane)/6_final.gds $(BUILD)/frontend/results/asap7/frontend/eco/6_final.gds
 
 .PHONY: help lane frontend ratline ci-flow early signoff
 help:
@@ -144,6 +161,18 @@ $(1)-gds: $(1)-final
 	$(STAGE) $(call stamp,$(1),gds) "$(call orfs_late,$(1)) do-gds $(overrides)" -- \
 	  $(call stamp,$(1),final) $(call late_inputs,$(1)) $($(1)_gds)
 
+# Hold ECO on the routed database, then the final report and GDS of the
+# ECO variant, which signoff and the views read
+$(1)-eco: $(1)-gds
+	$(STAGE) $(call stamp,$(1),eco) "mkdir -p $(call results_eco,$(1)) && \
+	  RATLINE_ROOT=$(CURDIR) RATLINE_BUILD=$(BUILD) RATLINE_LEVEL=$(1) RATLINE_DB=$(call results,$(1))/6_final.odb \
+	  RATLINE_ECO_DIR=$(call results_eco,$(1)) RATLINE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RATLINE_MAX_LAYER=$(max_layer_$(1)) \
+	  MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=$(max_layer_$(1)) RATLINE_FASTROUTE=$(fastroute_$(1)) \
+	  $(OPENROAD) flow/common/eco.tcl > $(BUILD)/$(1)/eco.log 2>&1 && \
+	  cp $(call results,$(1))/6_final.sdc $(call results_eco,$(1))/6_1_fill.sdc && \
+	  $(call orfs_late,$(1)) FLOW_VARIANT=eco do-6_report do-gds $(overrides)" -- \
+	  $(call stamp,$(1),gds) $(call late_inputs,$(1)) flow/common/eco.tcl scripts/load_level.tcl $(call sdc_inputs,$(1))
+
 $(1)-final-report: $(1)-final
 	RATLINE_ROOT=$(CURDIR) RATLINE_BUILD=$(BUILD) RATLINE_LEVEL=$(1) RATLINE_DB=$(call results,$(1))/6_final.odb \
 	  $(OPENROAD) scripts/report_route.tcl 2>&1 | tee $(BUILD)/$(1)/final_report.txt
@@ -155,8 +184,8 @@ $(1)-final-image: $(1)-final
 	RATLINE_DB=$(call results,$(1))/6_final.odb RATLINE_IMAGE=$(BUILD)/$(1)/$(1)_final.png RATLINE_ROUTING=1 \
 	  xvfb-run -a openroad -no_init -exit scripts/save_image.tcl
 
-$(1)-signoff: $(1)-gds
-	signoff run signoff/$(1).toml
+$(1)-signoff: $(1)-$(signoff_from_$(1))
+	signoff run signoff/$(1).toml --record
 
 # Views for the top, one corner a session
 $(1)-abstract: $(1)-$(abstract_from_$(1))

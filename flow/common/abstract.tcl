@@ -20,7 +20,7 @@ source $::env(RATLINE_ROOT)/flow/common/rc.tcl
 # and extracted wires, one after the clock tree with its tree and
 # estimated wires.
 set ::views_undriven_clock 1
-set routed [expr {$::env(RATLINE_STAGE) eq "final"}]
+set routed [expr {$::env(RATLINE_STAGE) in {final eco}}]
 if {$::env(RATLINE_STAGE) ne "place"} {
   set ::clock_tree_built 1
 }

@@ -18,7 +18,8 @@ export SDC_FILE = $(RATLINE_ROOT)/constraints/ratline_flow.sdc
 PARTITIONS = lane frontend
 export ADDITIONAL_LEFS = $(foreach part,$(PARTITIONS),$(RATLINE_BUILD)/$(part)/abstract/$(part).lef)
 export ADDITIONAL_LIBS = $(foreach part,$(PARTITIONS),$(RATLINE_BUILD)/$(part)/abstract/$(part)_slow.lib)
-export ADDITIONAL_GDS = $(foreach part,$(PARTITIONS),$(RATLINE_BUILD)/$(part)/results/asap7/$(part)/base/6_final.gds)
+# The front end comes from its hold ECO
+export ADDITIONAL_GDS = $(RATLINE_BUILD)/lane/results/asap7/lane/base/6_final.gds $(RATLINE_BUILD)/frontend/results/asap7/frontend/eco/6_final.gds
 
 include $(RATLINE_ROOT)/flow/common/asap7.mk
 
@@ -43,6 +44,12 @@ export TOP_CHANNEL = 8
 # The top routes up to M7; M8 and M9 carry power only
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(RATLINE_ROOT)/flow/ratline/fastroute.tcl
+
+# Global routing leaves a few dozen tiles over by one wire where the bus
+# pins stand at the lanes' west edges, which counts a track that meets a
+# block's obstruction within a tile as lost; detailed routing, on real
+# tracks, decides
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # Final report with resistance on the mesh layers
 export PRE_FINAL_REPORT_TCL = $(RATLINE_ROOT)/flow/ratline/final_rc.tcl

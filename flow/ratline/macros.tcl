@@ -15,6 +15,21 @@ proc on_sites {x} {
   upvar site_width site_width core core
   return [expr {[$core xMin] + $site_width * int(ceil(($x - [$core xMin]) / double($site_width)))}]
 }
+# Global routing counts a tile that a block's edge crosses as blocked on
+# M6, and overflowed there on the wide-bus pins at the lanes' west edges,
+# so the lanes' edges also lie on the 0.57 um tile grid
+set tile 570
+proc on_tiles {x} {
+  upvar site_width site_width core core tile tile
+  set x [on_sites $x]
+  for {set step 0} {$x % $tile != 0} {incr step} {
+    if {$step > $tile} {
+      utl::error FLW 943 "No site edge meets the tile grid near $x"
+    }
+    incr x $site_width
+  }
+  return $x
+}
 proc on_bands {y} {
   upvar band band
   return [expr {$band * int(ceil($y / double($band)))}]
@@ -49,8 +64,8 @@ set frontend_y [on_bands [expr {$middle - $frontend_height / 2}]]
 
 set frontend_x [on_sites [expr {[$core xMin] + $::env(TOP_STRIP) * $dbu + $channel}]]
 place_block $frontend $frontend_x $frontend_y
-set west [on_sites [expr {$frontend_x + $frontend_width + 2 * $channel + $::env(TOP_SPINE) * $dbu}]]
-set east [on_sites [expr {$west + $lane_width + $channel}]]
+set west [on_tiles [expr {$frontend_x + $frontend_width + 2 * $channel + $::env(TOP_SPINE) * $dbu}]]
+set east [on_tiles [expr {$west + $lane_width + $channel}]]
 foreach inst $lanes x [list $west $east $west $east] y [list $north $north $south $south] {
   place_block $inst $x $y
 }

@@ -17,7 +17,9 @@ lassign [size_of frontend] frontend_width frontend_height
 set margin 1.08
 set band 5.76
 set channel $::env(TOP_CHANNEL)
-set width [expr {$::env(TOP_STRIP) + $frontend_width + $::env(TOP_SPINE) + 2 * $lane_width + $::env(TOP_MERGE) + 5 * $channel}]
+# Each lane column can move up to 5.13 um east to meet both the site and
+# the routing tile grid
+set width [expr {$::env(TOP_STRIP) + $frontend_width + $::env(TOP_SPINE) + 2 * $lane_width + $::env(TOP_MERGE) + 5 * $channel + 2 * 5.13}]
 set height [expr {max($frontend_height, 2 * $lane_height + $band) + 2 * $band}]
 set die_width [expr {0.432 * ceil(($width + 2 * $margin) / 0.432)}]
 set die_height [expr {$band * ceil(($height + 2 * $margin) / $band)}]

@@ -1,10 +1,10 @@
 # frontend: files, modes and layout settings
 
-# Routed outputs of make frontend-gds
+# Routed outputs of make frontend-eco, the hold ECO on the routed database
 [files]
 synth = "build/frontend/results/asap7/frontend/base/1_2_yosys.v"
-odb = "build/frontend/results/asap7/frontend/base/6_final.odb"
-gds = "build/frontend/results/asap7/frontend/base/6_final.gds"
+odb = "build/frontend/results/asap7/frontend/eco/6_final.odb"
+gds = "build/frontend/results/asap7/frontend/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -37,3 +37,9 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# The input word's top 32 bits carry nothing
+[[allow]]
+what = "unread_input"
+names = ["in_data[96]", "in_data[97]", "in_data[98]", "in_data[99]", "in_data[100]", "in_data[101]", "in_data[102]", "in_data[103]", "in_data[104]", "in_data[105]", "in_data[106]", "in_data[107]", "in_data[108]", "in_data[109]", "in_data[110]", "in_data[111]", "in_data[112]", "in_data[113]", "in_data[114]", "in_data[115]", "in_data[116]", "in_data[117]", "in_data[118]", "in_data[119]", "in_data[120]", "in_data[121]", "in_data[122]", "in_data[123]", "in_data[124]", "in_data[125]", "in_data[126]", "in_data[127]"]
+reason = "the interface specification ignores s_axis_tdata bits 127 to 96, and the front end takes the word whole"
