@@ -27,7 +27,7 @@
       "+test=workload +cases=workload",
       "+test=stall +cases=back2back +stall=6000",
       "+test=cases +cases=back2back,mixed,errors +gaps=30 +drops=30 +seed=11",
-      "+test=cases +cases=nss1,qpsk1,qpsk2,nss3,mixed",
+      "+test=cases +cases=nss1,qpsk1,qpsk2,nss3,mixed,strong,late",
       "+test=cases +cases=qam256,errors,ties,short,unsaturated",
       "+test=registers +cases=qpsk2 +seed=3",
       "+test=reset_core +cases=mixed +restart=restart +seed=4",

@@ -25,6 +25,17 @@ TIE_TONES = 16
 # SCALE of the unsaturated case, so that the last paths of the list show in the LLRs
 UNSATURATED_SCALE = 8
 
+# Entry magnitude of the strong case: a column norm of 3800 LSB, about 2350 fine units of diagonal at 64-QAM
+STRONG_AMPLITUDE = 1900
+
+# SCALE of the strong case, far below the rule, so that a metric error moves unsaturated LLRs
+STRONG_SCALE = 16
+
+# SCALE of the late case, well above the rule as in ranks, and the L2 norm of its
+# columns 0 and 1 in LSB: 16-QAM turns 205 LSB into a diagonal of about 260 fine units
+LATE_SCALE = 600
+LATE_NORM = 205
+
 
 def config_word(nss, modulations):
     mod = 0
@@ -564,6 +575,53 @@ def case_unsaturated(rng):
     return stimulus, [first, second]
 
 
+def equal_gain_channel(rng, tones, nss, amplitude):
+    """Active entries of one magnitude and random phase, absent columns far weaker."""
+    phases = rng.uniform(0, 2 * numpy.pi, (tones, 4, 4))
+    channel = amplitude * numpy.exp(1j * phases)
+    channel[:, :, nss:] *= 0.1
+    return complex_quantize(channel)
+
+
+def case_strong(rng):
+    """64-QAM on a channel near full scale, whose diagonal is above 2048 fine units.
+
+    The odd multiple 7r of such a diagonal depends on its bit 11, and an outer
+    level (symbol 7) takes 7r at every slicing. SCALE is kept low, so that a
+    metric error shows in the LLRs."""
+    ppdu = Ppdu(rng, 1, [2, 2, 2, 2], 32, 2, 20.0, channel=equal_gain_channel(rng, 32, 1, STRONG_AMPLITUDE))
+    ppdu.scale = STRONG_SCALE
+    return ppdu.writes() + ppdu.beats(rng), [ppdu]
+
+
+def orthogonal_pair(rng, norm):
+    """Two orthogonal columns of one L2 norm, so that the diagonal of the second equals the norm."""
+    first = rng.normal(size=4) + 1j * rng.normal(size=4)
+    second = rng.normal(size=4) + 1j * rng.normal(size=4)
+    second -= first * (numpy.vdot(first, second) / numpy.vdot(first, first))
+    return first * norm / numpy.linalg.norm(first), second * norm / numpy.linalg.norm(second)
+
+
+def late_channel(rng, tones):
+    """Columns 2 and 3 as in ranks, and columns 0 and 1 orthogonal at LATE_NORM."""
+    channel = repeated_column_channel(rng, tones, 0.01).astype(complex)
+    for tone in range(tones):
+        channel[tone, :, 0], channel[tone, :, 1] = orthogonal_pair(rng, LATE_NORM)
+    return complex_quantize(channel)
+
+
+def case_late(rng):
+    """Nearly equal metrics at layers 8 and 7, so that the last slot often wins the first cycle of layer 6.
+
+    That survivor's look-ahead comes late, and its children at layer 5 are sliced
+    at layer 4 by the builder's repair unit. Position 1 carries 16-QAM with a
+    diagonal of about 260 fine units, so that level 1 and its odd multiple 3r (bit 9
+    set) are common there."""
+    ppdu = Ppdu(rng, 4, [1, 1, 3, 3], 256, 1, 20.0, channel=late_channel(rng, 256))
+    ppdu.scale = LATE_SCALE
+    return ppdu.writes() + ppdu.beats(rng), [ppdu]
+
+
 CASES = [
     ("qam256", case_qam256, 101),
     ("qpsk2", case_qpsk2, 102),
@@ -579,6 +637,8 @@ CASES = [
     ("ties", case_ties, 112),
     ("short", case_short, 113),
     ("unsaturated", case_unsaturated, 114),
+    ("strong", case_strong, 115),
+    ("late", case_late, 116),
 ]
 
 README = """Test cases
