@@ -246,6 +246,16 @@ Cases
      - 10, 14
      - 8, 8
      - LLRs below saturation. ``SCALE`` is set so low that almost no LLR reaches 31, and every path of the final list, the last included, shows in some LLR.
+   * - ``strong``
+     - 1 stream of 64-QAM on a channel near full scale (entries of 1900 LSB), 32 tones, 2 symbols
+     - 20
+     - 16
+     - A diagonal above 2048 fine units, so that the odd multiple ``7r`` depends on its bit 11, with LLRs kept below saturation
+   * - ``late``
+     - 4 streams, 16-QAM on streams 0 and 1 and 256-QAM on streams 2 and 3, 256 tones, 1 symbol; columns 0 and 1 orthogonal at 205 LSB, column 3 repeated from column 2 as in ``ranks``
+     - 20
+     - 600
+     - The last slot often wins the first cycle of layer 6, so the builder's repair unit slices at layer 4, where ``3r`` has bit 9 set
 
 The ``errors`` case runs through the following, in order.
 

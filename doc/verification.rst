@@ -118,9 +118,9 @@ Runs
    * - ``+test=cases +cases=back2back,mixed,errors +gaps=30 +drops=30 +seed=11``
      - Three cases with random idle cycles on ``s_axis`` and ``m_axis_tready`` low in 30% of the cycles.
      - R4, back-pressure on both streams
-   * - ``+test=cases +cases=nss1,qpsk1,qpsk2,nss3,mixed``
-     - One, two and three streams, and every column order and norm tie with mixed modulations, each case after both resets. A single QPSK stream has four paths, so half of the survivors are empty. Two tones of ``qpsk2`` clamp an off-diagonal R entry, one at 2047 and one at -2048.
-     - R5, the column order of the datapath specification, the clamps of the R word
+   * - ``+test=cases +cases=nss1,qpsk1,qpsk2,nss3,mixed,strong,late``
+     - One, two and three streams, and every column order and norm tie with mixed modulations, each case after both resets. A single QPSK stream has four paths, so half of the survivors are empty. Two tones of ``qpsk2`` clamp an off-diagonal R entry, one at 2047 and one at -2048. Then the ``strong`` and ``late`` cases described below.
+     - R5, the column order of the datapath specification, the clamps of the R word, large diagonals, late look-aheads
    * - ``+test=cases +cases=qam256,errors,ties,short,unsaturated``
      - Four streams of 256-QAM, then dropped beats, a symbol cut by ``tlast``, a PPDU closed in mid-symbol by the next first column, a preamble cut short and a scale change in flight, with ``ERRORS`` checked. Then the three directed cases described below.
      - R2, the input rules of the interface specification, threshold ties, short PPDUs, LLRs below saturation
@@ -167,6 +167,12 @@ mutants.
    * - ``unsaturated``
      - Two QPSK streams at 10 dB with column 1 twice as strong as column 0, then one 16-QAM stream at 14 dB, 32 tones and two symbols each, both at ``SCALE`` 8, so that almost no LLR reaches 31.
      - Every path of the final list, the last included, shows in some LLR, so a survivor that is lost or replaced changes the word. Lane internals: engine B's selection in the steps where most slots are empty or have run out of children.
+   * - ``strong``
+     - One 64-QAM stream on a channel near full scale, 32 tones and two symbols at ``SCALE`` 16.
+     - A fine diagonal above 2048, where the odd multiple ``7r`` needs bit 11 and an outer level takes ``7r`` at every slicing. Lane internals: the builders' odd multiples.
+   * - ``late``
+     - Four streams over 256 tones, one symbol, at ``SCALE`` 600. Columns 2 and 3 are nearly equal, as in ``ranks``, and columns 0 and 1 are orthogonal with an L2 norm of 205 LSB and carry 16-QAM.
+     - Nearly equal metrics at layers 8 and 7, so that the last slot often wins the first cycle of layer 6. Lane internals: the builder's repair unit slices that survivor's children at layer 4, where ``3r`` of a diagonal of about 260 fine units has bit 9 set.
 
 The ``ties`` case takes about two minutes to generate, because the generator
 tries random channels and vectors until each tone has a tie that shows in its
@@ -354,8 +360,13 @@ You measure both with the sign-off command, each level in its own folder:
      - 26 of 30
      - 15 of 20
 
-The lane's figures and the top's are those of the lane's restructured
-search paths (prefix adders and registered slicers). The front end's figures
+The top's figures are those of the lane with its slicers split into a
+level stage and a metric stage. On that lane the top's draw first caught
+24 of 30, below the bar of 26; the ``strong`` and ``late`` cases catch lane
+3's odd multiple ``7r`` with bit 11 of the diagonal lost and a bit of lane
+1's repair-unit level select stuck at 0, for 26 of 30 and 15 of 20 (run
+of 2026-12-24, ``-j 2``). The lane's figures are those of the earlier
+restructure (prefix adders and registered slicers). The front end's figures
 were measured before that change. On the restructured lane the top's draws
 first caught 25 of 30 and 12 of 20, below the bars of 26 and 14. The
 directed cases (section Directed cases) catch four more: ``ties`` the carry
