@@ -62,21 +62,23 @@ fastroute_ratline := $(CURDIR)/flow/ratline/fastroute.tcl
 # The abstract's source: the routed database, or the placed or clock-tree
 # one while a partition is not yet routed on its current RTL
 abstract_from_lane ?= final
-abstract_from_frontend ?= eco
+abstract_from_frontend ?= final
 abstract_db_place := 3_place.odb
 abstract_db_cts := 4_cts.odb
 abstract_db_final := 6_final.odb
 abstract_db_eco := ../eco/6_final.odb
 
-# The stage whose database signoff reads: the hold ECO's where a level has one
+# The stage that signoff's run needs. The hold ECO is a stage of its own
+# until it has served every level: make LEVEL-eco, then signoff with
+# -D variant=eco
 signoff_from_lane ?= gds
-signoff_from_frontend ?= eco
+signoff_from_frontend ?= gds
 signoff_from_ratline ?= gds
 
 # The top reads the partitions' abstracts
 ratline_rtl := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv))
 ratline_blocks := $(foreach part,lane frontend,$(addprefix $(BUILD)/$(part)/abstract/$(part),.lef _slow.lib _fast.lib))
-ratline_gds := $(call results,lane)/6_final.gds $(BUILD)/frontend/results/asap7/frontend/eco/6_final.gds
+ratline_gds := $(foreach part,lane frontend,$(call results,$(part))/6_final.gds)
 
 .PHONY: help lane frontend ratline ci-flow early signoff
 help:

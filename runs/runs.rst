@@ -2,9 +2,9 @@ Run records
 ===========
 
 Each row is a run that decided something. Timing is at SS 0.63 V 100 C with
-5% derates, 25 ps setup uncertainty and ideal clocks (no clock tree yet), as
-the flow's placement report gives it. No level has been routed, so overflow
-and DRC counts do not exist yet. Figures that depend on the SRAMs rest on the
+5% derates and 25 ps setup uncertainty. Up to placement the clocks are
+ideal, as the flow's placement report gives it; a routed run is read with
+its tree and extracted wires. Figures that depend on the SRAMs rest on the
 kit's typical-only fakeram view and are estimates.
 
 .. list-table::
@@ -82,6 +82,33 @@ kit's typical-only fakeram view and are estimates.
      - not reached
      - not read
      - not read
+   * - ``lane_place4`` (slicer-split RTL)
+     - detailed placement
+     - -83.1
+     - -178.7
+     - +7.3 / -2.4
+     - not routed
+     - not run
+     - 14,119 and 2,107 of macros
+     - 111,321
+   * - ``frontend_route3``
+     - GDS, whole sign-off run
+     - +56.9
+     - 0
+     - -12.4 / -3.4 (sign-off)
+     - 0
+     - 0
+     - 10,266 and 11,236 of macros
+     - 69,926
+   * - ``lane_place5`` (handover selects from flops, branch ``lane-handover``)
+     - detailed placement
+     - -10.0
+     - -1.6
+     - +9.3 / -4.8
+     - not routed
+     - not run
+     - 13,949 and 2,107 of macros
+     - 109,932
 
 Front end placement (frontend_place)
 ------------------------------------
@@ -264,3 +291,78 @@ east, keep the pins' offsets that MX mirrors, and bank 0's ``rd_out[9]``
 centre stood at y = 3.732 um, half a pitch off the M4 tracks (12 + 48k nm).
 Each orientation now gets its own height in the row. The rerun had not ended
 when this record was written.
+
+Lane placement of the slicer-split RTL (lane_place4)
+----------------------------------------------------
+
+``make lane`` on the slicer-split RTL with ABC's area script placed the
+lane at 52.1% on a 178.85 x 178.56 um die, but setup came out at -83.1 ps
+and -178.7 ns, worse than the -23.3 ps of ``lane_place3`` on the RTL before
+the split. Global placement read -219.7 ps, and the repair (394 s) stopped
+at -82.8 ps with 5,802 endpoints failing. ``scripts/endpoint_families.tcl``
+grouped the 2,204 endpoints below -40 ps by register family
+(``lane_place4/endpoint_families.txt``): almost every path starts in engine
+A's survivor register (``s0_head`` 508, ``s0_layer`` 457, ``s0_taken``
+447, ``s0_late_slicer`` 300, ``look_q`` 221) and ends in the builders'
+stage registers or the engines' slots. The worst one decodes ``s0_layer``
+into the A-to-B select (``b_stream_a``), which fans out to several hundred
+bits of builder B's inputs::
+
+    u_engine_a.s0_layer[1] (67 ps) -> INV, NOR2, NAND2 (fanout 8) -> BUFx12f, BUFx8 (fanout 28)
+      -> AO32, AO21, five XOR/XNOR -> ... -> u_engine_b.g_slot[5].u_slot.fields[36]   -83.1 ps
+
+The lane went on to routing as it stood (``lane_route``). The scan shift
+simulation passed on this placement: eight chains of 1,624 and 1,625 flops,
+12,999 flops loaded and 13,065 output bits compared with no error
+(``lane_place4/scan_shift.txt``). Report excerpt
+``lane_place4/place_report.txt``.
+
+Lane handover selects from flops (lane_place5)
+----------------------------------------------
+
+On branch ``lane-handover`` the handover paths start at flops: the stream
+flags and the LLR unit's enable are registered from the schedule, the A-to-B
+select is kept in 12 flop copies (one for each group of builder B's
+inputs, held apart from Yosys's register merging by ``keep``), the
+survivor's look-ahead source is decoded into one-hot select flops ahead of
+the survivor register, and repair steps 2 and 3 are flags. Each new register
+loads a cycle earlier from what the old logic decoded, so no output changes.
+The lane bench passes 13 of 13 with the latency still 81 cycles, the lane's
+mutants pass (on the merged RTL), and placement in the branch's own build
+gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``lane_place4``
+     - ``lane_place5``
+   * - Setup WNS / TNS, SS
+     - -83.1 ps / -178.7 ns
+     - -10.0 ps / -1.57 ns
+   * - Failing endpoints
+     - 5,802
+     - 483
+   * - Hold WNS, SS / FF (ideal clocks)
+     - +7.3 / -2.4 ps
+     - +9.3 / -4.8 ps
+   * - Cells, SLVT
+     - 111,321, 5.4%
+     - 109,932, 8.0%
+
+A second run of the committed RTL gave the same figures. The worst paths
+left (-4 to -10 ps) run from engine B's ``forming`` through the child
+former's input select into ``job_magnitude``, and from engine A's ``look_q``
+through the pending head's look-ahead into the head compare. Duplicating
+``forming`` as well made placement worse (-36.3 ps) and was dropped. The
+branch was not taken through the clock tree or routing in this pass.
+Report excerpt ``lane_place5/place_report.txt``.
+
+Front end routed and signed off whole (frontend_route3)
+-------------------------------------------------------
+
+The front end reached its GDS and ran ``signoff`` whole for the first
+time: detailed route clean, setup +56.9 ps, but hold misses of -12.4 ps at
+SS on a scan input path and a clock slew 0.4 ps over at TT. The record, with
+the sign-off summary and the routed picture, is ``frontend_route3/record.rst``.
+

@@ -1,8 +1,8 @@
 # Flat timing across the hierarchy
 #
 # One mode and one corner a session. With RATLINE_VIEW=flat the partitions
-# come from their final netlists and extracted parasitics, each copy with
-# its own read_spef -path; with RATLINE_VIEW=abstract they come from their
+# come from the final netlists and parasitics that their signoff runs
+# wrote, each copy with its own read_spef -path; with RATLINE_VIEW=abstract they come from their
 # Liberty views, as the top's own runs time them.
 
 set root $::env(RATLINE_ROOT)
@@ -13,13 +13,16 @@ set view $::env(RATLINE_VIEW)
 set platform /opt/orfs/flow/platforms/asap7
 source $platform/liberty_suppressions.tcl
 
-proc final_file {level suffix} {
-  set path $::build/$level/results/asap7/$level/base/6_final.$suffix
+# Each level's netlist and parasitics as its signoff run wrote them
+set signoff_out [expr {[info exists ::env(RATLINE_SIGNOFF_OUT)] ? $::env(RATLINE_SIGNOFF_OUT) : "$build/signoff"}]
+proc signoff_file {level relative} {
+  set path $::signoff_out/$level/$relative
   if {![file exists $path]} {
     error "missing $path"
   }
   return $path
 }
+set spef_corner [dict get {slow SS fast FF} $corner]
 
 # Load the corner's libraries
 source $root/flow/common/corner_libraries.tcl
@@ -28,22 +31,22 @@ read_corner_libraries [dict get {slow SS fast FF} $corner]
 # Read the netlists
 set partitions {u_frontend frontend u_lane0 lane u_lane1 lane u_lane2 lane u_lane3 lane}
 if {$view eq "flat"} {
-  read_verilog [final_file frontend v]
-  read_verilog [final_file lane v]
+  read_verilog [signoff_file frontend layout/final.v]
+  read_verilog [signoff_file lane layout/final.v]
 } else {
   foreach level {frontend lane} {
     read_liberty $build/$level/abstract/${level}_$corner.lib
   }
 }
-read_verilog [final_file ratline v]
+read_verilog [signoff_file ratline layout/final.v]
 link_design ratline
 puts "flat_timing: linked ratline ($view, $mode, $corner), [llength [get_cells -hierarchical *]] instances"
 
 # Read the parasitics
-read_spef [final_file ratline spef]
+read_spef [signoff_file ratline parasitics/$spef_corner.spef]
 if {$view eq "flat"} {
   foreach {instance level} $partitions {
-    read_spef -path $instance [final_file $level spef]
+    read_spef -path $instance [signoff_file $level parasitics/$spef_corner.spef]
   }
 }
 

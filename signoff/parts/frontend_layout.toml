@@ -1,10 +1,14 @@
 # frontend: files, modes and layout settings
 
-# Routed outputs of make frontend-eco, the hold ECO on the routed database
+# Routed outputs of make frontend-gds, or with -D variant=eco those of
+# make frontend-eco, the hold ECO on the routed database
+[vars]
+variant = "base"
+
 [files]
 synth = "build/frontend/results/asap7/frontend/base/1_2_yosys.v"
-odb = "build/frontend/results/asap7/frontend/eco/6_final.odb"
-gds = "build/frontend/results/asap7/frontend/eco/6_final.gds"
+odb = "build/frontend/results/asap7/frontend/$variant/6_final.odb"
+gds = "build/frontend/results/asap7/frontend/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -19,7 +19,7 @@ lib = { slow = "build/lane/abstract/lane_slow.lib", typical = "build/lane/abstra
 [[macro]]
 name = "frontend"
 lef = "build/frontend/abstract/frontend.lef"
-gds = "build/frontend/results/asap7/frontend/eco/6_final.gds"
+gds = "build/frontend/results/asap7/frontend/base/6_final.gds"
 lib = { slow = "build/frontend/abstract/frontend_slow.lib", typical = "build/frontend/abstract/frontend_typical.lib", fast = "build/frontend/abstract/frontend_fast.lib" }
 
 # Kit SRAMs inside the partitions, simulated by the project's model

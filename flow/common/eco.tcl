@@ -1,0 +1,110 @@
+# Hold ECO on the routed database
+#
+# Hold buffers go in against extracted wires at both corners, only the new
+# cells are legalised, and only the nets that they touch are routed again.
+# The result is the ECO variant's 6_1_fill.odb, from which the flow's final
+# report and GDS steps go on.
+
+set level $::env(RATLINE_LEVEL)
+set platform /opt/orfs/flow/platforms/asap7
+source $::env(RATLINE_ROOT)/scripts/load_level.tcl
+source $::env(RATLINE_ROOT)/flow/common/rc.tcl
+set block [ord::get_db_block]
+
+# Constrain with the tree built; the flow SDC leaves scan_en free, so
+# shift paths are timed too
+set ::clock_tree_built 1
+read_sdc $::env(RATLINE_ROOT)/constraints/${level}_flow.sdc
+
+# Extract the routed wires and annotate both corners, since one
+# extraction reaches only the first
+define_process_corner -ext_model_index 0 X
+proc annotate {name} {
+  extract_parasitics -ext_model_file /opt/orfs/flow/platforms/asap7/rcx_patterns.rules
+  write_spef $::env(RATLINE_ECO_DIR)/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RATLINE_ECO_DIR)/$name.spef
+  }
+}
+annotate before
+puts "ECO: before"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Take the fillers out, and note their masters for the refill
+set fillers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    set name [$master getName]
+    if {[lsearch -exact $fillers $name] < 0} {
+      lappend fillers $name
+    }
+  }
+}
+remove_fillers
+
+# Route globally from the wires as they stand
+set_routing_layers -signal M2-$::env(RATLINE_MAX_LAYER) -clock M2-$::env(RATLINE_MAX_LAYER)
+source $::env(RATLINE_FASTROUTE)
+global_route -start_incremental
+
+# Lock every cell, so that legalisation moves only new ones
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+# Repair hold to the margin, with setup held at its own
+set old_names [dict create]
+foreach inst [$block getInsts] {
+  dict set old_names [$inst getName] 1
+}
+repair_timing -hold -hold_margin $::env(RATLINE_ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $old_names [$inst getName]]} {
+    lappend added $inst
+  }
+}
+puts "ECO: [llength $added] cells added"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Route the new cells' nets again
+set touched [dict create]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[dict exists $touched [$net getName]]} continue
+    dict set touched [$net getName] 1
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts "ECO: [dict size $touched] nets to route"
+global_route -end_incremental
+detailed_route \
+  -output_drc $::env(RATLINE_ECO_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Refill and tie the supplies
+filler_placement $fillers
+global_connect
+check_placement
+
+# Report against the extracted wires again
+annotate after
+puts "ECO: after"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_db $::env(RATLINE_ECO_DIR)/6_1_fill.odb
