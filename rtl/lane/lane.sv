@@ -170,6 +170,46 @@ module lane
     end
   end
 
+  // Stream flags of the survivor registers, taken from the schedule a cycle
+  // early, so that the builders' and the LLR unit's selects leave flops
+  logic a_stream;
+  logic b_stream;
+  logic llr_active;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      a_stream <= 1'b0;
+      b_stream <= 1'b0;
+      llr_active <= 1'b0;
+    end else begin
+      a_stream <= (a_busy && a_layer >= 4'd6) || a_start;
+      b_stream <= (a_busy && a_layer == 4'd5) || (b_busy && b_layer >= 4'd2);
+      llr_active <= b_busy && b_layer == 4'd1;
+    end
+  end
+
+  // Copies of the select of engine A's survivors for builder B, one for each
+  // group of its inputs, to keep the fanout of each low. Synthesis merges equal
+  // flops, so each copy carries the keep attribute.
+  localparam int B_SELECT_COPIES = 12;
+
+  logic [B_SELECT_COPIES-1:0] b_from_a_select;
+
+  for (genvar n = 0; n < B_SELECT_COPIES; n++) begin : g_b_select
+    logic copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        copy <= 1'b0;
+      end else begin
+        copy <= a_busy && a_layer == 4'd5;
+      end
+    end
+
+    assign b_from_a_select[n] = copy;
+  end
+
   // Vector constants held by each engine
   logic [191:0] a_r_word;
   logic [11:0]  a_levels;
@@ -557,7 +597,6 @@ module lane
   logic [62:0]        b_now_head;
   logic               b_now_late;
   logic [37:0]        b_look_q;
-  logic               b_pending_from_a;
   logic               b_s0_active;
   logic [3:0]         b_s0_layer;
   logic [3:0]         b_s0_index;
@@ -569,10 +608,24 @@ module lane
   logic [NSB*4-1:0]   b_s1_symbols;
 
   // Take a pending head look-ahead from engine A after engine B's start, since
-  // engine B's last slot then comes from engine A's last winner
-  always_ff @(posedge clk) begin
-    b_pending_from_a <= b_start;
+  // engine B's last slot then comes from engine A's last winner. The select is
+  // kept in two copies, for the metric and for the rest of the look-ahead.
+  logic [1:0]  b_pending_select;
+  logic [37:0] b_pending_look;
+
+  for (genvar n = 0; n < 2; n++) begin : g_pending_select
+    logic copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      copy <= b_start;
+    end
+
+    assign b_pending_select[n] = copy;
   end
+
+  assign b_pending_look = {b_pending_select[0] ? a_look_q[37:20] : b_look_q[37:20],
+                           b_pending_select[1] ? a_look_q[19:0] : b_look_q[19:0]};
 
   search_engine #(.K(K), .NF(NFB), .NS(NSB)) u_engine_b (
     .clk(clk),
@@ -610,7 +663,7 @@ module lane
     .early_look0_q(b_early_look0_q),
     .early_look1_q(b_early_look1_q),
     .load_pending(b_start ? a_now_late : b_now_late),
-    .pending_look(b_pending_from_a ? a_look_q : b_look_q),
+    .pending_look(b_pending_look),
     .now_valid(b_now_valid),
     .now_head(b_now_head),
     .now_late(b_now_late),
@@ -627,10 +680,6 @@ module lane
   );
 
   // Builder of engine A's slots, from A's survivors of layers 8 to 6
-  logic a_stream;
-
-  assign a_stream = (a_s0_active && a_s0_layer >= 4'd6) || root_stage;
-
   survivor_builder #(.K(K), .NF_IN(NFA), .NS_IN(NSB), .NF(NFA), .NS(NSA)) u_builder_a (
     .clk(clk),
     .rst_n(reset_n),
@@ -687,27 +736,40 @@ module lane
   );
 
   // Builder of engine B's slots, from A's survivors of layer 5 and B's of layers 4 to 2
-  logic               b_stream_a;
-  logic               b_stream;
+  logic [62:0]        bs_head;
+  logic [37:0]        bs_look;
   logic [NFA*20-1:0]  bs_fields;
   logic [NSB*4-1:0]   bs_symbols;
 
-  assign b_stream_a = a_s0_active && a_s0_layer == 4'd5;
-  assign b_stream = b_stream_a || (b_s0_active && b_s0_layer >= 4'd2);
-  assign bs_fields = b_stream_a ? a_s1_fields : {80'd0, b_s1_fields};
-  assign bs_symbols = b_stream_a ? {16'd0, a_s1_symbols} : b_s1_symbols;
+  // Select each group of inputs with its own copy: 0 for the symbol, index and
+  // layer, 1 for the metric, 2 and 3 for the look-ahead, 4 to 9 for the fields,
+  // 10 for the symbols and 11 for the repair look-ahead
+  assign bs_head = {b_from_a_select[1] ? a_s0_head[62:44] : b_s0_head[62:44],
+                    b_from_a_select[0] ? a_s0_head[43:39] : b_s0_head[43:39],
+                    b_from_a_select[1] ? a_s0_head[38:0] : b_s0_head[38:0]};
+  assign bs_look = {b_from_a_select[2] ? a_s1_look[37:19] : b_s1_look[37:19],
+                    b_from_a_select[3] ? a_s1_look[18:0] : b_s1_look[18:0]};
+  assign bs_symbols = b_from_a_select[10] ? {16'd0, a_s1_symbols} : b_s1_symbols;
+
+  for (genvar n = 0; n < NFA; n++) begin : g_b_fields
+    if (n < NFB) begin : g_both
+      assign bs_fields[20*n +: 20] = b_from_a_select[4 + n] ? a_s1_fields[20*n +: 20] : b_s1_fields[20*n +: 20];
+    end else begin : g_a_only
+      assign bs_fields[20*n +: 20] = b_from_a_select[4 + n] ? a_s1_fields[20*n +: 20] : 20'd0;
+    end
+  end
 
   survivor_builder #(.K(K), .NF_IN(NFA), .NS_IN(NSB), .NF(NFB), .NS(NSB)) u_builder_b (
     .clk(clk),
     .rst_n(reset_n),
     .scan_en(scan_en),
     .in_active(b_stream),
-    .in_valid(b_stream_a ? a_s0_valid : b_s0_valid),
-    .in_index(b_stream_a ? a_s0_index : b_s0_index),
-    .in_layer(b_stream_a ? a_s0_layer : b_s0_layer),
-    .in_head(b_stream_a ? a_s0_head : b_s0_head),
-    .in_look(b_stream_a ? a_s1_look : b_s1_look),
-    .in_look_ok(b_stream_a ? a_s1_look_ok : b_s1_look_ok),
+    .in_valid(b_from_a_select[0] ? a_s0_valid : b_s0_valid),
+    .in_index(b_from_a_select[0] ? a_s0_index : b_s0_index),
+    .in_layer(b_from_a_select[0] ? a_s0_layer : b_s0_layer),
+    .in_head(bs_head),
+    .in_look(bs_look),
+    .in_look_ok(b_from_a_select[2] ? a_s1_look_ok : b_s1_look_ok),
     .in_fields(bs_fields),
     .in_symbols(bs_symbols),
     .root_load(1'b0),
@@ -728,7 +790,7 @@ module lane
     .bank_diagonal(bb_diagonal),
     .bank_kmax(bb_kmax),
     .bank_look_absent(bb_look_absent),
-    .repair_look_in(b_stream_a ? a_early_look0_q : b_early_look0_q),
+    .repair_look_in(b_from_a_select[11] ? a_early_look0_q : b_early_look0_q),
     .now_valid(b_start ? a_now_valid : b_now_valid),
     .now_head(b_start ? a_now_head : b_now_head),
     .load_head(bl_head),
@@ -764,7 +826,7 @@ module lane
     .start_perm(b_perm),
     .start_flags(b_flags),
     .scale(scale),
-    .in_active(b_s0_active && b_s0_layer == 4'd1),
+    .in_active(llr_active),
     .in_valid(b_s0_valid),
     .in_index(b_s0_index),
     .in_metric(b_s0_head[61:44]),

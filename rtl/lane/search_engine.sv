@@ -123,9 +123,6 @@ module search_engine #(
 
   logic [K-1:0]       slicer_we;
   logic [K-1:0]       slicer_to_head;
-  logic               s0_late_slicer;
-  logic               s0_late_early;
-  logic [1:0]         s0_taken;
   logic [62:0]        win_head;
   logic [1:0]         win_taken;
   logic               win_late_slicer;
@@ -533,30 +530,50 @@ module search_engine #(
     .gclk(s0_gclk)
   );
 
+  // Source of the survivor's look-ahead, decoded ahead of the register
+  logic look_from_head;
+  logic look_from_slicer;
+  logic look_from_early0;
+  logic look_from_early1;
+
+  assign look_from_head = win_head[38] || !(win_late_slicer || win_late_early);
+  assign look_from_slicer = !win_head[38] && win_late_slicer;
+  assign look_from_early0 = !win_head[38] && !win_late_slicer && win_late_early && win_taken == 2'd0;
+  assign look_from_early1 = !win_head[38] && !win_late_slicer && win_late_early && win_taken != 2'd0;
+
   always_ff @(posedge s0_gclk) begin
     s0_layer <= layer;
     s0_index <= index;
     s0_head <= win_head;
-    s0_taken <= win_taken;
-    s0_late_slicer <= win_late_slicer;
-    s0_late_early <= win_late_early;
+    s1_look_ok <= win_head[38] || win_late_slicer || win_late_early;
     s1_fields <= win_fields;
     s1_symbols <= win_symbols;
   end
 
-  // Look-ahead of the survivor, late ones from their result registers
-  always_comb begin
-    s1_look = s0_head[37:0];
-    s1_look_ok = s0_head[38];
-    if (!s0_head[38]) begin
-      if (s0_late_slicer) begin
-        s1_look = job_look_q;
-        s1_look_ok = 1'b1;
-      end else if (s0_late_early) begin
-        s1_look = (s0_taken == 2'd0) ? early_look0_q : early_look1_q;
-        s1_look_ok = 1'b1;
-      end
+  // Look-ahead of the survivor, late ones from their result registers.
+  // Each half takes a one-hot select of its own, so the builders' paths start
+  // at flops with no decode. The copies carry the keep attribute because
+  // synthesis merges equal flops.
+  for (genvar h = 0; h < 2; h++) begin : g_look_half
+    localparam int LOW = 19 * h;
+
+    logic from_head;
+    logic from_slicer;
+    logic from_early0;
+    logic from_early1;
+
+    (* keep *)
+    always_ff @(posedge s0_gclk) begin
+      from_head <= look_from_head;
+      from_slicer <= look_from_slicer;
+      from_early0 <= look_from_early0;
+      from_early1 <= look_from_early1;
     end
+
+    assign s1_look[LOW +: 19] = ({19{from_head}} & s0_head[LOW +: 19])
+                              | ({19{from_slicer}} & job_look_q[LOW +: 19])
+                              | ({19{from_early0}} & early_look0_q[LOW +: 19])
+                              | ({19{from_early1}} & early_look1_q[LOW +: 19]);
   end
 
 endmodule

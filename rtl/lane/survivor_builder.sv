@@ -443,6 +443,8 @@ module survivor_builder #(
   // to the slot's record then comes two cycles before the next layer start at
   // the smallest K.
   logic [2:0]  repair_step;
+  logic        repair_residual_first;
+  logic        repair_level_first;
   logic [37:0] repair_look_hold;
   logic [15:0] repair_negated_hold;
   logic [62:0] repair_child0;
@@ -522,8 +524,8 @@ module survivor_builder #(
   );
 
   // Residual of the first child, then of the second
-  assign repair_cru_negative = (repair_step == 3'd2) ? repair_child0[43] : repair_h1_negative;
-  assign repair_cru_magnitude = (repair_step == 3'd2) ? repair_child0[42:39] : repair_h1_magnitude;
+  assign repair_cru_negative = repair_residual_first ? repair_child0[43] : repair_h1_negative;
+  assign repair_cru_magnitude = repair_residual_first ? repair_child0[42:39] : repair_h1_magnitude;
 
   child_residual u_repair_residual (
     .residual(stage_residual[0]),
@@ -541,9 +543,9 @@ module survivor_builder #(
   );
 
   // Level of the first child's look-ahead, then of the second
-  assign repair_slice_abs = (repair_step == 3'd3) ? repair_abs0 : repair_abs1;
-  assign repair_slice_sign = (repair_step == 3'd3) ? repair_sign0 : repair_sign1;
-  assign repair_slice_metric = (repair_step == 3'd3) ? repair_metric0 : repair_h1_metric;
+  assign repair_slice_abs = repair_level_first ? repair_abs0 : repair_abs1;
+  assign repair_slice_sign = repair_level_first ? repair_sign0 : repair_sign1;
+  assign repair_slice_metric = repair_level_first ? repair_metric0 : repair_h1_metric;
 
   child_level u_repair_level (
     .magnitude(repair_slice_abs),
@@ -582,6 +584,18 @@ module survivor_builder #(
       repair_step <= 3'd0;
     end else if (repair_step != 3'd0) begin
       repair_step <= repair_step + 3'd1;
+    end
+  end
+
+  // Register steps 2 and 3 as flags beside the count, so that the selects of the
+  // shared residual and level units leave flops with no decode
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      repair_residual_first <= 1'b0;
+      repair_level_first <= 1'b0;
+    end else begin
+      repair_residual_first <= !lacking && repair_step == 3'd1;
+      repair_level_first <= !lacking && repair_step == 3'd2;
     end
   end
 
