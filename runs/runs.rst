@@ -109,6 +109,24 @@ kit's typical-only fakeram view and are estimates.
      - not run
      - 13,949 and 2,107 of macros
      - 109,932
+   * - ``lane_route`` (slicer-split RTL)
+     - detailed route, ended by the kernel's out-of-memory killer
+     - -105.8 at global route
+     - -243.6 at global route
+     - +5.5 after the tree
+     - 0
+     - not reached
+     - not read
+     - 121,301 at global route
+   * - ``ratline_route`` (lane's clock-tree view)
+     - global route, stopped
+     - -249.9 placed, -478.8 after the tree
+     - -2.3 placed
+     - -66.5 after the tree
+     - 46 to 62
+     - not reached
+     - 1,742 and 168,507 of partitions
+     - 8,519 placed
 
 Front end placement (frontend_place)
 ------------------------------------
@@ -365,4 +383,47 @@ The front end reached its GDS and ran ``signoff`` whole for the first
 time: detailed route clean, setup +56.9 ps, but hold misses of -12.4 ps at
 SS on a scan input path and a clock slew 0.4 ps over at TT. The record, with
 the sign-off summary and the routed picture, is ``frontend_route3/record.rst``.
+
+Lane routing of the slicer-split RTL (lane_route)
+-------------------------------------------------
+
+``make lane-gds`` went on from ``lane_place4``. The clock tree and its
+repair took 2,231 s: setup -213.9 ps and hold -55.2 ps before the repair,
+-89.7 ps and +5.5 ps after it, with 7,001 hold buffers. With the HB delay
+cells free, that is about half the 13,112 buffers of ``lane_place3``.
+Global route had no overflow (26.8% of the resources used) and its repair
+(1,602 s) ended at -105.8 ps with 343 more hold buffers. Detailed routing
+was then ended twice by the kernel's out-of-memory killer::
+
+    Out of memory: Killed process 7272 (openroad.bin) ... anon-rss:30933308kB
+    Out of memory: Killed process 28683 (openroad.bin) ... anon-rss:36439260kB
+
+The first time the front end's hold ECO, whose own detailed routing held
+26 GB, ran beside it; the second time, in the third pass with 8,439
+violations left after 78 minutes, a signoff run of the front end did. The
+router alone needs 31 to 37 GB of the machine's 48 GB, so nothing large
+may run beside it. The lane RTL changed after this run (``lane_place5``),
+so it was not restarted.
+
+Top on the lane's clock-tree view (ratline_route)
+-------------------------------------------------
+
+The top was placed again with the front end's routed view and the lane's
+view from its clock-tree database (``RATLINE_STAGE=cts``, one corner a
+session), and with the lane columns moved onto the 0.57 um routing tile
+grid (the channel between them is now 10.96 um). Placement read -249.9 ps
+at SS: the eight ``scan_out`` ports, whose paths start inside the lanes and
+carry their clock insertion, while the top's clock is still ideal; the worst
+top-internal path, into ``u_merge.m_axis_tdata``, read -55.0 ps. After the
+top's tree, -478.8 ps setup and -66.5 ps hold with 2,734 hold buffers: the
+top's tree is not yet balanced against the partitions' insertion delay.
+
+Global route overflowed on the lanes' west edges, where their 400 bus pins
+stand on M6: 53 of the 56 tiles were those that the lanes' edges cross.
+With the edges on the tile grid the overflow moved to the first tiles
+inside the lanes (60, then 46 with the wider core). With overflow let
+through to detailed routing, repair_design took 1,981 s for 653 slew and
+48 capacitance violations, and the incremental global route after it ran
+for 45 minutes without ending, so the run was stopped. Excerpts:
+``ratline_route/place_report.txt``, ``ratline_route/cts_grt_excerpt.txt``.
 

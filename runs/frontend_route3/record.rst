@@ -75,5 +75,13 @@ coverage, ir, electrical and routing. It failed these:
 The first ECO run was stopped by hand after its detailed routing had
 started, because its 26 GB together with the lane's detailed routing
 (31 GB) took the machine's memory and the kernel ended the lane's router.
+The second ran alone: the repair read -16.7 ps of hold against extracted
+wires, found 43 endpoints and inserted 29 hold buffers (37 cells), and 74
+nets were left to route. Its detailed routing then worked on the whole
+block rather than those nets (track assignment over every guide, 623,005
+violations at half of the first pass, 28 GB), so it would have taken a
+full route's hour or more, and it was stopped after 13 minutes. The ECO
+stage needs its routing confined to the touched nets before it can serve;
+the front end's hold stays open.
 Picture of the routed front end: ``frontend_final.png`` (the flow's final
 routing view).
