@@ -305,6 +305,17 @@ each level every bit joins the bit a span below it, the span doubling from
 one level to the next. Every node drives two others at most, so no level
 waits on a long net.
 
+Engine A's survivors of layer 5 feed builder B, and its other survivors
+builder A, so the selects between the two engines' survivor outputs reach
+several hundred bits. These selects come straight from flops: the stream
+flags and the LLR unit's enable are registered from the schedule a cycle
+ahead, the A-to-B select is kept in 12 copies, one for each group of
+builder B's inputs, and the source of a survivor's look-ahead (its head,
+the slicer's register or one of the builder's early registers) is decoded
+into one-hot select flops before the survivor register. The copies carry
+``keep``, since synthesis merges equal registers. Decoded after the
+survivor register, these selects left placement at -83.1 ps.
+
 Every path carries the partial residuals of the layers below it. When a
 survivor enters the next layer's slot, the residuals of the layers below that
 layer are updated by shift and add from its symbol. Products of a matrix
