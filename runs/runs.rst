@@ -101,7 +101,7 @@ kit's typical-only fakeram view and are estimates.
      - 10,266 and 11,236 of macros
      - 69,926
    * - ``lane_place5`` (handover selects from flops, branch ``lane-handover``)
-     - detailed placement
+     - clock tree with repair (-55.4 ps, hold +4.9 ps)
      - -10.0
      - -1.6
      - +9.3 / -4.8
@@ -372,9 +372,15 @@ A second run of the committed RTL gave the same figures. The worst paths
 left (-4 to -10 ps) run from engine B's ``forming`` through the child
 former's input select into ``job_magnitude``, and from engine A's ``look_q``
 through the pending head's look-ahead into the head compare. Duplicating
-``forming`` as well made placement worse (-36.3 ps) and was dropped. The
-branch was not taken through the clock tree or routing in this pass.
+``forming`` as well made placement worse (-36.3 ps) and was dropped.
 Report excerpt ``lane_place5/place_report.txt``.
+
+The branch's build then went on through the clock tree (``make lane-grt``
+in its own build folder, 1,988 s): setup -178.3 ps and hold -67.3 ps before
+the repair, -55.4 ps and +4.9 ps after it. The hold repair reported 62
+buffers for +4.0% of area over 6,890 iterations (1,866 s), against 7,001
+hold buffers on the slicer-split RTL of ``lane_route``, whose tree ended at
+-89.7 ps.
 
 Front end routed and signed off whole (frontend_route3)
 -------------------------------------------------------
