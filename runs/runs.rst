@@ -101,7 +101,7 @@ kit's typical-only fakeram view and are estimates.
      - 10,266 and 11,236 of macros
      - 69,926
    * - ``lane_place5`` (handover selects from flops, branch ``lane-handover``)
-     - clock tree with repair (-55.4 ps, hold +4.9 ps)
+     - global route with repair (tree -55.4 ps, global route -76.3 ps, 0 overflow)
      - -10.0
      - -1.6
      - +9.3 / -4.8
@@ -380,7 +380,13 @@ in its own build folder, 1,988 s): setup -178.3 ps and hold -67.3 ps before
 the repair, -55.4 ps and +4.9 ps after it. The hold repair reported 62
 buffers for +4.0% of area over 6,890 iterations (1,866 s), against 7,001
 hold buffers on the slicer-split RTL of ``lane_route``, whose tree ended at
--89.7 ps.
+-89.7 ps. Global route (1,618 s) had no overflow (27.3% of the resources
+used) and read -128.2 ps before its repair and -76.3 ps after it (TNS
+-141.4 ns, 5,877 endpoints), with hold met after 565 more buffers. That is
+30 ps better than ``lane_route`` at the same stage, but each stage from
+placement on lost 45 to 70 ps to the wires that the next estimate sees, so
+placed timing within -46 ps does not carry to routing here. The lane was
+not routed in detail in this pass.
 
 Front end routed and signed off whole (frontend_route3)
 -------------------------------------------------------
