@@ -49,7 +49,7 @@ module llr_unit #(
   logic [31:0]  first_bits;
   logic [29:0]  first_scaled;
   logic [31:0]  found;
-  logic [4:0]   size [32];
+  logic [31:0][4:0] size;
   logic [30:0]  gap;
   logic [4:0]   gap_size;
 
