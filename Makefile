@@ -50,7 +50,8 @@ route_hooks := flow/common/route_fill.tcl
 
 # The hold ECO's margin over the SDC's uncertainty, the routing layers and
 # the global-route adjustments of each level
-ECO_HOLD_MARGIN ?= 3
+ECO_HOLD_MARGIN ?= 6
+ECO_CLOCK_SLEW ?= 58
 results_eco = $(BUILD)/$(1)/results/asap7/$(1)/eco
 max_layer_lane := M6
 max_layer_frontend := M6
@@ -168,7 +169,7 @@ $(1)-gds: $(1)-final
 $(1)-eco: $(1)-gds
 	$(STAGE) $(call stamp,$(1),eco) "mkdir -p $(call results_eco,$(1)) && \
 	  RATLINE_ROOT=$(CURDIR) RATLINE_BUILD=$(BUILD) RATLINE_LEVEL=$(1) RATLINE_DB=$(call results,$(1))/6_final.odb \
-	  RATLINE_ECO_DIR=$(call results_eco,$(1)) RATLINE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RATLINE_MAX_LAYER=$(max_layer_$(1)) \
+	  RATLINE_ECO_DIR=$(call results_eco,$(1)) RATLINE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RATLINE_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) RATLINE_MAX_LAYER=$(max_layer_$(1)) \
 	  MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=$(max_layer_$(1)) RATLINE_FASTROUTE=$(fastroute_$(1)) \
 	  $(OPENROAD) flow/common/eco.tcl > $(BUILD)/$(1)/eco.log 2>&1 && \
 	  cp $(call results,$(1))/6_final.sdc $(call results_eco,$(1))/6_1_fill.sdc && \

@@ -1,7 +1,8 @@
 # Hold ECO on the routed database
 #
 # Hold buffers go in against extracted wires at both corners, only the new
-# cells are legalised, and only the nets that they touch are routed again.
+# cells are legalised, and the signal nets are routed again from the
+# incremental global route's guides.
 # The result is the ECO variant's 6_1_fill.odb, from which the flow's final
 # report and GDS steps go on.
 
@@ -59,6 +60,35 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Upsize the drivers of clock nets whose sinks' slew at SS exceeds the
+# limit. Sign-off holds clock pins to 60 ps at the typical corner, which is
+# faster, so the slow corner's figure leaves margin.
+set clock_slew_limit $::env(RATLINE_ECO_CLOCK_SLEW)
+set larger {
+  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+  ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
+  ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
+}
+set upsized [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] <= $clock_slew_limit} continue
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set inst [get_cells -of_objects $driver]
+  set name [get_full_name $inst]
+  set master [get_property $inst ref_name]
+  if {[dict exists $upsized $name]} continue
+  if {![dict exists $larger $master]} {
+    utl::warn FLW 944 "[get_full_name $pin] sees [get_property $pin slew_max] ps from $master, which has no larger size here"
+    continue
+  }
+  replace_cell $inst [dict get $larger $master]
+  [$block findInst $name] setPlacementStatus PLACED
+  dict set upsized $name $master
+  puts "ECO: $name from $master to [dict get $larger $master] for [get_full_name $pin] at [format %.1f [get_property $pin slew_max]] ps"
+}
+puts "ECO: [dict size $upsized] clock drivers upsized"
+
 # Repair hold to the margin, with setup held at its own
 set old_names [dict create]
 foreach inst [$block getInsts] {
@@ -78,23 +108,28 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Route the new cells' nets again
-set touched [dict create]
+# Route every signal net again from the new guides. Routed on top of the
+# old wires, the first pass reworked the whole block with 623,005
+# violations; from empty wires it routes as the flow's own pass does.
+set touched 0
 foreach inst $added {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {[dict exists $touched [$net getName]]} continue
-    dict set touched [$net getName] 1
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      incr touched
     }
   }
 }
-puts "ECO: [dict size $touched] nets to route"
+puts "ECO: $touched pins of new cells to connect"
 global_route -end_incremental
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 detailed_route \
-  -output_drc $::env(RATLINE_ECO_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+  -output_drc $::env(RATLINE_ECO_DIR)/eco_route_drc.rpt -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
 
 # Refill and tie the supplies
 filler_placement $fillers
