@@ -101,7 +101,14 @@ Each level has two sign-off modes and one flow file, all in ps and fF.
      - The functional file with ``scan_en`` released, so that the flow sees
        the shift paths and repairs their hold. Paths from ``scan_en`` get ten
        core periods for setup, since it changes only while shifting at
-       10 ns, where sign-off times it.
+       10 ns (see the scan protocol in the specification).
+
+The multicycle on ``scan_en`` stands only in the flow's file. Sign-off holds
+``scan_en`` constant in both of its modes, so the exception never reaches a
+signed-off figure. It is safe because the scan protocol in the specification
+gives ``scan_en`` a full 10 ns shift period after each change, more than the
+ten core periods (9,250 ps) that the flow allows it. The hold multiplier of
+9 puts the hold check back on the launching edge.
 
 Every mode has 25 ps of setup and 8 ps of hold uncertainty, derates of 5%
 early and late on cell and net delays, and 10% on the SRAMs, whose views

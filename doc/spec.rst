@@ -434,6 +434,11 @@ chain 7, followed by a lockup latch. ``scan_en``, ``scan_in`` and
 ``scan_out`` are buffered from their pins and never registered. No chain ends
 on a synchroniser's first stage.
 
+The tester changes ``scan_en`` only between shift cycles at 100 MHz, and
+leaves at least one 10 ns period between a change and the next clock edge.
+``scan_en`` therefore has ten core periods to settle, which the flow's
+constraints rely on.
+
 Memories
 --------
 
