@@ -46,6 +46,7 @@ frontend_stitch := flow/common/scan_stitch.tcl
 ratline_stitch := flow/ratline/scan_stitch.tcl flow/ratline/gplace_hold.tcl
 late_inputs = $(call config_inputs,$(1)) flow/common/route.mk flow/common/rc.tcl $(if $(filter ratline,$(1)),flow/ratline/final_rc.tcl)
 cts_hooks := $(addprefix flow/common/,cts_sram_clocks.tcl cts_repair.tcl)
+ratline_cts_hooks := $(addprefix flow/ratline/,cts_trunk.tcl cts_balance.tcl)
 route_hooks := flow/common/route_fill.tcl
 
 # The hold ECO's margin over the SDC's uncertainty, the routing layers and
@@ -144,7 +145,7 @@ $(1)-image: $(1)-place
 # Clock tree, then setup and hold repair in the post-tree hook
 $(1)-cts: $(1)-place
 	$(STAGE) $(call stamp,$(1),cts) "$(call orfs_late,$(1)) do-4_1_cts do-4_cts $(overrides)" -- \
-	  $(call stamp,$(1),place) $(call late_inputs,$(1)) $(call sdc_inputs,$(1)) $(cts_hooks)
+	  $(call stamp,$(1),place) $(call late_inputs,$(1)) $(call sdc_inputs,$(1)) $(cts_hooks) $($(1)_cts_hooks)
 
 $(1)-grt: $(1)-cts
 	$(STAGE) $(call stamp,$(1),grt) "$(call orfs_late,$(1)) do-5_1_grt $(overrides)" -- \

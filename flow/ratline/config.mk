@@ -50,9 +50,20 @@ export FASTROUTE_TCL = $(RATLINE_ROOT)/flow/ratline/fastroute.tcl
 # tracks, decides
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
+# No repair at global route. With those tiles over, each net that repair
+# touched was routed again against them: repair_design took 33 minutes and
+# the incremental route after it did not finish in 40.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # Final report with resistance on the mesh layers
 export PRE_FINAL_REPORT_TCL = $(RATLINE_ROOT)/flow/ratline/final_rc.tcl
 
 # Scan through the top's own flops, then the partitions
 export PRE_GLOBAL_PLACE_TCL = $(RATLINE_ROOT)/flow/ratline/gplace_hold.tcl
 export POST_GLOBAL_PLACE_TCL = $(RATLINE_ROOT)/flow/ratline/scan_stitch.tcl
+
+# Clock tree: a chain from the port to each partition, clock gate and
+# group of registers, trees below the gates and groups, then delays to
+# balance the chains
+export PRE_CTS_TCL = $(RATLINE_ROOT)/flow/ratline/cts_trunk.tcl
+export POST_CTS_TCL = $(RATLINE_ROOT)/flow/ratline/cts_balance.tcl

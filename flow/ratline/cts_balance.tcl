@@ -1,0 +1,218 @@
+# Top clock balance
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+source /opt/signoff/sdc.tcl
+
+# Return the middle of a partition's insertion delay at a corner, from the
+# clock-tree paths of its Liberty view
+proc insertion_delay {master corner} {
+  set files [dict get [list slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES)] $corner]
+  foreach file $files {
+    if {![string match "*/${master}_*.lib" $file]} continue
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set values {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+      set pattern "timing_type\\s*:\\s*$type;\\s*cell_rise\\(scalar\\)\\s*\\x7b\\s*values\\(\"(\[0-9.\]+)\"\\)"
+      if {![regexp $pattern $text -> value]} {
+        utl::error FLW 951 "No $type in $file"
+      }
+      lappend values $value
+    }
+    return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+  }
+  utl::error FLW 952 "No $corner Liberty view for $master"
+}
+
+# Return a pin's rising clock arrival at a corner, midway between early and late
+proc clock_arrival {pin corner} {
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp "^\\S+ $corner " [$path tag]]} { lappend times [sta::time_sta_ui [$path arrival]] }
+    }
+    $paths finish
+  }
+  if {![llength $times]} { utl::error FLW 953 "No clock arrives at $pin" }
+  expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}
+}
+
+# Return the register clock pins below a net, through buffers and gates,
+# by name without escapes
+proc registers_below {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDFH|DFF)} $master]} {
+      if {[[$iterm getMTerm] getName] eq "CLK"} { lappend pins [string map {\\ ""} [$inst getName]]/CLK }
+      continue
+    }
+    if {![regexp {^(BUF|INV|ICG)} $master]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pins {*}[registers_below [$output getNet]]
+      }
+    }
+  }
+  return $pins
+}
+
+# Return each chain's latency at a corner: the mean arrival of the
+# registers below it, each midway between early and late as the port
+# budgets take it, or a partition's pin arrival plus its insertion delay
+proc chain_latencies {corner} {
+  set block [ord::get_db_block]
+  set arrivals {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      dict set arrivals [string map {\\ ""} [get_full_name $pin]] [sta::time_sta_ui [dict get $corners $corner]]
+    }
+  }
+  set latencies {}
+  foreach feed $::clock_feeds {
+    lassign $feed kind name last
+    if {$kind eq "partition"} {
+      set master [[[$block findInst $name] getMaster] getName]
+      dict set latencies $name [expr {[clock_arrival $name/clk $corner] + [insertion_delay $master $corner]}]
+      continue
+    }
+    set sum 0
+    set count 0
+    foreach pin [registers_below [[$last findITerm Y] getNet]] {
+      if {![dict exists $arrivals $pin]} { utl::error FLW 954 "No clock arrival at $pin" }
+      set sum [expr {$sum + [dict get $arrivals $pin]}]
+      incr count
+    }
+    if {$count} { dict set latencies $name [expr {$sum / $count}] }
+  }
+  return $latencies
+}
+
+proc report_chains {title latencies target} {
+  puts "$title, target [format %.1f $target] ps:"
+  dict for {name value} $latencies {
+    puts [format "  %-48s %7.1f ps, %6.1f early" $name $value [expr {$target - $value}]]
+  }
+}
+
+# Buffer the registers of clock gates that the builder cloned. It clones a
+# gate whose registers lie far apart but, given its nets by name, builds
+# nothing below the clone, and a second run stops on its delay tables
+# (CTS-0065). The clones drive a few registers each.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL" || [$net getName] in $::tree_nets} continue
+  set loads [lsearch -all -inline -not [$net getITerms] [$inst findITerm GCLK]]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [shape_centre [$iterm getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $loads]
+  set buffer [new_cell $::feed_master clkbuf_clone_[$inst getId] [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  set leaf [new_clock_net clknet_clone_[$inst getId]]
+  foreach iterm $loads { $iterm connect $leaf }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf
+  puts "Buffered $count registers of the cloned gate [$inst getName]"
+}
+
+# Move each leaf buffer to the centre of its registers, dummy loads aside.
+# Where the registers
+# line a strip beside a partition, the builder puts the leaf in the nearest
+# channel instead, up to 100 um away, and the registers then saw 220 ps of
+# clock slew.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} continue
+    if {![regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      set count 0
+      break
+    }
+    lassign [shape_centre [$iterm getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {!$count} continue
+  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  incr moved
+}
+puts "Moved $moved leaf buffers to their registers"
+detailed_placement
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set latencies [chain_latencies slow]
+set target [tcl::mathfunc::max {*}[dict values $latencies]]
+report_chains "Chain latencies at the slow corner before delays" $latencies $target
+
+# Delay each chain ahead of its last buffer to the latest chain's latency,
+# in rounds. The first round stops short, at 24 ps a buffer, and later
+# rounds use the step that each chain showed.
+set heads {}
+foreach feed $::clock_feeds {
+  lassign $feed kind name last
+  dict set heads $name [$last findITerm A]
+}
+set steps {}
+set added {}
+set previous {}
+for {set round 0} {$round < 4} {incr round} {
+  set changed 0
+  dict for {name value} $latencies {
+    if {[dict exists $steps $name]} {
+      set count [expr {int(floor(($target - $value) / [dict get $steps $name] + 0.5))}]
+    } else {
+      set count [expr {int(floor(0.8 * ($target - $value) / 24.0))}]
+    }
+    if {$count <= 0} continue
+    set head [dict get $heads $name]
+    set source [$head getNet]
+    lassign [shape_centre [$head getInst]] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [new_cell $delay_master clkdelay_${name}_${round}_$index $x $y]
+      [$buffer findITerm A] connect $source
+      set source [new_clock_net clkdelay_${name}_${round}_net_$index]
+      [$buffer findITerm Y] connect $source
+      if {$index == 0} { set first [$buffer findITerm A] }
+    }
+    $head connect $source
+    dict set heads $name $first
+    dict set added $name [expr {[dict exists $added $name] ? [dict get $added $name] + $count : $count}]
+    dict set previous $name [list $value $count]
+    set changed 1
+  }
+  if {!$changed} break
+  estimate_parasitics -placement
+  set latencies [chain_latencies slow]
+  dict for {name entry} $previous {
+    lassign $entry value count
+    set gained [expr {([dict get $latencies $name] - $value) / $count}]
+    if {$gained > 2.0} { dict set steps $name $gained }
+  }
+  set previous {}
+}
+set total [tcl::mathop::+ 0 {*}[dict values $added]]
+report_chains "Chain latencies at the slow corner after $total delay buffers" $latencies $target
+report_chains "Chain latencies at the fast corner" [chain_latencies fast] [tcl::mathfunc::max {*}[dict values [chain_latencies fast]]]
+detailed_placement
+
+# Repair after the tree
+source $::env(RATLINE_ROOT)/flow/common/cts_repair.tcl
