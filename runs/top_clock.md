@@ -75,8 +75,8 @@ with the tree built and wires estimated from placement.
 | Hold WNS after repair | -66.5 ps | +5.9 ps (0 endpoints) |
 | Hold buffers | 2,734 | 1,409 |
 | Clock-tree stage | about 40 s | 74 s |
-| Global route | 449 s, 46 edges over | GRT_FIGURES |
-| Repair at global route | 1,981 s, then the incremental route did not finish in 40 min | skipped (`SKIP_INCREMENTAL_REPAIR`) |
+| Global route | 449 s, 46 edges over | 610 s, 40 edges over (M5 1, M6 18, M7 21) |
+| Repair at global route | 1,981 s, then the incremental route did not finish in 40 min | skipped, and the stage stopped after 659 s (GRT-0116) |
 
 ## What remains
 
@@ -103,9 +103,22 @@ from its port's root buffer, so the clock paths share nothing for CRPR. A
 late launch and an early capture in different chains therefore differ by
 the full 10% of derate, about 70 ps at SS.
 
-With `SKIP_INCREMENTAL_REPAIR` the slew and capacitance violations that
-global routing shows (653 and 48 on the stock run) are not repaired in
-this stage. GRT_REMAINS
+The global-route stage did not complete. With the repair skipped, the
+flow still runs an incremental route around its power recovery, and that
+call has no `-allow_congestion`. It stops with GRT-0116 on the 40 edges
+that are left, so no `5_1_grt.odb` is written. Every one of those edges
+lies in the first routing tile inside a lane's west edge (x 215.46 and
+405.27 um), where the bus pins are, and none is on a clock net:
+
+    M6             2054415        137897            6.71%             1 /  0 / 18
+    M7             2979313         43243            1.45%             1 /  1 / 21
+    Total         12371873        919353            7.43%             3 /  1 / 40
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Either those edges must go, or a top hook must pass `-allow_congestion`
+to that closing call. Neither was tried here. With the repair skipped,
+the slew and capacitance violations that global routing finds (653 and 48
+on the stock run) are also left for a later stage to repair.
 
 ## Not checked
 
