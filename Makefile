@@ -47,6 +47,7 @@ ratline_stitch := flow/ratline/scan_stitch.tcl flow/ratline/gplace_hold.tcl
 late_inputs = $(call config_inputs,$(1)) flow/common/route.mk flow/common/rc.tcl $(if $(filter ratline,$(1)),flow/ratline/final_rc.tcl)
 cts_hooks := $(addprefix flow/common/,cts_sram_clocks.tcl cts_repair.tcl)
 ratline_cts_hooks := $(addprefix flow/ratline/,cts_trunk.tcl cts_balance.tcl)
+ratline_grt_hooks := flow/ratline/grt_congestion.tcl
 route_hooks := flow/common/route_fill.tcl
 
 # The hold ECO's margin over the SDC's uncertainty, the routing layers and
@@ -150,7 +151,7 @@ $(1)-cts: $(1)-place
 
 $(1)-grt: $(1)-cts
 	$(STAGE) $(call stamp,$(1),grt) "$(call orfs_late,$(1)) do-5_1_grt $(overrides)" -- \
-	  $(call stamp,$(1),cts) $(call late_inputs,$(1))
+	  $(call stamp,$(1),cts) $(call late_inputs,$(1)) $($(1)_grt_hooks)
 
 $(1)-route: $(1)-grt
 	$(STAGE) $(call stamp,$(1),route) "$(call orfs_late,$(1)) do-5_2_route $(overrides)" -- \

@@ -54,6 +54,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # touched was routed again against them: repair_design took 33 minutes and
 # the incremental route after it did not finish in 40.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(RATLINE_ROOT)/flow/ratline/grt_congestion.tcl
 
 # Final report with resistance on the mesh layers
 export PRE_FINAL_REPORT_TCL = $(RATLINE_ROOT)/flow/ratline/final_rc.tcl
