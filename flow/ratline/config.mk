@@ -55,6 +55,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # the incremental route after it did not finish in 40.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(RATLINE_ROOT)/flow/ratline/grt_congestion.tcl
+# Antenna repair after a route with tiles over drops the routes that the
+# flow's next step reads (EST-0005); it found no violation, and the repair
+# after detailed routing stays
+export SKIP_ANTENNA_REPAIR = 1
 
 # Final report with resistance on the mesh layers
 export PRE_FINAL_REPORT_TCL = $(RATLINE_ROOT)/flow/ratline/final_rc.tcl
