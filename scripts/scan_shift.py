@@ -8,6 +8,7 @@ import sys
 
 CHAINS = 8
 SHIFT_PERIOD_NS = 10
+PROGRESS_CYCLES = 1024
 
 # Cells that pass the scan data on within a cycle, with their inversion
 PASS_CELLS = [(re.compile(r"^(BUF|HB)"), ("A", "Y", 0)), (re.compile(r"^INV"), ("A", "Y", 1)),
@@ -15,7 +16,9 @@ PASS_CELLS = [(re.compile(r"^(BUF|HB)"), ("A", "Y", 0)), (re.compile(r"^INV"), (
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
 
 STATEMENT = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", re.S)
-PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\{[^{}]*\}|\\\S+\s|[^()\s]*)\s*\)")
+SCAN_IN = re.compile(r"^scan_in\[(\d+)\]$")
+CLOCKS = ("clk", "clk_ctrl")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|\S+)\s*$", re.S)
 KEYWORDS = {"module", "input", "output", "inout", "wire", "endmodule"}
 
@@ -47,7 +50,16 @@ def read_netlist(path, top):
         match = STATEMENT.match(statement)
         if not match:
             fail("unread statement in %s: %s" % (path, statement[:80]))
-        pins = {pin: net.strip() for pin, net in PIN.findall(match.group(3) + " ")}
+        pins = {}
+        for pin, net in PIN.findall(match.group(3) + " "):
+            if not net.startswith("{"):
+                pins[pin] = net.strip()
+                continue
+
+            # Split a bus pin's concatenation into bits, most significant first
+            members = [member.strip() for member in net[1:-1].split(",")]
+            for position, member in enumerate(members):
+                pins["%s[%d]" % (pin, len(members) - 1 - position)] = member
         instances[match.group(2).strip()] = (match.group(1), pins)
     return instances, assigns
 
@@ -59,8 +71,15 @@ def pass_rule(cell):
     return None
 
 
-def trace(instances, assigns):
-    """Each chain from scan_in[i] to scan_out[i] as (flops with their inversion count, output inversion count)."""
+def trace(instances, assigns, partitions=None, order=None):
+    """Each chain from scan_in[i] to scan_out[i] as (flops, output inversion count, partitions passed).
+
+    A flop is (path, inversion count), where the path names the partition
+    instance, if any, and the flop. partitions maps a partition's module to
+    its own traced chains, which a chain entering scan_in[i] of an instance
+    takes as a whole.
+    """
+    partitions = partitions or {}
     loads = {}
     for name, (cell, pins) in instances.items():
         for pin, net in pins.items():
@@ -68,7 +87,7 @@ def trace(instances, assigns):
     for target, source in assigns:
         loads.setdefault(source, []).append((None, target))
 
-    # The scan flops and scan_out ports that a net reaches through buffers and inverters
+    # The scan flops, partition scan inputs and scan_out ports that a net reaches through buffers and inverters
     def reach(net):
         found = []
         pending = [(net, 0)]
@@ -86,55 +105,84 @@ def trace(instances, assigns):
                     continue
                 cell, pins = instances[name]
                 if SCAN_FLOP.match(cell) and pin == "SI":
-                    found.append((name, None, inversions))
+                    found.append((name, pin, inversions))
+                if cell in partitions and SCAN_IN.match(pin):
+                    found.append((name, pin, inversions))
                 rule = pass_rule(cell)
                 if rule and pin == rule[0] and rule[1] in pins:
                     pending.append((pins[rule[1]], inversions + rule[2]))
         return found
 
+    # A partition's bus pins must have been split into bits
+    for name, (cell, pins) in instances.items():
+        if cell in partitions and ("scan_in" in pins or "scan_out" in pins):
+            fail("%s connects its scan bus as a whole, which is not read" % name)
+
     chains = []
     in_chain = {}
     for index in range(CHAINS):
         flops = []
+        passed = []
         parity = 0
-        net = "scan_in[%d]" % index
+        net = where = "scan_in[%d]" % index
         while True:
             found = reach(net)
             if len(found) != 1:
-                where = flops[-1][0] if flops else net
                 fail("chain %d: %d successors after %s: %s" % (index, len(found), where,
                                                                ", ".join(f[0] or f[1] for f in found) or "none"))
-            name, port, inversions = found[0]
+            name, pin, inversions = found[0]
             parity += inversions
-            if port is not None:
-                if port != "scan_out[%d]" % index:
-                    fail("chain %d ends at %s" % (index, port))
+            if name is None:
+                if pin != "scan_out[%d]" % index:
+                    fail("chain %d ends at %s" % (index, pin))
                 break
-            if name in in_chain:
-                fail("chain %d reaches %s, already in chain %d" % (index, name, in_chain[name]))
-            in_chain[name] = index
-            flops.append((name, parity))
+            key = (name, pin)
+            if key in in_chain:
+                fail("chain %d reaches %s %s, already in chain %d" % (index, name, pin, in_chain[key]))
+            in_chain[key] = index
+            cell, pins = instances[name]
+
+            # Take the partition's own chain as a whole
+            if cell in partitions:
+                number = int(SCAN_IN.match(pin).group(1))
+                if number != index:
+                    fail("chain %d enters %s at %s" % (index, name, pin))
+                inner_flops, inner_parity = partitions[cell][number][:2]
+                flops += [((name,) + path, parity + inner) for path, inner in inner_flops]
+                parity += inner_parity
+                passed.append(name)
+                net = pins.get("scan_out[%d]" % number)
+                where = "%s scan_out[%d]" % (name, number)
+                if net is None:
+                    fail("%s has no scan_out[%d] connection" % (name, number))
+                continue
+            if passed:
+                fail("chain %d reaches the top's flop %s after %s" % (index, name, passed[-1]))
+            flops.append(((name,), parity))
+            where = name
 
             # The flop's QN inverts the bit it holds
             parity += 1
-            net = instances[name][1].get("QN")
+            net = pins.get("QN")
             if net is None:
                 fail("scan flop %s has no QN connection" % name)
-        chains.append((flops, parity))
+        if order is not None and passed != order:
+            fail("chain %d runs through %s, not %s" % (index, " ".join(passed) or "no partition", " ".join(order)))
+        chains.append((flops, parity, passed))
 
-    # Every scan flop must be on a chain
-    scan_flops = [name for name, (cell, _) in instances.items() if SCAN_FLOP.match(cell)]
-    missing = [name for name in scan_flops if name not in in_chain]
+    # Every scan flop and every partition chain must be on a chain
+    scan_flops = [(name, "SI") for name, (cell, _) in instances.items() if SCAN_FLOP.match(cell)]
+    scan_flops += [(name, "scan_in[%d]" % index) for name, (cell, _) in instances.items() if cell in partitions
+                   for index in range(CHAINS)]
+    missing = [key for key in scan_flops if key not in in_chain]
     if missing:
-        fail("%d scan flops on no chain, such as %s" % (len(missing), missing[0]))
+        fail("%d scan flops or partition chains on no chain, such as %s" % (len(missing), " ".join(missing[0])))
     return chains
 
 
-def reference(name):
+def reference(path):
     """Hierarchical reference to a flop's QN under the bench's dut."""
-    if name.startswith("\\"):
-        return "dut.%s .QN" % name
-    return "dut.%s.QN" % name
+    return "dut." + "".join(name + " ." if name.startswith("\\") else name + "." for name in path) + "QN"
 
 
 def cell_outputs(model_paths):
@@ -152,12 +200,14 @@ def cell_outputs(model_paths):
     return outputs
 
 
-def prune(instances, outputs):
+def prune(instances, outputs, partition_inputs=None):
     """Keep the cones of every scan flop's CLK, SE and SI and of scan_out, with data inputs tied low.
 
     The D inputs of flops and the ENA inputs of clock gates are tied to 0, so that
     the shift depends on the scan path, the scan enable and the clock tree alone.
+    A partition keeps the inputs that its own cones use, and the rest are tied.
     """
+    partition_inputs = partition_inputs or {}
     drivers = {}
     for name, (cell, pins) in instances.items():
         if cell not in outputs:
@@ -173,6 +223,10 @@ def prune(instances, outputs):
             kept.add(name)
             tied[name] = {"D"}
             pending += [pins[pin] for pin in ("CLK", "SE", "SI") if pin in pins]
+        elif cell in partition_inputs:
+            kept.add(name)
+            tied[name] = {pin for pin in pins if pin not in outputs[cell] and pin not in partition_inputs[cell]}
+            pending += [net for pin, net in pins.items() if pin in partition_inputs[cell]]
     seen = set()
     while pending:
         net = pending.pop()
@@ -195,30 +249,84 @@ def prune(instances, outputs):
     return {name: instances[name] for name in kept}, tied
 
 
-def write_netlist(path, top, ports, instances, tied):
-    lines = ["// Generated by scripts/scan_shift.py; do not edit",
-             "module %s (%s);" % (top, ", ".join(name for name, _, _ in ports))]
-    for name, direction, width in ports:
-        lines.append("  %s %s%s;" % (direction, "[%d:0] " % (width - 1) if width > 1 else "", name))
+def port_bits(ports, direction=None):
+    bits = []
+    for name, port_direction, width in ports:
+        if direction in (None, port_direction):
+            bits += [name] if width == 1 else ["%s[%d]" % (name, index) for index in range(width)]
+    return bits
+
+
+def used_inputs(instances, tied, outputs, ports):
+    """Input port bits that the kept cells of a pruned netlist read."""
+    inputs = set(port_bits(ports, "input"))
+    used = set()
+    for name, (cell, pins) in instances.items():
+        for pin, net in pins.items():
+            if net in inputs and pin not in outputs[cell] and pin not in tied.get(name, set()):
+                used.add(net)
+    return used
+
+
+def net_text(net):
+    return net + " " if net.startswith("\\") else net
+
+
+def write_netlist(top, ports, instances, tied, outputs, partition_ports=None):
+    """The pruned module as lines of Verilog, with a partition's bus pins joined again."""
+    partition_ports = partition_ports or {}
+    read = set(port_bits(ports, "output"))
+    for name, (cell, pins) in instances.items():
+        read.update(net for pin, net in pins.items() if pin not in outputs[cell] and pin not in tied.get(name, set()))
+
+    cells = []
+    wires = set()
     for name, (cell, pins) in sorted(instances.items()):
         connections = []
-        for pin, net in pins.items():
-            if pin in tied.get(name, set()):
-                net = "1'b0"
-            elif net.startswith("\\"):
-                net += " "
-            connections.append(".%s(%s)" % (pin, net))
-        lines.append("  %s %s%s (%s);" % (cell, name, " " if name.startswith("\\") else "", ", ".join(connections)))
-    lines.append("endmodule")
-    with open(path, "w") as handle:
-        handle.write("\n".join(lines) + "\n")
+        if cell in partition_ports:
+
+            # Tie unused inputs, drop unread outputs, and join the rest into buses
+            for port, direction, width in partition_ports[cell]:
+                bits = [port] if width == 1 else ["%s[%d]" % (port, index) for index in range(width - 1, -1, -1)]
+                if direction == "input" and all(bit in tied.get(name, set()) or bit not in pins for bit in bits):
+                    connections.append(".%s(%d'd0)" % (port, width))
+                    continue
+                if direction == "output" and not any(pins.get(bit) in read for bit in bits):
+                    continue
+                members = []
+                for bit in bits:
+                    if bit not in pins:
+                        fail("%s leaves %s open while other bits of it connect" % (name, bit))
+                    if bit in tied.get(name, set()):
+                        members.append("1'b0")
+                    elif re.match(r"^\d+'[bdh]", pins[bit]):
+                        members.append(pins[bit])
+                    else:
+                        members.append(net_text(pins[bit]))
+                        wires.add(pins[bit])
+                connections.append(".%s(%s)" % (port, members[0] if width == 1 else "{%s}" % ", ".join(members)))
+        else:
+            for pin, net in pins.items():
+                connections.append(".%s(%s)" % (pin, "1'b0" if pin in tied.get(name, set()) else net_text(net)))
+        cells.append("  %s %s%s (%s);" % (cell, name, " " if name.startswith("\\") else "", ", ".join(connections)))
+
+    lines = ["module %s (%s);" % (top, ", ".join(name for name, _, _ in ports))]
+    for name, direction, width in ports:
+        lines.append("  %s %s%s;" % (direction, "[%d:0] " % (width - 1) if width > 1 else "", name))
+
+    # Declare the nets in the partitions' concatenations, which get no implicit wires
+    for net in sorted(wires - set(port_bits(ports))):
+        if not re.match(r"^(\\\S+|[A-Za-z_]\w*)$", net):
+            fail("cannot declare net %s of a partition pin" % net)
+        lines.append("  wire %s;" % net_text(net))
+    return lines + cells + ["endmodule"]
 
 
-def write_bench(path, top, ports, chains, seed):
+def write_bench(path, top, ports, chains, seed, unload=None):
     rng = random.Random(seed)
-    longest = max(len(flops) for flops, _ in chains)
+    longest = max(len(flops) for flops, _, _ in chains)
     load_cycles = longest
-    total_cycles = 2 * longest + 8
+    total_cycles = longest + (longest + 8 if unload is None else unload)
     lines = []
     add = lines.append
     add("// Generated by scripts/scan_shift.py; do not edit")
@@ -236,22 +344,27 @@ def write_bench(path, top, ports, chains, seed):
     add("  integer compared = 0;")
     add("  integer loaded = 0;")
 
-    # Other inputs held at 0, outputs left open
-    connections = [".clk(clk)", ".scan_en(scan_en)", ".scan_in(scan_in)", ".scan_out(scan_out)"]
+    # Every clock from clk, other inputs held at 0, outputs left open
+    connections = [".scan_en(scan_en)", ".scan_in(scan_in)", ".scan_out(scan_out)"]
     for name, direction, width in ports:
-        if name in ("clk", "scan_en", "scan_in", "scan_out"):
+        if name in ("scan_en", "scan_in", "scan_out"):
             continue
-        if direction == "input":
+        if name in CLOCKS and direction == "input":
+            connections.append(".%s(clk)" % name)
+        elif direction == "input":
             connections.append(".%s(%d'd0)" % (name, width))
         else:
             connections.append(".%s()" % name)
     add("  %s dut (%s);" % (top, ", ".join(connections)))
 
-    # Random bits for each chain
+    # Random bits for each chain, in 4,096-bit pieces, because Icarus's scanner stops on a 16,442-bit literal
     add("  initial begin")
     for index in range(CHAINS):
         bits = "".join(rng.choice("01") for _ in range(total_cycles))
-        add("    pattern[%d] = %d'b%s;" % (index, total_cycles, bits))
+        for start in range(0, total_cycles, 4096):
+            piece = bits[start:start + 4096]
+            add("    pattern[%d][%d:%d] = %d'b%s;" % (index, total_cycles - 1 - start, total_cycles - start - len(piece),
+                                                   len(piece), piece))
     add("  end")
 
     add("  task automatic expect_flop(input integer chain, input integer position, input integer parity, input actual_qn);")
@@ -270,24 +383,25 @@ def write_bench(path, top, ports, chains, seed):
     # Load, then check every flop against its place in the chain
     add("  task automatic check_load;")
     add("    begin")
-    for index, (flops, _) in enumerate(chains):
-        for position, (name, parity) in enumerate(flops):
-            add("      expect_flop(%d, %d, %d, %s);" % (index, position, parity & 1, reference(name)))
+    for index, (flops, _, _) in enumerate(chains):
+        for position, (flop, parity) in enumerate(flops):
+            add("      expect_flop(%d, %d, %d, %s);" % (index, position, parity & 1, reference(flop)))
     add("    end")
     add("  endtask")
 
     # Shift: drive at the falling edge, sample before the rising edge
-    lengths = ", ".join(str(len(flops)) for flops, _ in chains)
-    parities = ", ".join(str(parity & 1) for _, parity in chains)
+    lengths = ", ".join(str(len(flops)) for flops, _, _ in chains)
+    parities = ", ".join(str(parity & 1) for _, parity, _ in chains)
     add("  integer length [0:7];")
     add("  integer parity [0:7];")
     add("  integer i;")
     add("  initial begin")
-    for index, (flops, parity) in enumerate(chains):
+    for index, (flops, parity, _) in enumerate(chains):
         add("    length[%d] = %d;" % (index, len(flops)))
         add("    parity[%d] = %d;" % (index, parity & 1))
     add("    $display(\"scan_shift: chain lengths %s, output inversions %s\");" % (lengths, parities))
     add("    $display(\"scan_shift: loading %0d cycles, shifting %0d in all\", LOAD_CYCLES, TOTAL_CYCLES);")
+    add("    $fflush;")
     half = SHIFT_PERIOD_NS / 2
     add("    for (cycle = 0; cycle < TOTAL_CYCLES; cycle = cycle + 1) begin")
     add("      for (i = 0; i < 8; i = i + 1)")
@@ -302,9 +416,14 @@ def write_bench(path, top, ports, chains, seed):
     add("              $display(\"scan_shift: cycle %0d scan_out[%0d] is %b, expected %b\", cycle, i, scan_out[i], pattern[i][cycle - length[i]] ^ parity[i][0]);")
     add("          end")
     add("        end")
+    add("      if (cycle > 0 && cycle %% %d == 0) begin" % PROGRESS_CYCLES)
+    add("        $display(\"scan_shift: cycle %0d of %0d, %0d errors so far\", cycle, TOTAL_CYCLES, errors);")
+    add("        $fflush;")
+    add("      end")
     add("      if (cycle == LOAD_CYCLES) begin")
     add("        check_load;")
     add("        $display(\"scan_shift: load checked in %0d flops, %0d errors so far\", loaded, errors);")
+    add("        $fflush;")
     add("      end")
     add("      #1 clk = 1'b1;")
     add("      #%g clk = 1'b0;" % half)
@@ -371,6 +490,16 @@ def write_models(path, sources):
     return len(modules)
 
 
+def report(chains, label):
+    for index, (flops, parity, passed) in enumerate(chains):
+        inverted = sum(1 for _, p in flops if p & 1)
+        route = ""
+        if passed:
+            route = " (%d at the top, then %s)" % (sum(1 for path, _ in flops if len(path) == 1), ", ".join(passed))
+        print("scan_shift: %s chain %d: %d flops%s, %d of them loaded inverted, output %s" %
+              (label, index, len(flops), route, inverted, "inverted" if parity & 1 else "true"))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Traces the scan chains of a netlist and writes a shift testbench")
     parser.add_argument("netlist")
@@ -381,24 +510,52 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--pruned", help="write the scan cones alone to this netlist")
     parser.add_argument("--macro-models", nargs="*", default=[])
+    parser.add_argument("--partition", nargs=2, action="append", default=[], metavar=("MODULE", "NETLIST"),
+                        help="a hard block of the top, whose chains the top's chains pass through")
+    parser.add_argument("--order", nargs="+", help="partition instances that every chain must pass, in order")
+    parser.add_argument("--unload", type=int, help="cycles to shift after the load (default: the longest chain and 8)")
     arguments = parser.parse_args()
+
+    count = write_models(arguments.models, arguments.kit_models)
+    print("scan_shift: %d kit cells modelled in each flavour" % count)
+    outputs = cell_outputs([arguments.models] + arguments.macro_models)
+
+    # Trace and prune each partition first
+    partitions = {}
+    partition_ports = {}
+    partition_inputs = {}
+    cones = ["// Generated by scripts/scan_shift.py; do not edit"]
+    for module, netlist in arguments.partition:
+        print("scan_shift: reading %s" % netlist)
+        instances, assigns = read_netlist(netlist, module)
+        print("scan_shift: %s: %d instances, %d assigns" % (module, len(instances), len(assigns)))
+        partitions[module] = trace(instances, assigns)
+        report(partitions[module], module)
+        ports = read_ports(netlist, module)
+        partition_ports[module] = ports
+        outputs[module] = set(port_bits(ports, "output"))
+        if arguments.pruned:
+            kept, tied = prune(instances, outputs)
+            partition_inputs[module] = used_inputs(kept, tied, outputs, ports)
+            cones += write_netlist(module, ports, kept, tied, outputs)
+            print("scan_shift: %s: %d of %d instances kept in the scan cones, reading %s" %
+                  (module, len(kept), len(instances), " ".join(sorted(partition_inputs[module]))))
 
     print("scan_shift: reading %s" % arguments.netlist)
     instances, assigns = read_netlist(arguments.netlist, arguments.top)
-    print("scan_shift: %d instances, %d assigns" % (len(instances), len(assigns)))
-    chains = trace(instances, assigns)
-    for index, (flops, parity) in enumerate(chains):
-        inverted = sum(1 for _, p in flops if p & 1)
-        print("scan_shift: chain %d: %d flops, %d of them loaded inverted, output %s" %
-              (index, len(flops), inverted, "inverted" if parity & 1 else "true"))
+    print("scan_shift: %s: %d instances, %d assigns" % (arguments.top, len(instances), len(assigns)))
+    chains = trace(instances, assigns, partitions, arguments.order)
+    report(chains, arguments.top)
+    total = sum(len(flops) for flops, _, _ in chains)
+    print("scan_shift: %d flops on %d chains" % (total, len(chains)))
     ports = read_ports(arguments.netlist, arguments.top)
-    write_bench(arguments.bench, arguments.top, ports, chains, arguments.seed)
-    count = write_models(arguments.models, arguments.kit_models)
-    print("scan_shift: %d kit cells modelled in each flavour" % count)
+    write_bench(arguments.bench, arguments.top, ports, chains, arguments.seed, arguments.unload)
     if arguments.pruned:
-        kept, tied = prune(instances, cell_outputs([arguments.models] + arguments.macro_models))
-        write_netlist(arguments.pruned, arguments.top, ports, kept, tied)
-        print("scan_shift: %d of %d instances kept in the scan cones" % (len(kept), len(instances)))
+        kept, tied = prune(instances, outputs, partition_inputs)
+        cones += write_netlist(arguments.top, ports, kept, tied, outputs, partition_ports)
+        with open(arguments.pruned, "w") as handle:
+            handle.write("\n".join(cones) + "\n")
+        print("scan_shift: %s: %d of %d instances kept in the scan cones" % (arguments.top, len(kept), len(instances)))
     return 0
 
 

@@ -2,13 +2,14 @@
 # Scan shift simulation of a level's placed netlist
 #
 # Usage: scripts/scan_shift.sh lane|frontend [DB.odb | NETLIST.v]
-# The default input is the level's placed database (3_place.odb).
+#        scripts/scan_shift.sh ratline [TOP [FRONTEND [LANE]]]
+# A partition's default input is its placed database (3_place.odb). The top
+# and the partitions below it default to each level's furthest database.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
 level=${1:-}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
-timeout_seconds=3600
 
 fail() {
   echo "scan_shift: $*"
@@ -16,19 +17,41 @@ fail() {
   exit 1
 }
 
-# The top's chains run through the partitions, which its netlist holds as blocks
+# Print the database of a level's furthest flow stage
+latest_database() {
+  local base=build/$1/results/asap7/$1/base stage
+  for stage in 6_final 5_route 5_1_grt 4_cts 3_place; do
+    if [ -f "$base/$stage.odb" ]; then
+      echo "$base/$stage.odb"
+      return
+    fi
+  done
+  echo "$base/3_place.odb"
+}
+
+# The top's chains run through the partitions, so it reads their netlists too
 case $level in
-  lane|frontend) ;;
-  *) fail "usage: scripts/scan_shift.sh lane|frontend [DB.odb | NETLIST.v]" ;;
+  lane|frontend)
+    inputs=("${2:-build/$level/results/asap7/$level/base/3_place.odb}")
+    names=(netlist)
+    timeout_seconds=3600
+    ;;
+  ratline)
+    inputs=("${2:-$(latest_database ratline)}" "${3:-$(latest_database frontend)}" "${4:-$(latest_database lane)}")
+    names=(ratline frontend lane)
+    timeout_seconds=7200
+    ;;
+  *) fail "usage: scripts/scan_shift.sh lane|frontend [DB.odb | NETLIST.v], or ratline [TOP [FRONTEND [LANE]]]" ;;
 esac
-input=${2:-build/$level/results/asap7/$level/base/3_place.odb}
 out=build/verification/scan_shift/$level
 
 # Tools and files
 for tool in python3 iverilog vvp timeout; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
-[ -f "$input" ] || fail "missing $input"
+for input in "${inputs[@]}"; do
+  [ -f "$input" ] || fail "missing $input"
+done
 stdcells=$flow_home/platforms/asap7/verilog/stdcell
 kit_models=("$stdcells"/asap7sc7p5t_*.v "$stdcells/empty.v")
 for file in "${kit_models[@]}" sim/fakeram_256x128.v sim/fakeram_256x64.v scripts/scan_shift.py; do
@@ -37,25 +60,37 @@ done
 rm -rf "$out"
 mkdir -p "$out"
 
-# Write the netlist from the database
-case $input in
-  *.odb)
-    command -v openroad > /dev/null || fail "openroad not found"
-    echo "scan_shift: writing the netlist of $input"
-    printf 'read_db %s\nwrite_verilog %s\n' "$input" "$out/netlist.v" > "$out/write_netlist.tcl"
-    if ! openroad -no_init -exit -threads 1 "$out/write_netlist.tcl" > "$out/write_netlist.log" 2>&1; then
-      fail "openroad could not write the netlist, see $out/write_netlist.log"
-    fi
-    netlist=$out/netlist.v
-    ;;
-  *.v) netlist=$input ;;
-  *) fail "$input is neither a database nor a netlist" ;;
-esac
-[ -s "$netlist" ] || fail "empty netlist $netlist"
+# Write each netlist from its database
+netlists=()
+for index in "${!inputs[@]}"; do
+  input=${inputs[$index]}
+  name=${names[$index]}
+  case $input in
+    *.odb)
+      command -v openroad > /dev/null || fail "openroad not found"
+      echo "scan_shift: writing the netlist of $input"
+      printf 'read_db %s\nwrite_verilog %s\n' "$input" "$out/$name.v" > "$out/write_$name.tcl"
+      if ! openroad -no_init -exit -threads 1 "$out/write_$name.tcl" > "$out/write_$name.log" 2>&1; then
+        fail "openroad could not write the netlist, see $out/write_$name.log"
+      fi
+      netlists+=("$out/$name.v")
+      ;;
+    *.v) netlists+=("$input") ;;
+    *) fail "$input is neither a database nor a netlist" ;;
+  esac
+  [ -s "${netlists[-1]}" ] || fail "empty netlist ${netlists[-1]}"
+done
+
+# Shift 256 cycles after the top's load, because a second full chain length would double a 40-minute run
+hierarchy=()
+if [ "$level" = ratline ]; then
+  hierarchy=(--partition frontend "${netlists[1]}" --partition lane "${netlists[2]}"
+             --order u_frontend u_lane0 u_lane1 u_lane2 u_lane3 --unload 256)
+fi
 
 # Trace the chains, write the bench, the renamed kit models and the scan cones
-python3 scripts/scan_shift.py "$netlist" "$level" --bench "$out/scan_shift_tb.v" --models "$out/cells.v" \
-  --kit-models "${kit_models[@]}" --pruned "$out/scan_cones.v" \
+python3 scripts/scan_shift.py "${netlists[0]}" "$level" "${hierarchy[@]}" --bench "$out/scan_shift_tb.v" \
+  --models "$out/cells.v" --kit-models "${kit_models[@]}" --pruned "$out/scan_cones.v" \
   --macro-models sim/fakeram_256x128.v sim/fakeram_256x64.v || fail "chain tracing failed"
 
 # Compile; Icarus's notes on ifnone paths in the kit models are expected
@@ -67,10 +102,12 @@ if ! iverilog -g2012 -o "$out/scan_shift.vvp" -s scan_shift_tb "$out/scan_shift_
 fi
 
 echo "scan_shift: simulating"
+started=$SECONDS
 timeout "$timeout_seconds" vvp -n "$out/scan_shift.vvp" 2>&1 | tee "$out/simulate.log"
 status=${PIPESTATUS[0]}
 [ "$status" = 124 ] && fail "simulation timed out after $timeout_seconds s"
 [ "$status" = 0 ] || fail "simulation exited with status $status"
+echo "scan_shift: simulated in $((SECONDS - started)) s"
 verdict=$(grep -E '^SCAN_SHIFT (PASS|FAIL)$' "$out/simulate.log" | tail -1)
 [ -n "$verdict" ] || fail "no verdict in $out/simulate.log"
 [ "$verdict" = "SCAN_SHIFT PASS" ] || fail "shifted data does not match, see $out/simulate.log"
