@@ -517,16 +517,17 @@ Scan shift simulation
 ---------------------
 
 ``scripts/scan_shift.sh LEVEL`` shifts a pattern through the eight scan
-chains of the lane's or the front end's placed netlist. By default it writes
-the netlist from ``build/LEVEL/results/asap7/LEVEL/base/3_place.odb`` with
-OpenROAD's ``write_verilog``. It also takes another database or a netlist
-file as its second argument. The top is not supported yet, because its
-chains run through the partitions, which its netlist holds as blocks.
+chains of a level's netlist. For the lane and the front end it writes the
+netlist from ``build/LEVEL/results/asap7/LEVEL/base/3_place.odb`` by default
+with OpenROAD's ``write_verilog``. It also takes another database or a
+netlist file as its second argument. The top (``ratline``) is described
+under `Top level`_ below.
 
 .. code-block:: sh
 
    scripts/scan_shift.sh frontend
    scripts/scan_shift.sh lane build/lane/results/asap7/lane/base/3_3_place_gp.odb
+   scripts/scan_shift.sh ratline
    make scan-shift                      # the front end and the lane, placed
 
 ``scripts/scan_shift.py`` traces each chain from ``scan_in[i]`` through
@@ -576,9 +577,78 @@ database, a kit model or the verdict is missing.
    * - Front end, one ``SE`` pin tied low
      - Chain 4 loads that flop's ``D``
      - FAIL in the simulation (1,126 mismatches)
-   * - Lane
-     - 
-     - Not run: no placed database yet
+   * - Front end, ``6_final.odb``
+     - The same chains, routed
+     - PASS, 129 s of simulation
+   * - Lane, ``3_place.odb`` of the fourth placement run
+     - 1,624 or 1,625 flops each, 12,999 in all. Chains 1 to 7 invert.
+     - PASS, 12,999 flops and 13,065 output bits checked
+
+Top level
+~~~~~~~~~
+
+The top's chains start at the top's own flops and then pass through
+``u_frontend`` and ``u_lane0`` to ``u_lane3``, which the top's netlist holds
+as hard blocks. ``scripts/scan_shift.sh ratline`` therefore writes three
+netlists, one from each level's database, and simulates the top with the
+pruned netlists of the front end and the lane below it. The lane's module
+serves all four instances.
+
+.. code-block:: sh
+
+   scripts/scan_shift.sh ratline                                 # each level's furthest database
+   scripts/scan_shift.sh ratline TOP.odb FRONTEND.odb LANE.odb   # or netlist files
+
+Without arguments the script takes, for each level, the first database
+under ``build/LEVEL/results/asap7/LEVEL/base`` in the order ``6_final``,
+``5_route``, ``5_1_grt``, ``4_cts`` and ``3_place``. Note that it does not
+look at file dates, so a partition rebuilt only up to synthesis still
+gives its older ``6_final.odb``.
+
+Each partition's chains are traced first. A top chain that reaches a
+partition's ``scan_in[i]`` takes that partition's chain ``i`` whole, with
+its flops and inversions, and continues from the partition's
+``scan_out[i]``. Besides the failures listed above, the top's tracing fails
+when a chain enters a partition at another index, when a top flop follows a
+partition on a chain, when a chain does not pass ``u_frontend``,
+``u_lane0``, ``u_lane1``, ``u_lane2`` and ``u_lane3`` in this order, and
+when a partition's chain is on no top chain.
+
+Each partition keeps the inputs that its own scan cones read (``clk``,
+``scan_en`` and ``scan_in``), and the top ties the partition's other inputs
+low. The bench drives ``clk_ctrl`` from the same clock as ``clk``, because
+both run at 100 MHz in scan shift. After the load it checks every flop of
+every chain, the partitions' flops included, through hierarchical names
+under the top.
+
+The top's chains are 8,212 to 8,217 flops long, and a full unload would
+more than double a run that already takes about 40 minutes in Icarus. The
+top's bench therefore shifts 256 cycles after the load instead of a second
+full chain length (``--unload 256``). Every flop is still checked once
+after the load, and every ``scan_out`` is compared for at least 256 cycles
+with bits that have passed every flop of its chain. Only the second pass of
+the loaded data through the same cells is lost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top and partitions
+     - Chains
+     - Result
+   * - Top ``3_place.odb``, front end ``6_final.odb``, lane ``5_1_grt.odb``
+       of the handover build
+     - 8,212 to 8,217 flops each, 65,722 in all: 276 a chain at the top,
+       11,426 in the front end and 13,022 in each lane. Chains 3 and 7
+       invert.
+     - PASS, 65,722 flops and 2,062 output bits checked, 2,426 s of
+       simulation
+   * - The same, with one link from ``u_lane1`` to ``u_lane2`` cut
+     - Chain 3 broken
+     - FAIL in the tracing (no successor after ``u_lane1 scan_out[3]``)
+   * - The same, with ``scan_en`` of ``u_lane2`` tied low
+     - ``u_lane2``'s clock gates stay closed
+     - FAIL in the simulation (23,960 flops wrong after the load, 25,877
+       mismatches in all)
 
 Target checks
 -------------
