@@ -55,5 +55,5 @@ four-state:
 
 scan-shift:
 	@failed=0; \
-	for level in frontend lane; do scripts/scan_shift.sh $$level || failed=1; done; \
+	for level in frontend lane ratline; do scripts/scan_shift.sh $$level || failed=1; done; \
 	exit $$failed

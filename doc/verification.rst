@@ -12,7 +12,8 @@ the top, by the top-level testbench.
 
 Two further simulations run outside the sign-off command: a four-state
 simulation of the top's RTL, which looks for control outputs left X by a
-missing reset, and a scan shift simulation of each placed partition.
+missing reset, and a scan shift simulation of each partition and of the top
+through the partitions.
 
 You run every bench run of a level with the sign-off command, from the
 project's root:
@@ -528,7 +529,7 @@ under `Top level`_ below.
    scripts/scan_shift.sh frontend
    scripts/scan_shift.sh lane build/lane/results/asap7/lane/base/3_3_place_gp.odb
    scripts/scan_shift.sh ratline
-   make scan-shift                      # the front end and the lane, placed
+   make scan-shift                      # the front end, the lane and the top
 
 ``scripts/scan_shift.py`` traces each chain from ``scan_in[i]`` through
 buffers, inverters and lockup latches to the ``SI`` pin of the next scan
