@@ -439,3 +439,75 @@ through to detailed routing, repair_design took 1,981 s for 653 slew and
 for 45 minutes without ending, so the run was stopped. Excerpts:
 ``ratline_route/place_report.txt``, ``ratline_route/cts_grt_excerpt.txt``.
 
+
+Lane with the packed gap sizes, to detailed routing (lane_route2)
+------------------------------------------------------------------
+
+The lane was built again from synthesis after the LLR unit's gap sizes were
+declared as a packed array (see ``frontend_rtl`` below for why). Placement
+repeated the handover run within a few picoseconds: -10.6 ps in the flow's
+repair, -11.8 ps and TNS -2.73 ns in the project's report, 108,655 cells
+(13,022 flops), SLVT 6.9%, utilisation 51.7% (``lane_route2/place_report.txt``).
+The scan shift simulation passed on this placement: eight chains of 1,627
+and 1,628 flops, every flop checked.
+
+The clock tree and its repair took 57 minutes, 54 of them in hold repair:
+-176.0 ps setup and -48.1 ps hold before, -48.9 ps and +5.8 ps after, with
+6,973 hold buffers (4.3% of area). Global route had no overflow, and its
+repair ended at -84.1 ps setup with 455 more hold buffers (+6.0 ps hold).
+LANE_DRT_RESULT
+
+Front end register names (frontend_rtl)
+---------------------------------------
+
+The front end's ``rtl`` miss (1,486 registers differ, 1,441 unmatched) comes
+from register naming. The flow's synthesis infers a memory from each
+registered unpacked array (the CORDIC pipelines' ``stage_x`` and ``stage_y``,
+``direction_q``, the sort's ``magnitude`` and ``norm``, the bank addresses),
+merges its words and names the flops after the merged words, for example
+``stage_x[0][0..71]``. Sign-off's reader names them per element
+(``stage_x[3][0..17]``), so registers pair up wrongly. The branch
+``frontend-rtl`` declares those arrays packed, with ``$signed()`` where an
+element is shifted arithmetically: Yosys then infers no memory from them (78
+to 1, the remaining one a constant table), the front end's bench, mutants
+(30/30, 16/20), coverage (99.7% of lines, 99.3% of branches), the model test
+and the four-state check pass, and ``signoff run --only rtl`` on the
+synthesised netlist of that branch passes (7 of 7 items, one compare point
+resting on 20,000 random cycles). The branch is not merged, since the
+routed front end that this session's top uses was built from the RTL
+before it; it needs a rebuild of the front end. The lane had one such array
+(the LLR unit's ``size``), fixed on main before ``lane_route2``.
+
+Top clock tree and global route (ratline_route2)
+------------------------------------------------
+
+The top's own clock tree (``top_clock.md``) feeds each partition, clock gate
+and register group from the ports through balanced buffer chains. On the
+lane's view from ``lane_route2``'s clock-tree database (insertion 376 ps at
+SS at most) and the front end's routed view, the top's tree and repair gave
+-345.0 ps setup and +5.5 ps hold with 1,849 hold buffers (-478.8 ps and
+-66.5 ps with the stock tree in ``ratline_route``). Global routing took 670 s
+and left 370 edges one wire over, every one in the first routing tile
+inside a lane's west edge, where its bus pins stand (310 on M4, 28 on M6,
+32 on M7, ``ratline_route2/grt_congestion.txt``). The flow's closing
+incremental route and its antenna repair both dropped the routes after a
+route with overflow (GRT-0116, then EST-0005), so the top skips them; the
+repair after detailed routing stays. Without repair at global route the
+top reads -656.1 ps setup and -214.3 ps hold (``ratline_route2/grt_paths.txt``):
+the worst paths run from ``m_axis_tready`` into the merge's credits and into
+clock-gate enables, from ``u_merge.turn`` to ``m_axis_tdata``, into the
+lanes' ``r_data`` inputs, and along scan paths that the flow times at
+925 ps. These need changes in the top's RTL and are the subject of the
+branch ``top-timing``.
+
+Detailed routing of the top was started and stopped at half of its first
+pass (3,445 violations, 13.2 GB after 16 minutes) so that the lane's route,
+which needs up to 37 GB, could run alone. TOP_DRT_RESULT
+
+Top scan shift (ratline_scan_shift)
+-----------------------------------
+
+``scripts/scan_shift.sh ratline`` now traces the top's chains through the
+partitions' netlists and simulates them: 65,722 flops on eight chains of
+8,212 to 8,217 pass, on the top's placement, the routed front end and the
+handover lane's global-route database. See ``ratline_scan_shift.md``.
