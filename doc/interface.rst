@@ -368,7 +368,7 @@ Requests that meet
    * - Register write while a PPDU is in flight
      - The PPDU keeps the settings copied at its first column. The write applies from the next first column accepted after the register has changed.
    * - Counter read while it counts
-     - The value is the counter's on the ``clk`` edge that coincides with the ``clk_ctrl`` edge on which the read address is accepted. Events in that cycle are not included.
+     - The value is the counter's on the ``clk`` edge that coincides with the ``clk_ctrl`` edge on which the read address is accepted. Events in that cycle are not included, and ``WORDS`` also leaves out a handshake in the cycle before.
    * - Read and write of one register together
      - The read returns the value before the write.
    * - QR writes and rotator reads of one angle-memory bank

@@ -389,29 +389,38 @@ Top
 ``rst_ctrl_n`` in the ``clk_ctrl`` domain, three flops each, in the spine.
 The synchronised core reset is registered again to drive each partition's
 ``rst_n`` and the top's own logic, and reaches the ``clk_ctrl`` domain
-through one more flop.
+through one more flop. The distribution and the merge strip each have their
+own copy of that register, loaded from the same synchroniser stage, so that
+no reset net crosses the die from the spine to the merge strip.
 
 **Registers.** The AXI4-Lite slave and the configuration registers are in the
 ``clk_ctrl`` domain. The counters are in the ``clk`` domain and are read
 directly, since the two clocks are timed together.
 
 **Distribution.** The R bus and the vector bus are each one register stage,
-broadcast to the four lanes with a valid per lane. The stage keeps four
-credits per lane. A settings word goes to all four lanes, to each lane once
-every credit of that lane is back and the vector stage holds nothing for it.
-R word ``t`` of a PPDU goes to lane ``t mod 4``. Vector ``t`` goes to lane
+with a valid per lane. The R bus register is held in one copy per lane, so
+that each copy can be placed at its lane's pins. The stage keeps four credits
+per lane. A settings word goes to all four lanes, to each lane once every
+credit of that lane is back and the vector stage holds nothing for it. R word
+``t`` of a PPDU goes to lane ``t mod 4``. Vector ``t`` goes to lane
 ``t mod 4`` against a credit, and only once that lane has received the R word
-of the vector's address in the current PPDU. A credit returns when the lane's
-word leaves its merge register.
+of the vector's address in the current PPDU. A credit returns when the
+lane's word leaves its merge register.
 
 **Merge and output.** The merge strip holds one LLR word register per lane.
-The output stage takes words from lanes 0, 1, 2, 3 in turn and registers
-them on ``m_axis``. Four credits cover a lane's three-word FIFO and its merge
-register, so the lane never holds a word that it cannot place.
+The output stage takes words from lanes 0, 1, 2, 3 in turn and registers them
+on ``m_axis``. A skid register behind the port register holds a word that is
+taken while the port stalls, and a word is taken only while the skid register
+is empty. ``m_axis_tready`` therefore reaches only the port register, the
+skid register's valid and the handshake flop that feeds ``WORDS``, and never
+the credits, the merge registers or a clock gate. The skid register adds no
+cycle to a word's path, and a word can still leave in every cycle while
+``m_axis_tready`` is high. Four credits cover a lane's three-word FIFO and
+its merge register, so the lane never holds a word that it cannot place.
 
 **Counters and status.** ``PPDUS`` counts ``ev_ppdu``, ``ERRORS`` counts
-``ev_error`` and ``WORDS`` counts output handshakes. ``BUSY`` is the front
-end's ``busy`` or any credit out.
+``ev_error`` and ``WORDS`` counts output handshakes, each one a cycle after
+it happens. ``BUSY`` is the front end's ``busy`` or any credit out.
 
 Clocks, resets and test
 -----------------------
@@ -423,10 +432,12 @@ period. In scan shift both run at 100 MHz.
 
 All flops have synchronous resets, since no ASAP7 scan flop has an
 asynchronous one. Clock gates, SRAMs and synchronisers sit behind the wrapper
-modules ``clock_gate``, ``sram_256x128``, ``sram_256x64`` and
-``reset_sync``, which instantiate the kit's cells. A clock gate's enable is
-the functional enable or the domain's reset, because a synchronous reset
-needs an edge to act. Its test enable is ``scan_en``.
+modules ``clock_gate``, ``sram_256x128``, ``sram_256x64`` and ``reset_sync``,
+which instantiate the kit's cells. A clock gate's enable is the functional
+enable or the domain's reset, because a synchronous reset needs an edge to
+act. The gates of registers without a reset (the merge registers, the skid
+and port data and the copies of the R bus) take the functional enable alone.
+Every gate's test enable is ``scan_en``.
 
 Each level has eight scan chains. At the top a chain runs through the top's
 own flops, then the front end, then lanes 0 to 3. The ``clk_ctrl`` flops head

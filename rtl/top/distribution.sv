@@ -12,8 +12,8 @@ module distribution (
   input  logic         frontend_v_last,
   input  logic         frontend_v_valid,
   output logic         frontend_v_ready,
-  output logic [191:0] r_data,
-  output logic         r_setting,
+  output logic [3:0][191:0] r_data,
+  output logic [3:0]   r_setting,
   output logic [3:0]   r_valid,
   input  logic [3:0]   r_ready,
   output logic [127:0] v_data,
@@ -32,7 +32,8 @@ module distribution (
   logic [3:0]       r_pending_next;
   logic [1:0]       r_lane;
   logic [3:0][8:0]  r_count;
-  logic             r_clk;
+  logic [3:0]       r_clk;
+  logic             r_word_setting;
 
   logic             v_load;
   logic [3:0]       v_sent;
@@ -53,17 +54,30 @@ module distribution (
   assign v_load = frontend_v_valid & frontend_v_ready;
   assign v_sent = v_valid & v_ready;
 
-  // Hold the R word
-  clock_gate u_r_gate (
-    .clk(clk),
-    .enable(r_load | ~rst_n),
-    .test_enable(scan_en),
-    .gclk(r_clk)
-  );
+  // Hold the R word, a copy per lane
+  // Each lane has its own copy of the bus register, so that the register
+  // can sit at the lane's pins instead of driving four lanes across the die.
+  // Synthesis merges equal flops, so each copy carries the keep attribute.
+  // The copies have no reset, so their gates take no reset into the enable.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_r_copy
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(r_load),
+      .test_enable(scan_en),
+      .gclk(r_clk[lane])
+    );
 
-  always_ff @(posedge r_clk) begin
-    r_data <= frontend_r_data;
-    r_setting <= frontend_r_setting;
+    (* keep *)
+    always_ff @(posedge r_clk[lane]) begin
+      r_data[lane] <= frontend_r_data;
+      r_setting[lane] <= frontend_r_setting;
+    end
+  end
+
+  // Keep the setting flag that the control reads beside it
+  always_ff @(posedge clk) begin
+    if (r_load)
+      r_word_setting <= frontend_r_setting;
   end
 
   // Mark the lanes that the R word goes to
@@ -128,7 +142,7 @@ module distribution (
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     // A settings word waits until the lane has nothing in flight
     assign settings_clear[lane] = (credit[lane] == 3'd4) & ~(v_full & (v_lane == lane));
-    assign r_start[lane] = r_pending[lane] & ~r_valid[lane] & (~r_setting | settings_clear[lane]);
+    assign r_start[lane] = r_pending[lane] & ~r_valid[lane] & (~r_word_setting | settings_clear[lane]);
 
     // A vector needs a credit and its tone's R word in the lane
     assign v_start[lane] = v_full & (v_lane == lane) & ~v_valid[lane] & (credit[lane] != 3'd0)
@@ -149,7 +163,7 @@ module distribution (
       if (!rst_n)
         r_count[lane] <= '0;
       else if (r_sent[lane])
-        r_count[lane] <= r_setting ? 9'd0 : r_count[lane] + 9'd1;
+        r_count[lane] <= r_word_setting ? 9'd0 : r_count[lane] + 9'd1;
     end
 
     // Take a credit per vector, return it when the word leaves the merge strip

@@ -38,6 +38,8 @@ module ratline (
 
   logic              core_sync_n;
   logic              core_rst_n;
+  logic              distribution_rst_n;
+  logic              merge_rst_n;
   logic              ctrl_rst_n;
   logic              core_rst_ctrl_n;
 
@@ -64,8 +66,8 @@ module ratline (
   logic              ev_error;
   logic              frontend_busy;
 
-  logic [191:0]      r_data;
-  logic              r_setting;
+  logic [3:0][191:0] r_data;
+  logic [3:0]        r_setting;
   logic [3:0]        r_valid;
   logic [3:0]        r_ready;
   logic [127:0]      v_data;
@@ -102,8 +104,23 @@ module ratline (
     .rst_n_out(core_sync_n)
   );
 
+  // Register the core reset, with a copy for the distribution and one for the merge strip
+  // Each copy sits beside its own unit instead of one flop reaching across
+  // the die. Synthesis merges equal flops, so every copy carries the keep
+  // attribute.
+  (* keep *)
   always_ff @(posedge clk) begin
     core_rst_n <= core_sync_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    distribution_rst_n <= core_sync_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    merge_rst_n <= core_sync_n;
   end
 
   reset_sync u_ctrl_reset_sync (
@@ -168,7 +185,7 @@ module ratline (
   // Steer R words and vectors to the lanes
   distribution u_distribution (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(distribution_rst_n),
     .scan_en(scan_en),
     .frontend_r_data(frontend_r_data),
     .frontend_r_setting(frontend_r_setting),
@@ -199,8 +216,8 @@ module ratline (
     .scan_en(scan_en),
     .scan_in(chain_lane0),
     .scan_out(chain_lane1),
-    .r_data(r_data),
-    .r_setting(r_setting),
+    .r_data(r_data[0]),
+    .r_setting(r_setting[0]),
     .r_valid(r_valid[0]),
     .r_ready(r_ready[0]),
     .v_data(v_data),
@@ -221,8 +238,8 @@ module ratline (
     .scan_en(scan_en),
     .scan_in(chain_lane1),
     .scan_out(chain_lane2),
-    .r_data(r_data),
-    .r_setting(r_setting),
+    .r_data(r_data[1]),
+    .r_setting(r_setting[1]),
     .r_valid(r_valid[1]),
     .r_ready(r_ready[1]),
     .v_data(v_data),
@@ -243,8 +260,8 @@ module ratline (
     .scan_en(scan_en),
     .scan_in(chain_lane2),
     .scan_out(chain_lane3),
-    .r_data(r_data),
-    .r_setting(r_setting),
+    .r_data(r_data[2]),
+    .r_setting(r_setting[2]),
     .r_valid(r_valid[2]),
     .r_ready(r_ready[2]),
     .v_data(v_data),
@@ -265,8 +282,8 @@ module ratline (
     .scan_en(scan_en),
     .scan_in(chain_lane3),
     .scan_out(scan_out),
-    .r_data(r_data),
-    .r_setting(r_setting),
+    .r_data(r_data[3]),
+    .r_setting(r_setting[3]),
     .r_valid(r_valid[3]),
     .r_ready(r_ready[3]),
     .v_data(v_data),
@@ -284,7 +301,7 @@ module ratline (
   // Merge the lanes onto the output stream
   merge u_merge (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(merge_rst_n),
     .scan_en(scan_en),
     .llr_data(llr_data),
     .llr_first(llr_first),
