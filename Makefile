@@ -142,7 +142,7 @@ $(1)-check: $(1)-place
 
 $(1)-image: $(1)-place
 	RATLINE_DB=$(call results,$(1))/3_place.odb RATLINE_IMAGE=$(BUILD)/$(1)/$(1)_place.png \
-	  xvfb-run -a openroad -no_init -exit scripts/save_image.tcl
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/save_image.tcl
 
 # Clock tree, then setup and hold repair in the post-tree hook
 $(1)-cts: $(1)-place
@@ -187,7 +187,7 @@ $(1)-final-check: $(1)-final
 
 $(1)-final-image: $(1)-final
 	RATLINE_DB=$(call results,$(1))/6_final.odb RATLINE_IMAGE=$(BUILD)/$(1)/$(1)_final.png RATLINE_ROUTING=1 \
-	  xvfb-run -a openroad -no_init -exit scripts/save_image.tcl
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/save_image.tcl
 
 $(1)-signoff: $(1)-$(signoff_from_$(1))
 	signoff run signoff/$(1).toml --record

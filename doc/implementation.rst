@@ -54,7 +54,8 @@ Results are in ``build/LEVEL/results/asap7/LEVEL/base``: ``1_2_yosys.v``
 ``3_place.odb`` (detailed placement with repair), ``4_cts.odb``,
 ``5_1_grt.odb``, ``5_2_route.odb``, ``6_final.odb`` and ``6_final.gds``.
 Logs are in ``build/LEVEL/logs``. ``NUM_CORES`` (default 6) sets the threads
-of every tool. The picture needs ``xvfb-run`` (Debian package ``xvfb``).
+of every tool. The picture is drawn by OpenROAD's GUI on Qt's offscreen
+platform (``QT_QPA_PLATFORM=offscreen``), so it needs no display.
 
 The stages through placement read the level's ``config.mk`` and
 ``flow/common/asap7.mk``. From the clock tree on, the flow also reads
