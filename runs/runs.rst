@@ -127,6 +127,24 @@ kit's typical-only fakeram view and are estimates.
      - not reached
      - 1,742 and 168,507 of partitions
      - 8,519 placed
+   * - ``lane_route2`` (packed gap sizes)
+     - detailed route, still running at landing (fifth pass)
+     - -11.8 placed, -48.9 after the tree, -84.1 at global route
+     - -2.7 placed
+     - +5.8 after the tree, +6.0 at global route
+     - 0
+     - 4 after the fourth pass
+     - 13,841 and 2,107 of macros, placed
+     - 108,655 placed
+   * - ``ratline_route2`` (own clock tree, lane's clock-tree view)
+     - global route; detailed route stopped in its first pass
+     - -345.0 after the tree, -656.1 at global route without repair
+     - not read
+     - +5.5 after the tree, -214.3 at global route
+     - 370, one wire each, inside the lanes' west edges
+     - not reached
+     - not read
+     - not read
 
 Front end placement (frontend_place)
 ------------------------------------
@@ -455,7 +473,17 @@ The clock tree and its repair took 57 minutes, 54 of them in hold repair:
 -176.0 ps setup and -48.1 ps hold before, -48.9 ps and +5.8 ps after, with
 6,973 hold buffers (4.3% of area). Global route had no overflow, and its
 repair ended at -84.1 ps setup with 455 more hold buffers (+6.0 ps hold).
-LANE_DRT_RESULT
+Detailed routing ran alone on 6 threads and needed up to 35 GB::
+
+    pass 1   27,156 violations   43 min
+    pass 2    3,583 violations   41 min
+    pass 3    2,556 violations   36 min
+    pass 4        4 violations   24 min
+
+The route was still running its fifth pass when this stop landed, so the
+lane has no final database, GDS or sign-off run yet. A full detailed route
+of the lane takes over two and a half hours on this machine, which is most
+of a stop; nothing else large may run beside it.
 
 Front end register names (frontend_rtl)
 ---------------------------------------
@@ -502,7 +530,9 @@ branch ``top-timing``.
 
 Detailed routing of the top was started and stopped at half of its first
 pass (3,445 violations, 13.2 GB after 16 minutes) so that the lane's route,
-which needs up to 37 GB, could run alone. TOP_DRT_RESULT
+which needs up to 37 GB, could run alone. It was not restarted in this
+stop. The top's RTL changed after this run (``top_timing``), so the next top
+run starts from synthesis.
 
 Top scan shift (ratline_scan_shift)
 -----------------------------------
