@@ -17,11 +17,11 @@ module angle_memory (
 
   logic [3:0]   bank_ce;
   logic [3:0]   bank_we;
-  logic [7:0]   bank_addr [4];
+  logic [3:0][7:0] bank_addr;
   logic [127:0] bank_wdata;
   logic [127:0] bank_rdata [4];
   logic [1:0]   read_flight;
-  logic [1:0]   flight_bank [2];
+  logic [1:0][1:0] flight_bank;
 
   // Reads win a bank, and a write waits for a free cycle
   assign write_accept = write_valid && !(read_valid && read_tone[1:0] == write_tone[1:0]);

@@ -15,9 +15,9 @@ module cordic_rotate (
   logic signed [17:0] turned_x;
   logic signed [17:0] turned_y;
 
-  logic signed [17:0] stage_x [STEPS+1];
-  logic signed [17:0] stage_y [STEPS+1];
-  logic [6:0]         stage_directions [STEPS];
+  logic [STEPS:0][17:0] stage_x;
+  logic [STEPS:0][17:0] stage_y;
+  logic [STEPS-1:0][6:0] stage_directions;
 
   logic signed [17:0] shifted_x [STEPS];
   logic signed [17:0] shifted_y [STEPS];
@@ -83,8 +83,8 @@ module cordic_rotate (
     assign direction = stage_directions[step][step];
 
     always_comb begin
-      shifted_x[step] = stage_x[step] >>> step;
-      shifted_y[step] = stage_y[step] >>> step;
+      shifted_x[step] = $signed(stage_x[step]) >>> step;
+      shifted_y[step] = $signed(stage_y[step]) >>> step;
       next_x[step] = prefix_add(stage_x[step], shifted_y[step] ^ {18{~direction}}, ~direction);
       next_y[step] = prefix_add(stage_y[step], shifted_x[step] ^ {18{direction}}, direction);
     end

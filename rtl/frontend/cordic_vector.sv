@@ -15,20 +15,19 @@ module cordic_vector #(
 
   localparam int STEPS = 7;
 
-  logic               quarter_q [SETS];
+  logic [SETS-1:0]    quarter_q;
   logic               quarter;
   logic signed [17:0] turned_x;
   logic signed [17:0] turned_y;
 
-  logic signed [17:0] stage_x [STEPS+1];
-  logic signed [17:0] stage_y [STEPS+1];
-  logic               stage_vector [STEPS+1];
-  logic [1:0]         stage_set [STEPS+1];
-  logic               stage_turn [STEPS];
-  logic               turn_first;
-  logic [7:0]         stage_angle [STEPS+1];
+  logic [STEPS:0][17:0] stage_x;
+  logic [STEPS:0][17:0] stage_y;
+  logic [STEPS:0]       stage_vector;
+  logic [STEPS:0][1:0]  stage_set;
+  logic [STEPS-1:0]     stage_turn;
+  logic                 turn_first;
+  logic [STEPS:0][7:0]  stage_angle;
 
-  logic               direction_q [SETS][STEPS];
   logic               direction [STEPS];
   logic signed [17:0] shifted_x [STEPS];
   logic signed [17:0] shifted_y [STEPS];
@@ -109,18 +108,22 @@ module cordic_vector #(
   // vectoring item just in front when that item sets it, to keep the set
   // select out of the adder's path
   assign turn_first = (stage_vector[0] && stage_set[0] == issue_set) ? ~stage_y[0][17]
-                      : direction_q[issue_set][0];
+                      : g_step[0].direction_q[issue_set];
 
   // Micro-rotations, one per cycle
   for (genvar step = 0; step < STEPS; step++) begin : g_step
+    // Keep each step's directions in its own vector, because Icarus writes an
+    // out-of-range set of a packed step-by-set array into the next step
+    logic [SETS-1:0] direction_q;
+
     always_comb begin
       if (stage_vector[step]) begin
         direction[step] = ~stage_y[step][17];
       end else begin
         direction[step] = stage_turn[step];
       end
-      shifted_x[step] = stage_x[step] >>> step;
-      shifted_y[step] = stage_y[step] >>> step;
+      shifted_x[step] = $signed(stage_x[step]) >>> step;
+      shifted_y[step] = $signed(stage_y[step]) >>> step;
       next_x[step] = prefix_add(stage_x[step], shifted_y[step] ^ {18{~direction[step]}},
                                 ~direction[step]);
       next_y[step] = prefix_add(stage_y[step], shifted_x[step] ^ {18{direction[step]}},
@@ -129,7 +132,7 @@ module cordic_vector #(
 
     always_ff @(posedge clk) begin
       if (stage_vector[step]) begin
-        direction_q[stage_set[step]][step] <= direction[step];
+        direction_q[stage_set[step]] <= direction[step];
       end
       stage_x[step+1] <= next_x[step];
       stage_y[step+1] <= next_y[step];
@@ -143,7 +146,7 @@ module cordic_vector #(
         if (stage_vector[step+1] && stage_set[step+1] == stage_set[step]) begin
           stage_turn[step+1] <= ~stage_y[step+1][17];
         end else begin
-          stage_turn[step+1] <= direction_q[stage_set[step]][step+1];
+          stage_turn[step+1] <= g_step[step+1].direction_q[stage_set[step]];
         end
       end
     end

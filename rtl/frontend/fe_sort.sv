@@ -15,12 +15,12 @@ module fe_sort (
   output logic [11:0] modes
 );
 
-  logic [11:0] magnitude [8];
+  logic [7:0][11:0] magnitude;
   logic        magnitude_valid;
   logic [1:0]  magnitude_index;
-  logic [14:0] norm [4];
+  logic [3:0][14:0] norm;
   logic        norms_done;
-  logic [1:0]  rank [4];
+  logic [3:0][1:0] rank;
   logic        ranks_done;
 
   // Take the magnitude of every part as the column arrives

@@ -60,8 +60,8 @@ module qr_engine (
   logic [TAG-1:0]     tag_new;
   logic [STAGES-1:0]  tag_valid;
 
-  logic [11:0]        h_re [4][4];
-  logic [11:0]        h_im [4][4];
+  logic [15:0][11:0]  h_re;
+  logic [15:0][11:0]  h_im;
 
   logic               issue_vector [UNITS];
   logic               issue_phase [UNITS];
@@ -71,10 +71,10 @@ module qr_engine (
   logic signed [17:0] out_x [UNITS];
   logic signed [17:0] out_y [UNITS];
   logic [7:0]         out_angle [UNITS];
-  logic signed [17:0] late1_x [UNITS];
-  logic signed [17:0] late1_y [UNITS];
-  logic signed [17:0] late2_x [UNITS];
-  logic signed [17:0] late2_y [UNITS];
+  logic [UNITS-1:0][17:0] late1_x;
+  logic [UNITS-1:0][17:0] late1_y;
+  logic [UNITS-1:0][17:0] late2_x;
+  logic [UNITS-1:0][17:0] late2_y;
 
   // Frame sequencing
   assign frame_end = (cycle == 4'd11);
@@ -149,11 +149,13 @@ module qr_engine (
     end
   end
 
+  // Keep row a, column j at index 4a + j, because Icarus takes a variable
+  // index only in the last dimension of a packed array
   always_ff @(posedge tone_clk) begin
     for (int j = 0; j < 4; j++) begin
       for (int a = 0; a < 4; a++) begin
-        h_re[a][j] <= sorted[j][24*a +: 12];
-        h_im[a][j] <= sorted[j][24*a + 12 +: 12];
+        h_re[4*a + j] <= sorted[j][24*a +: 12];
+        h_im[4*a + j] <= sorted[j][24*a + 12 +: 12];
       end
     end
   end
@@ -287,8 +289,8 @@ module qr_engine (
       if (cycle <= 4'd7) begin
         issue_vector[u] = (cycle <= 4'd1);
         issue_set[u] = {1'b0, cycle[0]};
-        issue_x[u] = internal(h_re[2*half + int'(cycle[0])][cycle[2:1]]);
-        issue_y[u] = internal(h_im[2*half + int'(cycle[0])][cycle[2:1]]);
+        issue_x[u] = internal(h_re[8*half + 4*int'(cycle[0]) + int'(cycle[2:1])]);
+        issue_y[u] = internal(h_im[8*half + 4*int'(cycle[0]) + int'(cycle[2:1])]);
       end else if (cycle == 4'd10) begin
         issue_vector[u] = 1'b1;
         issue_set[u] = 2'd2;

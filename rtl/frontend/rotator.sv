@@ -134,8 +134,8 @@ module rotator (
   end
 
   // Vector and angle word of the frame
-  logic [11:0]  sample_re [4];
-  logic [11:0]  sample_im [4];
+  logic [3:0][11:0] sample_re;
+  logic [3:0][11:0] sample_im;
   logic [127:0] angle;
   logic [9:0]   first_tags;
   logic         input_clk;
@@ -236,10 +236,10 @@ module rotator (
   logic signed [17:0] issue_y [UNITS];
   logic signed [17:0] out_x [UNITS];
   logic signed [17:0] out_y [UNITS];
-  logic signed [17:0] late1_x [UNITS];
-  logic signed [17:0] late1_y [UNITS];
-  logic signed [17:0] late2_x [UNITS];
-  logic signed [17:0] late2_y [UNITS];
+  logic [UNITS-1:0][17:0] late1_x;
+  logic [UNITS-1:0][17:0] late1_y;
+  logic [UNITS-1:0][17:0] late2_x;
+  logic [UNITS-1:0][17:0] late2_y;
 
   for (genvar u = 0; u < UNITS; u++) begin : g_unit
     cordic_rotate u_cordic (

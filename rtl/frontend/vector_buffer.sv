@@ -24,11 +24,11 @@ module vector_buffer (
   logic [1:0]   read_bank;
   logic [1:0]   write_bank;
   logic [2:0]   read_flight;
-  logic [1:0]   flight_bank [2];
+  logic [1:0][1:0] flight_bank;
 
   logic [3:0]   bank_ce;
   logic [3:0]   bank_we;
-  logic [7:0]   bank_addr [4];
+  logic [3:0][7:0] bank_addr;
   logic [127:0] bank_wdata;
   logic [127:0] bank_rdata [4];
 
