@@ -128,12 +128,12 @@ kit's typical-only fakeram view and are estimates.
      - 1,742 and 168,507 of partitions
      - 8,519 placed
    * - ``lane_route2`` (packed gap sizes)
-     - detailed route, still running at landing (fifth pass)
+     - detailed route, clean in seven passes (2 h 33 min)
      - -11.8 placed, -48.9 after the tree, -84.1 at global route
      - -2.7 placed
      - +5.8 after the tree, +6.0 at global route
      - 0
-     - 4 after the fourth pass
+     - 0 (detailed route)
      - 13,841 and 2,107 of macros, placed
      - 108,655 placed
    * - ``ratline_route2`` (own clock tree, lane's clock-tree view)
@@ -473,17 +473,20 @@ The clock tree and its repair took 57 minutes, 54 of them in hold repair:
 -176.0 ps setup and -48.1 ps hold before, -48.9 ps and +5.8 ps after, with
 6,973 hold buffers (4.3% of area). Global route had no overflow, and its
 repair ended at -84.1 ps setup with 455 more hold buffers (+6.0 ps hold).
-Detailed routing ran alone on 6 threads and needed up to 35 GB::
+Detailed routing ran alone on 6 threads, peaked at 35.8 GB and ended
+clean after 2 h 33 min::
 
     pass 1   27,156 violations   43 min
     pass 2    3,583 violations   41 min
     pass 3    2,556 violations   36 min
-    pass 4        4 violations   24 min
+    pass 4       56 violations   20 min
+    pass 5, 6     4 violations    4 min
+    pass 7        0 violations    9 min
 
-The route was still running its fifth pass when this stop landed, so the
-lane has no final database, GDS or sign-off run yet. A full detailed route
-of the lane takes over two and a half hours on this machine, which is most
-of a stop; nothing else large may run beside it.
+Antenna checks found nothing. The final database and GDS were being written
+when this stop landed; the lane's sign-off run is still to come. A full
+detailed route of the lane takes most of a stop on this machine, and
+nothing else large may run beside it.
 
 Front end register names (frontend_rtl)
 ---------------------------------------
@@ -501,9 +504,9 @@ to 1, the remaining one a constant table), the front end's bench, mutants
 (30/30, 16/20), coverage (99.7% of lines, 99.3% of branches), the model test
 and the four-state check pass, and ``signoff run --only rtl`` on the
 synthesised netlist of that branch passes (7 of 7 items, one compare point
-resting on 20,000 random cycles). The branch is not merged, since the
-routed front end that this session's top uses was built from the RTL
-before it; it needs a rebuild of the front end. The lane had one such array
+resting on 20,000 random cycles). The change was merged at the end of
+this stop; the routed front end of ``frontend_route3``, which the top's run
+used, was built from the RTL before it and is to be rebuilt. The lane had one such array
 (the LLR unit's ``size``), fixed on main before ``lane_route2``.
 
 Top clock tree and global route (ratline_route2)
