@@ -128,14 +128,14 @@ kit's typical-only fakeram view and are estimates.
      - 1,742 and 168,507 of partitions
      - 8,519 placed
    * - ``lane_route2`` (packed gap sizes)
-     - detailed route, clean in seven passes (2 h 33 min)
-     - -11.8 placed, -48.9 after the tree, -84.1 at global route
-     - -2.7 placed
-     - +5.8 after the tree, +6.0 at global route
+     - GDS (detailed route clean in seven passes, 2 h 33 min)
+     - -64.7 routed (-11.8 placed, -48.9 after the tree, -84.1 at global route)
+     - -27.1 routed
+     - +7.0 / -8.8 routed
      - 0
      - 0 (detailed route)
-     - 13,841 and 2,107 of macros, placed
-     - 108,655 placed
+     - 15,056 and 2,107 of macros, routed
+     - 119,367 routed
    * - ``ratline_route2`` (own clock tree, lane's clock-tree view)
      - global route; detailed route stopped in its first pass
      - -345.0 after the tree, -656.1 at global route without repair
@@ -483,8 +483,13 @@ clean after 2 h 33 min::
     pass 5, 6     4 violations    4 min
     pass 7        0 violations    9 min
 
-Antenna checks found nothing. The final database and GDS were being written
-when this stop landed; the lane's sign-off run is still to come. A full
+Antenna checks found nothing. The final database and GDS followed. The
+project's final report on extracted wires (``lane_route2/final_report.txt``)
+reads -64.7 ps setup (TNS -27.1 ns) and +7.0 ps hold at SS, and one hold
+endpoint at -8.8 ps at FF, with 119,367 cells (27,878 buffers), SLVT 14.7%
+and utilisation 56.0%. Routing gained 19 ps over global route, less than the
+flow's figures promised, and the lane's sign-off run is still to come.
+Picture: ``lane_route2/lane_final.png``. A full
 detailed route of the lane takes most of a stop on this machine, and
 nothing else large may run beside it.
 
