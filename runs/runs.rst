@@ -488,8 +488,12 @@ project's final report on extracted wires (``lane_route2/final_report.txt``)
 reads -64.7 ps setup (TNS -27.1 ns) and +7.0 ps hold at SS, and one hold
 endpoint at -8.8 ps at FF, with 119,367 cells (27,878 buffers), SLVT 14.7%
 and utilisation 56.0%. Routing gained 19 ps over global route, less than the
-flow's figures promised, and the lane's sign-off run is still to come.
-Picture: ``lane_route2/lane_final.png``. A full
+flow's figures promised, ``signoff run --only timing`` on the routed lane agrees: setup -64.7 ps at SS
+(1,616 of 26,398 endpoints), hold -8.8 ps at FF on one endpoint, and misses
+in clocks and electrical (30 pins over the slew limit at FF); corners,
+parasitics, sdc, constrained and exceptions pass
+(``lane_route2/signoff_timing.txt``). The lane's whole sign-off run is still
+to come. Picture: ``lane_route2/lane_final.png``. A full
 detailed route of the lane takes most of a stop on this machine, and
 nothing else large may run beside it.
 
