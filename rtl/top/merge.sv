@@ -95,8 +95,10 @@ module merge (
 
   // Select the lane's word by group
   // Each group of output bits has its own copy of the turn, to keep the
-  // select's fanout low along the strip. Synthesis merges equal flops, so
-  // each copy carries the keep attribute.
+  // select's fanout low along the strip. A copy equals the turn in every
+  // cycle, so it rotates itself on a take, and only take runs along the
+  // strip. Synthesis merges equal flops, so each copy carries the keep
+  // attribute.
   for (genvar group = 0; group < GROUPS; group++) begin : g_select
     localparam int LOW = group * GROUP_WIDTH;
     localparam int HIGH = (LOW + GROUP_WIDTH < WIDTH ? LOW + GROUP_WIDTH : WIDTH) - 1;
@@ -108,8 +110,8 @@ module merge (
     always_ff @(posedge clk) begin
       if (!rst_n)
         copy <= 4'b0001;
-      else
-        copy <= turn_next;
+      else if (take)
+        copy <= {copy[2:0], copy[3]};
     end
 
     assign next_word[HIGH:LOW] = (merge_word[0][HIGH:LOW] & {SIZE{copy[0]}})
@@ -145,14 +147,12 @@ module merge (
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
       skid_valid <= 1'b0;
-      output_open <= 1'b0;
       word_sent <= 1'b0;
       busy <= 1'b0;
       port_flags <= 2'b00;
     end else begin
       m_axis_tvalid <= ~advance | skid_valid | take;
       skid_valid <= skid_valid_next;
-      output_open <= head_full_next | skid_valid_next;
       word_sent <= m_axis_tvalid & m_axis_tready;
       busy <= m_axis_tvalid;
       if (fill)
@@ -161,9 +161,12 @@ module merge (
   end
 
   // Load the data on each fill
-  // The gate's enable is a flop equal to head_full | skid_valid, so with
-  // advance it opens on exactly the fills while its path starts at a flop.
+  // With advance, the gate's enable head_full | skid_valid opens on exactly
+  // the fills, and its path starts at two flops. A flop of its own for the
+  // enable took m_axis_tready into its next state, across the merge strip.
   // The data bits have no reset, so the enable takes no reset either.
+  assign output_open = head_full | skid_valid;
+
   clock_gate u_output_gate (
     .clk(clk),
     .enable(output_open),
