@@ -785,3 +785,17 @@ The benches judge the ports only, so note the following.
   ``scan_en`` low for a cycle, is not simulated, because the ``D`` inputs
   are tied low. It runs without delays, so it proves the chains' order,
   inversions, scan enables and clock gates, and not their timing.
+* Sign-off's comparison of the routed lane with its RTL rests partly on
+  random cycles. The flow's synthesis merges flops that load the same value
+  (``root_head`` with ``root_look``, ``odds_due`` with ``forming_late``,
+  equal low bits of the odd multiples, sign copies of the top path field,
+  bit 0 of each 3x value with the 1x bit) and ties off flops that only ever
+  load a 1 (``root_head[62]``, ``root_head[38]``,
+  ``repair_h1_magnitude[0]``). Sign-off's RTL reader keeps them, so they
+  are listed under ``[[retimed]]``, and 2,654 of 39,868 compare points
+  rest on 20,000 random cycles. Three registers behind them
+  (``u_builder_a.s2_abs1[19]``, ``u_builder_b.s2_abs1[18]``,
+  ``u_engine_b.job_magnitude[18]``) never changed in those cycles, so
+  their next state is not compared at all. Keeping one flop per copy in
+  the RTL (or ``keep`` on every copy) would let the check prove them, and
+  needs a rebuild of the lane.
