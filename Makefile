@@ -46,8 +46,8 @@ frontend_stitch := flow/common/scan_stitch.tcl
 ratline_stitch := flow/ratline/scan_stitch.tcl flow/ratline/gplace_hold.tcl
 late_inputs = $(call config_inputs,$(1)) flow/common/route.mk flow/common/rc.tcl $(if $(filter ratline,$(1)),flow/ratline/final_rc.tcl)
 cts_hooks := $(addprefix flow/common/,cts_sram_clocks.tcl cts_repair.tcl)
-ratline_cts_hooks := $(addprefix flow/ratline/,cts_trunk.tcl cts_balance.tcl)
-ratline_grt_hooks := flow/ratline/grt_congestion.tcl
+ratline_cts_hooks := $(addprefix flow/ratline/,cts_trunk.tcl cts_balance.tcl rebuffer_chains.tcl)
+ratline_grt_hooks := flow/ratline/grt_congestion.tcl flow/ratline/rebuffer_chains.tcl
 route_hooks := flow/common/route_fill.tcl
 
 # The hold ECO's margin over the SDC's uncertainty, the routing layers and

@@ -417,8 +417,22 @@ free rows, so utilisation is not a target at this level.
 The ``s_axis`` pins are on the west edge, facing the front end, and the
 ``m_axis`` pins on the east edge, facing the merge strip. Both sit on M6
 tracks inside the bands, which the top's M6 supply pairs leave free. The
-``s_axil`` pins, the clocks, the resets and the scan ports are on the north
-edge on M7, above the spine, on tracks that clear the M7 straps.
+``s_axil`` pins, the clocks, the resets, ``scan_en`` and ``scan_in`` are on
+the north edge on M7, above the spine, on tracks that clear the M7 straps.
+Every chain ends in lane 3, and ``scan_out`` is buffered from its pins, not
+registered, so the ``scan_out`` pins sit on the east edge on the eight band
+tracks nearest lane 3's ``scan_out`` pins. Above the spine, that wire ran
+round the lane array and failed its functional budget by 502 ps (run
+top_timing).
+
+Ahead of the front end, the top's scan stitching takes, in each chain, the
+spine's flops first and those west of the front end's east edge (the port
+strip) last. A chain then starts near its ``scan_in`` pin above the spine
+and enters the front end next to its ``scan_in`` pins on its west edge. In
+the opposite order the path from ``scan_in`` to the first flop in the port
+strip failed its budget by 228 ps (run top_timing). The merge strip's flops
+follow lane 3, so no scan hop crosses the lane array, which failed by
+215 ps at global route (run ratline_route3).
 
 Over a partition the top can route horizontally only in the M6 bands and
 vertically only on M7. The shared R and vector buses cross the west lanes
@@ -480,9 +494,10 @@ check fails if a chain's last flop takes its D from an input pin through
 buffers alone.
 
 At the top, each chain runs from ``scan_in`` through a share of the top's
-own flops into the front end's ``scan_in``. The RTL already threads the
-partitions' chains from the front end through lanes 0 to 3 to the top's
-``scan_out``. The ``clk_ctrl`` flops head chain 7, followed by a lockup
+own flops into the front end's ``scan_in``. The RTL threads the partitions'
+chains from the front end through lanes 0 to 3 to the top's ``scan_out``,
+and the stitching puts the chain's merge-strip flops between lane 3's
+``scan_out`` pin and the port, with a buffer at the port. The ``clk_ctrl`` flops head chain 7, followed by a lockup
 latch (``DLLx1``, open while ``clk_ctrl`` is low), so that the first
 ``clk`` flop after them never sees its data change at the shared edge.
 The top's core flops are shared by height, chain 7 taking the northmost so

@@ -440,7 +440,10 @@ and port data and the copies of the R bus) take the functional enable alone.
 Every gate's test enable is ``scan_en``.
 
 Each level has eight scan chains. At the top a chain runs through the top's
-own flops, then the front end, then lanes 0 to 3. The ``clk_ctrl`` flops head
+own flops in the spine and the port strip, then the front end, then lanes 0
+to 3, and ends in the merge strip's flops. The merge strip lies east of the
+lanes, beside lane 3's ``scan_out`` pins, and a hop between it and the spine
+would run over the lane array, where no buffer can stand. The ``clk_ctrl`` flops head
 chain 7, followed by a lockup latch. ``scan_en``, ``scan_in`` and
 ``scan_out`` are buffered from their pins and never registered. No chain ends
 on a synchroniser's first stage.

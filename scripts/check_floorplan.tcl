@@ -24,8 +24,8 @@ set targets {
     top_layer M7 bands 0
     pins {
       west M6 {s_axis_*}
-      north M7 {clk clk_ctrl rst_n rst_ctrl_n scan_en scan_in* scan_out* s_axil_*}
-      east M6 {m_axis_*}
+      north M7 {clk clk_ctrl rst_n rst_ctrl_n scan_en scan_in* s_axil_*}
+      east M6 {m_axis_* scan_out*}
     }
   }
 }

@@ -156,7 +156,8 @@ def trace(instances, assigns, partitions=None, order=None):
                 if net is None:
                     fail("%s has no scan_out[%d] connection" % (name, number))
                 continue
-            if passed:
+            # Top flops may follow the last partition only
+            if passed and (order is None or passed != order):
                 fail("chain %d reaches the top's flop %s after %s" % (index, name, passed[-1]))
             flops.append(((name,), parity))
             where = name

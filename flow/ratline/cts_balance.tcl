@@ -216,3 +216,31 @@ detailed_placement
 
 # Repair after the tree
 source $::env(RATLINE_ROOT)/flow/common/cts_repair.tcl
+
+# Remove the repair's buffer chains, then repair again without buffering
+# The setup repair strings rebuffer cells one after another on side
+# branches: on the path from m_axis_tready to the port data, eleven BUFx6f
+# in a row, each driving the next, added 165 ps. Removing every rebuffer
+# cell that sits between two buffers with one load took TNS from -22.3 ns
+# to -4.2 ns on that database, and a repair by sizing, pin swaps and
+# cloning alone then took it to -3.1 ns. The hold repair that follows puts
+# back the delay that hold needs at its endpoints.
+source $::env(RATLINE_ROOT)/flow/ratline/rebuffer_chains.tcl
+set chain_cells [rebuffer_chain_cells]
+puts "Rebuffer chain cells: [llength $chain_cells]"
+if {[llength $chain_cells]} {
+  remove_buffers {*}$chain_cells
+  estimate_parasitics -placement
+  report_worst_slack -max
+  report_tns
+  log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+    -sequence "unbuffer,sizeup,swap,clone" -verbose
+  log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  estimate_parasitics -placement
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}

@@ -58,9 +58,10 @@ place_edge_pins west M6 [band_tracks_between $frontend_y [expr {$frontend_y + $f
   s_axis_tdata* s_axis_tuser* s_axis_tlast s_axis_tvalid s_axis_tready
 }
 
-# Register port, clocks, resets and scan on the north above the spine, on
-# M7 tracks clear of the M7 supply straps (pitch 10.8 um, pair 1.408 um wide
-# from 2 um past the core's west edge), so that each pin can run south on M7
+# Register port, clocks, resets, scan enable and scan inputs on the north
+# above the spine, on M7 tracks clear of the M7 supply straps (pitch 10.8 um,
+# pair 1.408 um wide from 2 um past the core's west edge), so that each pin
+# can run south on M7
 set spine [expr {[$core xMin] / double($dbu) + $::env(TOP_STRIP) + 2 * $::env(TOP_CHANNEL) + $frontend_width}]
 set m7 [[ord::get_db_tech] findLayer M7]
 set strap_low [expr {2.0 - 0.2}]
@@ -74,11 +75,35 @@ foreach x [[$block findTrackGrid $m7] getGridX] {
   }
 }
 place_edge_pins north M7 $tracks {
-  clk clk_ctrl rst_n rst_ctrl_n scan_en scan_in* scan_out*
+  clk clk_ctrl rst_n rst_ctrl_n scan_en scan_in*
   s_axil_aw* s_axil_w* s_axil_b* s_axil_ar* s_axil_r*
 }
 
+# Scan outputs on the east edge, on the eight band tracks nearest lane 3's
+# scan_out pins: every chain ends in lane 3 (south-east, unflipped), and
+# scan_out is buffered from there, not registered. On the north edge above
+# the spine the wire ran around the lane array (-502 ps, run top_timing).
+set east_tracks [band_tracks_between $south [expr {$south + 2 * $lane_height + $band}]]
+set lane_scan_out {}
+foreach mterm [$lane getMTerms] {
+  if {[string match scan_out* [$mterm getName]]} {
+    set box [$mterm getBBox]
+    lappend lane_scan_out [expr {$south + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+}
+if {[llength $lane_scan_out] != 8} {
+  utl::error FLW 944 "Expected eight scan_out pins on the lane, found [llength $lane_scan_out]"
+}
+set scan_centre [expr {([tcl::mathfunc::min {*}$lane_scan_out] + [tcl::mathfunc::max {*}$lane_scan_out]) / 2}]
+set by_distance [lsort -real -index 1 [lmap y $east_tracks {list $y [expr {abs($y / double($dbu) - $scan_centre)}]}]]
+set scan_tracks [lsort -integer [lmap entry [lrange $by_distance 0 7] {lindex $entry 0}]]
+set llr_tracks {}
+foreach y $east_tracks {
+  if {$y ni $scan_tracks} { lappend llr_tracks $y }
+}
+place_edge_pins east M6 $scan_tracks {scan_out*}
+
 # LLR stream on the east, facing the merge strip
-place_edge_pins east M6 [band_tracks_between $south [expr {$south + 2 * $lane_height + $band}]] {
+place_edge_pins east M6 $llr_tracks {
   m_axis_tdata* m_axis_tuser m_axis_tlast m_axis_tvalid m_axis_tready
 }

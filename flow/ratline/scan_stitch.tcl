@@ -2,6 +2,14 @@
 
 # Each chain runs from scan_in through the top's flops into the front end,
 # whose chain the RTL already threads through lanes 0 to 3 to scan_out.
+# scan_in is on the north edge above the spine and the front end's scan_in
+# pins on its west edge, so a chain takes the spine's flops first, west to
+# east, and those west of the front end's east edge last: it starts near its
+# port and ends next to the front end's pins. The merge strip's flops go
+# after lane 3 instead, between its scan_out pins and the scan_out ports on
+# the east edge. Ahead of the front end, the hops to the strip and back ran
+# over the lane array, where no buffer can stand (-215 ps at global route,
+# run ratline_route3).
 # The clk_ctrl flops head chain 7, followed by a lockup latch.
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -37,13 +45,42 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Order flops west to east in 2 um columns of alternating direction
+# The front end's east edge, and the lane array's
+set frontend ""
+set lanes_east 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "frontend"} { set frontend $inst }
+  if {$master eq "lane"} { set lanes_east [expr {max($lanes_east, [[$inst getBBox] xMax])}] }
+}
+set ::frontend_east [[$frontend getBBox] xMax]
+
+# Split an order into the flops ahead of the front end and the merge
+# strip's flops east of the lanes
+proc split_at {order east} {
+  set ahead {}
+  set strip {}
+  foreach flop $order {
+    set box [$flop getBBox]
+    if {([$box xMin] + [$box xMax]) / 2 > $east} {
+      lappend strip $flop
+    } else {
+      lappend ahead $flop
+    }
+  }
+  return [list $ahead $strip]
+}
+
+# Order flops west to east in 2 um columns of alternating direction, those
+# west of the front end's east edge after the rest
 proc walk {entries} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set die_columns [expr {[[[ord::get_db_block] getDieArea] xMax] / (2 * $dbu) + 1}]
   set keyed {}
   foreach entry $entries {
     lassign $entry inst x y
     set slot [expr {$x / (2 * $dbu)}]
+    if {$x < $::frontend_east} { incr slot $die_columns }
     lappend keyed [list $inst $slot [expr {$slot % 2 == 0 ? $y : -$y}]]
   }
   return [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $entry 0}]
@@ -80,10 +117,6 @@ proc at_port {inst bterm} {
   $inst setPlacementStatus PLACED
 }
 
-set frontend ""
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "frontend"} { set frontend $inst }
-}
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set order [lindex $orders $chain]
@@ -114,7 +147,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     puts -nonewline $report "[$latch getName] "
   }
 
-  foreach flop $order {
+  lassign [split_at $order $lanes_east] ahead strip
+  foreach flop $ahead {
     [$flop findITerm SI] connect $feed
     set feed [output_net $flop]
     puts -nonewline $report "[$flop getName] "
@@ -122,8 +156,48 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   # Hand the chain to the front end
   [$frontend findITerm "scan_in\[$chain\]"] connect $feed
+  puts -nonewline $report "(partitions) "
+
+  # Thread the merge strip's flops between lane 3 and scan_out
+  # Timing-driven placement may have buffered the port, so walk back through
+  # buffers to the partition's pin
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set out_net [$out_port getNet]
+  set lane_out ""
+  while {$out_net ne "NULL"} {
+    set driver ""
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} { set driver $iterm }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getInst] getMaster]
+    if {[$master isBlock]} {
+      set lane_out $driver
+      break
+    }
+    if {![regexp {^(BUF|HB)} [$master getName]]} break
+    set out_net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$lane_out eq ""} {
+    set seen [lmap iterm [[$out_port getNet] getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$iterm getIoType]}]
+    utl::error FLW 945 "scan_out\[$chain\] is not driven by a partition through buffers: its net has $seen"
+  }
+  if {[llength $strip]} {
+    $lane_out disconnect
+    set feed [odb::dbNet_create $block scan_strip_chain_$chain]
+    $lane_out connect $feed
+    foreach flop $strip {
+      [$flop findITerm SI] connect $feed
+      set feed [output_net $flop]
+      puts -nonewline $report "[$flop getName] "
+    }
+    set out_buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+    at_port $out_buffer $out_port
+    [$out_buffer findITerm A] connect $feed
+    [$out_buffer findITerm Y] connect $out_net
+  }
   puts $report ""
-  puts "Scan chain $chain: [llength $order] core flops[expr {$chain == $chains - 1 ? ", [llength $control] control flops and a lockup latch" : ""}]"
+  puts "Scan chain $chain: [llength $ahead] core flops ahead of the front end, [llength $strip] after lane 3[expr {$chain == $chains - 1 ? ", [llength $control] control flops and a lockup latch" : ""}]"
 }
 close $report
 
