@@ -546,6 +546,13 @@ registers' mean clock arrival, then repairs setup (46 ps margin) and hold
 50 ps of hold on every input at every corner, which the 12 um channel in
 front of each pin edge leaves room for.
 
+At the top, the setup repair strings ``rebuffer`` cells one after another on
+side branches, each driving the next (eleven ``BUFx6f`` and 165 ps on the
+path from ``m_axis_tready`` to the port data, run ratline_route3). The
+top's post-tree hook therefore removes every such cell that sits between two
+buffers with one load, repairs setup again by sizing, pin swaps and cloning
+alone, and then repairs hold.
+
 Routing
 -------
 
@@ -553,6 +560,16 @@ Global routing uses the platform's layer adjustment (0.25 on M2 to M6) and
 repairs slew, capacitance and timing once more from its own parasitics.
 Signals and the tree stay on M2 to M6 (the tree on M4 to M6), and the M6
 bands are blocked, so only the pins reach into them.
+
+The top's own repair at global route works differently. The flow's repair
+there ends in incremental routes, which stop with GRT-0116 on a route with
+overflow, or with ``-allow_congestion`` drop the routes that the next step
+reads (EST-0005). A hook in its place repairs slew, capacitance, setup
+(at most 600 iterations) and hold on the route's parasitics, legalises, and
+routes every net again from scratch. Wires that cross a lane in the bands
+can take no buffer over the lane, and placement parasitics underrate them,
+so most of the top's slew repair happens here (592 nets on run
+ratline_route3).
 
 The rows are filled ahead of detailed routing (filler and decap cells,
 both flavours), so that the router sees the decap cells' metal. Decap cells

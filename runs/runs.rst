@@ -145,6 +145,33 @@ kit's typical-only fakeram view and are estimates.
      - not reached
      - not read
      - not read
+   * - ``frontend_route4`` (packed register arrays)
+     - GDS, signoff whole
+     - +48.1 signoff (+43.2 after the tree)
+     - 0
+     - -7.1 / -4.8 signoff
+     - 0
+     - 0 (detailed route)
+     - 10,287 and 11,236 of macros, routed
+     - 70,050 routed
+   * - ``ratline_route3`` (timing RTL, scan pins on the east edge)
+     - global route, then repair on its parasitics and a second route
+     - -205.3 after the tree, -481.7 at global route, -214.7 after its repair
+     - -4.0 after the repair at global route
+     - +6.0 after the tree, -21.7 after the repair at global route
+     - 722, then 712 after the second route
+     - not reached
+     - not read
+     - not read
+   * - ``ratline_route4`` (chains end in the merge strip)
+     - clock tree
+     - -485.6 after the tree (clock balance target 997 ps)
+     - -64.8
+     - 5,681 hold buffers
+     - not reached
+     - not reached
+     - not read
+     - not read
 
 Front end placement (frontend_place)
 ------------------------------------
@@ -553,3 +580,40 @@ Top scan shift (ratline_scan_shift)
 partitions' netlists and simulates them: 65,722 flops on eight chains of
 8,212 to 8,217 pass, on the top's placement, the routed front end and the
 handover lane's global-route database. See ``ratline_scan_shift.md``.
+
+Lane's whole sign-off run (lane_route2)
+---------------------------------------
+
+``signoff run signoff/lane.toml`` ran whole on the routed lane of
+``lane_route2``. It failed ``rtl``: 2,233 registers' next states differed
+from the RTL, all behind 250 RTL registers with no partner. The flow's
+synthesis merges flops that load the same value (``root_head`` with
+``root_look``, ``odds_due`` with ``forming_late``, equal low bits of the odd
+multiples, sign copies of the top path field, bit 0 of 3x with 1x) and ties
+off flops that only ever load a 1, while sign-off's reader keeps them.
+Listed under ``[[retimed]]``, those registers let ``rtl`` pass, with 2,654
+of 39,868 compare points resting on 20,000 random cycles. The second whole
+run is ``SIGNOFF OPEN``: 24 checks pass, and size, slack (-64.7 ps setup at
+SS, -8.8 ps hold at FF), clocks (119.7 ps at TT on 79 of 13,022 clock pins)
+and electrical (30 pins over 0.32 ns at FF) are pending. Scan shift passes
+on the routed lane (170 s). Summary: ``lane_route2/signoff_whole.txt``.
+
+Front end rebuilt (frontend_route4)
+-----------------------------------
+
+See ``frontend_route4/record.rst``. Detailed routing took 52 minutes at
+26.4 GB, the routed front end reads +48.1 ps setup in sign-off, and ``rtl``
+passes on the packed register arrays. Hold (-7.1 ps at SS, -4.8 ps at FF),
+one clock pin's slew and one data pin's slew stay open.
+
+Top on the timing RTL (ratline_route3, ratline_route4)
+------------------------------------------------------
+
+See ``ratline_route3/record.rst`` and ``ratline_route4/record.rst``. The
+first moved the ``scan_out`` pins beside lane 3, removed the repair's
+rebuffer chains after the tree and repaired at global route on its own
+parasitics before a second full route (-481.7 to -214.7 ps). The second
+ended every chain in the merge strip, and its clock balance met an outlier:
+one R bus copy's gated branch at 997 ps, to which every other chain was
+delayed (5,681 hold buffers, -485.6 ps). Moving clock gates and placement
+regions were tried against it and dropped.

@@ -1,2 +1,5 @@
 include = ["signoff/ratline.limits.toml", "signoff/parts/ratline_function.toml", "signoff/parts/ratline_layout.toml"]
 design = "design.json"
+
+# The top reads the partitions flat, the layout checks most of all
+patience = 3
