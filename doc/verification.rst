@@ -610,8 +610,9 @@ Each partition's chains are traced first. A top chain that reaches a
 partition's ``scan_in[i]`` takes that partition's chain ``i`` whole, with
 its flops and inversions, and continues from the partition's
 ``scan_out[i]``. Besides the failures listed above, the top's tracing fails
-when a chain enters a partition at another index, when a top flop follows a
-partition on a chain, when a chain does not pass ``u_frontend``,
+when a chain enters a partition at another index, when a top flop stands
+between two partitions on a chain (the merge strip's flops follow
+``u_lane3``, the last one), when a chain does not pass ``u_frontend``,
 ``u_lane0``, ``u_lane1``, ``u_lane2`` and ``u_lane3`` in this order, and
 when a partition's chain is on no top chain.
 
@@ -643,6 +644,14 @@ the loaded data through the same cells is lost.
        invert.
      - PASS, 65,722 flops and 2,062 output bits checked, 2,426 s of
        simulation
+   * - Top ``5_1_grt.odb`` of run ratline_route5 (chains end in the merge
+       strip), front end ``6_final.odb`` of frontend_route4, lane
+       ``6_final.odb`` of lane_route2
+     - 8,313 to 8,319 flops each, 66,536 in all: 377 or 378 a chain at the
+       top, ahead of the front end and after lane 3. Chains 0 and 7
+       invert.
+     - PASS, 66,536 flops and 2,064 output bits checked, 1,868 s of
+       simulation
    * - The same, with one link from ``u_lane1`` to ``u_lane2`` cut
      - Chain 3 broken
      - FAIL in the tracing (no successor after ``u_lane1 scan_out[3]``)
@@ -650,6 +659,13 @@ the loaded data through the same cells is lost.
      - ``u_lane2``'s clock gates stay closed
      - FAIL in the simulation (23,960 flops wrong after the load, 25,877
        mismatches in all)
+   * - The tracing alone on a made-up netlist of two partitions, a top
+       flop ahead of them and one after them on each of eight chains
+     - Top flops after the last partition
+     - PASS in the tracing (two top flops a chain)
+   * - The same with a top flop between the two partitions
+     - A top flop between partitions
+     - FAIL in the tracing (``chain 0 reaches the top's flop m0 after u_a``)
 
 Target checks
 -------------

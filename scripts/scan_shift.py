@@ -496,7 +496,9 @@ def report(chains, label):
         inverted = sum(1 for _, p in flops if p & 1)
         route = ""
         if passed:
-            route = " (%d at the top, then %s)" % (sum(1 for path, _ in flops if len(path) == 1), ", ".join(passed))
+            top = sum(1 for path, _ in flops if len(path) == 1)
+            ahead = next((number for number, (path, _) in enumerate(flops) if len(path) > 1), len(flops))
+            route = " (%d at the top, then %s, then %d at the top)" % (ahead, ", ".join(passed), top - ahead)
         print("scan_shift: %s chain %d: %d flops%s, %d of them loaded inverted, output %s" %
               (label, index, len(flops), route, inverted, "inverted" if parity & 1 else "true"))
 
