@@ -26,11 +26,11 @@ ci: model-test four-state
 model-test:
 	python3 model/test_model.py
 
-# Lock, design, bench and mutants at every level, each with its own folder
+# Lock, design, bench, coverage and mutants at every level, each with its own folder
 ci-function:
 	@failed=0; \
 	$(foreach level,lane frontend ratline,\
-	  signoff run signoff/$(level).toml --only lock,design,bench,mutants -j $(CI_JOBS_$(level)) --out $(CI_OUT)/$(level)-function \
+	  signoff run signoff/$(level).toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS_$(level)) --out $(CI_OUT)/$(level)-function \
 	    > $(CI_OUT)/$(level)-function.log 2>&1 &) \
 	for job in $$(jobs -p); do wait $$job || failed=1; done; \
 	for level in lane frontend ratline; do \

@@ -667,6 +667,45 @@ the loaded data through the same cells is lost.
      - A top flop between partitions
      - FAIL in the tracing (``chain 0 reaches the top's flop m0 after u_a``)
 
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` times the routed top flat: the top's, the front
+end's and the lane's netlists as their sign-off runs wrote them, the top's
+parasitics and each partition copy's own by ``read_spef -path``, in OpenSTA,
+one session for each mode and corner. It repeats each session with the
+partitions' Liberty views, as the top's own runs time them, and fails when a
+session stops, a figure is missing or a flat slack is negative. The script
+first ran in OpenROAD, which stops at ``read_verilog`` without a technology
+(ORD-2010), and reported its figures in seconds as 0.0 ps, so each session
+failed. It now runs in ``sta`` and converts to picoseconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Flat setup / hold (ps)
+     - On the views setup / hold (ps)
+   * - func, SS
+     - -452.2 / -73.0
+     - -220.6 / -73.0
+   * - func, FF
+     - -34.3 / -90.3
+     - +25.0 / -104.7
+   * - shift, SS
+     - +804.0 / +3.8
+     - +804.0 / -23.2
+   * - shift, FF
+     - +856.4 / -25.1
+     - +856.4 / -44.8
+
+The figures are those of run ratline_route5 on frontend_route4 and
+lane_route2. Flat, the front end's ``in_ready`` register is clocked 904 ps
+after the clock edge and the input buffer's words 609 ps after it, so the
+path is 232 ps worse than on the views, whose insertion delay the top's
+clock balance took for the front end. Hold is up to 20 ps better flat than
+on the views.
+
 Target checks
 -------------
 

@@ -21,7 +21,7 @@ for mode in func shift; do
       log=$out/${view}_${mode}_$corner.log
       echo "flat_timing: $view $mode $corner"
       if ! RATLINE_ROOT=$root RATLINE_BUILD=$build RATLINE_MODE=$mode RATLINE_CORNER=$corner RATLINE_VIEW=$view \
-          timeout 3600 openroad -threads "$threads" -no_init -exit "$root/scripts/flat_timing.tcl" > "$log" 2>&1; then
+          timeout 3600 sta -threads "$threads" -no_init -no_splash -exit "$root/scripts/flat_timing.tcl" > "$log" 2>&1; then
         echo "flat_timing: FAIL, session $view $mode $corner stopped (see $log)"
         failed=1
         continue

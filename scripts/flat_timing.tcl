@@ -11,7 +11,7 @@ set mode $::env(RATLINE_MODE)
 set corner $::env(RATLINE_CORNER)
 set view $::env(RATLINE_VIEW)
 set platform /opt/orfs/flow/platforms/asap7
-source $platform/liberty_suppressions.tcl
+catch {source $platform/liberty_suppressions.tcl}
 
 # Each level's netlist and parasitics as its signoff run wrote them
 set signoff_out [expr {[info exists ::env(RATLINE_SIGNOFF_OUT)] ? $::env(RATLINE_SIGNOFF_OUT) : "$build/signoff"}]
@@ -56,10 +56,10 @@ read_sdc $root/constraints/ratline_$mode.sdc
 set_propagated_clock [all_clocks]
 
 # Report
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
-set setup_tns [sta::total_negative_slack_cmd max]
-set hold_tns [sta::total_negative_slack_cmd min]
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 report_checks -path_delay max -fields {slew cap} -digits 1
