@@ -172,6 +172,15 @@ kit's typical-only fakeram view and are estimates.
      - not reached
      - not read
      - not read
+   * - ``ratline_route5`` (as route4, placed again, new front end views)
+     - GDS, signoff whole
+     - -220.6 routed (-266.9 after the tree, -330.8 after the repair at global route); flat -452.2
+     - -32.0 routed
+     - -73.0 / -104.7 routed
+     - 768 after the second route (0 after the first)
+     - 0 (detailed route); 2 shorts in signoff's lvs
+     - 2,813 and 167,379 of partitions
+     - 19,238 routed
 
 Front end placement (frontend_place)
 ------------------------------------
@@ -617,3 +626,16 @@ ended every chain in the merge strip, and its clock balance met an outlier:
 one R bus copy's gated branch at 997 ps, to which every other chain was
 delayed (5,681 hold buffers, -485.6 ps). Moving clock gates and placement
 regions were tried against it and dropped.
+
+Top routed and signed off whole (ratline_route5)
+------------------------------------------------
+
+See ``ratline_route5/record.rst``. The top's detailed route ended clean in
+45 minutes at 20.5 GB (6,952, 326, 63, 1, 1, then 0 violations), and the
+routed top reads -220.6 ps setup and -104.7 ps hold on extracted wires.
+Flat timing (``ratline_route5/flat_timing.txt``) reads -452.2 ps at SS,
+since the front end's registers are clocked about 300 ps after the top's
+input buffer in the flat netlist, which the top's clock balance, working
+from the front end's view, did not see. The top's whole sign-off run is
+summarised in ``ratline_route5/signoff_whole.txt``.
+

@@ -66,3 +66,23 @@ slew at TT and fail the pulse-width check.
 
 Picture: ``ratline_final.png`` (the partitions' abstracts with their M6
 bands), report excerpt: ``final_report.txt``.
+
+Sign-off
+--------
+
+``signoff run signoff/ratline.toml`` ran whole on the routed top, its GDS
+merged with the partitions' (3 times the tools' time-outs; drc alone took
+57 minutes over 476 windows). 20 checks pass, drc among them. It fails
+slack, clocks, electrical, ir (2.14% on VDD against the top's 2%), lvs (two
+shorts in the top's own routing, not traced yet), levels (the partitions'
+runs are not PASS), equiv and rtl (the front end's ``scan_in`` pins are fed
+by the top's scan flops, which the RTL does not have) and structure (26
+unread AXI4-Lite input bits and 2 constant response bits). Structure passes
+(``--only structure,equiv,rtl``) once those bits are listed under
+``[[allow]]`` with their reason; a whole run with that entry has not been
+made. Listing ``u_frontend/scan_in*`` under ``[[inserted]]`` was refused
+(it matches no port), so equiv and rtl stay open. ``make targets`` on this
+build (``targets.txt``) adds the lane's utilisation, the size, the
+channels between the lane columns (12.69 um against 10) and the top's IR
+share; the drop over all levels is 2.74% on VDD and 2.87% on VSS against
+3%.

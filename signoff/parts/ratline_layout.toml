@@ -68,3 +68,14 @@ reason = "the tester holds both resets inactive while shifting, and the synchron
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# AXI4-Lite bits that the registers do not use
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "addresses are word addresses, so bits 1 and 0 are ignored, and no register has a bit above 11, so those data bits and their byte enables are never written"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the only responses are OKAY (0) and SLVERR (2), so bit 0 of each is always 0"
