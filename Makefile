@@ -40,7 +40,7 @@ sdc_inputs = constraints/$(1)_flow.sdc constraints/$(1)_func.sdc /opt/signoff/sd
 partition_floorplan := $(addprefix flow/common/,outline.tcl bands.tcl pins.tcl scan_swap.tcl pdn_partition.tcl band_blockages.tcl macro_tracks.tcl)
 lane_floorplan := $(partition_floorplan) flow/lane/pins.tcl flow/lane/macros.tcl
 frontend_floorplan := $(partition_floorplan) flow/frontend/pins.tcl flow/frontend/macros.tcl
-ratline_floorplan := $(addprefix flow/common/,bands.tcl pins.tcl scan_swap.tcl) $(addprefix flow/ratline/,outline.tcl pins.tcl macros.tcl pdn.tcl fastroute.tcl)
+ratline_floorplan := $(addprefix flow/common/,bands.tcl pins.tcl scan_swap.tcl) $(addprefix flow/ratline/,outline.tcl pins.tcl macros.tcl pdn.tcl merge_place.tcl fastroute.tcl)
 lane_stitch := flow/common/scan_stitch.tcl
 frontend_stitch := flow/common/scan_stitch.tcl
 ratline_stitch := flow/ratline/scan_stitch.tcl flow/ratline/gplace_hold.tcl
@@ -50,9 +50,10 @@ ratline_cts_hooks := $(addprefix flow/ratline/,cts_trunk.tcl cts_balance.tcl reb
 ratline_grt_hooks := flow/ratline/grt_congestion.tcl flow/ratline/rebuffer_chains.tcl
 route_hooks := flow/common/route_fill.tcl
 
-# The hold ECO's margin over the SDC's uncertainty, the routing layers and
+# The hold ECO's margin over the SDC's uncertainty (flat timing reads hold
+# inside a block 4 to 6 ps worse than alone), the routing layers and
 # the global-route adjustments of each level
-ECO_HOLD_MARGIN ?= 6
+ECO_HOLD_MARGIN ?= 10
 ECO_CLOCK_SLEW ?= 58
 results_eco = $(BUILD)/$(1)/results/asap7/$(1)/eco
 max_layer_lane := M6
@@ -65,23 +66,23 @@ fastroute_ratline := $(CURDIR)/flow/ratline/fastroute.tcl
 # The abstract's source: the routed database, or the placed or clock-tree
 # one while a partition is not yet routed on its current RTL
 abstract_from_lane ?= final
-abstract_from_frontend ?= final
+abstract_from_frontend ?= eco
 abstract_db_place := 3_place.odb
 abstract_db_cts := 4_cts.odb
 abstract_db_final := 6_final.odb
 abstract_db_eco := ../eco/6_final.odb
 
-# The stage that signoff's run needs. The hold ECO is a stage of its own
-# until it has served every level: make LEVEL-eco, then signoff with
-# -D variant=eco
+# The stage that signoff's run needs. The front end is signed off on its
+# hold ECO (make frontend-eco, then signoff with -D variant=eco), and the
+# top reads its views and layout from there; the lane's ECO has not run
 signoff_from_lane ?= gds
-signoff_from_frontend ?= gds
+signoff_from_frontend ?= eco
 signoff_from_ratline ?= gds
 
 # The top reads the partitions' abstracts
 ratline_rtl := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv))
 ratline_blocks := $(foreach part,lane frontend,$(addprefix $(BUILD)/$(part)/abstract/$(part),.lef _slow.lib _fast.lib))
-ratline_gds := $(foreach part,lane frontend,$(call results,$(part))/6_final.gds)
+ratline_gds := $(call results,lane)/6_final.gds $(call results_eco,frontend)/6_final.gds
 
 .PHONY: help lane frontend ratline ci-flow early signoff
 help:
@@ -190,7 +191,7 @@ $(1)-final-image: $(1)-final
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/save_image.tcl
 
 $(1)-signoff: $(1)-$(signoff_from_$(1))
-	signoff run signoff/$(1).toml --record
+	signoff run signoff/$(1).toml --record $(if $(filter eco,$(signoff_from_$(1))),-D variant=eco)
 
 # Views for the top, one corner a session
 $(1)-abstract: $(1)-$(abstract_from_$(1))

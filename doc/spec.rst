@@ -397,6 +397,18 @@ no reset net crosses the die from the spine to the merge strip.
 ``clk_ctrl`` domain. The counters are in the ``clk`` domain and are read
 directly, since the two clocks are timed together.
 
+**Input buffer.** The ``s_axis`` beat is registered at the pins, then held
+in one of three entries, which are written and read in turn: a one-hot write
+slot names the entry for the next beat and a one-hot read slot the oldest,
+which goes to the front end. A three-bit thermometer counts the beats held.
+The front end's ``in_ready`` therefore reaches only the read slot, the count
+and ``s_axis_tready``, never an entry's load or its clock gate, which open on
+a beat's arrival alone. ``s_axis_tready`` is registered and takes a beat only
+while at most one beat is held, or two with none on its way from the pins,
+so an arriving beat always finds a free entry. Beats leave in the order they
+came, and a beat that finds no older one waiting reaches the front end in
+the cycle after it reaches the pin register.
+
 **Distribution.** The R bus and the vector bus are each one register stage,
 with a valid per lane. The R bus register is held in one copy per lane, so
 that each copy can be placed at its lane's pins. The stage keeps four credits
@@ -439,14 +451,15 @@ act. The gates of registers without a reset (the merge registers, the skid
 and port data and the copies of the R bus) take the functional enable alone.
 Every gate's test enable is ``scan_en``.
 
-Each level has eight scan chains. At the top a chain runs through the top's
-own flops in the spine and the port strip, then the front end, then lanes 0
-to 3, and ends in the merge strip's flops. The merge strip lies east of the
-lanes, beside lane 3's ``scan_out`` pins, and a hop between it and the spine
-would run over the lane array, where no buffer can stand. The ``clk_ctrl`` flops head
-chain 7, followed by a lockup latch. ``scan_en``, ``scan_in`` and
-``scan_out`` are buffered from their pins and never registered. No chain ends
-on a synchroniser's first stage.
+Each level has eight scan chains. At the top a chain enters the front end
+straight from its ``scan_in`` pin, as the RTL connects it, runs through
+lanes 0 to 3, and then through the top's own flops of its height band: from
+lane 3's ``scan_out`` pins westward through the lower half of the band and
+back eastward through the upper half to its ``scan_out`` pin on the east
+edge. Chain 7, the northmost, passes through the ``clk_ctrl`` flops at the
+west end of its band, between two lockup latches. ``scan_en``, ``scan_in``
+and ``scan_out`` are buffered from their pins and never registered. No chain
+ends on a synchroniser's first stage.
 
 The tester changes ``scan_en`` only between shift cycles at 100 MHz, and
 leaves at least one 10 ns period between a change and the next clock edge.

@@ -23,8 +23,8 @@ set targets {
   ratline {
     top_layer M7 bands 0
     pins {
-      west M6 {s_axis_*}
-      north M7 {clk clk_ctrl rst_n rst_ctrl_n scan_en scan_in* s_axil_*}
+      west M6 {s_axis_* scan_in*}
+      north M7 {clk clk_ctrl rst_n rst_ctrl_n scan_en s_axil_*}
       east M6 {m_axis_* scan_out*}
     }
   }

@@ -77,6 +77,103 @@ foreach gap [lsort -integer -index 0 $open] {
 if {$low < [$die yMax]} {
   append obstruction "      RECT 0 [expr {$low / $dbu}] $width $height ;\n"
 }
+
+# Obstruct the partition's own M6 wiring inside the bands too. A pin's
+# access wire runs on past the pin shape, and the top, which saw only the
+# pin, routed a wire over one such stub on the same track: the GDS then
+# shorted two lane inputs (v_data[1] and v_data[43], run ratline_route5).
+# Each M6 segment and via cover is obstructed where it lies outside the
+# pins' own shapes.
+proc m6_shapes {block m6} {
+  set rects {}
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} continue
+          lassign [$shape getViaXY] x y
+          foreach box [$via getBoxes] {
+            if {[$box getTechLayer] eq $m6} {
+              lappend rects [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            }
+          }
+        } elseif {[$shape getTechLayer] eq $m6} {
+          lappend rects [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+  }
+  return $rects
+}
+set pin_boxes {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] eq $m6} {
+        lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set stubs 0
+foreach rect [m6_shapes $block $m6] {
+  lassign $rect x0 y0 x1 y1
+  set in_band 0
+  foreach band [band_boxes] {
+    lassign $band band_low band_high
+    if {$y1 > $band_low && $y0 < $band_high} { set in_band 1 }
+  }
+  if {!$in_band} continue
+  # Cut the part that a pin shape covers; pins stand at the edges, so
+  # what is left lies east or west of the pin
+  set pieces [list [list $x0 $x1]]
+  foreach pin $pin_boxes {
+    lassign $pin px0 py0 px1 py1
+    if {$py1 <= $y0 || $py0 >= $y1} continue
+    set kept {}
+    foreach piece $pieces {
+      lassign $piece a b
+      if {$b <= $px0 || $a >= $px1} {
+        lappend kept $piece
+        continue
+      }
+      if {$a < $px0} { lappend kept [list $a $px0] }
+      if {$b > $px1} { lappend kept [list $px1 $b] }
+    }
+    set pieces $kept
+  }
+  foreach piece $pieces {
+    lassign $piece a b
+    append obstruction "      RECT [expr {$a / $dbu}] [expr {$y0 / $dbu}] [expr {$b / $dbu}] [expr {$y1 / $dbu}] ;\n"
+    incr stubs
+  }
+}
+puts "Obstructed $stubs pieces of the partition's own M6 wiring in the bands"
+
+# A band track that carries a pin can take no wire across the partition, so
+# obstruct the rest of it as well: the pin's access wiring, which the hold
+# ECO may route again, then stays covered however it runs along the track
+set die_x0 [$die xMin]
+set die_x1 [$die xMax]
+foreach pin $pin_boxes {
+  lassign $pin px0 py0 px1 py1
+  if {$px0 > $die_x0} {
+    append obstruction "      RECT [expr {$die_x0 / $dbu}] [expr {$py0 / $dbu}] [expr {$px0 / $dbu}] [expr {$py1 / $dbu}] ;\n"
+  }
+  if {$px1 < $die_x1} {
+    append obstruction "      RECT [expr {$px1 / $dbu}] [expr {$py0 / $dbu}] [expr {$die_x1 / $dbu}] [expr {$py1 / $dbu}] ;\n"
+  }
+}
+puts "Obstructed the rest of the M6 track of [llength $pin_boxes] pins"
 append obstruction "  END\n"
 
 set handle [open $out/${level}_raw.lef]

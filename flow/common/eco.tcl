@@ -89,11 +89,28 @@ foreach pin [get_pins -hierarchical */CLK] {
 }
 puts "ECO: [dict size $upsized] clock drivers upsized"
 
-# Repair hold to the margin, with setup held at its own
+# Repair slew and capacitance on the extracted wires, since signoff's
+# electrical check holds every pin to the Liberty limits and nothing after
+# the global route repaired them. Resized cells are released for
+# legalisation with the new ones.
 set old_names [dict create]
+set old_masters [dict create]
 foreach inst [$block getInsts] {
   dict set old_names [$inst getName] 1
+  dict set old_masters [$inst getName] [[$inst getMaster] getName]
 }
+repair_design -slew_margin 5 -cap_margin 5 -verbose
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old_masters $name] && [dict get $old_masters $name] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    incr resized
+  }
+}
+puts "ECO: $resized cells resized for slew or capacitance"
+
+# Repair hold to the margin, with setup held at its own
 repair_timing -hold -hold_margin $::env(RATLINE_ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 set added {}
 foreach inst [$block getInsts] {

@@ -18,7 +18,8 @@ export SDC_FILE = $(RATLINE_ROOT)/constraints/ratline_flow.sdc
 PARTITIONS = lane frontend
 export ADDITIONAL_LEFS = $(foreach part,$(PARTITIONS),$(RATLINE_BUILD)/$(part)/abstract/$(part).lef)
 export ADDITIONAL_LIBS = $(foreach part,$(PARTITIONS),$(RATLINE_BUILD)/$(part)/abstract/$(part)_slow.lib)
-export ADDITIONAL_GDS = $(foreach part,$(PARTITIONS),$(RATLINE_BUILD)/$(part)/results/asap7/$(part)/base/6_final.gds)
+# The front end's layout is its hold ECO's, the lane's its flow's own
+export ADDITIONAL_GDS = $(RATLINE_BUILD)/lane/results/asap7/lane/base/6_final.gds $(RATLINE_BUILD)/frontend/results/asap7/frontend/eco/6_final.gds
 
 include $(RATLINE_ROOT)/flow/common/asap7.mk
 
@@ -29,7 +30,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach part,$(PARTITIONS),$(RATL
 # Floorplan from the partitions' outlines
 export PRE_FLOORPLAN_TCL = $(RATLINE_ROOT)/flow/ratline/outline.tcl
 export PDN_TCL = $(RATLINE_ROOT)/flow/ratline/pdn.tcl
-export POST_PDN_TCL =
+# Merge word registers fixed beside their lanes' LLR pins, once the taps stand
+export POST_PDN_TCL = $(RATLINE_ROOT)/flow/ratline/merge_place.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 # Rows stop 3 um above and below a partition, which leaves the 5.76 um

@@ -105,26 +105,49 @@ proc report_chains {title latencies target} {
 # Buffer the registers of clock gates that the builder cloned. It clones a
 # gate whose registers lie far apart but, given its nets by name, builds
 # nothing below the clone, and a second run stops on its delay tables
-# (CTS-0065). The clones drive a few registers each.
+# (CTS-0065). A clone's registers go to leaf buffers by 20 um squares, at
+# most 24 a buffer, under one root buffer at the clone: on run
+# ratline_route5 one buffer took a clone's 192 registers, with 540 ps of
+# clock slew at TT.
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm GCLK] getNet]
   if {$net eq "NULL" || [$net getName] in $::tree_nets} continue
   set loads [lsearch -all -inline -not [$net getITerms] [$inst findITerm GCLK]]
-  set sum_x 0
-  set sum_y 0
+  set squares {}
   foreach iterm $loads {
     lassign [shape_centre [$iterm getInst]] x y
-    incr sum_x $x
-    incr sum_y $y
+    dict lappend squares "[expr {$x / (20 * $dbu)}] [expr {$y / (20 * $dbu)}]" $iterm
   }
-  set count [llength $loads]
-  set buffer [new_cell $::feed_master clkbuf_clone_[$inst getId] [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-  set leaf [new_clock_net clknet_clone_[$inst getId]]
-  foreach iterm $loads { $iterm connect $leaf }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $leaf
-  puts "Buffered $count registers of the cloned gate [$inst getName]"
+  set groups {}
+  dict for {square members} $squares {
+    for {set first 0} {$first < [llength $members]} {incr first 24} {
+      lappend groups [lrange $members $first [expr {$first + 23}]]
+    }
+  }
+  lassign [shape_centre $inst] gate_x gate_y
+  set root [new_cell $::feed_master clkbuf_clone_[$inst getId] $gate_x $gate_y]
+  set root_net [new_clock_net clknet_clone_[$inst getId]]
+  [$root findITerm A] connect $net
+  [$root findITerm Y] connect $root_net
+  set index 0
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [shape_centre [$iterm getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $group]
+    set leaf [new_cell $::feed_master clkbuf_clone_[$inst getId]_$index [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    set leaf_net [new_clock_net clknet_clone_[$inst getId]_$index]
+    foreach iterm $group { $iterm connect $leaf_net }
+    [$leaf findITerm A] connect $root_net
+    [$leaf findITerm Y] connect $leaf_net
+    incr index
+  }
+  puts "Buffered [llength $loads] registers of the cloned gate [$inst getName] with $index leaf buffers"
 }
 
 # Move each leaf buffer to the centre of its registers, dummy loads aside.

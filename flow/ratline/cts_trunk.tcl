@@ -62,6 +62,35 @@ proc feed_along {source loads points name} {
   return $buffer
 }
 
+# Move each clock gate to the middle of its registers before its chain is
+# laid. Placement leaves a gate by the logic of its enable; where its
+# registers lie far off, the tree builder clones the gate and builds nothing
+# below the clone, and one R bus copy's 192 registers hung on one buffer
+# (540 ps of clock slew at TT, run ratline_route5). The cells are legalised
+# after the tree.
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gclk [[$inst findITerm GCLK] getNet]
+  if {$gclk eq "NULL"} continue
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$gclk getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [shape_centre [$iterm getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {!$count} continue
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr {$sum_x / $count - $width / 2}] [expr {$sum_y / $count}]
+  $inst setPlacementStatus PLACED
+  incr moved_gates
+}
+puts "Moved $moved_gates clock gates to the middle of their registers"
+
 # Path from a port to a point: along the strip north of the partitions,
 # then down to the point. Every partition sits below that strip with a
 # channel of rows west of it, where the points lie.

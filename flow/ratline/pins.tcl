@@ -53,12 +53,58 @@ set south [expr {$band * ceil([$core yMin] / double($dbu) / $band)}]
 set middle [expr {$south + $lane_height + $band / 2}]
 set frontend_y [expr {$band * ceil(($middle - $frontend_height / 2) / $band - 1e-9)}]
 
+# Return the heights (um, die) of a partition's pins, from its master and
+# its origin's height
+proc master_pin_heights {master pattern origin_y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set heights {}
+  foreach mterm [$master getMTerms] {
+    if {[string match $pattern [$mterm getName]]} {
+      set box [$mterm getBBox]
+      lappend heights [expr {$origin_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+  }
+  return [lsort -real $heights]
+}
+
+# Take from a list of tracks (DBU) the one nearest each height (um); return
+# {taken rest}
+proc nearest_tracks {tracks heights} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set taken {}
+  foreach height $heights {
+    set best ""
+    foreach y $tracks {
+      if {$y in $taken} continue
+      if {$best eq "" || abs($y / double($dbu) - $height) < abs($best / double($dbu) - $height)} { set best $y }
+    }
+    lappend taken $best
+  }
+  set rest {}
+  foreach y $tracks {
+    if {$y ni $taken} { lappend rest $y }
+  }
+  list [lsort -integer $taken] $rest
+}
+
+# Scan inputs on the west, on the band tracks nearest the front end's
+# scan_in pins: each chain enters the front end straight from its port.
+# Above the spine the wire ran 300 um round the front end's corner and
+# failed its functional budget by 82 ps after the tree.
+set west_tracks [band_tracks_between $frontend_y [expr {$frontend_y + $frontend_height}]]
+set frontend_scan_in [master_pin_heights $frontend scan_in* $frontend_y]
+if {[llength $frontend_scan_in] != 8} {
+  utl::error FLW 948 "Expected eight scan_in pins on the front end, found [llength $frontend_scan_in]"
+}
+lassign [nearest_tracks $west_tracks $frontend_scan_in] scan_in_tracks sample_tracks
+place_edge_pins west M6 $scan_in_tracks {scan_in*}
+
 # Sample stream on the west, facing the front end
-place_edge_pins west M6 [band_tracks_between $frontend_y [expr {$frontend_y + $frontend_height}]] {
+place_edge_pins west M6 $sample_tracks {
   s_axis_tdata* s_axis_tuser* s_axis_tlast s_axis_tvalid s_axis_tready
 }
 
-# Register port, clocks, resets, scan enable and scan inputs on the north
+# Register port, clocks, resets and scan enable on the north
 # above the spine, on M7 tracks clear of the M7 supply straps (pitch 10.8 um,
 # pair 1.408 um wide from 2 um past the core's west edge), so that each pin
 # can run south on M7
@@ -75,32 +121,22 @@ foreach x [[$block findTrackGrid $m7] getGridX] {
   }
 }
 place_edge_pins north M7 $tracks {
-  clk clk_ctrl rst_n rst_ctrl_n scan_en scan_in*
+  clk clk_ctrl rst_n rst_ctrl_n scan_en
   s_axil_aw* s_axil_w* s_axil_b* s_axil_ar* s_axil_r*
 }
 
-# Scan outputs on the east edge, on the eight band tracks nearest lane 3's
-# scan_out pins: every chain ends in lane 3 (south-east, unflipped), and
-# scan_out is buffered from there, not registered. On the north edge above
-# the spine the wire ran around the lane array (-502 ps, run top_timing).
-set east_tracks [band_tracks_between $south [expr {$south + 2 * $lane_height + $band}]]
-set lane_scan_out {}
-foreach mterm [$lane getMTerms] {
-  if {[string match scan_out* [$mterm getName]]} {
-    set box [$mterm getBBox]
-    lappend lane_scan_out [expr {$south + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  }
+# Scan outputs on the east edge, one in each eighth of the lane array's
+# height, from chain 0 in the south to chain 7 in the north. After lane 3 a
+# chain runs through the top's flops of its own height band and returns
+# east through the band's upper half, so its last flop lies at that height.
+set east_low $south
+set east_high [expr {$south + 2 * $lane_height + $band}]
+set east_tracks [band_tracks_between $east_low $east_high]
+set scan_heights {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  lappend scan_heights [expr {$east_low + ($chain + 0.75) * ($east_high - $east_low) / 8}]
 }
-if {[llength $lane_scan_out] != 8} {
-  utl::error FLW 944 "Expected eight scan_out pins on the lane, found [llength $lane_scan_out]"
-}
-set scan_centre [expr {([tcl::mathfunc::min {*}$lane_scan_out] + [tcl::mathfunc::max {*}$lane_scan_out]) / 2}]
-set by_distance [lsort -real -index 1 [lmap y $east_tracks {list $y [expr {abs($y / double($dbu) - $scan_centre)}]}]]
-set scan_tracks [lsort -integer [lmap entry [lrange $by_distance 0 7] {lindex $entry 0}]]
-set llr_tracks {}
-foreach y $east_tracks {
-  if {$y ni $scan_tracks} { lappend llr_tracks $y }
-}
+lassign [nearest_tracks $east_tracks $scan_heights] scan_tracks llr_tracks
 place_edge_pins east M6 $scan_tracks {scan_out*}
 
 # LLR stream on the east, facing the merge strip

@@ -1,4 +1,10 @@
 // Input stream buffer
+//
+// The port register, then three entries used in turn. A beat is written
+// into the entry that the write slot names and read from the one that the
+// read slot names, so that the front end's in_ready reaches only the read
+// slot, the fill count and s_axis_tready, and never an entry's load or its
+// clock gate.
 module input_buffer (
   input  logic         clk,
   input  logic         rst_n,
@@ -22,12 +28,13 @@ module input_buffer (
   logic [WIDTH-1:0] pin_beat;
   logic             pin_valid;
   logic [DEPTH-1:0][WIDTH-1:0] entry;
-  logic [DEPTH-1:0] entry_valid;
-  logic [DEPTH-1:0] shifted_valid;
-  logic [DEPTH-1:0] write;
-  logic [DEPTH-1:0] next_valid;
+  logic [DEPTH-1:0] filled;
+  logic [DEPTH-1:0] next_filled;
+  logic [DEPTH-1:0] read_slot;
+  logic [DEPTH-1:0] write_slot;
   logic [DEPTH-1:0] entry_clk;
   logic             pop;
+  logic [WIDTH-1:0] head;
 
   // Capture the pins
   always_ff @(posedge clk) begin
@@ -41,46 +48,67 @@ module input_buffer (
       pin_valid <= s_axis_tvalid & s_axis_tready;
   end
 
-  // Shift down on a pop, then fill the lowest free entry
-  assign pop = entry_valid[0] & in_ready;
-  assign shifted_valid = pop ? {1'b0, entry_valid[DEPTH-1:1]} : entry_valid;
-  assign write[0] = pin_valid & ~shifted_valid[0];
+  // Fill count as a thermometer: filled[k] while more than k beats wait.
+  // A beat on the pins always finds a free entry: s_axis_tready takes a beat
+  // only while at most one beat waits, or two with none in flight, so at
+  // most two wait when it reaches pin_beat.
+  assign pop = filled[0] & in_ready;
 
-  for (genvar i = 1; i < DEPTH; i++) begin : g_write
-    assign write[i] = pin_valid & ~shifted_valid[i] & shifted_valid[i-1];
+  always_comb begin
+    next_filled = filled;
+    if (pin_valid & ~pop)
+      next_filled = {filled[DEPTH-2:0], 1'b1};
+    else if (~pin_valid & pop)
+      next_filled = {1'b0, filled[DEPTH-1:1]};
   end
-
-  assign next_valid = shifted_valid | write;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      entry_valid <= '0;
+      filled <= '0;
     else
-      entry_valid <= next_valid;
+      filled <= next_filled;
   end
 
-  // Gate each entry
+  // The slots step round the entries, one-hot
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      write_slot <= 3'b001;
+    else if (pin_valid)
+      write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      read_slot <= 3'b001;
+    else if (pop)
+      read_slot <= {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
+  end
+
+  // Gate each entry on its write
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     clock_gate u_gate (
       .clk(clk),
-      .enable(pop | write[i] | ~rst_n),
+      .enable((pin_valid & write_slot[i]) | ~rst_n),
       .test_enable(scan_en),
       .gclk(entry_clk[i])
     );
 
     logic [WIDTH-1:0] word;
 
-    if (i == DEPTH - 1) begin : g_last
-      always_ff @(posedge entry_clk[i]) begin
-        word <= pin_beat;
-      end
-    end else begin : g_inner
-      always_ff @(posedge entry_clk[i]) begin
-        word <= write[i] ? pin_beat : entry[i+1];
-      end
+    always_ff @(posedge entry_clk[i]) begin
+      word <= pin_beat;
     end
 
     assign entry[i] = word;
+  end
+
+  // The oldest beat goes to the front end
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (read_slot[i])
+        head = entry[i];
+    end
   end
 
   // Keep room for the beat in flight and the next one
@@ -88,11 +116,11 @@ module input_buffer (
     if (!rst_n)
       s_axis_tready <= 1'b0;
     else
-      s_axis_tready <= ~next_valid[DEPTH-1] & ~(next_valid[DEPTH-2] & s_axis_tready);
+      s_axis_tready <= ~next_filled[DEPTH-1] & ~(next_filled[DEPTH-2] & s_axis_tready);
   end
 
-  assign in_valid = entry_valid[0];
-  assign {in_last, in_user, in_data} = entry[0];
-  assign busy = pin_valid | entry_valid[0];
+  assign in_valid = filled[0];
+  assign {in_last, in_user, in_data} = head;
+  assign busy = pin_valid | filled[0];
 
 endmodule

@@ -19,7 +19,7 @@ lib = { slow = "build/lane/abstract/lane_slow.lib", typical = "build/lane/abstra
 [[macro]]
 name = "frontend"
 lef = "build/frontend/abstract/frontend.lef"
-gds = "build/frontend/results/asap7/frontend/base/6_final.gds"
+gds = "build/frontend/results/asap7/frontend/eco/6_final.gds"
 lib = { slow = "build/frontend/abstract/frontend_slow.lib", typical = "build/frontend/abstract/frontend_typical.lib", fast = "build/frontend/abstract/frontend_fast.lib" }
 
 # Kit SRAMs inside the partitions, simulated by the project's model
@@ -31,11 +31,11 @@ model = ["sim/fakeram_256x128.v"]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
 
-# The lockup latch after the control flops of chain 7
+# The lockup latches around the control flops of chain 7
 [[allow]]
 what = "latch"
-names = ["scan_lockup_7"]
-reason = "holds the last control flop's scan data through the shared clock edge into the core flops of chain 7"
+names = ["scan_lockup_7", "scan_lockup_7_ctrl"]
+reason = "hold the scan data through the shared clock edge where chain 7 passes from the core flops to the control flops and back"
 
 [[mode]]
 name = "func"
