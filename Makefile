@@ -50,10 +50,11 @@ ratline_cts_hooks := $(addprefix flow/ratline/,cts_trunk.tcl cts_balance.tcl reb
 ratline_grt_hooks := flow/ratline/grt_congestion.tcl flow/ratline/rebuffer_chains.tcl
 route_hooks := flow/common/route_fill.tcl
 
-# The hold ECO's margin over the SDC's uncertainty (flat timing reads hold
-# inside a block 4 to 6 ps worse than alone), the routing layers and
-# the global-route adjustments of each level
-ECO_HOLD_MARGIN ?= 10
+# The hold ECO's margin over the SDC's uncertainty, the routing layers and
+# the global-route adjustments of each level. Flat timing reads hold inside
+# a block 4 to 6 ps worse than alone, and signoff read the front end's
+# scan_in port path 9 ps worse than the ECO's own figure (frontend_route4)
+ECO_HOLD_MARGIN ?= 20
 ECO_CLOCK_SLEW ?= 58
 results_eco = $(BUILD)/$(1)/results/asap7/$(1)/eco
 max_layer_lane := M6
@@ -61,28 +62,31 @@ max_layer_frontend := M6
 max_layer_ratline := M7
 fastroute_lane := $(FLOW_HOME)/platforms/asap7/fastroute.tcl
 fastroute_frontend := $(FLOW_HOME)/platforms/asap7/fastroute.tcl
-fastroute_ratline := $(CURDIR)/flow/ratline/fastroute.tcl
+fastroute_ratline := $(CURDIR)/flow/ratline/eco_route.tcl
+eco_inputs_ratline := flow/ratline/eco_route.tcl flow/ratline/fastroute.tcl
 
 # The abstract's source: the routed database, or the placed or clock-tree
 # one while a partition is not yet routed on its current RTL
 abstract_from_lane ?= final
-abstract_from_frontend ?= eco
+abstract_from_frontend ?= final
 abstract_db_place := 3_place.odb
 abstract_db_cts := 4_cts.odb
 abstract_db_final := 6_final.odb
 abstract_db_eco := ../eco/6_final.odb
 
-# The stage that signoff's run needs. The front end is signed off on its
-# hold ECO (make frontend-eco, then signoff with -D variant=eco), and the
-# top reads its views and layout from there; the lane's ECO has not run
+# The stage that signoff's run needs. The hold ECO is a stage of its own
+# (make LEVEL-eco, then signoff with -D variant=eco). On the front end its
+# detailed route reported no violation, but signoff's deck found V1
+# enclosure and M2 and M3 corner spacing errors in its GDS and 16 wire ends
+# missing from it, so no level is signed off on it yet
 signoff_from_lane ?= gds
-signoff_from_frontend ?= eco
+signoff_from_frontend ?= gds
 signoff_from_ratline ?= gds
 
 # The top reads the partitions' abstracts
 ratline_rtl := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv))
 ratline_blocks := $(foreach part,lane frontend,$(addprefix $(BUILD)/$(part)/abstract/$(part),.lef _slow.lib _fast.lib))
-ratline_gds := $(call results,lane)/6_final.gds $(call results_eco,frontend)/6_final.gds
+ratline_gds := $(foreach part,lane frontend,$(call results,$(part))/6_final.gds)
 
 .PHONY: help lane frontend ratline ci-flow early signoff
 help:
@@ -177,7 +181,7 @@ $(1)-eco: $(1)-gds
 	  $(OPENROAD) flow/common/eco.tcl > $(BUILD)/$(1)/eco.log 2>&1 && \
 	  cp $(call results,$(1))/6_final.sdc $(call results_eco,$(1))/6_1_fill.sdc && \
 	  $(call orfs_late,$(1)) FLOW_VARIANT=eco do-6_report do-gds $(overrides)" -- \
-	  $(call stamp,$(1),gds) $(call late_inputs,$(1)) flow/common/eco.tcl scripts/load_level.tcl $(call sdc_inputs,$(1))
+	  $(call stamp,$(1),gds) $(call late_inputs,$(1)) flow/common/eco.tcl scripts/load_level.tcl $(call sdc_inputs,$(1)) $(eco_inputs_$(1))
 
 $(1)-final-report: $(1)-final
 	RATLINE_ROOT=$(CURDIR) RATLINE_BUILD=$(BUILD) RATLINE_LEVEL=$(1) RATLINE_DB=$(call results,$(1))/6_final.odb \

@@ -417,22 +417,28 @@ free rows, so utilisation is not a target at this level.
 The ``s_axis`` pins are on the west edge, facing the front end, and the
 ``m_axis`` pins on the east edge, facing the merge strip. Both sit on M6
 tracks inside the bands, which the top's M6 supply pairs leave free. The
-``s_axil`` pins, the clocks, the resets, ``scan_en`` and ``scan_in`` are on
-the north edge on M7, above the spine, on tracks that clear the M7 straps.
-Every chain ends in lane 3, and ``scan_out`` is buffered from its pins, not
-registered, so the ``scan_out`` pins sit on the east edge on the eight band
-tracks nearest lane 3's ``scan_out`` pins. Above the spine, that wire ran
-round the lane array and failed its functional budget by 502 ps (run
-top_timing).
+``s_axil`` pins, the clocks, the resets and ``scan_en`` are on the north
+edge on M7, above the spine, on tracks that clear the M7 straps. Each chain
+enters the front end straight from its port, so the ``scan_in`` pins sit
+on the west edge on the band tracks nearest the front end's own
+``scan_in`` pins; above the spine the wire ran 300 um round the front
+end's corner and missed its functional budget by 82 ps after the tree.
+Each chain ends on the east edge at the height of its band, so the
+``scan_out`` pins stand one in each eighth of the lane array's height.
 
-Ahead of the front end, the top's scan stitching takes, in each chain, the
-spine's flops first and those west of the front end's east edge (the port
-strip) last. A chain then starts near its ``scan_in`` pin above the spine
-and enters the front end next to its ``scan_in`` pins on its west edge. In
-the opposite order the path from ``scan_in`` to the first flop in the port
-strip failed its budget by 228 ps (run top_timing). The merge strip's flops
-follow lane 3, so no scan hop crosses the lane array, which failed by
-215 ps at global route (run ratline_route3).
+The east lane column stands on the next point where the site and routing
+tile grids meet (every 5.13 um) below the planned 8 um channel, so the
+channel between the lane columns is 7.56 um; rounding up had made it
+12.69 um, over the plan's 10 (run ratline_route5). The merge strip gains
+the difference.
+
+The floorplan fixes each merge word register beside its lane's LLR pin,
+in the rows east of the lane, for global placement; the scan hook after
+it hands them back to the legaliser, which finds them legal. Left to the
+placer, the registers of lanes 0 and 2, whose LLR pins face the channel
+between the columns, spread over 200 um between that channel and the merge
+strip, and each lane's gate then drove one tree over both (745 to 1,074 ps
+of clock arrival in one lane's registers, run ratline_route5).
 
 Over a partition the top can route horizontally only in the M6 bands and
 vertically only on M7. The shared R and vector buses cross the west lanes
@@ -467,7 +473,13 @@ and estimated wires instead. The timing views come from the flow SDC with no
 driver on the clock, since the model would count the driver into every
 arc (the func SDC drops it when ``::views_undriven_clock`` is set). The
 LEF obstructs M1 to M5 over the whole block, and M6 everywhere but the
-bands and the M6 supply straps, which are the block's supply pins.
+bands and the M6 supply straps, which are the block's supply pins. Inside
+the bands it also obstructs the block's own M6 wiring and the rest of every
+pin's track. A pin's access wire runs on past the pin shape: on run
+ratline_route5 the top, which saw only the pin, dropped from M7 onto the
+same track just past it, over the lane's wire, and the GDS shorted two lane
+inputs. A track that carries a pin can take no wire across the block
+anyway.
 
 Scan
 ----
@@ -493,15 +505,21 @@ top (``u_stage*``) stay plain, so they are in no chain, and the floorplan
 check fails if a chain's last flop takes its D from an input pin through
 buffers alone.
 
-At the top, each chain runs from ``scan_in`` through a share of the top's
-own flops into the front end's ``scan_in``. The RTL threads the partitions'
-chains from the front end through lanes 0 to 3 to the top's ``scan_out``,
-and the stitching puts the chain's merge-strip flops between lane 3's
-``scan_out`` pin and the port, with a buffer at the port. The ``clk_ctrl`` flops head chain 7, followed by a lockup
-latch (``DLLx1``, open while ``clk_ctrl`` is low), so that the first
-``clk`` flop after them never sees its data change at the shared edge.
-The top's core flops are shared by height, chain 7 taking the northmost so
-that all chains come out about as long.
+At the top, each chain enters the front end straight from its ``scan_in``
+port, through the port's buffer, as the RTL connects it; the RTL threads
+the partitions' chains from the front end through lanes 0 to 3. The
+stitching then puts the top's own flops between lane 3's ``scan_out`` pin
+and the port, with a buffer at the port. The top's core flops are shared by
+height, chain 7 taking the northmost so that all chains come out about as
+long. A chain takes the lower half of its band westward from lane 3's pins
+and the upper half eastward back to its ``scan_out`` pin, so that it crosses
+the lane array once each way. Chain 7 takes the ``clk_ctrl`` flops at the
+west end of its band, between two lockup latches (``DLLx1``, open while the
+clock of the flop before them is low). With the top's flops ahead of the
+front end instead, as on run ratline_route5, the front end's ``scan_in``
+pins were fed by top flops, which signoff's equiv and rtl checks read as
+macro inputs that differ from the RTL. The architecture's plan puts the
+top's segment first; this order is the project's deviation from it.
 
 Placement
 ---------

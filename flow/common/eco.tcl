@@ -51,13 +51,13 @@ set_routing_layers -signal M2-$::env(RATLINE_MAX_LAYER) -clock M2-$::env(RATLINE
 source $::env(RATLINE_FASTROUTE)
 global_route -start_incremental
 
-# Lock every cell, so that legalisation moves only new ones
-set locked {}
+# Note every cell and its master, so that legalisation can later move
+# only new and resized cells
+set old_names [dict create]
+set old_masters [dict create]
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+  dict set old_names [$inst getName] 1
+  dict set old_masters [$inst getName] [[$inst getMaster] getName]
 }
 
 # Upsize the drivers of clock nets whose sinks' slew at SS exceeds the
@@ -83,32 +83,64 @@ foreach pin [get_pins -hierarchical */CLK] {
     continue
   }
   replace_cell $inst [dict get $larger $master]
-  [$block findInst $name] setPlacementStatus PLACED
   dict set upsized $name $master
   puts "ECO: $name from $master to [dict get $larger $master] for [get_full_name $pin] at [format %.1f [get_property $pin slew_max]] ps"
 }
 puts "ECO: [dict size $upsized] clock drivers upsized"
 
+# A clock pin that is still over the limit hangs at the end of a long
+# branch wire (on frontend_route4, a flop 92 um from its tree buffer read
+# 96 ps at TT after the upsizing): give it a leaf buffer of its own beside it
+set dbu [$block getDbUnitsPerMicron]
+set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set leaves 0
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] <= $clock_slew_limit} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set sink [$iterm getInst]
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [$sink getLocation] x y
+  lassign [[$driver getInst] getLocation] dx dy
+  if {abs($x - $dx) + abs($y - $dy) < 20 * $dbu} continue
+  set buffer [odb::dbInst_create $block $leaf_master eco_clock_leaf_$leaves]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set leaf_net [odb::dbNet_create $block eco_clock_leaf_net_$leaves]
+  $leaf_net setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $leaf_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf_net
+  puts "ECO: leaf buffer for [get_full_name $pin] at [format %.1f [get_property $pin slew_max]] ps, [expr {(abs($x - $dx) + abs($y - $dy)) / $dbu}] um from [[$driver getInst] getName]"
+  incr leaves
+}
+global_connect
+puts "ECO: $leaves clock leaf buffers"
+
 # Repair slew and capacitance on the extracted wires, since signoff's
 # electrical check holds every pin to the Liberty limits and nothing after
-# the global route repaired them. Resized cells are released for
-# legalisation with the new ones.
-set old_names [dict create]
-set old_masters [dict create]
-foreach inst [$block getInsts] {
-  dict set old_names [$inst getName] 1
-  dict set old_masters [$inst getName] [[$inst getMaster] getName]
-}
+# the global route repaired them. It runs before any cell is locked: a
+# locked cell is fixed for the resizer, and on frontend_route4's first ECO
+# it resized nothing.
 repair_design -slew_margin 5 -cap_margin 5 -verbose
+
+# Lock every cell that is neither new nor resized, so that legalisation
+# moves only those
+set locked {}
 set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $old_masters $name] && [dict get $old_masters $name] ne [[$inst getMaster] getName]} {
-    $inst setPlacementStatus PLACED
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $old_masters $name]} continue
+  if {[dict get $old_masters $name] ne [[$inst getMaster] getName]} {
     incr resized
+    continue
   }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
 }
-puts "ECO: $resized cells resized for slew or capacitance"
+puts "ECO: $resized cells resized, [llength $locked] locked"
 
 # Repair hold to the margin, with setup held at its own
 repair_timing -hold -hold_margin $::env(RATLINE_ECO_HOLD_MARGIN) -setup_margin 0 -verbose

@@ -18,8 +18,7 @@ export SDC_FILE = $(RATLINE_ROOT)/constraints/ratline_flow.sdc
 PARTITIONS = lane frontend
 export ADDITIONAL_LEFS = $(foreach part,$(PARTITIONS),$(RATLINE_BUILD)/$(part)/abstract/$(part).lef)
 export ADDITIONAL_LIBS = $(foreach part,$(PARTITIONS),$(RATLINE_BUILD)/$(part)/abstract/$(part)_slow.lib)
-# The front end's layout is its hold ECO's, the lane's its flow's own
-export ADDITIONAL_GDS = $(RATLINE_BUILD)/lane/results/asap7/lane/base/6_final.gds $(RATLINE_BUILD)/frontend/results/asap7/frontend/eco/6_final.gds
+export ADDITIONAL_GDS = $(foreach part,$(PARTITIONS),$(RATLINE_BUILD)/$(part)/results/asap7/$(part)/base/6_final.gds)
 
 include $(RATLINE_ROOT)/flow/common/asap7.mk
 
