@@ -49,6 +49,7 @@ cts_hooks := $(addprefix flow/common/,cts_sram_clocks.tcl cts_repair.tcl)
 ratline_cts_hooks := $(addprefix flow/ratline/,cts_trunk.tcl cts_balance.tcl rebuffer_chains.tcl)
 ratline_grt_hooks := flow/ratline/grt_congestion.tcl flow/ratline/rebuffer_chains.tcl
 route_hooks := flow/common/route_fill.tcl
+ratline_route_hooks := flow/ratline/route_prepare.tcl $(foreach part,lane frontend,$(BUILD)/$(part)/abstract/$(part)_band_wiring.txt)
 
 # The hold ECO's margin over the SDC's uncertainty, the routing layers and
 # the global-route adjustments of each level. Flat timing reads hold inside
@@ -160,7 +161,7 @@ $(1)-grt: $(1)-cts
 
 $(1)-route: $(1)-grt
 	$(STAGE) $(call stamp,$(1),route) "$(call orfs_late,$(1)) do-5_2_route $(overrides)" -- \
-	  $(call stamp,$(1),grt) $(call late_inputs,$(1)) $(route_hooks)
+	  $(call stamp,$(1),grt) $(call late_inputs,$(1)) $(route_hooks) $($(1)_route_hooks)
 
 $(1)-final: $(1)-route
 	$(STAGE) $(call stamp,$(1),final) "$(call orfs_late,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc \

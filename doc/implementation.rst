@@ -426,11 +426,13 @@ end's corner and missed its functional budget by 82 ps after the tree.
 Each chain ends on the east edge at the height of its band, so the
 ``scan_out`` pins stand one in each eighth of the lane array's height.
 
-The east lane column stands on the next point where the site and routing
-tile grids meet (every 5.13 um) below the planned 8 um channel, so the
-channel between the lane columns is 7.56 um; rounding up had made it
-12.69 um, over the plan's 10 (run ratline_route5). The merge strip gains
-the difference.
+The east lane column stands on the first point at or past the planned
+8 um channel where the site and routing tile grids meet (every 5.13 um), so
+the channel between the lane columns is 12.69 um, over the plan's 10. The
+point below it gives 7.56 um; with the R bus copies of lanes 1 and 3 and
+the merge words of lanes 0 and 2 in that channel, the first global route
+overflowed by up to 444 wires a 10 um column around it (run
+ratline_route6, third attempt), so the channel stays at 12.69 um.
 
 The floorplan fixes each merge word register beside its lane's LLR pin,
 in the rows east of the lane, for global placement; the scan hook after
@@ -473,13 +475,20 @@ and estimated wires instead. The timing views come from the flow SDC with no
 driver on the clock, since the model would count the driver into every
 arc (the func SDC drops it when ``::views_undriven_clock`` is set). The
 LEF obstructs M1 to M5 over the whole block, and M6 everywhere but the
-bands and the M6 supply straps, which are the block's supply pins. Inside
-the bands it also obstructs the block's own M6 wiring and the rest of every
-pin's track. A pin's access wire runs on past the pin shape: on run
+bands and the M6 supply straps, which are the block's supply pins. A pin's
+access wire runs on past the pin shape, up to 1.2 um into the block: on run
 ratline_route5 the top, which saw only the pin, dropped from M7 onto the
 same track just past it, over the lane's wire, and the GDS shorted two lane
-inputs. A track that carries a pin can take no wire across the block
-anyway.
+inputs. Obstructing that wiring in the LEF took band tracks at every pin
+edge from the top's global route: with it, the route's overflow spread
+over the lanes (vertical overflow out to 510 um, run ratline_route6, second
+attempt), and without it stayed within 20 um of the channel between the
+lane columns (third attempt). So the abstract step lists the
+block's own M6 wiring inside the bands, outside the pin shapes, in a file
+beside the LEF (``NAME_band_wiring.txt``), and the top's hook before
+detailed routing turns each piece into a routing blockage at every
+instance of the block: the global route plans as before, and the detailed
+route keeps off the wiring.
 
 Scan
 ----

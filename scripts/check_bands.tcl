@@ -73,28 +73,6 @@ foreach net {VDD VSS} {
   }
 }
 
-# A band track that carries a pin is obstructed across the partition, and
-# the partition's own access wiring within the stub length of an edge, so
-# that the top routes over neither (run ratline_route5 shorted two lane
-# inputs there). Those pieces may be covered; every other band piece must
-# be open.
-set pin_rows {}
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      if {[$box getTechLayer] eq $m6} {
-        lappend pin_rows [list [expr {[$box yMin] - [$die yMin]}] [expr {[$box yMax] - [$die yMin]}]]
-      }
-    }
-  }
-}
-proc on_pin_row {pin_rows y} {
-  foreach row $pin_rows {
-    if {$y > [lindex $row 0] && $y < [lindex $row 1]} { return 1 }
-  }
-  return 0
-}
-
 # Cut the die at every edge, and judge each piece by its centre
 set xs [list 0 [$die dx]]
 set ys [list 0 [$die dy]]
@@ -110,7 +88,6 @@ set xs [lsort -integer -unique [lmap x $xs {expr {min(max($x, 0), [$die dx])}}]]
 set ys [lsort -integer -unique [lmap y $ys {expr {min(max($y, 0), [$die dy])}}]]
 set uncovered {}
 set covered {}
-set pin_pieces 0
 foreach x0 [lrange $xs 0 end-1] x1 [lrange $xs 1 end] {
   foreach y0 [lrange $ys 0 end-1] y1 [lrange $ys 1 end] {
     set x [expr {($x0 + $x1) / 2.0}]
@@ -123,18 +100,12 @@ foreach x0 [lrange $xs 0 end-1] x1 [lrange $xs 1 end] {
     set free [in_bands $open $y $y]
     set place [format "%.3f %.3f um" [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]
     if {!$free && !$blocked} { lappend uncovered $place }
-    if {$free && $blocked} {
-      if {[on_pin_row $pin_rows $y] || $x < $stub || $x > [$die dx] - $stub} {
-        incr pin_pieces
-      } else {
-        lappend covered $place
-      }
-    }
+    if {$free && $blocked} { lappend covered $place }
   }
 }
 result "$level: abstract, M6 obstructed elsewhere" [expr {[llength $obstructions] && ![llength $uncovered]}] \
   "[llength $uncovered] open pieces [lrange $uncovered 0 2]"
 result "$level: abstract, bands and straps open" [expr {![llength $covered]}] \
-  "[llength $bands] bands, $straps straps, [llength $covered] pieces obstructed [lrange $covered 0 2]; $pin_pieces pieces on [llength $pin_rows] pin tracks or at the edges obstructed, as they should be"
+  "[llength $bands] bands, $straps straps, [llength $covered] pieces obstructed [lrange $covered 0 2]"
 
 finish

@@ -78,12 +78,14 @@ if {$low < [$die yMax]} {
   append obstruction "      RECT 0 [expr {$low / $dbu}] $width $height ;\n"
 }
 
-# Obstruct the partition's own M6 wiring inside the bands too. A pin's
-# access wire runs on past the pin shape, and the top, which saw only the
-# pin, routed a wire over one such stub on the same track: the GDS then
-# shorted two lane inputs (v_data[1] and v_data[43], run ratline_route5).
-# Each M6 segment and via cover is obstructed where it lies outside the
-# pins' own shapes.
+# List the partition's own M6 wiring inside the bands, where it lies
+# outside the pins' shapes. A pin's access wire runs on past the pin shape,
+# and the top, which saw only the pin, routed a wire over one such stub on
+# the same track: the GDS then shorted two lane inputs (v_data[1] and
+# v_data[43], run ratline_route5). In the LEF these pieces took the band
+# tracks at every pin edge from the top's global route, which then did not
+# converge (run ratline_route6, first attempts), so they go to a file of
+# their own, which the top's detailed route takes as blockages.
 proc m6_shapes {block m6} {
   set rects {}
   set itr [odb::dbWirePathItr]
@@ -125,6 +127,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 set stubs 0
+set wiring [open $out/${level}_band_wiring.txt w]
+puts $wiring "# M6 access wiring of $level inside its bands, outside its pins, in um from its die's corner; written by flow/common/abstract.tcl"
 foreach rect [m6_shapes $block $m6] {
   lassign $rect x0 y0 x1 y1
   set in_band 0
@@ -153,27 +157,13 @@ foreach rect [m6_shapes $block $m6] {
   }
   foreach piece $pieces {
     lassign $piece a b
-    append obstruction "      RECT [expr {$a / $dbu}] [expr {$y0 / $dbu}] [expr {$b / $dbu}] [expr {$y1 / $dbu}] ;\n"
+    puts $wiring "M6 [expr {($a - [$die xMin]) / $dbu}] [expr {($y0 - [$die yMin]) / $dbu}] [expr {($b - [$die xMin]) / $dbu}] [expr {($y1 - [$die yMin]) / $dbu}]"
     incr stubs
   }
 }
-puts "Obstructed $stubs pieces of the partition's own M6 wiring in the bands"
+close $wiring
+puts "Listed $stubs pieces of the partition's own M6 wiring in the bands"
 
-# A band track that carries a pin can take no wire across the partition, so
-# obstruct the rest of it as well: the pin's access wiring, which the hold
-# ECO may route again, then stays covered however it runs along the track
-set die_x0 [$die xMin]
-set die_x1 [$die xMax]
-foreach pin $pin_boxes {
-  lassign $pin px0 py0 px1 py1
-  if {$px0 > $die_x0} {
-    append obstruction "      RECT [expr {$die_x0 / $dbu}] [expr {$py0 / $dbu}] [expr {$px0 / $dbu}] [expr {$py1 / $dbu}] ;\n"
-  }
-  if {$px1 < $die_x1} {
-    append obstruction "      RECT [expr {$px1 / $dbu}] [expr {$py0 / $dbu}] [expr {$die_x1 / $dbu}] [expr {$py1 / $dbu}] ;\n"
-  }
-}
-puts "Obstructed the rest of the M6 track of [llength $pin_boxes] pins"
 append obstruction "  END\n"
 
 set handle [open $out/${level}_raw.lef]

@@ -61,6 +61,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(RATLINE_ROOT)/flow/ratline/grt_congestion.tcl
 # after detailed routing stays
 export SKIP_ANTENNA_REPAIR = 1
 
+# Detailed route: fill, and the partitions' band wiring as blockages
+export PRE_DETAIL_ROUTE_TCL = $(RATLINE_ROOT)/flow/ratline/route_prepare.tcl
+
 # Final report with resistance on the mesh layers
 export PRE_FINAL_REPORT_TCL = $(RATLINE_ROOT)/flow/ratline/final_rc.tcl
 

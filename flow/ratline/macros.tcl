@@ -65,22 +65,7 @@ set frontend_y [on_bands [expr {$middle - $frontend_height / 2}]]
 set frontend_x [on_sites [expr {[$core xMin] + $::env(TOP_STRIP) * $dbu + $channel}]]
 place_block $frontend $frontend_x $frontend_y
 set west [on_tiles [expr {$frontend_x + $frontend_width + 2 * $channel + $::env(TOP_SPINE) * $dbu}]]
-# The site and tile grids meet every 5.13 um, so rounding the east column
-# up onto them widened the channel between the columns from 8 to 12.69 um
-# (run ratline_route5), over the plan's 10. Step back one meeting point
-# while the channel stays at least 5.76 um, the width between the lane rows.
 set east [on_tiles [expr {$west + $lane_width + $channel}]]
-set meet [expr {$site_width * $tile}]
-for {set a $site_width; set b $tile} {$b != 0} {} {
-  set r [expr {$a % $b}]
-  set a $b
-  set b $r
-}
-set meet [expr {$meet / $a}]
-if {$east - $meet - ($west + $lane_width) >= int(5.76 * $dbu)} {
-  set east [expr {$east - $meet}]
-}
-puts "Lane columns at [expr {$west / double($dbu)}] and [expr {$east / double($dbu)}] um, channel [expr {($east - $west - $lane_width) / double($dbu)}] um"
 foreach inst $lanes x [list $west $east $west $east] y [list $north $north $south $south] {
   place_block $inst $x $y
 }

@@ -58,3 +58,9 @@ and one pin at 0.3203 ns of slew against 0.32 ns at SS. The hold ECO covers
 the first two and was not run, because its routing step takes about as
 long and as much memory as the flow's own and the top's detailed route
 needed the memory.
+
+A later whole run on the same layout (``signoff_whole.txt`` now holds it),
+with its pending rows current, reads SIGNOFF OPEN: 24 checks pass, and
+slack, clocks and electrical stay open on the misses above. The hold ECO
+that ran afterwards is recorded in ``runs/frontend_eco``; its layout failed
+signoff's spacing rules, and the front end stays on this one.
