@@ -181,6 +181,24 @@ kit's typical-only fakeram view and are estimates.
      - 0 (detailed route); 2 shorts in signoff's lvs
      - 2,813 and 167,379 of partitions
      - 19,238 routed
+   * - ``frontend_eco`` (hold ECO on frontend_route4)
+     - ECO route, signoff whole
+     - +10.8 flow (signoff: setup met)
+     - 0
+     - -2.0 SS signoff (+7.3 flow)
+     - not read
+     - 0 by the router; signoff: corner spacing (455 M2, 2,818 M3 pairs), V1 enclosure, 16 wire ends missing from the GDS
+     - 10,375 and 11,236 of macros
+     - 70,050 and the ECO's 861 new cells by its own count (96 hold buffers)
+   * - ``ratline_route6`` (input buffer, gates at their registers, merge words at their pins, scan after lane 3, band wiring as blockages)
+     - detailed route, stopped not converging
+     - -36.0 after the tree, -335.6 after the repair at global route
+     - -0.07 after the tree, -2.8 at global route
+     - +6.1 after the tree, -0.8 at global route
+     - 26 edges after the second route
+     - 10,891, 6,832, then 6,757 at 40% of the third pass; stopped
+     - not read
+     - not read
 
 Front end placement (frontend_place)
 ------------------------------------
@@ -638,4 +656,28 @@ since the front end's registers are clocked about 300 ps after the top's
 input buffer in the flat netlist, which the top's clock balance, working
 from the front end's view, did not see. The top's whole sign-off run is
 summarised in ``ratline_route5/signoff_whole.txt``.
+
+Front end hold ECO (frontend_eco)
+---------------------------------
+
+The hold ECO ran once on frontend_route4's routed database and routed
+every signal net again. Its router reported no violation, but signoff
+found corner-spacing errors on M2 to M5, V1 enclosure errors in the GDS and
+16 wire ends of the database missing from the GDS, which the flow's own
+route of the same block does not have; its slew repair resized nothing,
+since it ran on locked cells. No level uses it. Record:
+``runs/frontend_eco/record.rst``.
+
+Top rebuilt on ratline_route5's reports (ratline_route6)
+--------------------------------------------------------
+
+The new input buffer, clock gates at their registers, merge word registers
+at their lanes' pins and the new scan order took the top from -266.9 ps
+and -30.3 ns of TNS after its tree to -36.0 ps and -0.07 ns, and its global
+route with repair to -335.6 ps and -2.8 ns (ratline_route5: -330.8 ps and
+-46.3 ns). Three attempts before it tested band obstructions in the
+partitions' LEFs and a 7.56 um channel between the lane columns; both
+overflowed the global route. With the partitions' band wiring as routing
+blockages, detailed routing went 10,891, then 6,832 violations and was
+stopped as not converging. Record: ``runs/ratline_route6/record.rst``.
 

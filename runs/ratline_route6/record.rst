@@ -98,3 +98,27 @@ hop from lane 1 to lane 2 (-54.2 ps), which the RTL threads across the
 lane array. No clock gate was cloned. At global route the long wires over
 the lanes, which take no buffer, read about 300 ps worse than the estimate,
 as on ratline_route5.
+
+Detailed route
+--------------
+
+The top's hook made 5,479 routing blockages of the partitions' band
+wiring (1,106 pieces in each lane, 1,059 in the front end). Detailed
+routing then went 10,891 violations after its first pass and 6,832 after
+the second (ratline_route5: 6,952, then 326), and was at 6,757 with 40% of
+the third done after 50 minutes at 13.9 GB, when it was stopped as not
+converging. The global route had planned over the bands as the LEF shows
+them, so its guides cross the blocked stubs at the pin edges; with the
+stubs in the LEF instead, the global route itself overflowed (attempt 2).
+Either way the top's feedthroughs over the lanes have fewer band tracks
+than the routed top of ratline_route5 used, since that route ran over the
+partitions' access wiring on pin tracks. No routed database, GDS or
+sign-off run came out of this run; the top's sign-off figures in
+``signoff/pending`` remain ratline_route5's.
+
+What the next run needs: band capacity at the partitions' edges. The
+partitions' pin access wiring runs up to 1.2 um along the pin's own track;
+pins drawn long enough to cover it would let the top treat that metal as
+the pin instead of an obstacle, at the cost of routing the partitions
+again (the lane's detailed route takes about 2.5 hours), or the pins could
+be spread over more band tracks.
