@@ -122,3 +122,13 @@ pins drawn long enough to cover it would let the top treat that metal as
 the pin instead of an obstacle, at the cost of routing the partitions
 again (the lane's detailed route takes about 2.5 hours), or the pins could
 be spread over more band tracks.
+
+Scan shift on the new chain order
+---------------------------------
+
+``scripts/scan_shift.sh ratline`` on this run's global-routed database
+(``5_1_grt.odb``) with the routed front end and lane loaded, shifted and
+compared a pattern through all eight chains: 66,542 flops, 8,576 shift
+cycles, 0 errors, 2,064 s. The chains enter the front end from the
+``scan_in`` ports and pass through the top's flops after lane 3, with the
+two lockup latches around the ``clk_ctrl`` flops in chain 7.
