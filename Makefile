@@ -49,13 +49,14 @@ cts_hooks := $(addprefix flow/common/,cts_sram_clocks.tcl cts_repair.tcl)
 ratline_cts_hooks := $(addprefix flow/ratline/,cts_trunk.tcl cts_balance.tcl rebuffer_chains.tcl)
 ratline_grt_hooks := flow/ratline/grt_congestion.tcl flow/ratline/rebuffer_chains.tcl
 route_hooks := flow/common/route_fill.tcl
-ratline_route_hooks := flow/ratline/route_prepare.tcl $(foreach part,lane frontend,$(BUILD)/$(part)/abstract/$(part)_band_wiring.txt)
+ratline_route_hooks := flow/ratline/route_prepare.tcl $(foreach part,lane frontend,$(BUILD)/$(part)/abstract/$(part)_band_pins.txt)
 
 # The hold ECO's margin over the SDC's uncertainty, the routing layers and
-# the global-route adjustments of each level. Flat timing reads hold inside
-# a block 4 to 6 ps worse than alone, and signoff read the front end's
-# scan_in port path 9 ps worse than the ECO's own figure (frontend_route4)
-ECO_HOLD_MARGIN ?= 20
+# the global-route adjustments of each level. Signoff read the front end's
+# scan_in port path 9 ps worse than the ECO's own figure (frontend_eco), and
+# a margin of 20 ps asked for 6,874 hold buffers on the front end's scan
+# hops, against 96 at 10 ps
+ECO_HOLD_MARGIN ?= 12
 ECO_CLOCK_SLEW ?= 58
 results_eco = $(BUILD)/$(1)/results/asap7/$(1)/eco
 max_layer_lane := M6
@@ -122,7 +123,7 @@ checks = failed=0; \
 # Per-level stages, each rerun only when its inputs' contents change
 define level_rules
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-gplace $(1)-report $(1)-check $(1)-image $(1)-abstract
-.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-final-report $(1)-final-check $(1)-final-image $(1)-signoff
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-final-report $(1)-final-check $(1)-final-image $(1)-signoff $(1)-band-pins
 $(1)-synth: $(if $(filter ratline,$(1)),lane-abstract frontend-abstract)
 	$(STAGE) $(call stamp,$(1),synth) "$(call orfs,$(1)) 'DONT_USE_CELLS=$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth $(overrides)" -- \
 	  $(call config_inputs,$(1)) $(call sdc_inputs,$(1)) $($(1)_rtl) $($(1)_blocks)
@@ -159,7 +160,7 @@ $(1)-grt: $(1)-cts
 	$(STAGE) $(call stamp,$(1),grt) "$(call orfs_late,$(1)) do-5_1_grt $(overrides)" -- \
 	  $(call stamp,$(1),cts) $(call late_inputs,$(1)) $($(1)_grt_hooks)
 
-$(1)-route: $(1)-grt
+$(1)-route: $(1)-grt $(if $(filter ratline,$(1)),lane-band-pins frontend-band-pins)
 	$(STAGE) $(call stamp,$(1),route) "$(call orfs_late,$(1)) do-5_2_route $(overrides)" -- \
 	  $(call stamp,$(1),grt) $(call late_inputs,$(1)) $(route_hooks) $($(1)_route_hooks)
 
@@ -199,14 +200,22 @@ $(1)-signoff: $(1)-$(signoff_from_$(1))
 	signoff run signoff/$(1).toml --record $(if $(filter eco,$(signoff_from_$(1))),-D variant=eco)
 
 # Views for the top, one corner a session
-$(1)-abstract: $(1)-$(abstract_from_$(1))
+$(1)-abstract: $(1)-band-pins
 	$(STAGE) $(call stamp,$(1),abstract) "mkdir -p $(BUILD)/$(1)/abstract && \
 	  for corner in slow typical fast; do \
 	    RATLINE_ROOT=$(CURDIR) RATLINE_LEVEL=$(1) RATLINE_CORNER=\$$$$corner RATLINE_STAGE=$(abstract_from_$(1)) \
 	    RATLINE_DB=$(call results,$(1))/$(abstract_db_$(abstract_from_$(1))) \
 	    RATLINE_ABSTRACT_DIR=$(BUILD)/$(1)/abstract $(OPENROAD) flow/common/abstract.tcl > $(BUILD)/$(1)/abstract/\$$$$corner.log 2>&1 || exit 1; \
 	  done" -- \
-	  $(call stamp,$(1),$(abstract_from_$(1))) flow/common/abstract.tcl flow/common/corner_libraries.tcl flow/common/bands.tcl flow/common/rc.tcl $(call sdc_inputs,$(1))
+	  $(call stamp,$(1),$(abstract_from_$(1))) $(BUILD)/$(1)/abstract/$(1)_band_pins.txt \
+	  flow/common/abstract.tcl flow/common/corner_libraries.tcl flow/common/bands.tcl flow/common/rc.tcl $(call sdc_inputs,$(1))
+
+# The partition's M6 wiring in its bands, by pin, which its abstract draws into the pins
+$(1)-band-pins: $(1)-$(abstract_from_$(1))
+	$(STAGE) $(call stamp,$(1),band_pins) "mkdir -p $(BUILD)/$(1)/abstract && \
+	  RATLINE_ROOT=$(CURDIR) RATLINE_LEVEL=$(1) RATLINE_DB=$(call results,$(1))/$(abstract_db_$(abstract_from_$(1))) \
+	  RATLINE_BAND_PINS=$(BUILD)/$(1)/abstract/$(1)_band_pins.txt $(OPENROAD) flow/common/band_pins.tcl" -- \
+	  $(call stamp,$(1),$(abstract_from_$(1))) flow/common/band_pins.tcl flow/common/bands.tcl
 
 $(1): $(1)-place $(1)-report $(1)-check $(1)-image
 endef
@@ -248,6 +257,9 @@ targets:
 	  RATLINE_ROOT=$(CURDIR) RATLINE_LEVEL=$(level) RATLINE_DB=$(call latest_db,$(level)) RATLINE_LEF=$(BUILD)/$(level)/abstract/$(level).lef \
 	    $(OPENROAD) scripts/check_bands.tcl > $(TARGETS_OUT)/$(level)_bands.txt 2>&1 || failed=1; \
 	  grep -E 'PASS|FAIL|^Checking|^  |failures$$' $(TARGETS_OUT)/$(level)_bands.txt;) \
+	echo "targets: lane scan inputs"; \
+	RATLINE_DB=$(call latest_db,lane) $(OPENROAD) scripts/check_scan_inputs.tcl > $(TARGETS_OUT)/lane_scan_inputs.txt 2>&1 || failed=1; \
+	grep -E 'PASS|FAIL|^Checked' $(TARGETS_OUT)/lane_scan_inputs.txt; \
 	echo "targets: IR drop"; \
 	python3 scripts/check_ir_split.py $(addprefix $(SIGNOFF_OUT)/,ratline frontend lane) > $(TARGETS_OUT)/ir.txt 2>&1 || failed=1; \
 	cat $(TARGETS_OUT)/ir.txt; \

@@ -51,6 +51,12 @@ set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core -max 463 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
+# Drop setup on the scan hops into the lanes. Each lane's scan_in reaches
+# only SI pins of scan flops whose SE follows scan_en through buffers
+# (scripts/check_scan_inputs.tcl on the routed lane), so with scan_en at 0
+# no register loads it. Shift mode times these hops, and hold stays.
+set_false_path -setup -through [get_pins {u_lane*/scan_in[*]}]
+
 # Bound the asynchronous resets into their synchronisers' first stages
 set_max_delay 925 -ignore_clock_latency -from [get_ports {rst_n rst_ctrl_n}]
 

@@ -111,6 +111,15 @@ gives ``scan_en`` a full 10 ns shift period after each change, more than the
 ten core periods (9,250 ps) that the flow allows it. The hold multiplier of
 9 puts the hold check back on the launching edge.
 
+The top's functional file also drops setup on the lanes' ``scan_in`` pins.
+Each lane's scan inputs reach only the SI pins of scan flops whose SE pins
+follow ``scan_en`` through buffers, so with ``scan_en`` at 0 no register
+loads them. ``scripts/check_scan_inputs.tcl`` proves that on the routed
+lane (``make targets`` runs it). The hops between lanes are timed in shift
+mode, and their hold checks stay in both modes. Without the exception the
+hop from lane 1 to lane 2 fails setup by 288 ps, since it ends in 180 um of
+wire over a lane (run ``ratline_route7``).
+
 Every mode has 25 ps of setup and 8 ps of hold uncertainty, derates of 5%
 early and late on cell and net delays, and 10% on the SRAMs, whose views
 are typical only. Inputs are driven by a ``BUFx4`` and outputs carry
@@ -483,12 +492,17 @@ inputs. Obstructing that wiring in the LEF took band tracks at every pin
 edge from the top's global route: with it, the route's overflow spread
 over the lanes (vertical overflow out to 510 um, run ratline_route6, second
 attempt), and without it stayed within 20 um of the channel between the
-lane columns (third attempt). So the abstract step lists the
-block's own M6 wiring inside the bands, outside the pin shapes, in a file
-beside the LEF (``NAME_band_wiring.txt``), and the top's hook before
-detailed routing turns each piece into a routing blockage at every
-instance of the block: the global route plans as before, and the detailed
-route keeps off the wiring.
+lane columns (third attempt). As routing blockages for the detailed route
+only, the pieces stood end to end with their own pins as another net's
+metal, and that route stopped at 6,661 M6 end-of-line keep-outs. So a step
+after the routed database (``flow/common/band_pins.tcl``) lists the
+block's own M6 wiring inside the bands by the pin whose net it carries
+(``NAME_band_pins.txt``), and the abstract draws each piece into its pin.
+The top's router then keeps other nets off that metal, and may land the
+pin's own net on it. The top's global route read the LEF's pins alone on
+run ratline_route7, whose masters got the pieces only before the detailed
+route; the hook before the top's detailed route now checks that every
+listed piece lies inside its pin.
 
 Scan
 ----

@@ -199,6 +199,15 @@ kit's typical-only fakeram view and are estimates.
      - 10,891, 6,832, then 6,757 at 40% of the third pass; stopped
      - not read
      - not read
+   * - ``ratline_route7`` (route6's global route, the partitions' band wiring drawn into their pins)
+     - GDS, signoff whole
+     - -288.1 routed; -153.6 in signoff with the func-mode false path on the lanes' scan inputs
+     - -3.8 routed; -2.57 in signoff
+     - -13.1 / -43.8 routed
+     - 26 edges (route6's global route)
+     - 0 (detailed route, 64 minutes); signoff routing, drc and lvs pass
+     - 2,397 and 167,379 of partitions
+     - 15,322 routed (7,700 buffers), taps and fill aside
 
 Front end placement (frontend_place)
 ------------------------------------
@@ -665,8 +674,10 @@ every signal net again. Its router reported no violation, but signoff
 found corner-spacing errors on M2 to M5, V1 enclosure errors in the GDS and
 16 wire ends of the database missing from the GDS, which the flow's own
 route of the same block does not have; its slew repair resized nothing,
-since it ran on locked cells. No level uses it. Record:
-``runs/frontend_eco/record.rst``.
+since it ran on locked cells. No level uses it. The spacing errors came
+from the script, which extracted parasitics from the new wires before it
+wrote the database: extraction reorders every wire in place and drops the
+router's patch rectangles. Record: ``runs/frontend_eco/record.rst``.
 
 Top rebuilt on ratline_route5's reports (ratline_route6)
 --------------------------------------------------------
@@ -680,4 +691,17 @@ partitions' LEFs and a 7.56 um channel between the lane columns; both
 overflowed the global route. With the partitions' band wiring as routing
 blockages, detailed routing went 10,891, then 6,832 violations and was
 stopped as not converging. Record: ``runs/ratline_route6/record.rst``.
+
+Top routed over the partitions' pin wiring (ratline_route7)
+-----------------------------------------------------------
+
+The blockages of ratline_route6 stood end to end with their own pins, and
+6,661 of its 6,757 violations were M6 end-of-line keep-outs. With each
+piece of band wiring added to its pin instead, the same global route
+routed clean in 64 minutes (3,936 violations after the first pass). The
+whole sign-off run passed routing, drc, lvs, equiv and rtl, and the
+partitions' abstracts now draw the wiring into their pins, which the
+macros check then passes. The routed top reads -153.6 ps setup at SS in
+func with the new false path on the lanes' scan inputs, and -43.8 ps hold
+at FF. Record: ``runs/ratline_route7/record.rst``.
 

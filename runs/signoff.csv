@@ -30,17 +30,17 @@ lane,timed_endpoints,53206
 lane,wire_length_um,557141
 ratline,bench_k,8
 ratline,bench_vector_cycles,8
-ratline,cell_area_um2,2813.15
+ratline,cell_area_um2,2396.91
 ratline,core_area_um2,229268
 ratline,die_area_um2,231399
 ratline,excepted_endpoints,8
 ratline,exceptions,6
-ratline,hold_slack_ns,-0.104742
+ratline,hold_slack_ns,-0.043756
 ratline,max_delays_ns,0.925
 ratline,period_ns,0.925
-ratline,power_mw,247.904
-ratline,setup_slack_ns,-0.220595
-ratline,synth_cells,8098
-ratline,timed_endpoints,15590
+ratline,power_mw,246.481
+ratline,setup_slack_ns,-0.288082
+ratline,synth_cells,7855
+ratline,timed_endpoints,15612
 ratline,vector_cycles_per_k,1
-ratline,wire_length_um,712507
+ratline,wire_length_um,513350

@@ -78,92 +78,6 @@ if {$low < [$die yMax]} {
   append obstruction "      RECT 0 [expr {$low / $dbu}] $width $height ;\n"
 }
 
-# List the partition's own M6 wiring inside the bands, where it lies
-# outside the pins' shapes. A pin's access wire runs on past the pin shape,
-# and the top, which saw only the pin, routed a wire over one such stub on
-# the same track: the GDS then shorted two lane inputs (v_data[1] and
-# v_data[43], run ratline_route5). In the LEF these pieces took the band
-# tracks at every pin edge from the top's global route, which then did not
-# converge (run ratline_route6, first attempts), so they go to a file of
-# their own, which the top's detailed route takes as blockages.
-proc m6_shapes {block m6} {
-  set rects {}
-  set itr [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    $itr begin $wire
-    while {[$itr getNextPath $path]} {
-      while {[$itr getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} continue
-          lassign [$shape getViaXY] x y
-          foreach box [$via getBoxes] {
-            if {[$box getTechLayer] eq $m6} {
-              lappend rects [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-            }
-          }
-        } elseif {[$shape getTechLayer] eq $m6} {
-          lappend rects [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        }
-      }
-    }
-  }
-  return $rects
-}
-set pin_boxes {}
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      if {[$box getTechLayer] eq $m6} {
-        lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-}
-set stubs 0
-set wiring [open $out/${level}_band_wiring.txt w]
-puts $wiring "# M6 access wiring of $level inside its bands, outside its pins, in um from its die's corner; written by flow/common/abstract.tcl"
-foreach rect [m6_shapes $block $m6] {
-  lassign $rect x0 y0 x1 y1
-  set in_band 0
-  foreach band [band_boxes] {
-    lassign $band band_low band_high
-    if {$y1 > $band_low && $y0 < $band_high} { set in_band 1 }
-  }
-  if {!$in_band} continue
-  # Cut the part that a pin shape covers; pins stand at the edges, so
-  # what is left lies east or west of the pin
-  set pieces [list [list $x0 $x1]]
-  foreach pin $pin_boxes {
-    lassign $pin px0 py0 px1 py1
-    if {$py1 <= $y0 || $py0 >= $y1} continue
-    set kept {}
-    foreach piece $pieces {
-      lassign $piece a b
-      if {$b <= $px0 || $a >= $px1} {
-        lappend kept $piece
-        continue
-      }
-      if {$a < $px0} { lappend kept [list $a $px0] }
-      if {$b > $px1} { lappend kept [list $px1 $b] }
-    }
-    set pieces $kept
-  }
-  foreach piece $pieces {
-    lassign $piece a b
-    puts $wiring "M6 [expr {($a - [$die xMin]) / $dbu}] [expr {($y0 - [$die yMin]) / $dbu}] [expr {($b - [$die xMin]) / $dbu}] [expr {($y1 - [$die yMin]) / $dbu}]"
-    incr stubs
-  }
-}
-close $wiring
-puts "Listed $stubs pieces of the partition's own M6 wiring in the bands"
-
 append obstruction "  END\n"
 
 set handle [open $out/${level}_raw.lef]
@@ -172,6 +86,45 @@ close $handle
 if {![regsub {  OBS\n.*?  END\n(END \S+\n)} $text "$obstruction\\1" text]} {
   error "no OBS section in the abstract"
 }
+# Draw each pin's M6 access wiring inside the bands as part of the pin. The
+# wire runs on past the pin shape, and now and then jogs to a neighbouring
+# track before it drops to M5; the top, which saw only the pin, routed over
+# two such stubs (run ratline_route5) and the GDS shorted two lane inputs.
+# The pieces are listed by pin from the routed database
+# (flow/common/band_pins.tcl).
+set pieces [dict create]
+set handle [open $out/${level}_band_pins.txt]
+foreach line [split [read $handle] \n] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  if {[llength $line] != 6} {
+    error "unparsed line in ${level}_band_pins.txt: $line"
+  }
+  lassign $line pin layer x0 y0 x1 y1
+  if {$pin eq "-" || $layer ne "M6"} {
+    error "${level}_band_pins.txt lists M6 wiring of a net without a pin: $line"
+  }
+  dict lappend pieces $pin "        RECT  $x0 $y0 $x1 $y1 ;"
+}
+close $handle
+set lines {}
+set pin ""
+set drawn 0
+foreach line [split $text \n] {
+  lappend lines $line
+  if {[regexp {^  PIN (\S+)$} $line -> name]} {
+    set pin $name
+  } elseif {[regexp {^      LAYER M6 ;$} $line] && [dict exists $pieces $pin]} {
+    lappend lines {*}[dict get $pieces $pin]
+    incr drawn [llength [dict get $pieces $pin]]
+    dict unset pieces $pin
+  }
+}
+if {[dict size $pieces] > 0} {
+  error "no M6 port in the LEF for [join [dict keys $pieces]]"
+}
+set text [join $lines \n]
+puts "Drew $drawn pieces of band wiring into their pins"
+
 set handle [open $out/$level.lef w]
 puts -nonewline $handle $text
 close $handle

@@ -1,8 +1,7 @@
 # Hold ECO on the routed database
 #
 # Hold buffers go in against extracted wires at both corners, only the new
-# cells are legalised, and the signal nets are routed again from the
-# incremental global route's guides.
+# and resized cells are legalised, and only their nets are routed again.
 # The result is the ECO variant's 6_1_fill.odb, from which the flow's final
 # report and GDS steps go on.
 
@@ -17,14 +16,21 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(RATLINE_ROOT)/constraints/${level}_flow.sdc
 
-# Extract the routed wires and annotate both corners, since one
-# extraction reaches only the first
+# Annotate both corners. Before the route the flow's own extraction is read
+# back, since extract_parasitics reorders every wire in place and drops the
+# router's patch rectangles; the kept wires would then break corner spacing
+# and V1 enclosure. After the route, extraction runs on the written database.
 define_process_corner -ext_model_index 0 X
 proc annotate {name} {
-  extract_parasitics -ext_model_file /opt/orfs/flow/platforms/asap7/rcx_patterns.rules
-  write_spef $::env(RATLINE_ECO_DIR)/$name.spef
+  if {$name eq "before"} {
+    set spef [file rootname $::env(RATLINE_DB)].spef
+  } else {
+    extract_parasitics -ext_model_file /opt/orfs/flow/platforms/asap7/rcx_patterns.rules
+    set spef $::env(RATLINE_ECO_DIR)/$name.spef
+    write_spef $spef
+  }
   foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RATLINE_ECO_DIR)/$name.spef
+    read_spef -corner $corner $spef
   }
 }
 annotate before
@@ -55,9 +61,11 @@ global_route -start_incremental
 # only new and resized cells
 set old_names [dict create]
 set old_masters [dict create]
+set old_places [dict create]
 foreach inst [$block getInsts] {
   dict set old_names [$inst getName] 1
   dict set old_masters [$inst getName] [[$inst getMaster] getName]
+  dict set old_places [$inst getName] [$inst getLocation]
 }
 
 # Upsize the drivers of clock nets whose sinks' slew at SS exceeds the
@@ -157,33 +165,60 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Route every signal net again from the new guides. Routed on top of the
-# old wires, the first pass reworked the whole block with 623,005
-# violations; from empty wires it routes as the flow's own pass does.
-set touched 0
-foreach inst $added {
+# Reroute the nets of every new, resized or moved cell, and keep the rest
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old_places $name]
+      && [dict get $old_places $name] eq [$inst getLocation]
+      && [dict get $old_masters $name] eq [[$inst getMaster] getName]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      incr touched
-    }
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
   }
 }
-puts "ECO: $touched pins of new cells to connect"
-global_route -end_incremental
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+puts "ECO: [dict size $touched] nets to route again"
+dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-detailed_route \
-  -output_drc $::env(RATLINE_ECO_DIR)/eco_route_drc.rpt -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+global_route -end_incremental
 
-# Refill and tie the supplies
+# Refill the rows before routing, as the flow does
 filler_placement $fillers
 global_connect
 check_placement
+
+# Route. A pin left without an access point (DRT-1231) has stopped such a
+# route on nets that were not touched; then every signal net is routed again
+# from the guides, which served on frontend_route4's first ECO.
+set route_args [list -output_drc $::env(RATLINE_ECO_DIR)/eco_route_drc.rpt -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1]
+if {[catch {detailed_route {*}$route_args} message]} {
+  puts "ECO: detailed route stopped ($message); routing every signal net again"
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route {*}$route_args
+}
+
+# Write the routed database before extraction reorders its wires, and
+# stop if a wire was reordered already
+set ordered 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL" && [$net isWireOrdered]} {
+    incr ordered
+  }
+}
+if {$ordered > 0} {
+  utl::error FLW 958 "$ordered nets have wires reordered by extraction"
+}
+write_db $::env(RATLINE_ECO_DIR)/6_1_fill.odb
+puts "ECO: routed database written"
 
 # Report against the extracted wires again
 annotate after
@@ -191,4 +226,3 @@ puts "ECO: after"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-write_db $::env(RATLINE_ECO_DIR)/6_1_fill.odb

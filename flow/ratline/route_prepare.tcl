@@ -1,42 +1,60 @@
-# Top detailed route: fill, then the partitions' own band wiring as blockages
+# Top detailed route: fill, then check the partitions' pins
 
 source $::env(RATLINE_ROOT)/flow/common/route_fill.tcl
 
-# Each partition's abstract leaves its bands open to the top, but a pin's
-# access wire runs on past the pin shape. The top's global route plans
-# over the bands as the LEF shows them, and the detailed route keeps off
-# the partition's M6 wiring there, listed by its abstract beside the LEF;
-# on run ratline_route5 it routed over two such stubs and the GDS shorted
-# two lane inputs.
+# A partition pin's access wire runs on past the pin shape inside the band,
+# and the top routes over the band. Each abstract draws that wiring into its
+# pins, so the top's router keeps other nets off it: on run ratline_route5
+# the LEF had the pin alone, and the GDS shorted two lane inputs. Stop here
+# if a piece listed from the partition's routed database lies outside its
+# pin in the master that the top was built with.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set tech [ord::get_db_tech]
-set blockages 0
+set db [ord::get_db]
+set checked 0
+set missing {}
 foreach lef $::env(ADDITIONAL_LEFS) {
   # The partitions' abstracts, not the kit's SRAM views
   if {[file tail [file dirname $lef]] ne "abstract"} continue
   set name [file rootname [file tail $lef]]
-  set list [file join [file dirname $lef] ${name}_band_wiring.txt]
+  set list [file join [file dirname $lef] ${name}_band_pins.txt]
   if {![file exists $list]} {
     utl::error FLW 949 "No band wiring list $list for $name"
+  }
+  set master [$db findMaster $name]
+  if {$master eq "NULL"} {
+    utl::error FLW 951 "No master $name for the band wiring list $list"
   }
   set handle [open $list]
   set lines [split [read $handle] \n]
   close $handle
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $name} continue
-    if {[$inst getOrient] ne "R0"} {
-      utl::error FLW 950 "[$inst getName] stands in [$inst getOrient]; the band wiring list is for R0"
+  foreach line $lines {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[llength $line] != 6} {
+      utl::error FLW 952 "Unparsed line in $list: $line"
     }
-    lassign [$inst getLocation] origin_x origin_y
-    foreach line $lines {
-      if {$line eq "" || [string index $line 0] eq "#"} continue
-      lassign $line layer x0 y0 x1 y1
-      odb::dbObstruction_create $block [$tech findLayer $layer] \
-        [expr {$origin_x + round($x0 * $dbu)}] [expr {$origin_y + round($y0 * $dbu)}] \
-        [expr {$origin_x + round($x1 * $dbu)}] [expr {$origin_y + round($y1 * $dbu)}]
-      incr blockages
+    lassign $line pin layer x0 y0 x1 y1
+    set mterm [$master findMTerm $pin]
+    if {$mterm eq "NULL"} {
+      utl::error FLW 957 "$name has no pin $pin, named in $list"
     }
+    lassign [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]] x0 y0 x1 y1
+    set covered 0
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq $layer && [$box xMin] <= $x0 && [$box yMin] <= $y0
+            && [$box xMax] >= $x1 && [$box yMax] >= $y1} {
+          set covered 1
+        }
+      }
+    }
+    if {!$covered} {
+      lappend missing "$name/$pin"
+    }
+    incr checked
   }
 }
-puts "Routing blockages over the partitions' band wiring: $blockages"
+if {[llength $missing] > 0} {
+  utl::error FLW 953 "[llength $missing] of $checked pieces of band wiring lie outside their pins in the masters, the first on [lindex $missing 0]; build the abstracts again"
+}
+puts "Band wiring inside the partitions' pins: $checked pieces"

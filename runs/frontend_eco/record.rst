@@ -59,3 +59,40 @@ revised script was started, and stopped before its detailed route once the
 first one's sign-off showed the spacing errors, which the revision does not
 address; the top and the front end's sign-off stay on frontend_route4's own
 layout.
+
+Cause of the spacing errors
+---------------------------
+
+The script extracted parasitics from the freshly routed wires for its
+"after" report and only then wrote ``6_1_fill.odb``. ``extract_parasitics``
+rewrites every net's wire in place as ordered paths and drops the router's
+patch rectangles, and the flow's final step, which writes its database before
+it extracts, then inherited the damaged wires. On ``base/6_final.odb``
+the same extraction leaves no patch of 104,269:
+
+.. code-block:: text
+
+   PROBE: before ordered 0 rect-patches 104269
+   PROBE: after ordered 70249 rect-patches 0
+
+The ECO's DEF has no patch rectangle either. Of the corner-spacing pairs,
+294 lie between two nets whose route is the same as the base's, and every
+one of them is within 40 nm of a patch of one of the two nets in the base.
+Of the base's 79,337 M2 patches, 67,145 sit on a V1 via of their own net,
+which accounts for the V1 enclosure markers (read from the DEF; the deck was
+not run again). The 16 wire ends that the GDS lacks are the 3 nm stubs that
+the ordered form writes; the base has none, and the base after extraction
+has the same 16. The router's checker on one 10 x 14 um window found 9
+markers on the base, 10,977 on the base after extraction and 10,617 on the
+ECO. The "after" extraction also explains the whole-block rework
+(623,005 violations) of the earlier attempt that routed over the kept
+wires, since its "before" extraction had reordered them too.
+
+The script now reads the flow's own ``6_final.spef`` for its "before"
+timing, keeps every wire that no new, resized or moved cell touches, routes
+only the touched nets (all nets again if the router stops on a pin without
+access), refills the rows before the route as the flow does, and writes the
+database before its "after" extraction. It stops with ``FLW-0958`` if any
+wire was reordered when the database is written; that guard passes on
+``base/6_final.odb`` and fails on ``eco/6_1_fill.odb`` (71,110 nets) and on
+the base after extraction (70,249).
