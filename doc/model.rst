@@ -256,6 +256,11 @@ Cases
      - 20
      - 600
      - The last slot often wins the first cycle of layer 6, so the builder's repair unit slices at layer 4, where ``3r`` has bit 9 set
+   * - ``ranks_long``
+     - The ``ranks`` channel with another seed, 256 tones, 4 symbols
+     - 20
+     - 600
+     - Rare schedules of the search engines over 1024 vectors: a slot's third and later children in engine B, and a slot of engine A that wins twice just before the last cycle of layer 5. The seed (121) was chosen among twelve tried so that the second shows in an LLR. Hard-decision BER 34.7%.
 
 The ``errors`` case runs through the following, in order.
 

@@ -374,6 +374,17 @@ def case_ranks(rng):
     return ppdu.writes() + ppdu.beats(rng), [ppdu]
 
 
+def case_ranks_long(rng):
+    """The ranks channel over four symbols, 1024 vectors at SCALE 600.
+
+    A slot's third and later children, and a slot that wins twice just before
+    a layer ends, come up a few times in each lane. Seed 121 was chosen among
+    twelve tried because its vectors also show the second in an LLR of lane 2."""
+    ppdu = Ppdu(rng, 4, [3, 3, 3, 3], 256, 4, 20.0, channel=repeated_column_channel(rng, 256, 0.02))
+    ppdu.scale = 600
+    return ppdu.writes() + ppdu.beats(rng), [ppdu]
+
+
 def tone_search_setup(columns, settings):
     """Angle word, G, level count per layer and column order of one tone."""
     angle_word, r_word, _, perm = model.qr(columns, settings)
@@ -639,6 +650,7 @@ CASES = [
     ("unsaturated", case_unsaturated, 114),
     ("strong", case_strong, 115),
     ("late", case_late, 116),
+    ("ranks_long", case_ranks_long, 121),
 ]
 
 README = """Test cases
