@@ -140,14 +140,14 @@ Runs
    * - ``+test=reset_sweep +cases=nss1 +seed=7``
      - 24 resets: core, control and both, each 0 to 7 ``clk`` cycles into a register write and so at both phases of ``clk_ctrl``, each at its minimum length after 100 to 250 cycles of random traffic on every port (random PPDUs of few tones with damaged beats, random accesses, strobes and delays). In every second reset ``m_axis_tready`` is held low from the random traffic into the reset. After each reset a read and, for a core reset, a beat are presented from inside it and must be taken within the bounds, the registers must hold their reset or kept values, and the counters must read 0 apart from the beat. A whole case follows the last reset.
      - R6, R7, the minimum reset lengths of the interface specification
-   * - ``+test=cases +cases=ranks +gaps=10 +drops=20 +seed=12``
-     - The 256 ill-conditioned tones of the ``ranks`` case, described under Lane testbench, with random gaps and ``m_axis_tready`` low in 20% of the cycles.
-     - Small diagonals in the QR and the search
+   * - ``+test=cases +cases=ranks,ranks_long +gaps=10 +drops=20 +seed=12``
+     - The 256 ill-conditioned tones of the ``ranks`` case, described under Lane testbench, then the ``ranks_long`` case described below, with random gaps and ``m_axis_tready`` low in 20% of the cycles.
+     - Small diagonals in the QR and the search, rare schedules of the search engines
 
 Directed cases
 ~~~~~~~~~~~~~~
 
-Three cases aim at behaviour that random channels almost never reach. They
+These cases aim at behaviour that random channels almost never reach. They
 are written by the model's case generator like the others, and each one
 passes on the RTL and fails on the mutants named under Coverage and
 mutants.
@@ -174,6 +174,9 @@ mutants.
    * - ``late``
      - Four streams over 256 tones, one symbol, at ``SCALE`` 600. Columns 2 and 3 are nearly equal, as in ``ranks``, and columns 0 and 1 are orthogonal with an L2 norm of 205 LSB and carry 16-QAM.
      - Nearly equal metrics at layers 8 and 7, so that the last slot often wins the first cycle of layer 6. Lane internals: the builder's repair unit slices that survivor's children at layer 4, where ``3r`` of a diagonal of about 260 fine units has bit 9 set.
+   * - ``ranks_long``
+     - The channel of ``ranks`` with another seed, over four symbols (1024 vectors), at ``SCALE`` 600.
+     - Events that come up a few times in a thousand vectors. Lane internals: the third and later children of engine B's slots, formed from each slot's own run fronts, and a slot of engine A that wins twice just before the last cycle of layer 5 while another slot wins that cycle. The seed was chosen among twelve tried, because the second event shows in an LLR in only about one of twelve such cases.
 
 The ``ties`` case takes about two minutes to generate, because the generator
 tries random channels and vectors until each tone has a tie that shows in its
@@ -358,10 +361,18 @@ You measure both with the sign-off command, each level in its own folder:
    * - Top
      - 99.8%
      - 99.3%
-     - 26 of 30
-     - 15 of 20
+     - 27 of 30
+     - 17 of 20
 
-The top's figures are those of the lane with its slicers split into a
+The top's mutant figures are from the run of 2026-12-25 (``-j 3``), in
+which the ``ranks`` run also plays ``ranks_long``. Without that case the
+same draw caught 27 of 30 and 15 of 20. ``ranks_long`` catches lane 1's
+engine B with the clock gate of slot 6's run fronts held open, and lane 2's
+engine A taking slot 4's look-ahead in flight as the winner's when slot 4
+did not win. The top's coverage figures are from the earlier run described
+below and were not measured again.
+
+The top's earlier figures are those of the lane with its slicers split into a
 level stage and a metric stage. On that lane the top's draw first caught
 24 of 30, below the bar of 26; the ``strong`` and ``late`` cases catch lane
 3's odd multiple ``7r`` with bit 11 of the diagonal lost and a bit of lane
@@ -382,9 +393,10 @@ clamp of a diagonal R entry and both clamps of a vector word sample. The
 input range cannot reach them. The lower clamp of an off-diagonal entry is reached by
 tone 30 of ``qpsk2``, a full-scale column and its quarter-turned copy.
 
-The survivors that no run can catch are listed below. The top's
-all-modules draw leaves four of them and its control draw one, and the
-lane's draw leaves one. The slicer-layer row is from an earlier draw.
+The survivors that no run can catch are listed below. In the run of
+2026-12-25 the top's all-modules draw leaves three of them and its control
+draw three, and the lane's draw leaves one. The slicer-layer row is from an
+earlier draw.
 
 .. list-table::
    :header-rows: 1
@@ -434,36 +446,32 @@ lane's draw leaves one. The slicer-layer row is from an earlier draw.
        writes the same count. The new PPDU's own vectors follow its
        preamble, which the QR takes only after the settings. The QR
        therefore receives the same count.
+   * - Top: lane 3's R-memory output register clocked in every cycle
+     - The register then follows the macro's output a cycle later, and the
+       output changes only on an access. From a vector's read until engine A
+       takes its R word the lane makes no other access. The next read waits
+       for the vector's release, and no R word is written meanwhile, for the
+       reason given for lane 0's read granted during a write.
+   * - Top: lane 0, engine B's late look-ahead flag inverted when slot 1 wins
+     - Builder B slices early look-aheads only for slots 6 and 7, so the flag
+       reads 1 whenever slot 1 wins. It changes the survivor's look-ahead and
+       its valid bit only when slot 1 wins with no look-ahead and none in
+       the slicer. At layers 4 to 2 each head of slot 1 has its look-ahead or
+       has it in the slicer. At layer 1 no look-ahead is formed, but builder
+       B takes no survivor of layer 1, and the LLR unit reads only the
+       survivor's metric and symbols.
 
-The margins of the R-memory row were measured with a monitor added to a
+The margins of the R-memory rows were measured with a monitor added to a
 copy of the top bench, on every run. On the current runs the monitor saw no
 R-memory write between a vector's read and engine A's start and no read
 meeting a write in any lane. With the window widened to every state it
-counted 76 writes in the ``short`` case, so it does see the writes. The
-bench itself does not look inside the design.
-
-Four control survivors have no directed case yet:
-
-* Lane 3's R-memory word register loaded in every cycle. The register holds
-  a vector's R word from its read until engine A starts on the vector, and
-  the memory's output changes only when it is read or written. The next
-  read waits for engine A's start, and in the PPDUs of 16 tones or more of
-  the runs every R word was written before the lane's first vector read. In a shorter PPDU a
-  later R word of the same lane can follow a vector read, and only timing
-  keeps it after engine A's start. The monitor found no such write in any
-  run, nor with ``short`` played at 50% and 90% output drops (three seeds
-  each).
-* Lane 1, engine B, slot 6's run fronts loaded in every cycle. The fronts
-  only form the slot's third child, which can be survivor 7 of a layer only
-  when the first children of two lower slots lie more than ``2r`` beyond the
-  outermost level.
-* Lane 2, engine A, slot 4's look-ahead still in the slicer taken as the
-  winner's when another slot wins, and lane 0, engine B, the flag for a
-  look-ahead from the builder's early registers inverted. Both change a
-  survivor only when its look-ahead is missing and the builder does not
-  re-slice it. In every other case the builder's repair of a missing
-  look-ahead gives the right value, so random and ill-conditioned channels
-  did not reveal them.
+counted 76 writes in the ``short`` case, so it does see the writes. Repeated
+on the runs of 2026-12-25, the monitor found at least 29, 23, 17 and 11
+cycles from an R write to the next read in lanes 0 to 3, as in the R-memory
+row, in every run, and at least 114 cycles from a read to the next R write
+where one followed. It saw slot 1 of lane 0's engine B win with no
+look-ahead only at layer 1, up to 20 times in a run. The bench itself does
+not look inside the design.
 
 Four-state check
 ----------------
