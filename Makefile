@@ -259,7 +259,7 @@ targets:
 	  grep -E 'PASS|FAIL|^Checking|^  |failures$$' $(TARGETS_OUT)/$(level)_bands.txt;) \
 	echo "targets: lane scan inputs"; \
 	RATLINE_DB=$(call latest_db,lane) $(OPENROAD) scripts/check_scan_inputs.tcl > $(TARGETS_OUT)/lane_scan_inputs.txt 2>&1 || failed=1; \
-	grep -E 'PASS|FAIL|^Checked' $(TARGETS_OUT)/lane_scan_inputs.txt; \
+	grep -E 'PASS|FAIL|failures$$' $(TARGETS_OUT)/lane_scan_inputs.txt; \
 	echo "targets: IR drop"; \
 	python3 scripts/check_ir_split.py $(addprefix $(SIGNOFF_OUT)/,ratline frontend lane) > $(TARGETS_OUT)/ir.txt 2>&1 || failed=1; \
 	cat $(TARGETS_OUT)/ir.txt; \

@@ -38,7 +38,8 @@ def drops_of(folder):
         run = json.load(stream)
     level = run.get("name", "?")
     check = run.get("checks", {}).get("ir")
-    if not check or check.get("status") not in ("pass", "fail"):
+    # An open check (a pending row) still carries its figures
+    if not check or check.get("status") not in ("pass", "fail", "open"):
         state = "not run" if not check else check.get("status")
         result(f"{level}: report", False, f"the ir check in {report} is {state}")
         return level, {}

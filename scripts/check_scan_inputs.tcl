@@ -6,14 +6,9 @@
 # through buffers only, from the scan_en port: with scan_en at 0 in func
 # mode, no register then loads a value from scan_in.
 
+source [file dirname [info script]]/check_common.tcl
 read_db $::env(RATLINE_DB)
 set block [ord::get_db_block]
-set failures 0
-
-proc fail {message} {
-  puts "FAIL: $message"
-  incr ::failures
-}
 
 # Buffers and inverters by master name
 proc is_repeater {master} {
@@ -66,24 +61,17 @@ foreach bterm [$block getBTerms] {
         continue
       }
       if {![string match SDF* [$master getName]] || $pin ne "SI"} {
-        fail "[$bterm getName] reaches [$inst getName]/$pin ([$master getName])"
+        result "lane: [$bterm getName] reaches a data pin" 0 "[$inst getName]/$pin ([$master getName])"
         continue
       }
       set enable [source_port [[$inst findITerm SE] getNet]]
       if {$enable ne "scan_en"} {
-        fail "[$inst getName]/SE is not driven from scan_en through buffers"
+        result "lane: [$bterm getName] reaches an unswitched SI" 0 "[$inst getName]/SE not driven from scan_en through buffers"
         continue
       }
       incr sinks
     }
   }
 }
-if {$ports == 0} {
-  fail "no scan_in port"
-}
-puts "Checked $ports scan_in ports reaching $sinks scan data pins"
-if {$failures > 0} {
-  puts "check_scan_inputs: FAIL ($failures)"
-  exit 1
-}
-puts "check_scan_inputs: PASS"
+result "lane: scan inputs" [expr {$ports > 0 && $::failures == 0}] "$ports scan_in ports reaching $sinks SI pins switched by scan_en"
+finish

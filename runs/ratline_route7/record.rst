@@ -98,3 +98,21 @@ worst through the merge strip from ``u_merge.llr_ready[3]`` to
 its repair still tried the scan hops; the next top run repairs without them.
 
 Not run: a repair after detailed routing, which the top does not have.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` read the whole run's netlists and parasitics of
+the top and both partitions (``flat_timing.txt``). Flat, the func mode reads
+-240.8 ps setup and -35.7 ps hold at SS and -64.0 ps hold at FF, against
+-153.6, -13.1 and -43.8 ps on the partitions' views. The worst flat setup
+path runs from the front end's ``u_output.r_valid`` register, clocked at
+780.9 ps, to the enable of the R bus copy gate
+``u_distribution.g_r_copy[1].u_gate``, clocked at 495.4 ps, with 296 ps of
+wire over the lanes on the way. On the partitions' views this path is not
+among the failing ones, so the view and the flat netlist disagree on when
+that register is clocked or on the wire; this was not traced further.
+ratline_route5 read -452.2 ps flat, where its record found the front end's
+registers clocked about 300 ps after the top's in the flat netlist. A first flat pass with the exception written ``-to`` the lanes'
+``scan_in`` pins read -684.0 ps, since a hierarchical pin is no endpoint in
+the flat netlist; the SDC now says ``-through``, which both views honour.
