@@ -626,6 +626,30 @@ since one read serves only one corner. It reports setup and hold at both
 corners with propagated clocks, the mean clock arrival, the cells and
 areas, the global route's overflow and the detailed router's violations.
 
+Hold ECO
+--------
+
+``make LEVEL-eco`` repairs hold and slew on a routed partition and writes
+the ECO variant's ``6_1_fill.odb``, from which the flow's final report and
+GDS steps go on (``signoff run ... -D variant=eco``). The script
+(``flow/common/eco.tcl``) reads the flow's own ``6_final.spef`` into both
+corners, upsizes clock drivers over 58 ps of slew at SS, gives a clock pin
+far from its driver a leaf buffer, repairs slew and capacitance, locks
+every cell it did not change, repairs hold to ``ECO_HOLD_MARGIN`` (12 ps)
+and legalises only the new and resized cells. Only the nets of new,
+resized or moved cells lose their wires. The rows are filled again before
+the detailed route, as in the flow.
+
+Never extract parasitics on a routed database that you will write:
+``extract_parasitics`` reorders every wire in place and drops the router's
+patch rectangles, which breaks corner spacing and V1 enclosure and leaves
+wire ends short of the GDS (run frontend_eco). The script writes its
+database first and stops with ``FLW-0958`` if a wire is already reordered.
+When the router stops on a pin without an access point (``DRT-1231``), the
+script routes every signal net again from the guides; on run
+frontend_eco2 that ended with 577 markers on clock nets, which signoff's
+routing and drc checks did not find.
+
 Checks
 ------
 

@@ -199,6 +199,15 @@ kit's typical-only fakeram view and are estimates.
      - 10,891, 6,832, then 6,757 at 40% of the third pass; stopped
      - not read
      - not read
+   * - ``frontend_eco2`` (hold ECO on frontend_route4, revised script, 12 ps margin)
+     - ECO route, signoff whole (variant eco)
+     - +3.9 signoff
+     - 0
+     - -2.0 SS signoff (one port path) / met
+     - not read
+     - 577 by the router (540 on clock nets); signoff routing, drc and lvs pass
+     - 10,438 and 11,236 of macros
+     - 70,050 and 1,477 new cells
    * - ``ratline_route7`` (route6's global route, the partitions' band wiring drawn into their pins)
      - GDS, signoff whole
      - -288.1 routed; -153.6 in signoff with the func-mode false path on the lanes' scan inputs
@@ -704,4 +713,17 @@ partitions' abstracts now draw the wiring into their pins, which the
 macros check then passes. The routed top reads -153.6 ps setup at SS in
 func with the new false path on the lanes' scan inputs, and -43.8 ps hold
 at FF. Record: ``runs/ratline_route7/record.rst``.
+
+Front end hold ECO, second run (frontend_eco2)
+----------------------------------------------
+
+The revised ECO read the flow's own parasitics before its repair, added
+1,476 hold buffers at a 12 ps margin and wrote its database before the
+final extraction. Its route of the touched nets stopped on a pin without
+access (``DRT-1231``), and the fallback that routes every signal net again
+ended at 577 markers, 540 of them clock nets against the rails. Sign-off
+on its GDS passed 24 checks, routing, drc and lvs among them; clock-pin
+slew, data-pin slew and FF hold now pass, and one port path keeps -2.0 ps
+of hold at SS. Setup fell to +3.9 ps. The top still uses frontend_route4.
+Record: ``runs/frontend_eco2/record.rst``.
 
