@@ -285,8 +285,8 @@ Throughput and latency
 ----------------------
 
 From the second data symbol of a PPDU on, with ``m_axis_tready`` high and
-the input kept full, one LLR word leaves every ``K`` cycles (``K = 10``,
-108 M words/s at 1.08 GHz). The first data symbol leaves at the QR's pace of
+the input kept full, one LLR word leaves every ``K`` cycles (``K = 8``,
+135 M words/s at 1.08 GHz). The first data symbol leaves at the QR's pace of
 one tone every 12 cycles, since its vectors wait for their tones' QR. A
 tone's LLR word leaves a lane at most ``8K + 40`` cycles after the lane
 accepts its vector.

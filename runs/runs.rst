@@ -708,9 +708,9 @@ The blockages of ratline_route6 stood end to end with their own pins, and
 6,661 of its 6,757 violations were M6 end-of-line keep-outs. With each
 piece of band wiring added to its pin instead, the same global route
 routed clean in 64 minutes (3,936 violations after the first pass). The
-whole sign-off run passed routing, drc, lvs, equiv and rtl, and the
-partitions' abstracts now draw the wiring into their pins, which the
-macros check then passes. The routed top reads -153.6 ps setup at SS in
+whole sign-off run passed routing, drc, lvs, equiv and rtl, and with the
+partitions' abstracts drawing the wiring into their pins a second whole
+run reads SIGNOFF OPEN with 24 checks passing. The routed top reads -153.6 ps setup at SS in
 func with the new false path on the lanes' scan inputs, and -43.8 ps hold
 at FF. Record: ``runs/ratline_route7/record.rst``.
 

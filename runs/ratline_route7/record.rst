@@ -97,6 +97,10 @@ worst through the merge strip from ``u_merge.llr_ready[3]`` to
 ``u_merge.head_full``. The exception came after this run's flow stages, so
 its repair still tried the scan hops; the next top run repairs without them.
 
+A second whole run on the same database, with the new abstracts and the
+exception (``signoff_whole2.txt``), reads SIGNOFF OPEN: 24 checks pass, and
+slack, clocks, electrical, ir and levels stand open on their pending rows.
+
 Not run: a repair after detailed routing, which the top does not have.
 
 Flat timing
