@@ -58,6 +58,8 @@ ratline_route_hooks := flow/ratline/route_prepare.tcl $(foreach part,lane fronte
 # hops, against 96 at 10 ps
 ECO_HOLD_MARGIN ?= 12
 ECO_CLOCK_SLEW ?= 58
+# Setup repair in the ECO, ahead of the hold repair (1 or 0)
+ECO_SETUP ?= 1
 results_eco = $(BUILD)/$(1)/results/asap7/$(1)/eco
 max_layer_lane := M6
 max_layer_frontend := M6
@@ -76,11 +78,9 @@ abstract_db_cts := 4_cts.odb
 abstract_db_final := 6_final.odb
 abstract_db_eco := ../eco/6_final.odb
 
-# The stage that signoff's run needs. The hold ECO is a stage of its own
-# (make LEVEL-eco, then signoff with -D variant=eco). On the front end its
-# detailed route reported no violation, but signoff's deck found V1
-# enclosure and M2 and M3 corner spacing errors in its GDS and 16 wire ends
-# missing from it, so no level is signed off on it yet
+# The stage that signoff's run needs. The ECO is two stages of its own
+# (make LEVEL-eco-grt, then LEVEL-eco, then signoff with -D variant=eco);
+# no level's signoff target reads it yet
 signoff_from_lane ?= gds
 signoff_from_frontend ?= gds
 signoff_from_ratline ?= gds
@@ -120,10 +120,16 @@ checks = failed=0; \
 	if [ $$failed = 0 ]; then exit 0; fi; \
 	scripts/open_checks.sh $(1) $(BUILD)/$(1)/$(3)_constraints_*.txt $(BUILD)/$(1)/$(3)_floorplan.txt
 
+# The ECO's settings for level $(1)
+eco_env = RATLINE_ROOT=$(CURDIR) RATLINE_BUILD=$(BUILD) RATLINE_LEVEL=$(1) RATLINE_DB=$(call results,$(1))/6_final.odb \
+	  RATLINE_ECO_DIR=$(call results_eco,$(1)) RATLINE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RATLINE_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) RATLINE_ECO_SETUP=$(ECO_SETUP) \
+	  RATLINE_MAX_LAYER=$(max_layer_$(1)) MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=$(max_layer_$(1)) RATLINE_FASTROUTE=$(fastroute_$(1))
+
 # Per-level stages, each rerun only when its inputs' contents change
 define level_rules
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-gplace $(1)-report $(1)-check $(1)-image $(1)-abstract
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-final-report $(1)-final-check $(1)-final-image $(1)-signoff $(1)-band-pins
+.PHONY: $(1)-eco-grt $(1)-eco
 $(1)-synth: $(if $(filter ratline,$(1)),lane-abstract frontend-abstract)
 	$(STAGE) $(call stamp,$(1),synth) "$(call orfs,$(1)) 'DONT_USE_CELLS=$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth $(overrides)" -- \
 	  $(call config_inputs,$(1)) $(call sdc_inputs,$(1)) $($(1)_rtl) $($(1)_blocks)
@@ -173,17 +179,21 @@ $(1)-gds: $(1)-final
 	$(STAGE) $(call stamp,$(1),gds) "$(call orfs_late,$(1)) do-gds $(overrides)" -- \
 	  $(call stamp,$(1),final) $(call late_inputs,$(1)) $($(1)_gds)
 
-# Hold ECO on the routed database, then the final report and GDS of the
-# ECO variant, which signoff and the views read
-$(1)-eco: $(1)-gds
-	$(STAGE) $(call stamp,$(1),eco) "mkdir -p $(call results_eco,$(1)) && \
-	  RATLINE_ROOT=$(CURDIR) RATLINE_BUILD=$(BUILD) RATLINE_LEVEL=$(1) RATLINE_DB=$(call results,$(1))/6_final.odb \
-	  RATLINE_ECO_DIR=$(call results_eco,$(1)) RATLINE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RATLINE_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) RATLINE_MAX_LAYER=$(max_layer_$(1)) \
-	  MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=$(max_layer_$(1)) RATLINE_FASTROUTE=$(fastroute_$(1)) \
-	  $(OPENROAD) flow/common/eco.tcl > $(BUILD)/$(1)/eco.log 2>&1 && \
+# ECO on the routed database in two stages, each with its own database:
+# the edits and the global route (eco_grt.odb), then the detailed route,
+# the final report and the GDS of the ECO variant, which signoff and the
+# views read
+$(1)-eco-grt: $(1)-gds
+	$(STAGE) $(call stamp,$(1),eco_grt) "mkdir -p $(call results_eco,$(1)) && \
+	  $(call eco_env,$(1)) $(OPENROAD) flow/common/eco.tcl > $(BUILD)/$(1)/eco_grt.log 2>&1" -- \
+	  $(call stamp,$(1),gds) $(call late_inputs,$(1)) flow/common/eco.tcl scripts/load_level.tcl $(call sdc_inputs,$(1)) $(eco_inputs_$(1))
+
+$(1)-eco: $(1)-eco-grt
+	$(STAGE) $(call stamp,$(1),eco) "$(call eco_env,$(1)) RATLINE_ECO_LOG=$(BUILD)/$(1)/eco.log \
+	  $(OPENROAD) flow/common/eco_detail.tcl > $(BUILD)/$(1)/eco.log 2>&1 && \
 	  cp $(call results,$(1))/6_final.sdc $(call results_eco,$(1))/6_1_fill.sdc && \
 	  $(call orfs_late,$(1)) FLOW_VARIANT=eco do-6_report do-gds $(overrides)" -- \
-	  $(call stamp,$(1),gds) $(call late_inputs,$(1)) flow/common/eco.tcl scripts/load_level.tcl $(call sdc_inputs,$(1)) $(eco_inputs_$(1))
+	  $(call stamp,$(1),eco_grt) flow/common/eco_detail.tcl
 
 $(1)-final-report: $(1)-final
 	RATLINE_ROOT=$(CURDIR) RATLINE_BUILD=$(BUILD) RATLINE_LEVEL=$(1) RATLINE_DB=$(call results,$(1))/6_final.odb \

@@ -626,29 +626,50 @@ since one read serves only one corner. It reports setup and hold at both
 corners with propagated clocks, the mean clock arrival, the cells and
 areas, the global route's overflow and the detailed router's violations.
 
-Hold ECO
---------
+ECO on the routed database
+--------------------------
 
-``make LEVEL-eco`` repairs hold and slew on a routed partition and writes
-the ECO variant's ``6_1_fill.odb``, from which the flow's final report and
-GDS steps go on (``signoff run ... -D variant=eco``). The script
-(``flow/common/eco.tcl``) reads the flow's own ``6_final.spef`` into both
-corners, upsizes clock drivers over 58 ps of slew at SS, gives a clock pin
-far from its driver a leaf buffer, repairs slew and capacitance, locks
-every cell it did not change, repairs hold to ``ECO_HOLD_MARGIN`` (12 ps)
-and legalises only the new and resized cells. Only the nets of new,
-resized or moved cells lose their wires. The rows are filled again before
-the detailed route, as in the flow.
+The ECO repairs slew, capacitance, setup and hold on a routed level and
+writes the ECO variant's ``6_1_fill.odb``, from which the flow's final
+report and GDS steps go on (``signoff run ... -D variant=eco``). It runs in
+two stages, each with its own database, so that the detailed route can
+start again without the edits:
+
+- ``make LEVEL-eco-grt`` (``flow/common/eco.tcl``) reads the flow's own
+  ``6_final.spef`` into both corners, starts an incremental global route
+  from the wires as they stand, upsizes clock drivers over 58 ps of slew at
+  SS, gives a clock pin far from its driver a leaf buffer, repairs slew and
+  capacitance, repairs setup (``ECO_SETUP``), locks every cell it did not
+  change, legalises, repairs slew again where legalisation moved a buffer,
+  repairs hold to ``ECO_HOLD_MARGIN`` (12 ps) and legalises only the new
+  and resized cells. Only the nets of new, resized or moved cells lose
+  their wires; the global route ends, the rows are filled again and the
+  database is written as ``eco_grt.odb``.
+- ``make LEVEL-eco`` (``flow/common/eco_detail.tcl``) routes those nets in
+  detail, writes ``6_1_fill.odb``, extracts it and reports the timing, then
+  runs the flow's final report and GDS on the variant.
+
+Nets that the ECO makes or changes have no extracted wires. They are
+estimated from placement (``estimate_parasitics -placement`` before the
+flow's SPEF is read, so that every other net keeps its extraction). Without
+an estimate the resizer reads new nets by wire-load model (``EST-0027``):
+on ratline_route7 that put an ``HB1xp67`` at the head of a 117 fF wire over
+a lane, and the routed ECO read -1,389.7 ps (run ratline_eco, first try).
+An estimate from the global route stops the resizer on nets whose
+incremental routes miss a pin (``RSZ-0074``), and an estimate made before
+the global route's start leaves it inconsistent (``EST-0104``).
 
 Never extract parasitics on a routed database that you will write:
 ``extract_parasitics`` reorders every wire in place and drops the router's
 patch rectangles, which breaks corner spacing and V1 enclosure and leaves
-wire ends short of the GDS (run frontend_eco). The script writes its
-database first and stops with ``FLW-0958`` if a wire is already reordered.
-When the router stops on a pin without an access point (``DRT-1231``), the
-script routes every signal net again from the guides; on run
-frontend_eco2 that ended with 577 markers on clock nets, which signoff's
-routing and drc checks did not find.
+wire ends short of the GDS (run frontend_eco). The detailed stage writes
+its database first and stops with ``FLW-0958`` if a wire is already
+reordered. When the router stops on a pin without an access point
+(``DRT-1231``), the stage reads the pin from its own log, takes the wires
+off that pin's net too and routes again, up to three times; only then does
+it route every signal net again from the guides. On run frontend_eco2, the
+older script's full reroute in the same session ended with 577 markers on
+clock nets, which signoff's routing and drc checks did not find.
 
 Checks
 ------

@@ -1,9 +1,11 @@
-# Hold ECO on the routed database
+# ECO on the routed database, first part: the edits and the global route
 #
+# Slew and capacitance are repaired, and setup where RATLINE_ECO_SETUP is 1.
 # Hold buffers go in against extracted wires at both corners, only the new
 # and resized cells are legalised, and only their nets are routed again.
-# The result is the ECO variant's 6_1_fill.odb, from which the flow's final
-# report and GDS steps go on.
+# This part ends with the globally routed eco_grt.odb; eco_detail.tcl
+# routes it in detail and writes the ECO variant's 6_1_fill.odb, from which
+# the flow's final report and GDS steps go on.
 
 set level $::env(RATLINE_LEVEL)
 set platform /opt/orfs/flow/platforms/asap7
@@ -16,28 +18,16 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(RATLINE_ROOT)/constraints/${level}_flow.sdc
 
-# Annotate both corners. Before the route the flow's own extraction is read
-# back, since extract_parasitics reorders every wire in place and drops the
-# router's patch rectangles; the kept wires would then break corner spacing
-# and V1 enclosure. After the route, extraction runs on the written database.
+# Annotate both corners with the flow's own extraction, read back: an
+# extract_parasitics here would reorder every wire in place and drop the
+# router's patch rectangles, and the kept wires would then break corner
+# spacing and V1 enclosure. eco_detail.tcl extracts the written result.
 define_process_corner -ext_model_index 0 X
-proc annotate {name} {
-  if {$name eq "before"} {
-    set spef [file rootname $::env(RATLINE_DB)].spef
-  } else {
-    extract_parasitics -ext_model_file /opt/orfs/flow/platforms/asap7/rcx_patterns.rules
-    set spef $::env(RATLINE_ECO_DIR)/$name.spef
-    write_spef $spef
-  }
+proc annotate {} {
   foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner [file rootname $::env(RATLINE_DB)].spef
   }
 }
-annotate before
-puts "ECO: before"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
 
 # Take the fillers out, and note their masters for the refill
 set fillers {}
@@ -56,6 +46,22 @@ remove_fillers
 set_routing_layers -signal M2-$::env(RATLINE_MAX_LAYER) -clock M2-$::env(RATLINE_MAX_LAYER)
 source $::env(RATLINE_FASTROUTE)
 global_route -start_incremental
+
+# Nets that the ECO makes or changes have no extracted wires: they are
+# estimated from placement (Steiner trees over the layers' RC), and every
+# other net keeps the flow's extraction. This follows the global route's
+# start, since an estimate made before it leaves the resizer with an
+# inconsistent state (EST-0104). Without an estimate the resizer
+# reads new nets by wire-load model (EST-0027), which on ratline_route7 put
+# an HB1xp67 at the head of a 117 fF wire over a lane (2.3 ns of slew). An
+# estimate from the global route breaks on nets whose incremental routes
+# miss a pin (RSZ-0074).
+estimate_parasitics -placement
+annotate
+puts "ECO: before"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 
 # Note every cell and its master, so that legalisation can later move
 # only new and resized cells
@@ -127,12 +133,31 @@ foreach pin [get_pins -hierarchical */CLK] {
 global_connect
 puts "ECO: $leaves clock leaf buffers"
 
+# The leaf buffers went in through the database, past the resizer, which
+# then stops on its parasitics (EST-0104, lane_route2): estimate again and
+# read the flow's extraction back over the nets that it has
+if {$leaves > 0} {
+  estimate_parasitics -placement
+  annotate
+}
+
 # Repair slew and capacitance on the extracted wires, since signoff's
 # electrical check holds every pin to the Liberty limits and nothing after
 # the global route repaired them. It runs before any cell is locked: a
 # locked cell is fixed for the resizer, and on frontend_route4's first ECO
 # it resized nothing.
 repair_design -slew_margin 5 -cap_margin 5 -verbose
+
+# Repair setup on the extracted wires while every cell may still be
+# resized. Buffer removal and gate cloning stay off: on lane_route2 the
+# incremental global route stopped (GRT-0703, no segment to a pin) right
+# after the repair's third buffer removal.
+if {[info exists ::env(RATLINE_ECO_SETUP)] && $::env(RATLINE_ECO_SETUP)} {
+  repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_gate_cloning -verbose
+  puts "ECO: after setup repair"
+  report_worst_slack -max
+  report_tns
+}
 
 # Lock every cell that is neither new nor resized, so that legalisation
 # moves only those
@@ -149,6 +174,12 @@ foreach inst [$block getInsts] {
   lappend locked $inst
 }
 puts "ECO: $resized cells resized, [llength $locked] locked"
+
+# Legalise the new and resized cells, then repair slew again: a buffer
+# that repair_design put over a hard macro moves up to 90 um to a legal site
+# (ratline_route7), which lengthens its wires
+detailed_placement
+repair_design -slew_margin 5 -cap_margin 5 -verbose
 
 # Repair hold to the margin, with setup held at its own
 repair_timing -hold -hold_margin $::env(RATLINE_ECO_HOLD_MARGIN) -setup_margin 0 -verbose
@@ -191,38 +222,10 @@ filler_placement $fillers
 global_connect
 check_placement
 
-# Route. A pin left without an access point (DRT-1231) has stopped such a
-# route on nets that were not touched; then every signal net is routed again
-# from the guides, which served on frontend_route4's first ECO.
-set route_args [list -output_drc $::env(RATLINE_ECO_DIR)/eco_route_drc.rpt -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1]
-if {[catch {detailed_route {*}$route_args} message]} {
-  puts "ECO: detailed route stopped ($message); routing every signal net again"
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route {*}$route_args
-}
-
-# Write the routed database before extraction reorders its wires, and
-# stop if a wire was reordered already
-set ordered 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL" && [$net isWireOrdered]} {
-    incr ordered
-  }
-}
-if {$ordered > 0} {
-  utl::error FLW 958 "$ordered nets have wires reordered by extraction"
-}
-write_db $::env(RATLINE_ECO_DIR)/6_1_fill.odb
-puts "ECO: routed database written"
-
-# Report against the extracted wires again
-annotate after
-puts "ECO: after"
+# Write the globally routed database, with the timing that the placement
+# estimates of the new nets give
+write_db $::env(RATLINE_ECO_DIR)/eco_grt.odb
+puts "ECO: global route written"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
