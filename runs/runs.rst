@@ -217,6 +217,42 @@ kit's typical-only fakeram view and are estimates.
      - 0 (detailed route, 64 minutes); signoff routing, drc and lvs pass
      - 2,397 and 167,379 of partitions
      - 15,322 routed (7,700 buffers), taps and fill aside
+   * - ``ratline_eco`` (ECO on ratline_route7, first try: new nets by wire-load model)
+     - ECO detailed route, extracted
+     - -1,389.7
+     - -228.1
+     - not read
+     - congested (allowed)
+     - 0 (detailed route, 45 minutes)
+     - not read
+     - 843 new cells
+   * - ``ratline_eco`` (ECO on ratline_route7, two-stage script)
+     - ECO global route (estimates for new nets)
+     - +16.6
+     - 0
+     - +12.1 (both corners)
+     - congested (allowed)
+     - see record
+     - not read
+     - 797 new cells
+   * - ``lane_eco`` (ECO on lane_route2)
+     - ECO global route (estimates for new nets)
+     - -15.0
+     - -0.03
+     - +12.0 (both corners)
+     - not read
+     - not routed
+     - +1.9% on the resizer's count
+     - 3,543 new cells (3,276 hold buffers)
+   * - ``frontend_eco3`` (ECO on frontend_route4, two-stage script)
+     - ECO global route (estimates for new nets)
+     - +5.2
+     - 0
+     - +12.0 (both corners)
+     - not read
+     - not routed
+     - not read
+     - 1,454 new cells
 
 Front end placement (frontend_place)
 ------------------------------------
@@ -726,4 +762,28 @@ on its GDS passed 24 checks, routing, drc and lvs among them; clock-pin
 slew, data-pin slew and FF hold now pass, and one port path keeps -2.0 ps
 of hold at SS. Setup fell to +3.9 ps. The top still uses frontend_route4.
 Record: ``runs/frontend_eco2/record.rst``.
+
+ECO in two stages (ratline_eco, lane_eco, frontend_eco3)
+--------------------------------------------------------
+
+The top's first ECO, with new nets read by wire-load model, routed clean
+and read -1,389.7 ps: the resizer had put an ``HB1xp67`` at the head of a
+117 fF wire over a lane. The ECO now estimates new nets from placement
+under the flow's extraction, repairs setup as well as slew and hold, and
+is split into ``LEVEL-eco-grt`` and ``LEVEL-eco`` with a database each. On
+global-route estimates the top reads +16.6 ps setup and +12.1 ps hold
+(from -153.6 and -43.8), the lane -15.0 ps and +12.0 ps (from -64.7 and
+-8.8), the front end +5.2 and +12.0 ps. Records:
+``runs/ratline_eco/record.rst``, ``runs/lane_eco/record.rst``,
+``runs/frontend_eco3/record.rst``.
+
+Clean checkout (make signoff)
+-----------------------------
+
+From a clean checkout (commits ``cd0ce6e`` and ``98af52a``) the lane was
+built again from synthesis to its abstract: its detailed route took 9,231 s
+at 35.7 GB, and its routed database, netlist, LEF and Liberty views equal
+the main build's lane_route2 byte for byte (its SPEF differs in the date
+line only). The front end's abstract there also equals the main build's.
+The top had reached its global route there when this record was written.
 
