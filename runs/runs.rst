@@ -217,6 +217,15 @@ kit's typical-only fakeram view and are estimates.
      - 0 (detailed route, 64 minutes); signoff routing, drc and lvs pass
      - 2,397 and 167,379 of partitions
      - 15,322 routed (7,700 buffers), taps and fill aside
+   * - ``ratline_route8`` (committed top inputs, side build; not signed off)
+     - GDS, project's final report
+     - -116.9
+     - -0.65
+     - -38.0 / -48.6
+     - 28 after repair
+     - 0 (detailed route, 75 minutes)
+     - not read
+     - 15,178 routed (7,543 buffers)
    * - ``ratline_eco`` (ECO on ratline_route7, first try: new nets by wire-load model)
      - ECO detailed route, extracted
      - -1,389.7

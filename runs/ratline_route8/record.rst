@@ -26,6 +26,24 @@ the clean checkout reaches the top.
        794 buffers in 473 nets, 170 hold buffers; overflow 28 (M6 17,
        M7 11); 66 minutes at 2.5 GB
 
-So the longer pins do not block the global route. The
-detailed route was started beside the top ECO's; its outcome is given
-below when read.
+So the longer pins do not block the global route.
+
+The detailed route then went 4,823, 246, 57 and 0 violations in 4,495 s
+at 15.5 GB (beside the top ECO's route), and final and GDS followed. The
+project's final report (``scripts/report_route.tcl`` on the flow SDC and
+its own extraction, ``final_report_excerpt.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ratline_route8
+   * - setup at SS
+     - -116.9 ps (TNS -0.65 ns), worst ``u_merge.g_lane[3].u_gate.u_icg/ENA``
+   * - hold at SS and FF
+     - -38.0 ps and -48.6 ps (TNS -6.74 ns at FF), worst ``u_merge.skid_valid``
+   * - cells
+     - 15,178 (3,034 flops, 7,543 buffers), SLVT 3.5%
+
+No signoff run has read this database; the clean checkout's top, built
+from the same inputs, is to be signed off instead.
