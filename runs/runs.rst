@@ -236,12 +236,12 @@ kit's typical-only fakeram view and are estimates.
      - not read
      - 843 new cells
    * - ``ratline_eco`` (ECO on ratline_route7, two-stage script)
-     - ECO global route (estimates for new nets)
-     - +16.6
-     - 0
-     - +12.1 (both corners)
+     - ECO detailed route, extracted (global route's estimate +16.6)
+     - -601.6
+     - -49.2
+     - +0.3 (both corners)
      - congested (allowed)
-     - see record
+     - 0 (detailed route)
      - not read
      - 797 new cells
    * - ``lane_eco`` (ECO on lane_route2)
@@ -781,7 +781,8 @@ and read -1,389.7 ps: the resizer had put an ``HB1xp67`` at the head of a
 under the flow's extraction, repairs setup as well as slew and hold, and
 is split into ``LEVEL-eco-grt`` and ``LEVEL-eco`` with a database each. On
 global-route estimates the top reads +16.6 ps setup and +12.1 ps hold
-(from -153.6 and -43.8), the lane -15.0 ps and +12.0 ps (from -64.7 and
+(from -153.6 and -43.8), but after its detailed route -601.6 ps setup and
++0.3 ps hold, so the estimate does not hold there; the lane -15.0 ps and +12.0 ps (from -64.7 and
 -8.8), the front end +5.2 and +12.0 ps. Records:
 ``runs/ratline_eco/record.rst``, ``runs/lane_eco/record.rst``,
 ``runs/frontend_eco3/record.rst``.

@@ -61,3 +61,16 @@ This stage ran on the script before two later changes, which it did not
 reach: the new estimate after database-made clock leaf buffers (the top
 made none) and the setup repair without buffer removal and cloning (the
 top's setup repair had nothing to do).
+
+Second stage (detailed route)
+-----------------------------
+
+``make ratline-eco`` (its own session on ``eco_grt.odb``) routed the 1,698
+nets: 21,631, 746, then 0 violations in about 100 minutes, beside another
+top's route. On its own extraction it reads -601.6 ps setup at SS (TNS
+-49.2 ns) and +0.3 ps hold, so the setup figure of the first stage's
+estimate (+16.6 ps) does not hold after routing, and the variant is worse
+than ratline_route7 (-153.6 ps). The worst paths were not read before the
+stop; the buffers that legalisation moved off the lanes (up to 89.6 um)
+are the first suspect. No level uses this variant, and its final report,
+GDS and sign-off did not run.
