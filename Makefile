@@ -102,7 +102,8 @@ help:
 	@echo "  LEVEL-final-image                         picture of the routed level"
 	@echo "  LEVEL-abstract                            LEF and slow, typical and fast Liberty of a partition"
 	@echo "  LEVEL-signoff                             the level to GDS, then signoff run signoff/LEVEL.toml"
-	@echo "  signoff                                   every level to GDS and through signoff"
+	@echo "  signoff                                   every level to GDS and through signoff, then own-checks"
+	@echo "  own-checks                                targets, scan shift, four-state check and flat timing"
 	@echo "  ci-flow                                   the lane through global placement, with its checks"
 	@echo "  early                                     signoff's early checks at every level"
 	@echo "  targets                                   the targets that signoff does not measure, on the latest databases"
@@ -276,9 +277,38 @@ targets:
 	if [ $$failed = 0 ]; then exit 0; fi; \
 	scripts/open_checks.sh "" $(TARGETS_OUT)/*.txt
 
-# Every level to GDS, then signoff. The top's part is its own flow's, so
-# its target is a hook that the top's settings can replace.
+# Every level to GDS, then signoff, then the project's own checks. The top's
+# part is its own flow's, so its target is a hook that the top's settings can
+# replace. A level whose signoff fails does not stop the others, nor the own
+# checks; the target fails if any of them failed.
 SIGNOFF_TOP ?= ratline-signoff
-signoff: lane-signoff frontend-signoff $(SIGNOFF_TOP)
+signoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory -k lane-signoff frontend-signoff $(SIGNOFF_TOP) || failed=1; \
+	$(MAKE) --no-print-directory own-checks || failed=1; \
+	echo "signoff: levels and own checks $$( [ $$failed = 0 ] && echo passed || echo failed )"; \
+	exit $$failed
+
+# The project's own checks on the latest databases and sign-off reports:
+# the targets that signoff does not measure, scan shift through every chain
+# at every level, the four-state check and flat timing. Each runs whatever
+# the others give, with its log under build/own.
+OWN_OUT := $(BUILD)/own
+.PHONY: own-checks
+own-checks:
+	@mkdir -p $(OWN_OUT); failed=0; \
+	for check in targets scan-shift four-state; do \
+	  if $(MAKE) --no-print-directory $$check > $(OWN_OUT)/$$check.log 2>&1; then \
+	    echo "own-checks: $$check passed"; \
+	  else \
+	    echo "own-checks: $$check failed (see $(OWN_OUT)/$$check.log)"; failed=1; \
+	  fi; \
+	done; \
+	if RATLINE_BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) scripts/flat_timing.sh $(BUILD)/flat_timing > $(OWN_OUT)/flat_timing.log 2>&1; then \
+	  echo "own-checks: flat timing passed"; \
+	else \
+	  echo "own-checks: flat timing failed (see $(OWN_OUT)/flat_timing.log)"; failed=1; \
+	fi; \
+	exit $$failed
 
 include ci.mk
