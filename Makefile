@@ -61,6 +61,7 @@ ECO_CLOCK_SLEW ?= 58
 # Setup repair in the ECO, ahead of the hold repair (1 or 0)
 ECO_SETUP ?= 1
 results_eco = $(BUILD)/$(1)/results/asap7/$(1)/eco
+HANDOFF := $(BUILD)/handoff
 max_layer_lane := M6
 max_layer_frontend := M6
 max_layer_ratline := M7
@@ -73,6 +74,7 @@ eco_inputs_ratline := flow/ratline/eco_route.tcl flow/ratline/fastroute.tcl
 # one while a partition is not yet routed on its current RTL
 abstract_from_lane ?= final
 abstract_from_frontend ?= final
+abstract_from_ratline ?= final
 abstract_db_place := 3_place.odb
 abstract_db_cts := 4_cts.odb
 abstract_db_final := 6_final.odb
@@ -100,7 +102,8 @@ help:
 	@echo "  LEVEL-route LEVEL-final LEVEL-gds         detailed route, final database, GDS"
 	@echo "  LEVEL-final-report LEVEL-final-check      figures and checks of the routed level"
 	@echo "  LEVEL-final-image                         picture of the routed level"
-	@echo "  LEVEL-abstract                            LEF and slow, typical and fast Liberty of a partition"
+	@echo "  LEVEL-abstract                            LEF and slow, typical and fast Liberty of a level"
+	@echo "  LEVEL-handoff, handoff                    GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode"
 	@echo "  LEVEL-signoff                             the level to GDS, then signoff run signoff/LEVEL.toml"
 	@echo "  signoff                                   every level to GDS and through signoff, then own-checks"
 	@echo "  own-checks                                targets, scan shift, four-state check and flat timing"
@@ -210,16 +213,33 @@ $(1)-final-image: $(1)-final
 $(1)-signoff: $(1)-$(signoff_from_$(1))
 	signoff run signoff/$(1).toml --record $(if $(filter eco,$(signoff_from_$(1))),-D variant=eco)
 
-# Views for the top, one corner a session
-$(1)-abstract: $(1)-band-pins
+# Views of a level, one corner a session: the partitions' for the top, the
+# top's for the hand-off
+$(1)-abstract: $(if $(filter ratline,$(1)),$(1)-$(abstract_from_$(1)),$(1)-band-pins)
 	$(STAGE) $(call stamp,$(1),abstract) "mkdir -p $(BUILD)/$(1)/abstract && \
 	  for corner in slow typical fast; do \
-	    RATLINE_ROOT=$(CURDIR) RATLINE_LEVEL=$(1) RATLINE_CORNER=\$$$$corner RATLINE_STAGE=$(abstract_from_$(1)) \
+	    RATLINE_ROOT=$(CURDIR) $(if $(filter ratline,$(1)),RATLINE_BUILD=$(BUILD) )RATLINE_LEVEL=$(1) RATLINE_CORNER=\$$$$corner RATLINE_STAGE=$(abstract_from_$(1)) \
 	    RATLINE_DB=$(call results,$(1))/$(abstract_db_$(abstract_from_$(1))) \
 	    RATLINE_ABSTRACT_DIR=$(BUILD)/$(1)/abstract $(OPENROAD) flow/common/abstract.tcl > $(BUILD)/$(1)/abstract/\$$$$corner.log 2>&1 || exit 1; \
 	  done" -- \
-	  $(call stamp,$(1),$(abstract_from_$(1))) $(BUILD)/$(1)/abstract/$(1)_band_pins.txt \
+	  $(call stamp,$(1),$(abstract_from_$(1))) \
+	  $(if $(filter ratline,$(1)),$(foreach part,lane frontend,$(foreach corner,slow typical fast,$(BUILD)/$(part)/abstract/$(part)_$(corner).lib)),$(BUILD)/$(1)/abstract/$(1)_band_pins.txt) \
 	  flow/common/abstract.tcl flow/common/corner_libraries.tcl flow/common/bands.tcl flow/common/rc.tcl $(call sdc_inputs,$(1))
+
+# Hand-off views of a level under build/handoff/LEVEL: GDS, LEF, Liberty
+# at SS, TT and FF, netlist, SPEF, and each sign-off mode's SDC as the
+# timer reads it (write_sdc), with no file of signoff's sourced
+$(1)-handoff: $(1)-gds $(1)-abstract
+	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
+	cp $(call results,$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(call results,$(1))/6_final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(call results,$(1))/6_final.spef $(HANDOFF)/$(1)/$(1).spef
+	cp $(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,slow typical fast,$(BUILD)/$(1)/abstract/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
+	for mode in func shift; do \
+	  RATLINE_ROOT=$(CURDIR) RATLINE_BUILD=$(BUILD) RATLINE_LEVEL=$(1) RATLINE_MODE=$$$$mode RATLINE_DB=$(call results,$(1))/6_final.odb \
+	    RATLINE_SDC_OUT=$(HANDOFF)/$(1)/$(1)_$$$$mode.sdc $(OPENROAD) flow/common/handoff_sdc.tcl > $(HANDOFF)/$(1)/$(1)_$$$$mode.sdc.log 2>&1 || exit 1; \
+	done
+	ls -l $(HANDOFF)/$(1)
 
 # The partition's M6 wiring in its bands, by pin, which its abstract draws into the pins
 $(1)-band-pins: $(1)-$(abstract_from_$(1))
@@ -282,6 +302,8 @@ targets:
 # replace. A level whose signoff fails does not stop the others, nor the own
 # checks; the target fails if any of them failed.
 SIGNOFF_TOP ?= ratline-signoff
+.PHONY: handoff
+handoff: lane-handoff frontend-handoff ratline-handoff
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory -k lane-signoff frontend-signoff $(SIGNOFF_TOP) || failed=1; \

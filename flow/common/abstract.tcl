@@ -1,7 +1,9 @@
-# Abstract of a partition: LEF and one corner's Liberty
+# Abstract of a level: LEF and one corner's Liberty
 #
 # Run in a session of its own for each corner, with only that corner's
-# libraries loaded, so that each view keeps its own clock-to-output.
+# libraries loaded, so that each view keeps its own clock-to-output. A
+# partition's LEF leaves only its M6 bands and straps open for the top; the
+# top's (the hand-off's) is the plain abstract.
 
 set level $::env(RATLINE_LEVEL)
 set corner $::env(RATLINE_CORNER)
@@ -12,6 +14,11 @@ source $platform/liberty_suppressions.tcl
 # Load one corner
 source $::env(RATLINE_ROOT)/flow/common/corner_libraries.tcl
 read_corner_libraries [dict get {slow SS typical TT fast FF} $corner]
+if {$level eq "ratline"} {
+  foreach part {lane frontend} {
+    read_liberty $::env(RATLINE_BUILD)/$part/abstract/${part}_$corner.lib
+  }
+}
 read_db $::env(RATLINE_DB)
 source $::env(RATLINE_ROOT)/flow/common/rc.tcl
 
@@ -36,6 +43,11 @@ puts "Wrote $out/${level}_$corner.lib"
 
 # The LEF once, from the slow session
 if {$corner ne "slow"} { exit }
+if {$level eq "ratline"} {
+  write_abstract_lef -bloat_occupied_layers $out/$level.lef
+  puts "Wrote $out/$level.lef"
+  exit
+}
 source $::env(RATLINE_ROOT)/flow/common/bands.tcl
 write_abstract_lef -bloat_occupied_layers $out/${level}_raw.lef
 
