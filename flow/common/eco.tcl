@@ -141,6 +141,59 @@ if {$leaves > 0} {
   annotate
 }
 
+# Keep every signal net that runs over a partition as the flow routed it,
+# with its driver. No buffer can stand over a partition: on ratline_route7
+# the ECO's repair_design split such nets (place8279 to wire8296, 182 um
+# over u_lane1, and the one into _06701_/A2), legalisation put each new
+# buffer back beside its driver, and the rerouted nets took detours of
+# 70 to 122 fF and 10 kohm where the flow's routes had 45 fF and 4 kohm
+# (2.1 ns of slew, -601.6 ps after the detailed route, run ratline_eco).
+# A net runs over a partition when the box of its pins overlaps the
+# partition's box, less 2 um at each edge for the partition's own pins.
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set edge [expr {2 * $dbu}]
+    lappend partition_boxes [list [expr {[$box xMin] + $edge}] [expr {[$box yMin] + $edge}] \
+      [expr {[$box xMax] - $edge}] [expr {[$box yMax] - $edge}]]
+  }
+}
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if {[llength $xs] < 4} continue
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  foreach box $partition_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+      $net setDoNotTouch 1
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
+        [$driver getInst] setDoNotTouch 1
+      }
+      lappend kept_nets $net
+      break
+    }
+  }
+}
+puts "ECO: [llength $kept_nets] signal nets over a partition kept as routed, with their drivers"
+
 # Repair slew and capacitance on the extracted wires, since signoff's
 # electrical check holds every pin to the Liberty limits and nothing after
 # the global route repaired them. It runs before any cell is locked: a
@@ -181,6 +234,17 @@ puts "ECO: $resized cells resized, [llength $locked] locked"
 detailed_placement
 repair_design -slew_margin 5 -cap_margin 5 -verbose
 
+# The kept nets and their drivers are free again for hold repair, which
+# puts its buffers beside the loads; on a kept net it stopped with RSZ-3009
+# (insert_buffer with no loads, on ratline_route8)
+foreach net $kept_nets {
+  $net setDoNotTouch 0
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    [$driver getInst] setDoNotTouch 0
+  }
+}
+
 # Repair hold to the margin, with setup held at its own
 repair_timing -hold -hold_margin $::env(RATLINE_ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 set added {}
@@ -190,6 +254,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: [llength $added] cells added"
+
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
