@@ -74,3 +74,26 @@ than ratline_route7 (-153.6 ps). The worst paths were not read before the
 stop; the buffers that legalisation moved off the lanes (up to 89.6 um)
 are the first suspect. No level uses this variant, and its final report,
 GDS and sign-off did not run.
+
+Worst paths, read afterwards
+----------------------------
+
+``report_checks`` on the variant's database with its own extraction
+(``after.spef``), SS, flow SDC, read the next stop (excerpt
+``worst_path.txt``). The worst path, ``u_merge.g_lane[0].word[52]`` to
+``u_merge.m_axis_tdata[52]`` at -601.6 ps, and the next five, from
+``merge_rst_n`` to ``u_merge.g_select[*].copy[0]`` at -566.0 to
+-584.9 ps, each pass a net that runs about 182 um east over ``u_lane1``
+(x 402 to 585 um, with the lane at x 405 to 582 um). On ratline_route7
+those nets were driven by the flow's buffers at x 400 to 403 um and
+routed with 45.4 fF and 4.1 kohm. The ECO's repair_design split each one
+with a new ``BUFx8`` (``wire12580``, ``wire12523``), which legalisation
+put back beside the driver, since no cell can stand over a lane; the new
+net then took a detour at 121.7 fF and 10.2 kohm in 63 pieces (against 10
+before), with 2,070 ps of slew at ``_06701_/A2`` and 687.6 ps of wire
+delay. The first stage had estimated those nets as straight Steiner trees
+and read +16.6 ps.
+
+Fix (run ``ratline_eco2``): the script keeps every signal net whose pins'
+box overlaps a partition, and its driver, out of slew and setup repair,
+so that they keep the flow's routes.
