@@ -150,6 +150,11 @@ if {$leaves > 0} {
 # (2.1 ns of slew, -601.6 ps after the detailed route, run ratline_eco).
 # A net runs over a partition when the box of its pins overlaps the
 # partition's box, less 2 um at each edge for the partition's own pins.
+# Long nets are kept too: on ratline_route8 the ECO split nets that run
+# 183 um along the 5.76 um gap between u_lane1 and u_lane3, whose boxes
+# miss both lanes, and the rerouted nets again doubled (33 to 69 fF, 14 to
+# 111 pieces; run ratline_eco2). A net is long when the half perimeter of
+# its pins' box exceeds RATLINE_ECO_LONG_NET um (100 by default).
 set partition_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -159,6 +164,7 @@ foreach inst [$block getInsts] {
       [expr {[$box xMax] - $edge}] [expr {[$box yMax] - $edge}]]
   }
 }
+set long_net [expr {([info exists ::env(RATLINE_ECO_LONG_NET)] ? $::env(RATLINE_ECO_LONG_NET) : 100) * $dbu}]
 set kept_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
@@ -179,20 +185,24 @@ foreach net [$block getNets] {
   set x1 [tcl::mathfunc::max {*}$xs]
   set y0 [tcl::mathfunc::min {*}$ys]
   set y1 [tcl::mathfunc::max {*}$ys]
+  set keep [expr {($x1 - $x0) + ($y1 - $y0) > $long_net}]
   foreach box $partition_boxes {
     lassign $box bx0 by0 bx1 by1
     if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
-      $net setDoNotTouch 1
-      set driver [$net getFirstOutput]
-      if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
-        [$driver getInst] setDoNotTouch 1
-      }
-      lappend kept_nets $net
+      set keep 1
       break
     }
   }
+  if {$keep} {
+    $net setDoNotTouch 1
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
+      [$driver getInst] setDoNotTouch 1
+    }
+    lappend kept_nets $net
+  }
 }
-puts "ECO: [llength $kept_nets] signal nets over a partition kept as routed, with their drivers"
+puts "ECO: [llength $kept_nets] signal nets over a partition or long kept as routed, with their drivers"
 
 # Repair slew and capacitance on the extracted wires, since signoff's
 # electrical check holds every pin to the Liberty limits and nothing after
@@ -232,6 +242,12 @@ puts "ECO: $resized cells resized, [llength $locked] locked"
 # that repair_design put over a hard macro moves up to 90 um to a legal site
 # (ratline_route7), which lengthens its wires
 detailed_placement
+
+# Estimate the moved cells' nets again, and read the flow's extraction back
+# over the rest: without it the second repair_design stopped with RSZ-0074
+# (no global route to a pin, run ratline_eco3's first try)
+estimate_parasitics -placement
+annotate
 repair_design -slew_margin 5 -cap_margin 5 -verbose
 
 # The kept nets and their drivers are free again for hold repair, which
@@ -254,6 +270,16 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: [llength $added] cells added"
+set rerouted_kept 0
+foreach net $kept_nets {
+  foreach iterm [$net getITerms] {
+    if {![dict exists $old_names [[$iterm getInst] getName]]} {
+      incr rerouted_kept
+      break
+    }
+  }
+}
+puts "ECO: $rerouted_kept kept nets have a hold buffer and are routed again"
 
 detailed_placement
 foreach inst $locked {
