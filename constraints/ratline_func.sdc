@@ -11,13 +11,8 @@ set_clock_uncertainty -hold 8 [get_clocks {clk clk_ctrl}]
 # Hold scan enable low in functional mode
 set_case_analysis 0 [get_ports scan_en]
 
-# Drive and load at the pins. The hand-off timing views leave the clocks
-# undriven, since the model would count their driver into every arc.
-if {[info exists ::views_undriven_clock]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
-} else {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-}
+# Drive and load at the pins
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # On-chip variation

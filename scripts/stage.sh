@@ -38,6 +38,19 @@ if [ -f "$key_file" ] && [ "$(cat "$key_file")" = "$key" ]; then
 fi
 
 echo "stage $(basename "$key_file" .key): running"
+
+# The flow's stage targets (do-5_3_fillcell do-5_route ...) must run one
+# after another. Under make -j the jobserver reached the flow's make, which
+# then ran do-5_3_fillcell and do-5_route side by side, and do-5_route
+# copied a database not yet written (the clean checkout's top, make -j3
+# signoff). The command runs with one job and the command line's settings.
+if [ -n "${MAKEFLAGS:-}" ]; then
+  overrides=""
+  case " $MAKEFLAGS" in
+    *" -- "*) overrides=" -- ${MAKEFLAGS#*-- }" ;;
+  esac
+  export MAKEFLAGS="-j1$overrides"
+fi
 rm -f "$key_file"
 start=$(date +%s)
 bash -c "$command" 9>&-

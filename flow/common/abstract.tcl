@@ -27,6 +27,28 @@ source $::env(RATLINE_ROOT)/flow/common/rc.tcl
 # and extracted wires, one after the clock tree with its tree and
 # estimated wires.
 set ::views_undriven_clock 1
+
+# The top's SDC drives every input, its clocks too, and has no switch for
+# the views: this session drops the clock ports from its set_driving_cell,
+# so that the top's views leave the clocks undriven as the partitions' do
+if {$level eq "ratline"} {
+  rename set_driving_cell set_driving_cell_sdc
+  proc set_driving_cell {args} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+      foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+      }
+    }
+    set ports {}
+    foreach port [lindex $args end] {
+      if {[get_full_name $port] ni $clock_ports} {
+        lappend ports $port
+      }
+    }
+    set_driving_cell_sdc {*}[lrange $args 0 end-1] $ports
+  }
+}
 set routed [expr {$::env(RATLINE_STAGE) in {final eco}}]
 if {$::env(RATLINE_STAGE) ne "place"} {
   set ::clock_tree_built 1
