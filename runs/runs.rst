@@ -254,14 +254,41 @@ kit's typical-only fakeram view and are estimates.
      - +1.9% on the resizer's count
      - 3,543 new cells (3,276 hold buffers)
    * - ``frontend_eco3`` (ECO on frontend_route4, two-stage script)
-     - ECO global route (estimates for new nets)
+     - ECO global route (estimates for new nets); its detailed route stopped by hand after a DRT-1231 retry
      - +5.2
      - 0
      - +12.0 (both corners)
      - not read
-     - not routed
+     - 2,140 at the stop
      - not read
      - 1,454 new cells
+   * - ``ratline_eco2`` (ECO on ratline_route8, nets over partitions kept)
+     - ECO detailed route
+     - -161.6
+     - -0.23
+     - +3.9 (both corners)
+     - congested (allowed)
+     - 0 (detailed route)
+     - not read
+     - 893 new cells
+   * - ``ratline_eco3`` (ECO on ratline_route8, long nets kept too)
+     - ECO detailed route, signoff's timing checks
+     - -58.3 (script), -67.3 (signoff)
+     - -0.16 (script), -2.11 (signoff)
+     - +4.0 (script); met at SS, TT and FF (signoff)
+     - congested (allowed)
+     - 0 (detailed route); drc not run
+     - not read
+     - 776 new cells
+   * - ``clean_signoff`` (make signoff, clean checkout; top equal to ratline_route8)
+     - every level's GDS and whole sign-off, own checks
+     - lane -64.7, front end +48.1, top -117.0 (signoff)
+     - top -0.65
+     - top -23.0 / -34.3
+     - top 28 at global route (as ratline_route8)
+     - 0; signoff drc passes at every level
+     - top 2,375 (signoff)
+     - top 15,178
 
 Front end placement (frontend_place)
 ------------------------------------
@@ -787,6 +814,22 @@ global-route estimates the top reads +16.6 ps setup and +12.1 ps hold
 ``runs/ratline_eco/record.rst``, ``runs/lane_eco/record.rst``,
 ``runs/frontend_eco3/record.rst``.
 
+Top ECO with kept nets (ratline_eco2, ratline_eco3)
+---------------------------------------------------
+
+ratline_eco's worst paths ran through new buffers that legalisation put
+back beside their drivers on nets over u_lane1; rerouted, those nets took
+detours of 122 fF and 10 kohm. The ECO now keeps every net over a
+partition, and every net with a pins' half perimeter over 100 um, with
+its driver, out of slew and setup repair. With nets over partitions kept
+(ratline_eco2), nets along the gap between lanes 1 and 3 still doubled
+when rerouted (33 to 69 fF), and setup read -161.6 ps after routing.
+With long nets kept too (ratline_eco3), the first stage's estimate held
+after routing (-58.3 ps, hold +4.0 ps); signoff's timing checks read
+-67.3 ps setup (TNS -2.11 ns, 110 endpoints) and hold met at every corner,
+against -117.0 ps and -34.3 ps on ratline_route8. No level uses it yet.
+Records: ``runs/ratline_eco2/record.rst``, ``runs/ratline_eco3/record.rst``.
+
 Clean checkout (make signoff)
 -----------------------------
 
@@ -796,4 +839,9 @@ at 35.7 GB, and its routed database, netlist, LEF and Liberty views equal
 the main build's lane_route2 byte for byte (its SPEF differs in the date
 line only). The front end's abstract there also equals the main build's.
 The top had reached its global route there when this record was written.
+It was then routed there and signed off with the partitions, and the own
+checks ran (run ``clean_signoff``, record ``runs/clean_signoff/record.rst``):
+the top equals ratline_route8 and reads SIGNOFF OPEN, the front end
+SIGNOFF OPEN, and the lane SIGNOFF FAIL on a mutants check that could not
+start signoff's own bench (the check alone passed).
 

@@ -30,17 +30,17 @@ lane,timed_endpoints,53206
 lane,wire_length_um,557141
 ratline,bench_k,8
 ratline,bench_vector_cycles,8
-ratline,cell_area_um2,2396.91
+ratline,cell_area_um2,2374.75
 ratline,core_area_um2,229268
 ratline,die_area_um2,231399
 ratline,excepted_endpoints,40
 ratline,exceptions,7
-ratline,hold_slack_ns,-0.043756
+ratline,hold_slack_ns,-0.034272
 ratline,max_delays_ns,0.925
 ratline,period_ns,0.925
-ratline,power_mw,246.481
-ratline,setup_slack_ns,-0.153571
+ratline,power_mw,246.486
+ratline,setup_slack_ns,-0.116948
 ratline,synth_cells,7855
 ratline,timed_endpoints,15580
 ratline,vector_cycles_per_k,1
-ratline,wire_length_um,513350
+ratline,wire_length_um,512554

@@ -23,4 +23,15 @@ slew repair again after legalisation, 12 ps hold margin).
    * - after the global route (estimated new nets)
      - setup +5.2 ps, hold +12.0 ps
 
-Its detailed route (``make frontend-eco``) has not run in this session.
+Its detailed route (``make frontend-eco``, on this ``eco_grt.odb``, with
+the first stage's key kept by ``-o frontend-eco-grt``, since the script
+has changed since) ran beside the clean checkout's top route and was
+stopped by hand after 83 minutes, to free memory for the top's ECO route
+and sign-off. Its first detailed route went 1,538 then 582 violations,
+then stopped with ``DRT-1231`` (no access point) on
+``u_rotator.late1_y[32]/SE``; the script destroyed that pin's net,
+``net10033``, which is the scan enable to every flop, and routed again:
+2,140 violations after the retry's first pass, at the stop. Peak memory
+was 25.9 GB. No figure came out of this stage. A retry that reroutes the
+scan enable whole is the wrong answer to one pin without access; the next
+run should reroute only that pin's branch (not tried).
