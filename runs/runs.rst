@@ -277,7 +277,7 @@ kit's typical-only fakeram view and are estimates.
      - -0.16 (script), -2.11 (signoff)
      - +4.0 (script); met at SS, TT and FF (signoff)
      - congested (allowed)
-     - 0 (detailed route); drc not run
+     - 0 (detailed route); signoff routing and lvs pass, drc not run
      - not read
      - 776 new cells
    * - ``clean_signoff`` (make signoff, clean checkout; top equal to ratline_route8)

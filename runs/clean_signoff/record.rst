@@ -75,3 +75,26 @@ Sign-off verdicts (excerpt ``signoff_excerpt.txt``)
 Layout picture: ``ratline_final.png`` (the routed top with signal and
 clock nets; the picture script now shows nets, which the pictures of
 ratline_route5 and ratline_route7 left out).
+
+Own checks (``make own-checks``)
+--------------------------------
+
+- ``make targets``: passes, every miss on its pending row (lane
+  utilisation 56.0%, channels 12.69 um between the lane columns, 562,696
+  placed instances, the top's IR drop 2.138% / 2.043% against its 2%
+  share); SLVT 3.5% at the top (529 of 15,178 cells) and 13.0% over all
+  levels.
+- ``make scan-shift``: PASS at every level; the top's chains ran through
+  the front end and the four lanes, 8,576 cycles, simulated in 1,841 s
+  with 0 errors.
+- Four-state check: PASS.
+- Flat timing (``scripts/flat_timing.sh``): the own checks' own session
+  was still running when this record was written; the same script, run
+  beside it on the same build (``flat_timing_summary.txt``), reads flat
+  -313.0 ps setup at SS in func (TNS -104.0 ns; worst
+  ``u_lane3/u_setup.vector[120]/D``, then ``u_merge.g_lane[3].u_gate.u_icg/ENA``
+  at -200.2 ps) and hold -69.9 ps at SS and -71.9 ps at FF (worst
+  ``u_frontend/u_input.pin_data[36]/D``), against -116.9 ps, -23.0 ps and
+  -34.3 ps on the partitions' views. Shift mode: hold -21.3 ps at SS and
+  -51.2 ps at FF flat. The script fails on these, as it should. On
+  ratline_route7 flat timing read -240.8 ps setup and -64.0 ps hold at FF.

@@ -80,4 +80,7 @@ from ``u_lane3/llr_valid`` across the lane to the merge strip's clock gate
 on two kept wires of 44 and 42 fF (549 and 522 ps of slew). The long wires
 over the lanes keep the slew misses, which no buffer can break; the pins'
 edges, not the ECO, decide them. No level uses this variant yet; its
-drc, lvs and the rest of sign-off did not run.
+drc and the rest of sign-off did not run. Its routing, lvs, equiv and
+macros checks (``signoff run ... -D variant=eco --only
+routing,lvs,equiv,macros``) pass: 6 of 6, 7 of 7 (1,667 s), 6 of 6 and
+11 of 11.
