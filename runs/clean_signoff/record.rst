@@ -88,9 +88,10 @@ Own checks (``make own-checks``)
   the front end and the four lanes, 8,576 cycles, simulated in 1,841 s
   with 0 errors.
 - Four-state check: PASS.
-- Flat timing (``scripts/flat_timing.sh``): the own checks' own session
-  was still running when this record was written; the same script, run
-  beside it on the same build (``flat_timing_summary.txt``), reads flat
+- Flat timing (``scripts/flat_timing.sh``): FAIL, so ``make own-checks``
+  (and with it ``make signoff``) ends with an error. Its summary equals,
+  line for line, that of the same script run beside it on the same build
+  (``flat_timing_summary.txt``): flat
   -313.0 ps setup at SS in func (TNS -104.0 ns; worst
   ``u_lane3/u_setup.vector[120]/D``, then ``u_merge.g_lane[3].u_gate.u_icg/ENA``
   at -200.2 ps) and hold -69.9 ps at SS and -71.9 ps at FF (worst
