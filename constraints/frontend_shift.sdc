@@ -9,9 +9,16 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # Hold scan enable high while shifting
 set_case_analysis 1 [get_ports scan_en]
 
-# Drive and load at the partition's pins
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 10 [all_outputs]
+# Drive and load at the partition's pins, as in functional mode
+set inputs [all_inputs -no_clocks]
+set_driving_cell -max -lib_cell BUFx8_ASAP7_75t_L -pin Y $inputs
+set_driving_cell -min -lib_cell BUFx4_ASAP7_75t_L -pin Y $inputs
+set_load -max 40 $inputs
+set_load -min 0 $inputs
+if {![info exists ::views_undriven_clock]} {
+  set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports clk]
+}
+set_load 3 [all_outputs]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -9,14 +9,21 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # Hold scan enable low in functional mode
 set_case_analysis 0 [get_ports scan_en]
 
-# Drive and load at the partition's pins. The abstract's timing views leave
-# the clock undriven, since the model would count its driver into every arc.
-if {[info exists ::views_undriven_clock]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
-} else {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Drive and load at the partition's pins, from the top's repeaters. Setup
+# takes a BUFx8 driving one lane of M6 (about 200 um, 40 fF beside the
+# pin's own load), hold a BUFx4 a few microns away, and each output drives
+# a repeater over a few microns of wire (3 fF). The abstract's timing views
+# leave the clock undriven, since the model would count its driver into
+# every arc.
+set inputs [all_inputs -no_clocks]
+set_driving_cell -max -lib_cell BUFx8_ASAP7_75t_L -pin Y $inputs
+set_driving_cell -min -lib_cell BUFx4_ASAP7_75t_L -pin Y $inputs
+set_load -max 40 $inputs
+set_load -min 0 $inputs
+if {![info exists ::views_undriven_clock]} {
+  set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports clk]
 }
-set_load 10 [all_outputs]
+set_load 3 [all_outputs]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

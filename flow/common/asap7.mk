@@ -39,6 +39,11 @@ export MAX_ROUTING_LAYER = M6
 export POST_GLOBAL_PLACE_TCL = $(RATLINE_ROOT)/flow/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(RATLINE_ROOT)/flow/common/place_repair.tcl
 export GPL_TIMING_DRIVEN = 1
+# Keep none of the timing-driven placer's own buffering. Kept, it rebuffered
+# every net at 63% overflow and left 17,348 buffers in the routed lane
+# (lane_route2), placed for a spread that was far from the final one; the
+# repairs after placement buffer where the final placement needs it
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Scan

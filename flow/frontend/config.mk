@@ -21,7 +21,9 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 include $(RATLINE_ROOT)/flow/common/asap7.mk
 
-# Floorplan
+# Floorplan, sized for the routed area at the RTL freeze (cells, taps and
+# macros of run frontend_route4)
 export FLOOR_UTILIZATION = 52
+export FLOOR_FREEZE_AREA = 21731
 export FLOOR_ASPECT = 1.5
 export MACRO_CHANNEL = 12

@@ -29,7 +29,14 @@ include $(RATLINE_ROOT)/flow/common/asap7.mk
 # timing where the speed script left -214 ps, for 8% more cell area.
 export ABC_AREA = 1
 
-# Floorplan
+# Floorplan. The outline is sized for the routed area at the RTL freeze
+# (cells, taps and macros of run lane_route2), and its width for the
+# top's lane columns: their pitch must meet both the 0.054 um site grid
+# and the 0.57 um routing tile grid, so it is a multiple of 5.13 um, and
+# the width leaves at most 8.3 um of channel to the next column
 export FLOOR_UTILIZATION = 48
+export FLOOR_FREEZE_AREA = 17275
 export FLOOR_ASPECT = 1.0
+export FLOOR_COLUMN_PITCH = 5.13
+export FLOOR_COLUMN_CHANNEL = 8
 export MACRO_COLUMN = 0.30

@@ -30,8 +30,8 @@ name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.555]
 output_ns = [0.0, 0.555]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 10
+driver = "BUFx8_ASAP7_75t_L"
+load_ff = 3
 
 # Every pin at 3 ns in scan shift
 [[timing.port]]
@@ -39,8 +39,8 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 10
+driver = "BUFx8_ASAP7_75t_L"
+load_ff = 3
 
 # The input word's top 32 bits carry nothing
 [[allow]]
