@@ -7,6 +7,14 @@ create_clock -name clk_ctrl -period 10000 [get_ports clk_ctrl]
 set_clock_uncertainty -setup 25 [get_clocks {clk clk_ctrl}]
 set_clock_uncertainty -hold 8 [get_clocks {clk clk_ctrl}]
 
+# Crossings between the clocks also take the skew that the chip may leave
+# between the clk and clk_ctrl pins, at most 20 ps either way
+set pin_skew 20
+foreach {from to} {clk clk_ctrl clk_ctrl clk} {
+  set_clock_uncertainty -setup [expr {25 + $pin_skew}] -from [get_clocks $from] -to [get_clocks $to]
+  set_clock_uncertainty -hold [expr {8 + $pin_skew}] -from [get_clocks $from] -to [get_clocks $to]
+}
+
 # Hold scan enable high while shifting
 set_case_analysis 1 [get_ports scan_en]
 

@@ -29,8 +29,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach part,$(PARTITIONS),$(RATL
 # Floorplan from the partitions' outlines
 export PRE_FLOORPLAN_TCL = $(RATLINE_ROOT)/flow/ratline/outline.tcl
 export PDN_TCL = $(RATLINE_ROOT)/flow/ratline/pdn.tcl
-# Merge word registers fixed beside their lanes' LLR pins, once the taps stand
-export POST_PDN_TCL = $(RATLINE_ROOT)/flow/ratline/merge_place.tcl
+# Merge word registers in the merge strip and the repeaters at the lane
+# columns' edges, fixed once the taps stand
+export POST_PDN_TCL = $(RATLINE_ROOT)/flow/ratline/fixed_cells.tcl
+export TOP_REPEATER = BUFx8_ASAP7_75t_L
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 # Rows stop 3 um above and below a partition, which leaves the 5.76 um
@@ -69,7 +71,7 @@ export PRE_FINAL_REPORT_TCL = $(RATLINE_ROOT)/flow/ratline/final_rc.tcl
 
 # Scan through the top's own flops, then the partitions
 export PRE_GLOBAL_PLACE_TCL = $(RATLINE_ROOT)/flow/ratline/gplace_hold.tcl
-export POST_GLOBAL_PLACE_TCL = $(RATLINE_ROOT)/flow/ratline/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(RATLINE_ROOT)/flow/ratline/placed_cells.tcl
 
 # Clock tree: a chain from the port to each partition, clock gate and
 # group of registers, trees below the gates and groups, then delays to

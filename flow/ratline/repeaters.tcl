@@ -1,0 +1,254 @@
+# Top repeaters at the lane edges
+
+# A top wire over a lane can take no cell until it leaves the lane, so every
+# signal net that crosses a lane column gets a repeater at the edge where it
+# enters the column, in the spine, the channel or the merge strip, at the
+# height of the pins it serves. The repeaters and their wires over the lanes
+# are fixed and kept out of the repairs; the nets between the repeaters and
+# the top's own logic stay in the spine, the channel or the merge strip,
+# where the repairs can buffer them.
+set block [ord::get_db_block]
+set ::dbu [$block getDbUnitsPerMicron]
+set ::repeater_master [[ord::get_db] findMaster $::env(TOP_REPEATER)]
+if {$::repeater_master eq "NULL"} {
+  utl::error FLW 951 "No cell $::env(TOP_REPEATER) for the top repeaters"
+}
+set ::halo [expr {int(2.2 * $::dbu)}]
+set ::placed_pass [expr {[info exists ::top_repeater_pass] && $::top_repeater_pass eq "placed"}]
+set prefix [expr {$::placed_pass ? "repeater_placed" : "repeater"}]
+
+# Lane columns and rows from the placed partitions
+set lane_boxes {}
+foreach lane {0 1 2 3} {
+  set inst [$block findInst u_lane$lane]
+  if {$inst eq "NULL"} { utl::error FLW 952 "No partition u_lane$lane" }
+  lappend lane_boxes [$inst getBBox]
+}
+lassign $lane_boxes box0 box1 box2 box3
+set column_west [list [$box0 xMin] [$box0 xMax]]
+set column_east [list [$box1 xMin] [$box1 xMax]]
+set ::columns [list $column_west $column_east]
+set ::middle_y [expr {([$box2 yMax] + [$box0 yMin]) / 2}]
+
+# Region of a point west of, between or east of the columns: 0 spine, 1
+# channel, 2 merge strip
+proc region_of_x {x} {
+  set region 0
+  foreach column $::columns {
+    if {$x >= [lindex $column 1]} { incr region }
+  }
+  return $region
+}
+
+proc row_of_y {y} {
+  expr {$y >= $::middle_y ? "north" : "south"}
+}
+
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Describe a net's terminal as {object region row y}. Before placement a
+# top cell stands where it is fixed, or for a register, in the merge strip
+# when it is the merge logic's and in the spine otherwise; a gate's region
+# is not known yet (empty), and its nets wait for the pass after global
+# placement.
+proc terminal {object kind} {
+  if {$kind eq "bterm"} {
+    lassign [centre [$object getBBox]] x y
+    return [list $object [region_of_x $x] [row_of_y $y] $y]
+  }
+  set inst [$object getInst]
+  if {[string match u_lane* [$inst getName]]} {
+    lassign [centre [$object getBBox]] x y
+    set lane_box [$inst getBBox]
+    # A pin on a lane's west edge faces the region west of its column
+    if {abs($x - [$lane_box xMin]) < abs($x - [$lane_box xMax])} {
+      set region [region_of_x [expr {[$lane_box xMin] - 1}]]
+    } else {
+      set region [region_of_x [expr {[$lane_box xMax] + 1}]]
+    }
+    return [list $object $region [row_of_y $y] $y]
+  }
+  if {$::placed_pass || [$inst getPlacementStatus] in {FIRM FIXED LOCKED}} {
+    lassign [centre [$inst getBBox]] x y
+    return [list $object [region_of_x $x] [row_of_y $y] $y]
+  }
+  set name [$inst getName]
+  if {[regexp {^u_\w+\.} $name] && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    set region [expr {[string match u_merge.* $name] ? 2 : 0}]
+    return [list $object $region "" ""]
+  }
+  # An inverter or buffer stands with its driver, as the inverters on the
+  # registers' QN outputs do
+  if {[regexp {^(INV|BUF)} [[$inst getMaster] getName]] && $::depth < 4} {
+    foreach input [$inst getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+      set source [[$input getNet] getFirstOutput]
+      if {$source eq "NULL"} continue
+      incr ::depth
+      set found [terminal $source iterm]
+      incr ::depth -1
+      return [lreplace $found 0 0 $object]
+    }
+  }
+  return [list $object "" "" ""]
+}
+set ::depth 0
+
+source $::env(RATLINE_ROOT)/flow/ratline/rows.tcl
+load_rows
+
+# Return the free spot nearest a point within an x window, searching the
+# rows outward from the point's height
+proc nearest_spot {x y low high width} {
+  set order [lsort -integer -index 1 [lmap row_y $::row_ys {list $row_y [expr {abs($row_y - $y)}]}]]
+  foreach entry $order {
+    set row_y [lindex $entry 0]
+    foreach row [dict get $::rows_at $row_y] {
+      lassign $row row_low row_high orient site
+      set start [expr {max($low, $row_low)}]
+      set stop [expr {min($high, $row_high)}]
+      set best ""
+      for {set spot [expr {$row_low + $site * int(ceil(($start - $row_low) / double($site)))}]} \
+          {$spot + $width <= $stop} {incr spot $site} {
+        if {![is_free $row_y $spot [expr {$spot + $width}]]} continue
+        if {$best eq "" || abs($spot - $x) < abs($best - $x)} { set best $spot }
+      }
+      if {$best ne ""} { return [list $best $row_y $orient] }
+    }
+  }
+  return ""
+}
+
+# Place a repeater on the near side of a column edge, at a height
+proc place_repeater {name edge_x side y} {
+  set width [$::repeater_master getWidth]
+  set reach [expr {int(4.0 * $::dbu)}]
+  if {$side eq "west"} {
+    set high [expr {$edge_x - $::halo}]
+    set low [expr {$high - $reach}]
+    set x [expr {$high - $width}]
+  } else {
+    set low [expr {$edge_x + $::halo}]
+    set high [expr {$low + $reach}]
+    set x $low
+  }
+  set spot [nearest_spot $x $y $low $high $width]
+  if {$spot eq ""} {
+    utl::error FLW 953 "No row for repeater $name near ([expr {$edge_x / double($::dbu)}], [expr {$y / double($::dbu)}]) um"
+  }
+  set inst [odb::dbInst_create [ord::get_db_block] $::repeater_master $name]
+  fix_at $inst $spot
+  lappend ::repeaters $inst
+  return $inst
+}
+
+# Move loads onto a new net driven by a repeater fed from a net
+proc drive_through {source loads name edge_x side y} {
+  set repeater [place_repeater $name $edge_x $side $y]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  [$repeater findITerm A] connect $source
+  [$repeater findITerm Y] connect $net
+  foreach load $loads {
+    [lindex $load 0] connect $net
+  }
+  lappend ::repeater_nets $net
+  return $net
+}
+
+proc median {values} {
+  set sorted [lsort -integer $values]
+  lindex $sorted [expr {[llength $sorted] / 2}]
+}
+
+# Skip supplies, clocks and ties
+proc crossing_candidate {net} {
+  if {[$net getSigType] ni {SIGNAL RESET SCAN}} { return 0 }
+  if {[$net isSpecial]} { return 0 }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin in {clk CLK GCLK}} { return 0 }
+    if {[string match TIE* [$master getName]]} { return 0 }
+  }
+  # Scan enable gets its port buffer in the scan hook, after placement
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] in {clk clk_ctrl}} { return 0 }
+    if {[$bterm getName] eq "scan_en" && !$::placed_pass} { return 0 }
+  }
+  return 1
+}
+
+# Walk a net from its driver's region towards each far region, one column
+# at a time, with a repeater per row at each column it crosses. A sink
+# without a row follows the driver's, or else the first lane pin's.
+set ::repeaters {}
+set ::repeater_nets {}
+set count 0
+set nets 0
+set deferred 0
+foreach net [$block getNets] {
+  if {![crossing_candidate $net] || [$net isDoNotTouch]} continue
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set entry [concat [terminal $iterm iterm] iterm]
+    if {[$iterm isOutputSignal]} { set driver $entry } elseif {[$iterm isInputSignal]} { lappend sinks $entry }
+  }
+  foreach bterm [$net getBTerms] {
+    set entry [concat [terminal $bterm bterm] bterm]
+    if {[$bterm getIoType] eq "INPUT"} { set driver $entry } else { lappend sinks $entry }
+  }
+  if {$driver eq "" || ![llength $sinks]} continue
+  if {[lindex $driver 1] eq "" || [llength [lmap sink $sinks {expr {[lindex $sink 1] eq "" ? 1 : [continue]}}]]} {
+    incr deferred
+    continue
+  }
+  set home [lindex $driver 1]
+  if {![llength [lmap sink $sinks {expr {[lindex $sink 1] != $home ? 1 : [continue]}}]]} continue
+  incr nets
+
+  set default_row [lindex $driver 2]
+  foreach sink $sinks {
+    if {$default_row eq ""} { set default_row [lindex $sink 2] }
+  }
+  if {$default_row eq ""} { set default_row north }
+  set sinks [lmap sink $sinks {expr {[lindex $sink 2] eq "" ? [lreplace $sink 2 2 $default_row] : $sink}}]
+
+  foreach direction {1 -1} {
+    set source_by_row [dict create]
+    for {set region $home} {$region + $direction >= 0 && $region + $direction <= 2} {incr region $direction} {
+      set next [expr {$region + $direction}]
+      set column [lindex $::columns [expr {$direction > 0 ? $region : $next}]]
+      set edge_x [lindex $column [expr {$direction > 0 ? 0 : 1}]]
+      set side [expr {$direction > 0 ? "west" : "east"}]
+      set rows [dict create]
+      foreach sink $sinks {
+        set sink_region [lindex $sink 1]
+        if {($direction > 0 && $sink_region > $region) || ($direction < 0 && $sink_region < $region)} {
+          dict lappend rows [lindex $sink 2] $sink
+        }
+      }
+      dict for {row group} $rows {
+        set heights [lmap sink $group {expr {[lindex $sink 3] ne "" ? [lindex $sink 3] : [continue]}}]
+        if {![llength $heights]} { set heights [list [lindex $driver 3]] }
+        if {[lindex $heights 0] eq ""} {
+          set lane_box [expr {$row eq "north" ? $box0 : $box2}]
+          set heights [list [expr {([$lane_box yMin] + [$lane_box yMax]) / 2}]]
+        }
+        set loads {}
+        foreach sink $group {
+          if {[lindex $sink 1] == $next} { lappend loads [list [lindex $sink 0] [lindex $sink 4]] }
+        }
+        set from [expr {[dict exists $source_by_row $row] ? [dict get $source_by_row $row] : $net}]
+        dict set source_by_row $row [drive_through $from $loads ${prefix}_$count $edge_x $side [median $heights]]
+        incr count
+      }
+    }
+  }
+}
+# Keep the repeaters and their wires over the lanes out of the repairs
+foreach inst $::repeaters { $inst setDoNotTouch 1 }
+foreach net $::repeater_nets { $net setDoNotTouch 1 }
+utl::info FLW 954 "Placed $count top repeaters on $nets nets that cross a lane column, $deferred nets with gates left for the placed pass"
