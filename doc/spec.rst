@@ -440,7 +440,10 @@ Clocks, resets and test
 ``clk`` is the core clock. ``clk_ctrl`` is half its rate, with rising edges
 on every second rising edge of ``clk``, and the two are timed together as
 related clocks. Their crossings are ordinary timed paths with one core
-period. In scan shift both run at 100 MHz.
+period. The chip must keep the skew between the ``clk`` and ``clk_ctrl``
+pins within 20 ps either way, and the top's constraints add that skew to
+the uncertainty of every crossing (implementation guide, section
+Constraints). In scan shift both run at 100 MHz.
 
 All flops have synchronous resets, since no ASAP7 scan flop has an
 asynchronous one. Clock gates, SRAMs and synchronisers sit behind the wrapper
@@ -511,12 +514,11 @@ The lane's cells grow with ``K`` (slots, staging and survivor registers) and
 with ``K`` squared (the all-pairs comparators). At the first synthesis
 (Yosys, ASAP7 LVT at SS, flat, SRAMs as black boxes) the lane had 65,743
 cells and 15,271 flops at ``K = 10``, and 58,989 cells and 12,839 flops at
-``K = 8``. Every ``K`` from 8 to 14 therefore lies far above the estimate of
-21,000, and ``K = 8`` is the nearest to it. ``K`` is 8, which also keeps the
-lane under the synthesis bar of 63,000 cells (1.5 times its planned 42,000).
-The most area goes into the slot register sets, which hold a head and a
-next child with their look-aheads and the parent path, and into the staging
-registers that prepare the next layer's slots.
+``K = 8``. Every ``K`` from 8 to 14 therefore lies far above the
+requirements' estimate of 21,000, and ``K = 8`` is the nearest to it.
+``K`` is 8. The most area goes into the slot register sets, which hold a
+head and a next child with their look-aheads and the parent path, and into
+the staging registers that prepare the next layer's slots.
 
 At ``K = 8`` a lane takes one vector every 32 cycles, and the detector one
 every 8 cycles (135 M vectors/s at 1.08 GHz, against 72 M needed). The
@@ -524,8 +526,92 @@ lane's worst latency in the lane bench is 81 cycles at ``K = 8``, within the
 bound of ``8K + 40`` (104 cycles). The rotator's one vector every 6 cycles
 stays faster than the lanes at this ``K``.
 
-The front end synthesised to 63,783 cells flat (2.8 times the estimate of
-23,000), of which the ten pipelined CORDIC units take about 41,000: the QR
-runs six units for one tone every 12 cycles and the rotator four units for
-one vector every 6 cycles. The top has 4,674 cells of its own, about half of
-its estimate of 9,000.
+The requirements' sizes are estimates, and the front end and the lane came
+out about three times larger. The planned sizes are therefore corrected to
+the counts at ``K = 8``: sign-off's size check counted 72,742 logic cells in
+the lane (slicer-split RTL), and the first synthesis 63,783 cells in the
+front end and 4,674 of the top's own. The front end's ten pipelined CORDIC
+units take about 41,000 of its cells, because the QR runs six units for one
+tone every 12 cycles and the rotator four units for one vector every 6
+cycles. The top stays at its estimate. The limits give each level a
+``cells`` ceiling of twice its corrected estimate, and sign-off's size
+check allows 1.5 times that ceiling on the synthesised netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Requirements' estimate
+     - Planned logic cells
+     - Planned routed cells
+     - ``cells`` ceiling
+   * - Lane
+     - about 21,000
+     - about 73,000
+     - about 119,000, 28,000 of them buffers
+     - 146,000
+   * - Front end
+     - about 23,000
+     - about 64,000
+     - about 70,000
+     - 128,000
+   * - Top, own cells
+     - about 9,000
+     - 9,000
+     - about 15,000
+     - 18,000
+   * - Whole detector
+     - about 116,000 placed instances
+     - 
+     - about 560,000 placed instances
+     - 
+
+The routed sizes are those of the levels built at the RTL freeze: the lane
+had 119,367 cells with 27,878 buffers (run ``lane_route2``), the front end
+70,050 cells (run ``frontend_route4``) and the top 15,178 cells of its own
+(run ``clean_signoff``), 562,696 placed instances in all with the lane
+counted four times. The whole detector is thus about 4.9 times the
+requirements' estimate, which the plan records as a deviation.
+
+Floorplan
+---------
+
+Each partition's outline is sized from its routed area at the RTL freeze,
+cells, taps and macros, at the specified utilisation: 48% for the lane and
+52% for the front end. Utilisation is that of the final routed database,
+cells, taps and macros over the core, with filler and decap cells left out.
+The implementation guide (section Floorplan) gives the arithmetic and the
+placed utilisation that the checks at global placement use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Area at freeze (um2)
+     - Die (um)
+     - Utilisation at the freeze area
+     - Die area in the limits (um2)
+   * - Lane
+     - 17,275 (run ``lane_route2``)
+     - 191.808 x 190.080
+     - 48.5%
+     - 35,300 to 38,400
+   * - Front end
+     - 21,731 (run ``frontend_route4``)
+     - 168.912 x 253.440, 3:2 portrait
+     - 51.9%
+     - 41,100 to 44,400
+
+The limits hold each partition's die area to its outline at the specified
+utilisation plus or minus two points.
+
+The top's outline follows from the partitions. From west to east it holds a
+5 um port strip, the front end, a 20 um spine, the 2 x 2 lane array and a
+12 um merge strip, with 8 um channels between neighbours and 8.262 um
+between the two lane columns. The die is about 642 x 403 um, about 1.6
+times as wide as tall.
+
+The requirements ask for a top about twice as wide as tall, so the ratio
+of 1.6 is a deviation. The plan keeps the front end portrait, because a
+landscape front end would bring the ratio to about 1.8 but leave about
+58,000 um2 of the top empty above and below it (design review, row C5).
