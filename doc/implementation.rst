@@ -122,15 +122,20 @@ wire over a lane (run ``ratline_route7``).
 
 Every mode has 25 ps of setup and 8 ps of hold uncertainty, derates of 5%
 early and late on cell and net delays, and 10% on the SRAMs, whose views
-are typical only. Inputs are driven by a ``BUFx4`` and outputs carry
-10 fF. Every port budget counts from the mean clock arrival at the
+are typical only. At the top, the paths from ``clk`` to ``clk_ctrl`` and
+from ``clk_ctrl`` to ``clk`` also carry the chip's skew between the two
+clock pins, at most 20 ps either way, so these crossings have 45 ps of
+setup and 28 ps of hold uncertainty in both modes. The top's inputs are
+driven by a ``BUFx4`` and its outputs carry 10 fF. The partitions' pins
+are modelled on what the top puts there (section Partition port drive
+and load). Every port budget counts from the mean clock arrival at the
 registers (``at_mean_arrival``), so that it stays right once the tree is
 built. Before the tree it is simply ``-clock clk``.
 
 The top's budgets come from the specification. The partitions' budgets,
 derived in the next section, are also given to sign-off as the partitions'
 ``[[timing.port]]`` entries (inputs and outputs at 555 ps in functional
-mode and 3 ns in shift, ``BUFx4`` drivers, 10 fF loads).
+mode and 3 ns in shift).
 
 .. list-table::
    :header-rows: 1
@@ -166,8 +171,11 @@ Partition port budgets
 Every partition port is registered next to its pin, and so is every top
 port. A path across a partition's edge therefore runs from a register on
 one side to a register on the other, through the top's wire between them.
-The longest such wire runs from the spine to the west edge of the far lane
-column, or from the east edge of the near column to the merge strip.
+Every top net that crosses a lane column has a repeater at the column's
+edge (section Repeaters over the lanes), so the longest path runs from a
+register in the spine to that repeater and across one lane to the pins of
+the far column, or from the near column across the far one to the merge
+strip. M6 has 11.9 ohm/um and 0.176 fF/um.
 
 .. list-table::
    :header-rows: 1
@@ -178,29 +186,61 @@ column, or from the east edge of the near column to the merge strip.
    * - Register clock to output, with 5% derate
      - 
      - 60 ps
-   * - Spine or merge strip to the far lane edge (half the spine, one
-       lane, two channels)
-     - 140 um
+   * - Spine, from the register to the repeater at the height of the pins,
+       with one buffer from the repairs
+     - about 100 um
+     - about 50 ps
+   * - Repeater (``BUFx8``) into the wire and the pins, 45 fF
      - 
-   * - Vertical spread to the north and south lanes
-     - 60 um
-     - 
-   * - Top wire, 200 um on M6 and M7 with four repeaters
-     - 200 um
-     - 130 ps
+     - 57 ps
+   * - M6 across one lane and the channel, 2.4 kohm into half of its
+       35 fF and the 10 fF of pins
+     - about 200 um
+     - about 65 ps
    * - Top's share
      - 
-     - 190 ps
+     - about 230 ps
 
 The partition's share is its port buffer, a short wire to the register next
 to the pin, and the setup time (or the clock-to-output and the output
 buffer), about 100 ps. The budget gives the outside 60% of the period,
 555 ps, on every partition input and output, with a minimum of 0. The
 partition then has 925 - 555 - 25 = 345 ps inside, over three times what
-it needs, and the top has 555 ps for its 190 ps. The front end's inputs
+it needs, and the top has 555 ps for its 230 ps. The front end's inputs
 from the top's port registers and its register fields from the control
 domain keep the same budget. The top times the crossings against the
 partitions' own views, so the budget only has to leave both sides room.
+
+Partition port drive and load
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions' constraints give each pin the transition and load that the
+top puts there. In the worst case a lane input is driven by one of the
+top's repeaters (``BUFx8_ASAP7_75t_L``) at the edge of the other lane
+column, across one lane on M6: about 200 um, 35 fF of wire and 45 fF with
+the pins. At SS the ``BUFx8`` alone gives 75 ps of transition into 45 fF
+(57 ps of delay), and the wire's 2.4 kohm adds about 50 ps, so the far pin
+sees about sqrt(75^2 + 50^2) = 90 ps. Setup is timed with that transition.
+Hold takes the fastest edge, from a ``BUFx4`` a few microns from the pin,
+8 ps at FF. Each output drives a ``BUFx4`` (0.53 fF of input at SS,
+0.60 fF at FF) over a few microns of wire, 3 fF in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Setting, in both modes
+   * - Every input but the clock
+     - ``set_input_transition -max 90`` and ``-min 8``
+   * - ``clk``
+     - ``BUFx4_ASAP7_75t_L`` as driving cell, left undriven for the timing
+       views
+   * - Every output
+     - ``set_load 3``
+
+Before these settings, every partition input had a ``BUFx4`` driving cell
+and every output 10 fF, and every run up to ``clean_signoff`` was timed
+that way.
 
 Synthesis
 ---------
@@ -275,12 +315,14 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is derived from the synthesised area by the pre-floorplan hook.
-The area ``A`` counts the cells, with each plain flop at the size of the
-scan flop that replaces it, and the macros. For a utilisation ``u`` and a
-core height over width ``r``, the core is ``W = sqrt(A / (u r))`` wide and
-``r W`` high. The die adds 1.08 um on each side and is rounded to 0.432 um
-in x and to the band pitch (5.76 um) in y.
+Each partition's outline is sized from its routed area at the RTL freeze,
+``A``, the cells, taps and macros of the lane in run ``lane_route2``
+(17,275 um2) and of the front end in run ``frontend_route4`` (21,731 um2).
+For the specified utilisation ``u`` and core height over width ``r``, the
+core is ``W = sqrt(A / (u r))`` wide and ``r W`` high. The die adds
+1.08 um on each side and is rounded to 0.432 um in x and to the band pitch
+(5.76 um) in y, and the core keeps whole sites (0.054 um) and rows
+(0.27 um).
 
 .. list-table::
    :header-rows: 1
@@ -288,24 +330,51 @@ in x and to the band pitch (5.76 um) in y.
    * - Level
      - ``u``
      - ``r``
-     - Planned outline
+     - Die (um)
+     - Core
+     - Utilisation at the freeze area
    * - Lane
      - 48%
      - 1.0
-     - about 108 x 108 um
+     - 191.808 x 190.080 (36,459 um2)
+     - 189.648 x 187.920 um, 35,639 um2
+     - 48.5%
    * - Front end
      - 52%
      - 1.5
-     - about 137 x 206 um
+     - 168.912 x 253.440 (42,810 um2)
+     - 166.752 x 251.100 um, 41,871 um2
+     - 51.9%
    * - Top
      - 
      - 
-     - about 430 x 236 um
+     - about 642 x 403
+     - 
+     - 
 
-The utilisation counts cells, taps and macros over the core. The planned
-lane outline holds 5,600 um2 at 48%: 2,107 um2 of SRAM and about
-3,500 um2 of cells. The planned front end holds 11,235 um2 of SRAM and
-about 3,500 um2 of cells at 52%.
+The lane's die width is the 0.432 um step nearest to ``W + 2.16`` um that,
+with a channel of 8 to 10 um, makes a whole number of 5.13 um steps, since
+5.13 um is where the 0.054 um site grid and the 0.57 um routing-tile grid
+meet. With 191.808 + 8.262 = 200.070 = 39 x 5.13 um, both lane
+columns stand on both grids with 8.262 um between them (section The top).
+
+The limits hold each partition's die area to its outline at the specified
+utilisation plus or minus two points (implementation plan, section
+Floorplan).
+
+Utilisation is that of the final routed database, cells, taps and macros
+over the core, with filler and decap cells left out. A check at global
+placement cannot see the cells that placement repair, the clock tree and
+the hold repair add later, so it holds the outline and a placed
+utilisation derived for that stage. On run ``lane_route2`` the lane grew
+from 16,060 um2 after detailed placement (13,841 of cells, 112 of taps and
+2,107 of macros) to 17,275 um2 routed, by 7.6%. To end at its outline's
+48.5%, the lane may therefore hold at most 48.5 / 1.076 = 45.1% after
+placement, and the front end, taken to grow alike, 51.9 / 1.076 = 48.2%.
+The floorplan check holds the lane at global placement to that ceiling.
+Global placement no longer keeps its own buffers (section Placement), so
+the lane reads less there, and how much less will be measured on the
+first run of the new outline.
 
 Macros
 ~~~~~~
@@ -317,8 +386,9 @@ west-facing pin only when the pin's centre lies on an M4 track (DRT-0255
 otherwise). The pins are centred 12 nm above a multiple of 48 nm in the
 macro, and the tracks 12 nm above a multiple of 48 nm from the die's
 origin, so every macro row stands at the nearest row that puts its pins on
-the tracks (``flow/common/macro_tracks.tcl``). For the front end this is
-y = 1.08 um for the south row and 160.92 um for the north row.
+the tracks (``flow/common/macro_tracks.tcl``). Each orientation gets its
+own height, since MX mirrors the pins' offsets from the tracks and MY keeps
+them.
 
 * The lane's two SRAMs stand back to back on the north edge, 30% of the
   core's width from the west: ``fakeram_256x128`` with its pins towards the
@@ -343,10 +413,10 @@ edge. A routing blockage covers each band on M6, except for 1.5 um at each
 edge where the partition reaches its pins. The abstract will carry the same
 bands as gaps in its M6 obstruction.
 
-A 108 um lane has 18 bands with 540 tracks on each edge. Its 338 west pins
-(R bus, vector bus, clock, reset and scan inputs) and 204 east pins (LLR bus
-and scan outputs) are spread evenly over those tracks, on M6, so the top
-meets them along its bands.
+A lane 190.080 um high has 33 bands with 990 tracks on each edge. Its 338
+west pins (R bus, vector bus, clock, reset and scan inputs) and 204 east
+pins (LLR bus and scan outputs) are spread evenly over those tracks, on M6,
+so the top meets them along its bands.
 
 Power
 ~~~~~
@@ -387,20 +457,25 @@ top, 3% in all, which leaves 2% of the 5% budget for the package.
 The top
 ~~~~~~~
 
-The top's outline follows from the partitions' abstracts. From west to
-east it holds a 5 um strip for the port buffers, the front end, the 20 um
-spine, two lane columns and the 12 um merge strip, with an 8 um channel
-between each pair of neighbours. Lanes 0 and 1 form the north row and
-lanes 2 and 3 the south row, one band pitch (5.76 um) apart, and the front
-end is centred beside them. Every partition stands in R0 with its origin
-on a multiple of 5.76 um, so that the bands of all partitions line up with
-each other and with the top's M6 tracks. The die's height adds a band
-pitch on each side of the lane rows and the 1.08 um margins, rounded up to
-the band pitch, so the south row starts 5.76 um above the die's edge and
-the north row ends 11.52 um below it.
+The top's outline follows from the partitions' abstracts. From west to east
+it holds a 5 um strip for the port buffers, the front end, the 20 um spine,
+two lane columns and the 12 um merge strip, with an 8 um channel between
+neighbours and 8.262 um between the lane columns. Lanes 0 and 1 form the
+north row and lanes 2 and 3 the south row, one band pitch (5.76 um) apart,
+and the front end is centred beside them. Every partition stands in R0 with
+its origin on a multiple of 5.76 um, so that the bands of all partitions
+line up with each other and with the top's M6 tracks. The die's height adds
+a band pitch on each side of the lane rows and the 1.08 um margins, rounded
+up to the band pitch, so the south row starts 5.76 um above the die's edge
+and the north row ends 11.52 um below it.
 
-With a 168.91 x 167.04 um lane and a 164.59 x 247.68 um front end, the die
-is 581.90 x 357.12 um:
+With the outlines of section Outline, the die is about 642 x 403 um, 1.6
+times as wide as tall, a deviation that the implementation plan records with
+its reason (section Floorplan). The front end's origin is the first site
+past the port strip and its channel, and each lane column's origin is the
+first point past its channel where the site grid (0.054 um from the core's
+edge) meets the routing-tile grid (0.57 um), so the floorplan places the
+partitions at these origins:
 
 .. list-table::
    :header-rows: 1
@@ -409,19 +484,19 @@ is 581.90 x 357.12 um:
      - Origin (um)
      - Neighbour to the east, gap
    * - ``u_frontend``
-     - 14.094, 51.84
+     - 14.094, 74.88
      - spine, 8 um channel on each side
    * - ``u_lane0``, ``u_lane2``
-     - 214.704, 178.56 and 214.704, 5.76
-     - east lanes, 8.05 um
+     - 220.59, 201.60 and 220.59, 5.76
+     - east lanes, 8.262 um
    * - ``u_lane1``, ``u_lane3``
-     - 391.662, 178.56 and 391.662, 5.76
+     - 420.66, 201.60 and 420.66, 5.76
      - merge strip, 8 um channel
 
 Rows stop 2 um from a partition's sides and 3 um from its top and bottom,
 so the 5.76 um channel between the lane rows holds no cells and is left to
-the wires. The top's own cells (about 1,700 um2) take a small part of the
-free rows, so utilisation is not a target at this level.
+the wires. The top's own cells (2,375 um2 in run ``clean_signoff``) take a
+small part of the free rows, so utilisation is not a target at this level.
 
 The ``s_axis`` pins are on the west edge, facing the front end, and the
 ``m_axis`` pins on the east edge, facing the merge strip. Both sit on M6
@@ -435,21 +510,23 @@ end's corner and missed its functional budget by 82 ps after the tree.
 Each chain ends on the east edge at the height of its band, so the
 ``scan_out`` pins stand one in each eighth of the lane array's height.
 
-The east lane column stands on the first point at or past the planned
-8 um channel where the site and routing tile grids meet (every 5.13 um), so
-the channel between the lane columns is 12.69 um, over the plan's 10. The
-point below it gives 7.56 um; with the R bus copies of lanes 1 and 3 and
-the merge words of lanes 0 and 2 in that channel, the first global route
-overflowed by up to 444 wires a 10 um column around it (run
-ratline_route6, third attempt), so the channel stays at 12.69 um.
+The lane's width puts both lane columns on the 5.13 um grid with 8.262 um
+between them, within the specification's 10 um (section Outline). The
+first outline, with a lane 168.91 um wide, had 12.69 um there, because the
+grid point below gave 7.56 um, on which the first global route overflowed
+by up to 444 wires in a 10 um column around the channel (run
+ratline_route6, third attempt).
 
-The floorplan fixes each merge word register beside its lane's LLR pin,
-in the rows east of the lane, for global placement; the scan hook after
-it hands them back to the legaliser, which finds them legal. Left to the
-placer, the registers of lanes 0 and 2, whose LLR pins face the channel
-between the columns, spread over 200 um between that channel and the merge
-strip, and each lane's gate then drove one tree over both (745 to 1,074 ps
-of clock arrival in one lane's registers, run ratline_route5).
+The merge word registers of all four lanes stand in the merge strip, each
+at the height of its lane's LLR pins. Those of lanes 1 and 3 face their
+pins across the channel, and those of lanes 0 and 2 take their words
+through repeaters in the channel between the lane columns (section
+Repeaters over the lanes). The floorplan fixes the registers for global
+placement, and the scan hook after it hands them back to the legaliser.
+Left to the placer, the registers of lanes 0 and 2 spread over 200 um
+between that channel and the merge strip, and each lane's gate then drove
+one tree over both (745 to 1,074 ps of clock arrival in one lane's
+registers, run ratline_route5).
 
 Over a partition the top can route horizontally only in the M6 bands and
 vertically only on M7. The shared R and vector buses cross the west lanes
@@ -470,6 +547,26 @@ The partitions' views carry a clock insertion delay
 A view written from a partition without a clock tree reads one unbuffered
 net (7.4 ns at SS on the placed front end), so build the top's tree only on
 views from partitions that have their own.
+
+Repeaters over the lanes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Over a lane a top net can take no buffer, and an unbuffered net across both
+lane columns runs about 400 um. Every top signal net that crosses a lane
+column therefore gets a repeater (``BUFx8_ASAP7_75t_L``) at the column's
+edge where it enters: in the spine, in the channel between the columns or
+in the merge strip, at the height of the pins it serves. The repeaters and
+their wires over the lanes are fixed and marked dont-touch, so the repairs
+leave them as placed, and no top net runs unbuffered over more than one
+partition. Section Partition port drive and load derives the lanes' pin
+constraints from these repeaters.
+
+The script finds the nets and pins by query rather than by name, and runs
+twice. With the floorplan it places the repeaters of the nets whose ends
+are known then: lane pins, ports, and registers with the inverters on
+their ``QN`` outputs. After global placement it places those of the other
+nets. The number of repeaters will be measured on the first top run of the
+new outlines.
 
 Abstracts
 ~~~~~~~~~
@@ -547,10 +644,18 @@ top's segment first; this order is the project's deviation from it.
 Placement
 ---------
 
-Global placement is timing and routability driven. After detailed
-placement, a hook repairs setup with a margin of 46 ps (5% of 925 ps)
-against the 925 ps constraints, legalises again, and connects the supplies
-of every added cell. The margin leaves the 36 ps that the 889 ps revision
+Global placement is timing and routability driven, but its timing-driven
+passes keep none of their own buffering (``GPL_KEEP_OVERFLOW = 0``). Kept,
+that buffering rebuffered every net at 63% overflow and left 17,348
+buffers in the routed lane, of 27,878 buffers in all, 6,973 of them hold
+buffers from the clock-tree stage's hold repair (run ``lane_route2``). The
+repairs after placement now buffer where the final placement needs it.
+The routed lane's buffer count under this setting will be measured on its
+next routed run.
+
+After detailed placement, a hook repairs setup with a margin of 46 ps
+(5% of 925 ps) against the 925 ps constraints, legalises again, and
+connects the supplies of every added cell. The margin leaves the 36 ps that the 889 ps revision
 needs, plus 10 ps for the estimate, so that its timing ECO touches only a
 few instances. The floorplan's sizing pass uses the same setup margin. Hold
 is repaired after the clock tree, with a margin of 6 ps, because hold
@@ -684,9 +789,10 @@ clock edge through a clock gate whose SE is held at 1, so the check holds SE
 low at the gates alone before it counts endpoints.
 
 ``scripts/check_floorplan.tcl`` holds a placed partition to its floorplan
-and scan targets: the flow's settings, the utilisation (2 points below to
-5 points above the target, since repair and scan buffers come after the
-outline is sized, with filler and decap cells left out) and the core's shape (within 10%), each macro's orientation, grid and pin
+and scan targets: the flow's settings, the outline (the die area within the
+limits' range), the placed utilisation against the ceiling derived for
+global placement (section Outline, filler and decap cells left out) and the
+core's shape (within 10%), each macro's orientation, grid and pin
 edge, the keep-outs around macros, each pin's side, layer and band, the M6
 bands (blocked, and clear of the partition's metal), no metal above M6, the
 eight chains traced from ``scan_in`` to ``scan_out`` through every scan
@@ -717,8 +823,8 @@ keyed by the item's name in lower case with underscores
      - Target
      - Input
    * - ``check_utilisation.tcl``
-     - Cells, taps and macros over the core: lane 48%, front end 52%, with
-       the floorplan check's tolerance
+     - Cells, taps and macros over the core of the final routed database:
+       lane 48%, front end 52%, two points either way
      - Each partition's database
    * - ``check_slvt.tcl``
      - SLVT at most 35% of cells at each level, and over the detector with
@@ -736,7 +842,7 @@ keyed by the item's name in lower case with underscores
        worst partition's together at most 3%
      - Each level's sign-off report
    * - ``check_instances.tcl``
-     - About 116,000 placed instances
+     - About 560,000 placed instances, the corrected plan
      - Every level's database
 
 Cells are the instances other than macros, taps, filler and decap cells
@@ -768,10 +874,11 @@ each level's share from ``ir_drop_pct`` in its limits file (2% for the top,
 adds the top's drop to the worst partition's, which is the most that a cell
 inside a partition can see, and holds the sum to 3%.
 
-The specification gives about 116,000 placed instances, and no tolerance.
-The limits files give each level a ceiling of twice its estimate (18,000
-cells for the top, 46,000 for the front end, 42,000 for a lane), and
-sign-off's size check allows 1.5 times that ceiling on the synthesised
-netlist. The instance check applies the same ratio to the specification's
-figure, so it allows at most 174,000, and prints the ratio. It has no lower
-bound, as the size check has none.
+The requirements estimated about 116,000 placed instances, with no
+tolerance, and the implementation plan (section Size and the choice of K)
+corrects the plan to about 560,000. The limits give each level a ``cells``
+ceiling of twice its corrected estimate, and sign-off's size check allows
+1.5 times that ceiling on the synthesised netlist. The instance check
+applies the same ratio to the corrected plan, so it allows at most
+840,000, and prints the count's ratio to the corrected plan and to the
+requirements' estimate. It has no lower bound, as the size check has none.
