@@ -7,8 +7,8 @@ shown, the fix now in the plan and the specifications, and the test, check
 or run that covers it. Rows R1 to R10 come from the first review of the
 plan, and rows S1 to S6 from a second reading of the plan. Row M1 was found
 later by the reference model's fixed-point test and went through the same
-review. Rows C1 to C5 come from the review of the closure plan, held
-against the levels as routed at the RTL freeze. Where the covering run has
+review. Rows C1 to C5 come from a review of the closure plan against the
+levels as routed at the RTL freeze. Where the covering run has
 not been made yet, the row names the check that will show it.
 
 .. list-table::

@@ -596,9 +596,9 @@ database, a kit model or the verdict is missing.
 Top level
 ~~~~~~~~~
 
-The top's chains start at the top's own flops and then pass through
-``u_frontend`` and ``u_lane0`` to ``u_lane3``, which the top's netlist holds
-as hard blocks. ``scripts/scan_shift.sh ratline`` therefore writes three
+The top's chains pass through ``u_frontend`` and ``u_lane0`` to
+``u_lane3``, which the top's netlist holds as hard blocks, and then through
+the top's own flops. ``scripts/scan_shift.sh ratline`` therefore writes three
 netlists, one from each level's database, and simulates the top with the
 pruned netlists of the front end and the lane below it. The lane's module
 serves all four instances.
