@@ -214,16 +214,21 @@ partitions' own views, so the budget only has to leave both sides room.
 Partition port drive and load
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partitions' constraints give each pin the transition and load that the
-top puts there. In the worst case a lane input is driven by one of the
-top's repeaters (``BUFx8_ASAP7_75t_L``) at the edge of the other lane
-column, across one lane on M6: about 200 um, 35 fF of wire and 45 fF with
-the pins. At SS the ``BUFx8`` alone gives 75 ps of transition into 45 fF
-(57 ps of delay), and the wire's 2.4 kohm adds about 50 ps, so the far pin
-sees about sqrt(75^2 + 50^2) = 90 ps. Setup is timed with that transition.
-Hold takes the fastest edge, from a ``BUFx4`` a few microns from the pin,
-8 ps at FF. Each output drives a ``BUFx4`` (0.53 fF of input at SS,
-0.60 fF at FF) over a few microns of wire, 3 fF in all.
+The partitions' constraints give each pin the drive and load that the top
+puts there. In the worst case a lane input is driven by one of the top's
+repeaters (``BUFx8_ASAP7_75t_L``) at the edge of the other lane column,
+across one lane on M6: about 200 um, 35 fF of wire and 45 fF with the
+pins. At SS the ``BUFx8`` gives 75 ps of transition into 45 fF (57 ps of
+delay), and the wire's 2.4 kohm adds about 50 ps at the far pin, so that
+pin sees about sqrt(75^2 + 50^2) = 90 ps. Sign-off reads a port's drive
+only as a driving cell, so setup is timed with the ``BUFx8`` driving 40 fF
+of outside wire beside the pin's own load. That gives the 75 ps and the
+57 ps but not the wire's resistance, which is about 15 ps short at the
+pin. Every input is registered next to its pin, so its path inside is
+short against the 345 ps that the budget leaves the partition. Hold takes the fastest edge,
+from a ``BUFx4`` a few microns from the pin, 8 ps at FF. Each output drives
+a repeater (``BUFx8``, 0.82 fF of input at SS) over a few microns of wire,
+3 fF in all.
 
 .. list-table::
    :header-rows: 1
@@ -231,13 +236,16 @@ Hold takes the fastest edge, from a ``BUFx4`` a few microns from the pin,
    * - Pins
      - Setting, in both modes
    * - Every input but the clock
-     - ``set_input_transition -max 90`` and ``-min 8``
+     - ``set_driving_cell -max`` ``BUFx8_ASAP7_75t_L`` with ``set_load -max 40``,
+       and ``set_driving_cell -min`` ``BUFx4_ASAP7_75t_L`` with no outside load
    * - ``clk``
-     - ``BUFx4_ASAP7_75t_L`` as driving cell, left undriven for the timing
+     - ``BUFx8_ASAP7_75t_L`` as driving cell, left undriven for the timing
        views
    * - Every output
      - ``set_load 3``
 
+Signoff's ``[[timing.port]]`` entries of the partitions name the same
+``BUFx8`` and 3 fF.
 Before these settings, every partition input had a ``BUFx4`` driving cell
 and every output 10 fF, and every run up to ``clean_signoff`` was timed
 that way.
