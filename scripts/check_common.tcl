@@ -64,12 +64,26 @@ proc level_counts {} {
   return $counts
 }
 
-# Utilisation targets of the partitions. Repair and scan buffers add cells
-# after the outline is sized, so the utilisation may grow by up to 5
-# points, and fall short by 2 at most.
+# Utilisation targets of the partitions, on the routed database, within
+# two points either way. At global placement the tree, the scan and the
+# repairs are still to come: on run lane_route2 the lane grew by 7.6% from
+# detailed placement to routing, so a placed partition may hold at most its
+# routed ceiling over 1.076.
 set ::utilisation_targets {lane 48 frontend 52}
 set ::utilisation_below 2.0
-set ::utilisation_above 5.0
+set ::utilisation_above 2.0
+set ::placed_growth 1.076
+
+# A partition's die area range, from the goal in its limits
+proc die_area_goal {level} {
+  set file [open $::env(RATLINE_ROOT)/signoff/$level.limits.toml]
+  set text [read $file]
+  close $file
+  if {![regexp {figure = "die_area_um2"\s+min = ([0-9.]+)\s+max = ([0-9.]+)} $text -> low high]} {
+    error "no die_area_um2 goal in signoff/$level.limits.toml"
+  }
+  list $low $high
+}
 
 # Cells, taps and macros over the core, in percent
 proc utilisation {block} {
@@ -87,6 +101,11 @@ proc utilisation_result {name level measured} {
   set wanted [dict get $::utilisation_targets $level]
   result $name [expr {$measured >= $wanted - $::utilisation_below && $measured <= $wanted + $::utilisation_above}] \
     [format "%.1f%%, target %s%% -%.0f +%.0f" $measured $wanted $::utilisation_below $::utilisation_above]
+}
+
+proc placed_utilisation_result {name level measured} {
+  set ceiling [expr {([dict get $::utilisation_targets $level] + $::utilisation_above) / $::placed_growth}]
+  result $name [expr {$measured <= $ceiling}] [format "%.1f%%, at most %.1f%% before the tree and repairs" $measured $ceiling]
 }
 
 # Shapes of a net's signal wires or special wires, each as {layers xMin

@@ -52,8 +52,12 @@ if {[dict exists $::utilisation_targets $level]} {
   set setting [flow_setting FLOOR_ASPECT]
   result "settings: FLOOR_ASPECT" [expr {abs($setting - [dict get $target aspect]) < 1e-6}] "$setting, target [dict get $target aspect]"
 
-  # Utilisation: cells, taps and macros over the core
-  utilisation_result "outline: utilisation" $level [utilisation $block]
+  # Die area within the limits' goal, and the placed utilisation below the
+  # ceiling that leaves room for the tree and repairs
+  lassign [die_area_goal $level] low high
+  set area [expr {[$die dx] * double([$die dy]) / ($dbu * $dbu)}]
+  result "outline: die area" [expr {$area >= $low && $area <= $high}] [format "%.0f um2, goal %s to %s" $area $low $high]
+  placed_utilisation_result "outline: placed utilisation" $level [utilisation $block]
   set aspect [expr {[$core dy] / double([$core dx])}]
   set wanted [dict get $target aspect]
   result "outline: height over width" [expr {abs($aspect / $wanted - 1) <= $aspect_tolerance}] \
