@@ -42,16 +42,17 @@ proc band_tracks_between {low high} {
   return $tracks
 }
 
-# Partition sizes and the front end's height, as the macro placement sets it
+# Partition sizes and origins, as the macro placement sets them
+source $::env(RATLINE_ROOT)/flow/ratline/layout.tcl
+set origins [partition_origins]
 set lane [[ord::get_db] findMaster lane]
 set frontend [[ord::get_db] findMaster frontend]
 set lane_height [expr {[$lane getHeight] / double($dbu)}]
 set frontend_width [expr {[$frontend getWidth] / double($dbu)}]
 set frontend_height [expr {[$frontend getHeight] / double($dbu)}]
 set band 5.76
-set south [expr {$band * ceil([$core yMin] / double($dbu) / $band)}]
-set middle [expr {$south + $lane_height + $band / 2}]
-set frontend_y [expr {$band * ceil(($middle - $frontend_height / 2) / $band - 1e-9)}]
+set south [expr {[dict get $origins south] / double($dbu)}]
+set frontend_y [expr {[dict get $origins frontend_y] / double($dbu)}]
 
 # Return the heights (um, die) of a partition's pins, from its master and
 # its origin's height
@@ -104,19 +105,25 @@ place_edge_pins west M6 $sample_tracks {
   s_axis_tdata* s_axis_tuser* s_axis_tlast s_axis_tvalid s_axis_tready
 }
 
-# Register port, clocks, resets and scan enable on the north
-# above the spine, on M7 tracks clear of the M7 supply straps (pitch 10.8 um,
-# pair 1.408 um wide from 2 um past the core's west edge), so that each pin
-# can run south on M7
-set spine [expr {[$core xMin] / double($dbu) + $::env(TOP_STRIP) + 2 * $::env(TOP_CHANNEL) + $frontend_width}]
+# Register port, clocks, resets and scan enable on the north above the
+# spine, on M7 tracks clear of the M7 supply pairs (1.408 um wide, with
+# 0.2 um to spare), so that each pin can run south on M7
+set spine_west [expr {([dict get $origins frontend_x] + [$frontend getWidth]) / double($dbu) + $::env(TOP_CHANNEL)}]
+set spine_east [expr {[dict get $origins west] / double($dbu) - $::env(TOP_CHANNEL)}]
 set m7 [[ord::get_db_tech] findLayer M7]
-set strap_low [expr {2.0 - 0.2}]
-set strap_high [expr {2.0 + 2 * 0.544 + 0.32 + 0.2}]
+set pitch [expr {[dict get $origins m7_pitch] / $dbu}]
+set strap_low [expr {[dict get $origins m7_offset] / $dbu - 0.2}]
+set strap_high [expr {[dict get $origins m7_offset] / $dbu + 2 * 0.544 + 0.32 + 0.2}]
 set tracks {}
 foreach x [[$block findTrackGrid $m7] getGridX] {
   set um [expr {$x / double($dbu)}]
-  set phase [expr {fmod($um - [$core xMin] / double($dbu), 10.8)}]
-  if {$um >= $spine && $um <= $spine + $::env(TOP_SPINE) && ($phase < $strap_low || $phase > $strap_high)} {
+  set phase [expr {fmod($um - [$core xMin] / double($dbu), $pitch)}]
+  set clear 1
+  foreach wrap {-1 0 1} {
+    set shifted [expr {$phase + $wrap * $pitch}]
+    if {$shifted >= $strap_low && $shifted <= $strap_high} { set clear 0 }
+  }
+  if {$um >= $spine_west && $um <= $spine_east && $clear} {
     lappend tracks $x
   }
 }
