@@ -297,16 +297,23 @@ targets:
 	if [ $$failed = 0 ]; then exit 0; fi; \
 	scripts/open_checks.sh "" $(TARGETS_OUT)/*.txt
 
-# Every level to GDS, then signoff, then the project's own checks. The top's
-# part is its own flow's, so its target is a hook that the top's settings can
-# replace. A level whose signoff fails does not stop the others, nor the own
-# checks; the target fails if any of them failed.
+# Every level to GDS, then each level's signoff alone, then the project's
+# own checks. The builds may run side by side; the signoff runs do not,
+# since the lane's mutants check could not start signoff's own bench script
+# while the front end's run went on beside it (run clean_signoff). The
+# top's part is its own flow's, so its target is a hook that the top's
+# settings can replace. A level whose signoff fails does not stop the
+# others, nor the own checks; the target fails if any of them failed.
 SIGNOFF_TOP ?= ratline-signoff
 .PHONY: handoff
 handoff: lane-handoff frontend-handoff ratline-handoff
 signoff:
 	@failed=0; \
-	$(MAKE) --no-print-directory -k lane-signoff frontend-signoff $(SIGNOFF_TOP) || failed=1; \
+	$(MAKE) --no-print-directory -k lane-$(signoff_from_lane) frontend-$(signoff_from_frontend) \
+	  ratline-$(signoff_from_ratline) || failed=1; \
+	for target in lane-signoff frontend-signoff $(SIGNOFF_TOP); do \
+	  $(MAKE) --no-print-directory -j1 $$target || failed=1; \
+	done; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
 	echo "signoff: levels and own checks $$( [ $$failed = 0 ] && echo passed || echo failed )"; \
 	exit $$failed
