@@ -40,3 +40,8 @@ export FLOOR_ASPECT = 1.0
 export FLOOR_COLUMN_PITCH = 5.13
 export FLOOR_COLUMN_CHANNEL = 8
 export MACRO_COLUMN = 0.30
+
+# Placement. The lane keeps the timing-driven placer's own buffering: its
+# loop nets fan out to every slot, and without those buffers the placed
+# lane read -1,315 ps before repair, against -228 ps with them
+export GPL_KEEP_OVERFLOW = 1
