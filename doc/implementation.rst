@@ -376,11 +376,12 @@ placement cannot see the cells that placement repair, the clock tree and
 the hold repair add later, so it holds the outline and a placed
 utilisation derived for that stage. On run ``lane_route2`` the lane grew
 from 16,060 um2 after detailed placement (13,841 of cells, 112 of taps and
-2,107 of macros) to 17,275 um2 routed, by 7.6%. To end at no more than
-50% (its target and two points), the lane may therefore hold at most
-50 / 1.076 = 46.5% after placement, and the front end, taken to grow
-alike, 54 / 1.076 = 50.2%. The floorplan check holds a placed partition to
-that ceiling and its die area to the limits' range.
+2,107 of macros) to 17,275 um2 routed, by 7.6%, and on run
+``frontend_route4`` the front end from 20,863 um2 to 21,731 um2, by 4.2%,
+since its macros do not grow. To end at no more than its target and two
+points, the lane may therefore hold at most 50 / 1.076 = 46.5% after
+placement, and the front end 54 / 1.042 = 51.8%. The floorplan check holds
+a placed partition to that ceiling and its die area to the limits' range.
 Global placement no longer keeps its own buffers (section Placement), so
 the lane reads less there, and how much less will be measured on the
 first run of the new outline.

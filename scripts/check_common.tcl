@@ -66,13 +66,14 @@ proc level_counts {} {
 
 # Utilisation targets of the partitions, on the routed database, within
 # two points either way. At global placement the tree, the scan and the
-# repairs are still to come: on run lane_route2 the lane grew by 7.6% from
-# detailed placement to routing, so a placed partition may hold at most its
-# routed ceiling over 1.076.
+# repairs are still to come: from detailed placement to routing the lane
+# grew by 7.6% (run lane_route2) and the front end by 4.2% (run
+# frontend_route4), so a placed partition may hold at most its routed
+# ceiling over that growth.
 set ::utilisation_targets {lane 48 frontend 52}
 set ::utilisation_below 2.0
 set ::utilisation_above 2.0
-set ::placed_growth 1.076
+set ::placed_growth {lane 1.076 frontend 1.042}
 
 # A partition's die area range, from the goal in its limits
 proc die_area_goal {level} {
@@ -104,7 +105,7 @@ proc utilisation_result {name level measured} {
 }
 
 proc placed_utilisation_result {name level measured} {
-  set ceiling [expr {([dict get $::utilisation_targets $level] + $::utilisation_above) / $::placed_growth}]
+  set ceiling [expr {([dict get $::utilisation_targets $level] + $::utilisation_above) / [dict get $::placed_growth $level]}]
   result $name [expr {$measured <= $ceiling}] [format "%.1f%%, at most %.1f%% before the tree and repairs" $measured $ceiling]
 }
 
