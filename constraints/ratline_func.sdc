@@ -16,6 +16,14 @@ foreach {from to} {clk clk_ctrl clk_ctrl clk} {
   set_clock_uncertainty -hold [expr {8 + $pin_skew}] -from [get_clocks $from] -to [get_clocks $to]
 }
 
+# The partitions' timing views carry their input checks without the 5%
+# derates that flat timing puts on the partition's own tree and paths
+# (write_timing_model leaves them out), about 22 ps at SS and 15 ps at FF
+# on the first pass (run clean_signoff). The checks at the partitions'
+# clock pins take the larger as uncertainty; flat timing has no check there.
+set_clock_uncertainty -setup [expr {25 + 22}] [get_pins {u_frontend/clk u_lane*/clk}]
+set_clock_uncertainty -hold [expr {8 + 22}] [get_pins {u_frontend/clk u_lane*/clk}]
+
 # Hold scan enable low in functional mode
 set_case_analysis 0 [get_ports scan_en]
 

@@ -57,6 +57,14 @@ read_sdc $::env(RATLINE_ROOT)/constraints/${level}_flow.sdc
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+  # Hand the extracted wires to the timer through a SPEF. Without this step
+  # write_timing_model saw no wires: the lane's view put its registers' clock
+  # latency at 164 to 286 ps at SS against 272 to 396 ps with its SPEF, and
+  # the top's tree balanced every partition pin against the short figure
+  # (clean_signoff, about 100 ps of the views' gap to flat timing)
+  write_spef $out/${level}_$corner.spef
+  read_spef $out/${level}_$corner.spef
 } else {
   estimate_parasitics -placement
 }
