@@ -565,10 +565,14 @@ Over a lane a top net can take no buffer, and an unbuffered net across both
 lane columns runs about 400 um. Every top signal net that crosses a lane
 column therefore gets a repeater (``BUFx8_ASAP7_75t_L``) at the column's
 edge where it enters: in the spine, in the channel between the columns or
-in the merge strip, at the height of the pins it serves. The repeaters and
-their wires over the lanes are fixed and marked dont-touch, so the repairs
-leave them as placed, and no top net runs unbuffered over more than one
-partition. Section Partition port drive and load derives the lanes' pin
+in the merge strip, at the height of the pins it serves. The repeaters are
+fixed, and their wires over the lanes are marked dont-touch, so the repairs
+neither remove nor move them, and no top net runs unbuffered over more than
+one partition. The repeaters themselves stay open to sizing, because the
+placer's repair stops (``RSZ-3006``) where it would buffer a net that has
+a dont-touch cell among its loads, and every timing repair at the top skips
+pin swaps, which stop on a gate that takes a dont-touch wire
+(``ODB-0372``). Section Partition port drive and load derives the lanes' pin
 constraints from these repeaters.
 
 The script finds the nets and pins by query rather than by name, and runs

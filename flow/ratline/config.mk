@@ -71,6 +71,7 @@ export PRE_FINAL_REPORT_TCL = $(RATLINE_ROOT)/flow/ratline/final_rc.tcl
 
 # Scan through the top's own flops, then the partitions
 export PRE_GLOBAL_PLACE_TCL = $(RATLINE_ROOT)/flow/ratline/gplace_hold.tcl
+export POST_DETAIL_PLACE_TCL = $(RATLINE_ROOT)/flow/ratline/place_repair.tcl
 export POST_GLOBAL_PLACE_TCL = $(RATLINE_ROOT)/flow/ratline/placed_cells.tcl
 
 # Clock tree: a chain from the port to each partition, clock gate and

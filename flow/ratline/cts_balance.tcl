@@ -1,4 +1,5 @@
 # Top clock balance
+source $::env(RATLINE_ROOT)/flow/ratline/no_pin_swap.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -257,7 +258,7 @@ if {[llength $chain_cells]} {
   report_worst_slack -max
   report_tns
   log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
-    -sequence "unbuffer,sizeup,swap,clone" -verbose
+    -sequence "unbuffer,sizeup,clone" -verbose
   log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   detailed_placement
   check_placement -verbose

@@ -3,8 +3,8 @@
 # A top wire over a lane can take no cell until it leaves the lane, so every
 # signal net that crosses a lane column gets a repeater at the edge where it
 # enters the column, in the spine, the channel or the merge strip, at the
-# height of the pins it serves. The repeaters and their wires over the lanes
-# are fixed and kept out of the repairs; the nets between the repeaters and
+# height of the pins it serves. The repeaters are fixed, and their wires
+# over the lanes are kept out of the repairs; the nets between the repeaters and
 # the top's own logic stay in the spine, the channel or the merge strip,
 # where the repairs can buffer them.
 set block [ord::get_db_block]
@@ -140,7 +140,6 @@ proc place_repeater {name edge_x side y} {
   }
   set inst [odb::dbInst_create [ord::get_db_block] $::repeater_master $name]
   fix_at $inst $spot
-  lappend ::repeaters $inst
   return $inst
 }
 
@@ -183,7 +182,6 @@ proc crossing_candidate {net} {
 # Walk a net from its driver's region towards each far region, one column
 # at a time, with a repeater per row at each column it crosses. A sink
 # without a row follows the driver's, or else the first lane pin's.
-set ::repeaters {}
 set ::repeater_nets {}
 set count 0
 set nets 0
@@ -248,7 +246,9 @@ foreach net [$block getNets] {
     }
   }
 }
-# Keep the repeaters and their wires over the lanes out of the repairs
-foreach inst $::repeaters { $inst setDoNotTouch 1 }
+# Keep the wires over the lanes out of the repairs, which then neither
+# remove nor move their repeaters. The repeaters themselves stay open to
+# sizing, since the placer's repair stops (RSZ-3006) where it would buffer
+# a net that has a dont-touch cell among its loads.
 foreach net $::repeater_nets { $net setDoNotTouch 1 }
 utl::info FLW 954 "Placed $count top repeaters on $nets nets that cross a lane column, $deferred nets with gates left for the placed pass"
