@@ -845,3 +845,30 @@ the top equals ratline_route8 and reads SIGNOFF OPEN, the front end
 SIGNOFF OPEN, and the lane SIGNOFF FAIL on a mutants check that could not
 start signoff's own bench (the check alone passed).
 
+
+Views against flat timing (views_flat)
+--------------------------------------
+
+On clean_signoff's levels the worst paths between levels were timed flat
+and on the partitions' views with the same ends. The views had been
+written without the partitions' wires (their clock latency about 100 ps
+short at SS, which the top's tree then balanced against), the top's
+unbuffered nets reached lanes 1 and 3 with transitions of 1.1 to 1.6 ns
+that no view can follow, and the views' checks lack the 5% derates (22 ps
+at SS, 15 ps at FF). The abstract step now reads its extraction back
+through a SPEF, the top's nets over the lanes get repeaters, and the top's
+checks at partition clock pins take 22 ps more uncertainty. The top has
+not been timed again on the new views. Record:
+``runs/views_flat/record.rst``.
+
+Lane clock tree trials (lane_clock)
+-----------------------------------
+
+On the new lane's placement the tree builder clocks its path gates 4 to
+41 ps early against their registers, since it expects more delay below
+them than the extra buffer level gives. A post-tree step that balances
+each engine's loop and builder registers halved their skew (46.3 and
+59.4 ps to 32.1 and 32.5 ps) and shortened the worst loop paths by 5 to
+22 ps, but slowed the engine-to-builder paths and moved about 1,100 hold
+endpoints into the repair margin; it is held on branch ``s11-lanects``.
+Record: ``runs/lane_clock/record.rst``.
