@@ -1,0 +1,65 @@
+# Lane, functional mode at the B0 period
+source /opt/signoff/sdc.tcl
+
+# Core period in ps, 889 unless RATLINE_PERIOD gives a trial value
+set period [expr {[info exists ::env(RATLINE_PERIOD)] ? $::env(RATLINE_PERIOD) : 889}]
+
+# Core clock
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Hold scan enable low in functional mode
+set_case_analysis 0 [get_ports scan_en]
+
+# Drive and load at the partition's pins. The abstract's timing views leave
+# the clock undriven, since the model would count its driver into every arc.
+if {[info exists ::views_undriven_clock]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the SRAMs by 10% more, since their views are typical only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+
+# Budgets at the pins, 60% of the period outside the partition (533.4 ps
+# at 889 ps)
+set outside [at_mean_arrival clk]
+set budget [expr {ceil(6.0 * $period) / 10.0}]
+
+# R bus
+set_input_delay {*}$outside -max $budget [get_ports {r_data[*] r_setting r_valid}]
+set_input_delay {*}$outside -min 0 [get_ports {r_data[*] r_setting r_valid}]
+set_output_delay {*}$outside -max $budget [get_ports r_ready]
+set_output_delay {*}$outside -min 0 [get_ports r_ready]
+
+# Vector bus
+set_input_delay {*}$outside -max $budget [get_ports {v_data[*] v_first v_last v_valid}]
+set_input_delay {*}$outside -min 0 [get_ports {v_data[*] v_first v_last v_valid}]
+set_output_delay {*}$outside -max $budget [get_ports v_ready]
+set_output_delay {*}$outside -min 0 [get_ports v_ready]
+
+# LLR bus
+set_output_delay {*}$outside -max $budget [get_ports {llr_data[*] llr_first llr_last llr_valid}]
+set_output_delay {*}$outside -min 0 [get_ports {llr_data[*] llr_first llr_last llr_valid}]
+set_input_delay {*}$outside -max $budget [get_ports llr_ready]
+set_input_delay {*}$outside -min 0 [get_ports llr_ready]
+
+# Reset, from a register of the top
+set_input_delay {*}$outside -max $budget [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# Scan
+set_input_delay {*}$outside -max $budget [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

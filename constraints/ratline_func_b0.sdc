@@ -1,0 +1,68 @@
+# Top level, functional mode at the B0 period
+source /opt/signoff/sdc.tcl
+
+# Core period in ps, 889 unless RATLINE_PERIOD gives a trial value
+set period [expr {[info exists ::env(RATLINE_PERIOD)] ? $::env(RATLINE_PERIOD) : 889}]
+
+# Core clock, and the control clock at half rate, rising with every
+# second core edge and timed with it as a related clock
+create_clock -name clk -period $period [get_ports clk]
+create_clock -name clk_ctrl -period [expr {2 * $period}] -waveform [list 0 $period] [get_ports clk_ctrl]
+set_clock_uncertainty -setup 25 [get_clocks {clk clk_ctrl}]
+set_clock_uncertainty -hold 8 [get_clocks {clk clk_ctrl}]
+
+# Hold scan enable low in functional mode
+set_case_analysis 0 [get_ports scan_en]
+
+# Drive and load at the pins
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Budgets from the mean clock arrival
+set core [at_mean_arrival clk]
+set control [at_mean_arrival clk_ctrl]
+
+# Sample stream
+set_input_delay {*}$core -max 360 [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
+set_input_delay {*}$core -min 0 [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
+set_output_delay {*}$core -max 360 [get_ports s_axis_tready]
+set_output_delay {*}$core -min 0 [get_ports s_axis_tready]
+
+# LLR stream
+set_output_delay {*}$core -max 440 [get_ports {m_axis_tdata[*] m_axis_tuser m_axis_tlast m_axis_tvalid}]
+set_output_delay {*}$core -min 0 [get_ports {m_axis_tdata[*] m_axis_tuser m_axis_tlast m_axis_tvalid}]
+set_input_delay {*}$core -max 440 [get_ports m_axis_tready]
+set_input_delay {*}$core -min 0 [get_ports m_axis_tready]
+
+# AXI4-Lite on the control clock
+set axil_inputs [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready}]
+set axil_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid}]
+set_input_delay {*}$control -max 850 $axil_inputs
+set_input_delay {*}$control -min 0 $axil_inputs
+set_output_delay {*}$control -max 850 $axil_outputs
+set_output_delay {*}$control -min 0 $axil_outputs
+
+# Scan, at half the core period (444.5 ps at 889 ps)
+set scan_budget [expr {0.5 * $period}]
+set_input_delay {*}$core -max $scan_budget [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$core -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# Drop setup on the scan hops into the lanes. Each lane's scan_in reaches
+# only SI pins of scan flops whose SE follows scan_en through buffers
+# (scripts/check_scan_inputs.tcl on the routed lane), so with scan_en at 0
+# no register loads it. Shift mode times these hops, and hold stays.
+set_false_path -setup -through [get_pins {u_lane*/scan_in[*]}]
+
+# Bound the asynchronous resets into their synchronisers' first stages
+set_max_delay $period -ignore_clock_latency -from [get_ports {rst_n rst_ctrl_n}]
+
+# Drop their hold checks, since the synchronisers settle any arrival
+set_false_path -hold -from [get_ports {rst_n rst_ctrl_n}]
