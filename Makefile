@@ -110,6 +110,9 @@ help:
 	@echo "  ci-flow                                   the lane through global placement, with its checks"
 	@echo "  early                                     signoff's early checks at every level"
 	@echo "  targets                                   the targets that signoff does not measure, on the latest databases"
+	@echo "  LEVEL-sta-b0                              STA of a routed level at the B0 period (B0_DB=...)"
+	@echo "  LEVEL-eco-count                           cells that the B0 rounds changed, against 5% of A0's"
+	@echo "  LEVEL-b0-round                            a B0 round on a copy of the routed level (B0_ROUND=b0_1)"
 
 # Constraint checks in every mode, then the floorplan checks, on one database
 checks = failed=0; \
@@ -296,6 +299,57 @@ targets:
 	cat $(TARGETS_OUT)/ir.txt; \
 	if [ $$failed = 0 ]; then exit 0; fi; \
 	scripts/open_checks.sh "" $(TARGETS_OUT)/*.txt
+
+# Timing of a routed level at the B0 period by STA alone, in one session of
+# two threads under 8 GB: B0_DB names the database (the level's A0 result by
+# default, its SPEF beside it) and B0_VIEWS the build with the partitions'
+# views for the top. The failing endpoints and their cones go to build/b0_sta.
+B0_STA_OUT := $(BUILD)/b0_sta
+B0_VIEWS ?= $(BUILD)
+B0_MEMORY_KB := 8388608
+b0_levels := lane frontend ratline
+.PHONY: $(addsuffix -sta-b0,$(b0_levels))
+$(addsuffix -sta-b0,$(b0_levels)): %-sta-b0:
+	@mkdir -p $(B0_STA_OUT)
+	@echo "sta-b0: $* from $(or $(B0_DB),$(call results,$*)/6_final.odb)"
+	@ulimit -v $(B0_MEMORY_KB); RATLINE_ROOT=$(CURDIR) RATLINE_LEVEL=$* RATLINE_DB=$(or $(B0_DB),$(call results,$*)/6_final.odb) \
+	  RATLINE_BUILD=$(B0_VIEWS) RATLINE_STA_OUT=$(B0_STA_OUT) \
+	  nice -n 10 timeout 3600 openroad -threads 2 -no_init -exit scripts/b0_sta.tcl > $(B0_STA_OUT)/$*.log 2>&1; \
+	  status=$$?; grep '^b0_sta:' $(B0_STA_OUT)/$*.log; grep -m 1 -E '^(Error|\[ERROR)' $(B0_STA_OUT)/$*.log; \
+	  if [ $$status != 0 ]; then echo "sta-b0: $* failed (see $(B0_STA_OUT)/$*.log)"; exit 1; fi
+
+# The B0 ECO budget of a partition over its rounds (scripts/eco_count.py):
+# each round's signoff run folder, and A0's signoff run for the instance count
+B0_A0_REPORT ?= $(BUILD)/signoff/$*/report.json
+B0_ROUNDS ?= $(wildcard $(BUILD)/signoff/$*_b0-*/report.json)
+.PHONY: $(addsuffix -eco-count,$(b0_levels))
+$(addsuffix -eco-count,$(b0_levels)): %-eco-count:
+	python3 scripts/eco_count.py --a0 $(B0_A0_REPORT) $(or $(B0_ROUNDS),$(BUILD)/signoff/$*_b0-none)
+
+.PHONY: eco-count-test
+eco-count-test:
+	python3 scripts/test_eco_count.py
+
+# A B0 round (eco/b0_round.tcl) on a copy of B0_FROM (the level's A0
+# database by default) and its SPEF, over the cones that LEVEL-sta-b0 wrote.
+# The round writes the variant B0_ROUND: 6_final.odb when every change kept
+# its footprint, else eco_grt.odb for flow/common/eco_detail.tcl
+# (B0_SIZE=1). B0_BUDGET caps the cells that the round may change.
+B0_ROUND ?= b0_1
+B0_SIZE ?= 0
+.PHONY: $(addsuffix -b0-round,$(b0_levels))
+$(addsuffix -b0-round,$(b0_levels)): %-b0-round:
+	@copy=$(BUILD)/$*/b0_start/$(B0_ROUND); mkdir -p $$copy; \
+	  from=$(or $(B0_FROM),$(call results,$*)/6_final.odb); \
+	  echo "b0-round: $* from a copy of $$from into $(B0_ROUND)"; \
+	  cp $$from $$copy/start.odb && cp $${from%.odb}.spef $$copy/start.spef || exit 1; \
+	  RATLINE_ROOT=$(CURDIR) RATLINE_BUILD=$(B0_VIEWS) RATLINE_LEVEL=$* RATLINE_DB=$$copy/start.odb \
+	  RATLINE_B0_DIR=$(BUILD)/$*/results/asap7/$*/$(B0_ROUND) RATLINE_CONE=$(B0_STA_OUT)/$*_cone.txt RATLINE_B0_SIZE=$(B0_SIZE) \
+	  $(if $(B0_BUDGET),RATLINE_B0_BUDGET=$(B0_BUDGET)) RATLINE_DONT_USE='$(DONT_USE)' \
+	  RATLINE_MAX_LAYER=$(max_layer_$*) RATLINE_FASTROUTE=$(fastroute_$*) \
+	  nice -n 10 openroad -threads 2 -no_init -exit eco/b0_round.tcl > $(BUILD)/$*/b0_round_$(B0_ROUND).log 2>&1; \
+	  status=$$?; grep '^b0_round:' $(BUILD)/$*/b0_round_$(B0_ROUND).log; \
+	  if [ $$status != 0 ]; then echo "b0-round: $* failed (see $(BUILD)/$*/b0_round_$(B0_ROUND).log)"; exit 1; fi
 
 # Every level to GDS, then signoff, then the project's own checks. The top's
 # part is its own flow's, so its target is a hook that the top's settings can
