@@ -346,7 +346,7 @@ $(addsuffix -b0-round,$(b0_levels)): %-b0-round:
 	  RATLINE_ROOT=$(CURDIR) RATLINE_BUILD=$(B0_VIEWS) RATLINE_LEVEL=$* RATLINE_DB=$$copy/start.odb \
 	  RATLINE_B0_DIR=$(BUILD)/$*/results/asap7/$*/$(B0_ROUND) RATLINE_CONE=$(B0_STA_OUT)/$*_cone.txt RATLINE_B0_SIZE=$(B0_SIZE) \
 	  $(if $(B0_BUDGET),RATLINE_B0_BUDGET=$(B0_BUDGET)) RATLINE_DONT_USE='$(DONT_USE)' \
-	  RATLINE_MAX_LAYER=$(max_layer_$*) RATLINE_FASTROUTE=$(fastroute_$*) \
+	  RATLINE_MAX_LAYER=$(max_layer_$*) MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=$(max_layer_$*) RATLINE_FASTROUTE=$(fastroute_$*) \
 	  nice -n 10 openroad -threads 2 -no_init -exit eco/b0_round.tcl > $(BUILD)/$*/b0_round_$(B0_ROUND).log 2>&1; \
 	  status=$$?; grep '^b0_round:' $(BUILD)/$*/b0_round_$(B0_ROUND).log; \
 	  if [ $$status != 0 ]; then echo "b0-round: $* failed (see $(BUILD)/$*/b0_round_$(B0_ROUND).log)"; exit 1; fi

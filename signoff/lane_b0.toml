@@ -18,7 +18,8 @@ gds = "$results/$round/6_final.gds"
 # Every round is compared with A0's routed database. Logic, pins, outline
 # and the clock tree stay as A0 left them; sizes, buffers and pin swaps may
 # change. A round that resizes a clock buffer lists it under except, with
-# the reason.
+# the reason. The SRAMs are not kept in place here, because placement
+# would hold every start cell and a round moves the cells that it sizes.
 [frozen]
 start = "$a0/6_final.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]

@@ -1,0 +1,153 @@
+B0 readiness at 889 ps (b0_readiness)
+=====================================
+
+B0 runs the core clock at 889 ps, and ``clk_ctrl`` at 1778 ps, on A0's
+routed databases. This run times the routed databases of run
+``clean_signoff`` (the clean checkout's lane, front end and top, the top on
+its partitions' slow views of that run) at the B0 period by STA alone, to
+find how far each level is from B0 and which instances a timing ECO would
+have to touch.
+
+How it was run
+--------------
+
+Each level ran ``make LEVEL-sta-b0`` with ``B0_DB`` set to the level's
+``6_final.odb`` of run clean_signoff and, for the top, ``B0_VIEWS`` set to
+that run's build. One session ran at a time, with two threads and a
+virtual memory limit of 8 GB (``ulimit -v``). ``scripts/b0_sta.tcl`` reads
+the SS libraries, the database and the flow's ``6_final.spef`` beside it,
+and the level's B0 constraints (``constraints/LEVEL_func_b0.sdc``) with the
+tree built and clocks propagated. The B0 constraints are the functional
+ones with these changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - A0
+     - B0
+   * - ``clk`` period
+     - 925 ps
+     - 889 ps
+   * - ``clk_ctrl`` period (top)
+     - 1850 ps
+     - 1778 ps
+   * - Partition pin budgets (60% of the period)
+     - 555 ps
+     - 533.4 ps
+   * - Top scan budgets (50% of the period)
+     - 463 ps
+     - 444.5 ps
+   * - Reset bound into the synchronisers (top)
+     - 925 ps
+     - 889 ps
+
+Uncertainty, derates, drivers, loads and the top's ``s_axis_*``,
+``m_axis_*`` and ``s_axil_*`` budgets (360, 440 and 850 ps) are A0's.
+
+The script was first run with the A0 constraints (``RATLINE_SDC``) to see
+that it reads what sign-off reads. It gave the lane -64.7 ps on 1,616
+endpoints (TNS -27.06 ns), the front end +48.1 ps and the top -116.9 ps on
+20 endpoints (TNS -0.65 ns), equal to the setup figures of run
+clean_signoff's sign-off.
+
+Figures at 889 ps
+-----------------
+
+The cone of a failing endpoint is its fan-in within the level, traced back
+to the registers, SRAMs, partitions and ports that launch into it. Its
+instances are the combinational cells in it and the registers that launch
+into it (the registers that end the failing paths are not counted unless
+they also launch). The SLVT share counts every standard cell but taps and
+fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Failing endpoints
+     - WNS (ps)
+     - TNS (ns)
+     - Cone instances
+     - Of them SLVT cells
+     - SLVT share
+   * - Lane
+     - 4,174
+     - -100.7
+     - -131.27
+     - 87,938 (78,314 cells and 9,624 registers)
+     - 16,864
+     - 14.74% (17,589 of 119,367)
+   * - Front end
+     - 0
+     - +23.1
+     - 0
+     - 0
+     - 0
+     - 2.98% (2,089 of 70,050)
+   * - Top
+     - 40
+     - -152.9
+     - -1.76
+     - 255 (198 cells and 57 registers)
+     - 22
+     - 3.49% (529 of 15,178)
+
+The tool's lines::
+
+    b0_sta: lane failing endpoints 4174 (timer 4174)
+    b0_sta: lane setup WNS -100.7 ps TNS -131265.5 ps
+    b0_sta: lane cone instances 87938: 78314 cells (16864 SLVT) and 9624 registers that launch into them
+    b0_sta: lane SLVT share 14.74% (17589 of 119367 cells)
+    b0_sta: frontend failing endpoints 0 (timer 0)
+    b0_sta: frontend setup WNS 23.1 ps TNS 0.0 ps
+    b0_sta: frontend SLVT share 2.98% (2089 of 70050 cells)
+    b0_sta: ratline failing endpoints 40 (timer 40)
+    b0_sta: ratline setup WNS -152.9 ps TNS -1759.6 ps
+    b0_sta: ratline cone instances 255: 198 cells (22 SLVT) and 57 registers that launch into them
+    b0_sta: ratline SLVT share 3.49% (529 of 15178 cells)
+
+Each lane session took 2 min 43 s with a peak of 2.4 GB, the front end's
+38 s and 1.3 GB, and the top's 13 s and 0.8 GB.
+
+What the figures mean
+---------------------
+
+The front end meets B0 as routed, by 23.1 ps on a path inside the
+rotator's CORDIC units (from ``u_rotator.cycle[0]`` to
+``u_rotator.g_unit[2].u_cordic.shifted_y[124]``). Its worst A0 path ran
+from a register-field pin (``cfg_scale[8]`` to ``u_input.pin_cfg[18]``),
+and pin paths lose only 14.4 ps at B0, since the pin budgets shrink with
+the period.
+
+The lane misses by 100.7 ps, on the same path as at A0 (from
+``u_engine_b.s0_head[41]`` to ``u_builder_b.s2_abs1[1]``). Its failing
+endpoints have a median slack of -29.3 ps; 1,407 are within 20 ps and
+2,555 within 36 ps. Their cones hold 74% of the lane's instances, against
+an ECO budget of 5% (5,968 instances), so the lane cannot reach B0 by
+touching every cone cell. A round has to choose, on the worst paths first,
+the cells that many failing paths share. The lane's SLVT share leaves room
+for about 24,000 more SLVT cells under the 35% cap, so the cap does not
+bind first.
+
+The top misses by 152.9 ps on 40 endpoints, on the long wires from the
+merge strip's ``llr_ready`` registers to the lane clock gates' enables
+(worst ``u_merge.g_lane[3].u_gate.u_icg/ENA``). Its cones are small (255
+instances), but the A0 record shows that these paths are set by wires over
+the lanes, where no buffer can stand, so sizing alone may not close them.
+The top was timed on A0's partition views, and B0's views will differ
+wherever a partition round changes a port path.
+
+Not done
+--------
+
+- Hold was not timed at 889 ps. A period change does not move hold checks
+  between registers of one clock, but the SLVT swaps of a round will, and
+  each round's sign-off times hold at every corner.
+- Shift mode and the TT and FF corners were not timed.
+- Parasitics are the flow's extraction in ``6_final.spef``, not sign-off's
+  own. The A0 cross-check above agreed with sign-off to 0.1 ps.
+- The top was not timed flat. The A0 flat timing (run clean_signoff) read
+  196 ps worse than the views, so the top's flat B0 figure will be worse
+  than the one here.
+- No database was changed here.
