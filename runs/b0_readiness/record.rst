@@ -138,16 +138,40 @@ the lanes, where no buffer can stand, so sizing alone may not close them.
 The top was timed on A0's partition views, and B0's views will differ
 wherever a partition round changes a port path.
 
+Sign-off's timing checks on the front end at 889 ps
+---------------------------------------------------
+
+Since the front end meets B0 as routed, its A0 database was also judged by
+sign-off's timing group under the B0 configuration
+(``signoff run signoff/frontend_b0.toml --only timing -j 2`` with
+``-D a0=... -D results=... -D round=base`` pointing at run clean_signoff's
+results, its own ``--out``). The sdc check accepts the B0 constraints (20
+of 20 items), and setup passes at every corner in both modes::
+
+    PASS  sdc          20 of 20 items passed, 665 s
+    figures: period_ns=0.889 setup_slack_ns=0.023115 hold_slack_ns=-0.007122 timed_endpoints=48692 exceptions=2 excepted_endpoints=0
+    SIGNOFF FAIL frontend_b0-base (not signed off): 5 passed; failed: slack, clocks, electrical; ...
+
+Setup slack equals the STA figure above (+23.1 ps). What fails is A0's
+open items, unchanged by the period: hold -7.1 ps at SS on the
+``scan_in[0]`` path and -4.8 ps at FF on 37 endpoints, one clock pin at
+93.4 ps of slew at TT, and one data pin at 0.3203 ns at SS (pending rows
+``frontend:slack``, ``frontend:clocks`` and ``frontend:electrical``). A
+note says that design.json's ``flow.sdc`` names A0's constraint files,
+which the B0 configuration's main mode does not list.
+
 Not done
 --------
 
-- Hold was not timed at 889 ps. A period change does not move hold checks
-  between registers of one clock, but the SLVT swaps of a round will, and
-  each round's sign-off times hold at every corner.
-- Shift mode and the TT and FF corners were not timed.
+- The STA script times setup at SS in functional mode only. A period
+  change does not move hold checks between registers of one clock, but
+  the SLVT swaps of a round will, and each round's sign-off times hold at
+  every corner. The lane and the top were not timed in shift mode or at TT
+  and FF.
 - Parasitics are the flow's extraction in ``6_final.spef``, not sign-off's
   own. The A0 cross-check above agreed with sign-off to 0.1 ps.
 - The top was not timed flat. The A0 flat timing (run clean_signoff) read
   196 ps worse than the views, so the top's flat B0 figure will be worse
   than the one here.
-- No database was changed here.
+- Only the front end ran sign-off's timing checks at 889 ps. The lane's
+  and the top's did not run.
