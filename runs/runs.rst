@@ -289,6 +289,15 @@ kit's typical-only fakeram view and are estimates.
      - 0; signoff drc passes at every level
      - top 2,375 (signoff)
      - top 15,178
+   * - ``b0_readiness`` (clean_signoff's databases at 889 ps, STA)
+     - STA only, no change
+     - lane -100.7, front end +23.1 (signoff's timing checks too), top -152.9
+     - lane -131.27, top -1.76
+     - front end -7.1 / -4.8 (signoff); lane and top not timed
+     - 
+     - 
+     - 
+     - 
 
 Front end placement (frontend_place)
 ------------------------------------
@@ -845,3 +854,15 @@ the top equals ratline_route8 and reads SIGNOFF OPEN, the front end
 SIGNOFF OPEN, and the lane SIGNOFF FAIL on a mutants check that could not
 start signoff's own bench (the check alone passed).
 
+B0 readiness (b0_readiness)
+---------------------------
+
+``make LEVEL-sta-b0`` timed run clean_signoff's routed databases at 889 ps
+(``clk_ctrl`` 1778 ps, partition budgets 533.4 ps, the top's scan budgets
+444.5 ps) by STA alone, after reading the A0 figures of sign-off exactly
+with the A0 constraints. The front end meets B0 by 23.1 ps, which
+sign-off's timing checks under ``signoff/frontend_b0.toml`` confirm. The
+lane misses by 100.7 ps on 4,174 endpoints, whose cones hold 87,938 of its
+119,367 instances against a B0 budget of 5,968, and the top by 152.9 ps on
+40 endpoints over the long wires to the lane clock gates. Record:
+``runs/b0_readiness/record.rst``.
