@@ -112,7 +112,7 @@ source $::env(RATLINE_FASTROUTE)
 global_route -start_incremental
 
 # Swap cells on the failing paths to SLVT first. The flavours share their
-# layout, so the wires stay as routed.
+# layout, so no cell moves.
 repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
   -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
 report_state "after SLVT swaps"
@@ -181,10 +181,22 @@ if {[info exists ::env(RATLINE_B0_BUDGET)] && $swapped + [llength $sized] > $::e
   error "b0_round: [expr {$swapped + [llength $sized]}] cells changed, over the round's budget of $::env(RATLINE_B0_BUDGET)"
 }
 
-# With every change in place the copy stays routed
+# List the swaps, and with no sizing apply them to a fresh read of the
+# input (eco/b0_apply.tcl), which keeps every wire
+set handle [open $out/swaps.txt w]
+puts $handle "# instance old_master new_master"
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set old [dict get $old_masters $name]
+  set new [[$inst getMaster] getName]
+  if {$old ne $new && [lsearch -exact $sized $inst] < 0} {
+    puts $handle [list $name $old $new]
+  }
+}
+close $handle
 if {!$size} {
-  write_db $out/6_final.odb
-  puts "b0_round: wrote $out/6_final.odb"
+  source $root/eco/b0_apply.tcl
+  apply_swaps $input $out
   exit
 }
 

@@ -40,8 +40,10 @@ def figure(path, report, name):
 
 
 def round_key(path):
-    # Order rounds by the numbers in their names, so b0_10 follows b0_9
-    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", str(path))]
+    # Order rounds by their folders' names, numbers by value (b0_10 after b0_9)
+    path = Path(path)
+    folder = path.parent.name if path.name == "report.json" else path.name
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", folder)]
 
 
 def main():
@@ -86,7 +88,9 @@ def main():
     cells = ["all rounds", ""] + [str(count) for count in total] + [str(changed), f"{100.0 * changed / instances:.2f}"]
     print("  ".join(text.ljust(width) for text, width in zip(cells, widths)))
 
-    # Judge the sum over all rounds
+    # Judge the sum over all rounds. Every round's frozen check starts from
+    # A0's database, so a cell that one round changed counts again in each
+    # later round, and the sum is an upper bound.
     if changed > limit:
         print(f"eco_count: FAIL, {changed} changed cells over {len(rows)} rounds, limit {limit:.0f}")
         return 1
