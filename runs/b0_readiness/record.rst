@@ -160,6 +160,80 @@ open items, unchanged by the period: hold -7.1 ps at SS on the
 note says that design.json's ``flow.sdc`` names A0's constraint files,
 which the B0 configuration's main mode does not list.
 
+First round on a copy of the lane
+---------------------------------
+
+``make lane-b0-round`` ran ``eco/b0_round.tcl`` on a copy of run
+clean_signoff's lane and its SPEF, over the cones listed above, with
+``B0_BUDGET=5968`` (5% of the lane's instances). The round froze every
+cell outside the cones, and inside them every clock gate and every cell
+that drives a clock net, then let ``repair_timing`` swap cells to SLVT
+(``-sequence vt_swap``, no buffers, no sizing). It used the flow
+constraints at 889 ps and both corners. The repair ran 36 min with a peak
+of 5.1 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - At 889 ps, SS
+     - A0 (clean_signoff)
+     - After the swaps
+   * - Failing endpoints
+     - 4,174
+     - 1,723
+   * - WNS (ps)
+     - -100.7
+     - -87.0
+   * - TNS (ns)
+     - -131.27
+     - -32.14
+   * - Hold WNS at FF, flow constraints (ps)
+     - -8.8
+     - -8.8
+   * - SLVT share
+     - 14.74%
+     - 18.57% (22,170 cells)
+   * - Cells changed
+     - 
+     - 4,581 swapped, none moved or added (3.84% of 119,367)
+
+The figures after the swaps are ``scripts/b0_sta.tcl`` on the database
+that was judged (see below) with A0's SPEF, which still holds since no
+wire changed. The cones of the 1,723 endpoints left still hold 75,283
+instances. The worst endpoint (``u_engine_a.job_magnitude[1]``) stayed at -86.6 ps from
+the first few hundred swaps on, so swaps alone do not close the lane, and
+the round left 1,387 cells of the budget for sizing.
+
+The first database of the round had lost the wires of 10,096 nets, every
+net on a swapped cell, and signoff's frozen check read ``nets_rerouted``
+10,096. The round's session sets up the global router before any change,
+since without it the first ``swapMaster`` stopped the session (signal 11 in
+``GlobalRouter::addDirtyNet``), and with the router set up each
+``swapMaster`` took the wires off the cell's nets. The round now lists its
+swaps in ``swaps.txt`` and applies them to a fresh read of the input
+(``eco/b0_apply.tcl``), which keeps the wires. The swaps of that first
+database, applied this way, gave the database that was judged: 3,003 of
+its nets compared with A0's had the same wires, and sign-off's frozen
+check read::
+
+    PASS  frozen       6 of 6 items passed, 144 s
+    {'cells_added': 0, 'cells_removed': 0, 'cells_resized': 4581, 'cells_moved': 0, 'nets_rerouted': 0}
+
+``make lane-eco-count`` on that run and A0's sign-off run::
+
+    eco_count: A0 lane from .../clean/build/signoff/lane/report.json, 119367 instances, limit 5968 (5%)
+    round                     frozen    cells_added  cells_removed  cells_resized  cells_moved  sum      percent
+    lane_b0-b0_trial2         pass      0            0              4581           0            4581     3.84
+    all rounds                          0            0              4581           0            4581     3.84
+    eco_count: PASS, 4581 changed cells over 1 rounds, limit 5968
+
+With the first database's run counted as a second round, the script
+failed as it should (9,162 cells, 7.68%), and it fails on a missing run
+(``make lane-eco-count`` with no round: ``no such report``).
+``make eco-count-test`` feeds it a missing figure, a figure written as
+text, a frozen check in error, a report cut short and a sum over 5%,
+and each fails.
+
 Not done
 --------
 
