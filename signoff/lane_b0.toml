@@ -38,12 +38,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops at the floorplan and stitches eight chains after global placement"
 
-# Partition budgets: the outside gets 60% of the 889 ps period at every pin
+# Partition budgets: the outside gets 60% of the period at every pin
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.5334]
-output_ns = [0.0, 0.5334]
+input_pct = [0, 60]
+output_pct = [0, 60]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
