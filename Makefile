@@ -348,7 +348,7 @@ $(addsuffix -b0-round,$(b0_levels)): %-b0-round:
 	  $(if $(B0_BUDGET),RATLINE_B0_BUDGET=$(B0_BUDGET)) RATLINE_DONT_USE='$(DONT_USE)' \
 	  RATLINE_MAX_LAYER=$(max_layer_$*) MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=$(max_layer_$*) RATLINE_FASTROUTE=$(fastroute_$*) \
 	  nice -n 10 openroad -threads 2 -no_init -exit eco/b0_round.tcl > $(BUILD)/$*/b0_round_$(B0_ROUND).log 2>&1; \
-	  status=$$?; grep '^b0_round:' $(BUILD)/$*/b0_round_$(B0_ROUND).log; \
+	  status=$$?; grep -E '^b0_(round|apply):' $(BUILD)/$*/b0_round_$(B0_ROUND).log; \
 	  if [ $$status != 0 ]; then echo "b0-round: $* failed (see $(BUILD)/$*/b0_round_$(B0_ROUND).log)"; exit 1; fi
 
 # Every level to GDS, then signoff, then the project's own checks. The top's

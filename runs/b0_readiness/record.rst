@@ -219,7 +219,13 @@ check read::
     PASS  frozen       6 of 6 items passed, 144 s
     {'cells_added': 0, 'cells_removed': 0, 'cells_resized': 4581, 'cells_moved': 0, 'nets_rerouted': 0}
 
-``make lane-eco-count`` on that run and A0's sign-off run::
+Its equiv check (``--only equiv``, own ``--out``) proved it equal to A0's
+synthesised netlist::
+
+    PASS  equiv        6 of 6 items passed, 69 s
+            note: compared only with scan_en = 0
+
+``make lane-eco-count`` on the frozen run and A0's sign-off run::
 
     eco_count: A0 lane from .../clean/build/signoff/lane/report.json, 119367 instances, limit 5968 (5%)
     round                     frozen    cells_added  cells_removed  cells_resized  cells_moved  sum      percent
@@ -234,8 +240,65 @@ failed as it should (9,162 cells, 7.68%), and it fails on a missing run
 text, a frozen check in error, a report cut short and a sum over 5%,
 and each fails.
 
+Sign-off's timing checks on that database (``--only timing``, own
+``--out``) read the same setup figures, -86.96 ps at SS in functional mode
+on 1,723 of 26,398 endpoints (TNS -32.14 ns). The swaps brought no new
+hold miss: hold fails only on A0's one endpoint (``u_setup.vector[121]``
+to ``u_rmem.data_q[14]/SI``, -8.8 ps at FF and -1.0 ps at TT), and slew
+only on A0's 30 pins at FF (pending rows ``lane:slack`` and
+``lane:electrical``).
+
+First round on a copy of the top
+--------------------------------
+
+The whole round, with its swaps applied to a fresh read, ran on a copy
+of the top (``make ratline-b0-round`` with ``B0_VIEWS`` at run
+clean_signoff's build, ``B0_BUDGET=758``). It took 1 min 22 s and 3.0 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - At 889 ps, SS, on A0's views
+     - A0 (clean_signoff)
+     - After the swaps
+   * - Failing endpoints
+     - 40
+     - 10
+   * - WNS (ps)
+     - -152.9
+     - -120.8
+   * - TNS (ns)
+     - -1.76
+     - -0.25
+   * - SLVT share
+     - 3.49%
+     - 4.09%
+   * - Cells changed
+     - 
+     - 92 swapped (0.61% of 15,178)
+
+The worst path still ends at the lane 3 clock gate's enable
+(``u_merge.g_lane[3].u_gate.u_icg/ENA``, -120.8 ps), and the next worst
+are the word gate's enable at -34.1 ps and merge strip registers at -20 to
+-30 ps. Sign-off's frozen check on the round passed (6 of 6 items;
+``cells_resized`` 92, ``nets_rerouted`` 0) with A0's partition views given
+by ``-D lane_views=... -D frontend_views=...``, and ``make
+ratline-eco-count`` read 92 cells against a limit of 759.
+
 Not done
 --------
+
+- Neither trial is a B0 round: both rounds leave failing paths, and
+  neither ran sign-off whole. Sizing (``B0_SIZE=1``), which must route
+  the sized cells' nets in detail, has not run. The lane's first
+  database was written by an earlier script that lost wires (see above);
+  the round as committed ran whole on the top only, and on the lane its
+  last part (``eco/b0_apply.tcl``) ran alone on the first database's
+  swaps. A second full lane round was stopped after 24 minutes to keep
+  within this run's time.
+- The partitions' B0 views (``build/PARTITION/abstract_b0``) are not
+  written by any make target yet, so the top's B0 configuration needs
+  them given by hand.
 
 - The STA script times setup at SS in functional mode only. A period
   change does not move hold checks between registers of one clock, but
