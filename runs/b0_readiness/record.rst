@@ -299,16 +299,15 @@ Not done
 - The partitions' B0 views (``build/PARTITION/abstract_b0``) are not
   written by any make target yet, so the top's B0 configuration needs
   them given by hand.
-
 - The STA script times setup at SS in functional mode only. A period
   change does not move hold checks between registers of one clock, but
   the SLVT swaps of a round will, and each round's sign-off times hold at
-  every corner. The lane and the top were not timed in shift mode or at TT
+  every corner. A0's lane and top were not timed in shift mode or at TT
   and FF.
 - Parasitics are the flow's extraction in ``6_final.spef``, not sign-off's
   own. The A0 cross-check above agreed with sign-off to 0.1 ps.
 - The top was not timed flat. The A0 flat timing (run clean_signoff) read
   196 ps worse than the views, so the top's flat B0 figure will be worse
   than the one here.
-- Only the front end ran sign-off's timing checks at 889 ps. The lane's
-  and the top's did not run.
+- Of A0's databases only the front end ran sign-off's timing checks at
+  889 ps. The top's have not run on any database at 889 ps.
