@@ -246,7 +246,9 @@ on 1,723 of 26,398 endpoints (TNS -32.14 ns). The swaps brought no new
 hold miss: hold fails only on A0's one endpoint (``u_setup.vector[121]``
 to ``u_rmem.data_q[14]/SI``, -8.8 ps at FF and -1.0 ps at TT), and slew
 only on A0's 30 pins at FF (pending rows ``lane:slack`` and
-``lane:electrical``).
+``lane:electrical``). That run was stopped after 37 minutes, once these
+checks had reported, so its sdc, clocks, constrained and exceptions
+checks did not finish.
 
 First round on a copy of the top
 --------------------------------
