@@ -7,6 +7,7 @@
 # routes it in detail and writes the ECO variant's 6_1_fill.odb, from which
 # the flow's final report and GDS steps go on.
 
+source $::env(RATLINE_ROOT)/flow/common/eco_nets.tcl
 set level $::env(RATLINE_LEVEL)
 set platform /opt/orfs/flow/platforms/asap7
 source $::env(RATLINE_ROOT)/scripts/load_level.tcl
@@ -288,24 +289,7 @@ foreach inst $locked {
 check_placement -verbose
 
 # Reroute the nets of every new, resized or moved cell, and keep the rest
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $old_places $name]
-      && [dict get $old_places $name] eq [$inst getLocation]
-      && [dict get $old_masters $name] eq [[$inst getMaster] getName]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
-  }
-}
-puts "ECO: [dict size $touched] nets to route again"
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+puts "ECO: [unroute_touched_nets $old_places $old_masters] nets to route again"
 global_route -end_incremental
 
 # Refill the rows before routing, as the flow does
