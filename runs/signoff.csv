@@ -1,18 +1,18 @@
 name,figure,value
 frontend,bench_k,8
 frontend,bench_vector_cycles,8
-frontend,cell_area_um2,10287.3
-frontend,core_area_um2,39971.7
-frontend,die_area_um2,40873.1
+frontend,cell_area_um2,10517.9
+frontend,core_area_um2,41871.4
+frontend,die_area_um2,42809.1
 frontend,excepted_endpoints,0
 frontend,exceptions,2
-frontend,hold_slack_ns,-0.007122
+frontend,hold_slack_ns,-0.018711
 frontend,period_ns,0.925
-frontend,power_mw,66.9116
-frontend,setup_slack_ns,0.048133
+frontend,power_mw,67.3795
+frontend,setup_slack_ns,0.017926
 frontend,synth_cells,64264
 frontend,timed_endpoints,48692
-frontend,wire_length_um,348603
+frontend,wire_length_um,344245
 lane,bench_k,8
 lane,bench_lane_latency,81
 lane,cell_area_um2,15055.5
