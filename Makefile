@@ -43,11 +43,11 @@ frontend_floorplan := $(partition_floorplan) flow/frontend/pins.tcl flow/fronten
 ratline_floorplan := $(addprefix flow/common/,bands.tcl pins.tcl scan_swap.tcl) $(addprefix flow/ratline/,outline.tcl layout.tcl pins.tcl macros.tcl pdn.tcl fixed_cells.tcl merge_place.tcl repeaters.tcl rows.tcl fastroute.tcl)
 lane_stitch := flow/common/scan_stitch.tcl
 frontend_stitch := flow/common/scan_stitch.tcl
-ratline_stitch := flow/ratline/placed_cells.tcl flow/ratline/scan_stitch.tcl flow/ratline/repeaters.tcl flow/ratline/rows.tcl flow/ratline/gplace_hold.tcl
+ratline_stitch := flow/ratline/placed_cells.tcl flow/ratline/scan_stitch.tcl flow/ratline/repeaters.tcl flow/ratline/fanout_trees.tcl flow/ratline/rows.tcl flow/ratline/gplace_hold.tcl
 late_inputs = $(call config_inputs,$(1)) flow/common/route.mk flow/common/rc.tcl $(if $(filter ratline,$(1)),flow/ratline/final_rc.tcl)
 cts_hooks := $(addprefix flow/common/,cts_sram_clocks.tcl cts_repair.tcl)
-ratline_cts_hooks := $(addprefix flow/ratline/,cts_trunk.tcl cts_balance.tcl rebuffer_chains.tcl no_pin_swap.tcl)
-ratline_grt_hooks := flow/ratline/grt_congestion.tcl flow/ratline/rebuffer_chains.tcl flow/ratline/no_pin_swap.tcl
+ratline_cts_hooks := $(addprefix flow/ratline/,cts_trunk.tcl cts_balance.tcl rebuffer_chains.tcl touch_limits.tcl)
+ratline_grt_hooks := flow/ratline/grt_congestion.tcl flow/ratline/rebuffer_chains.tcl flow/ratline/touch_limits.tcl
 route_hooks := flow/common/route_fill.tcl
 ratline_route_hooks := flow/ratline/route_prepare.tcl $(foreach part,lane frontend,$(BUILD)/$(part)/abstract/$(part)_band_pins.txt)
 
@@ -151,7 +151,7 @@ $(1)-gplace: $(1)-floorplan
 
 $(1)-place: $(1)-gplace
 	$(STAGE) $(call stamp,$(1),place) "$(call orfs,$(1)) 'DONT_USE_CELLS=$(DONT_USE)' do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc $(overrides)" -- \
-	  $(call stamp,$(1),gplace) $(call config_inputs,$(1)) flow/common/place_repair.tcl $(if $(filter ratline,$(1)),flow/ratline/place_repair.tcl flow/ratline/no_pin_swap.tcl)
+	  $(call stamp,$(1),gplace) $(call config_inputs,$(1)) flow/common/place_repair.tcl $(if $(filter ratline,$(1)),flow/ratline/place_repair.tcl flow/ratline/touch_limits.tcl)
 
 $(1)-report: $(1)-place
 	RATLINE_ROOT=$(CURDIR) RATLINE_BUILD=$(BUILD) RATLINE_LEVEL=$(1) RATLINE_DB=$(call results,$(1))/3_place.odb \

@@ -571,8 +571,16 @@ neither remove nor move them, and no top net runs unbuffered over more than
 one partition. The repeaters themselves stay open to sizing, because the
 placer's repair stops (``RSZ-3006``) where it would buffer a net that has
 a dont-touch cell among its loads, and every timing repair at the top skips
-pin swaps, which stop on a gate that takes a dont-touch wire
-(``ODB-0372``). Section Partition port drive and load derives the lanes' pin
+pin swaps and gate clones, which stop on a gate that takes a dont-touch
+wire (``ODB-0372``, ``ODB-0373``).
+
+After global placement the top also builds a tree for every net of its
+own with at least 48 loads spread over 150 um or more
+(``flow/ratline/fanout_trees.tcl``): the loads go in groups of about 16,
+in order along the longer side of their box, each group to a
+``BUFx8`` at its centre, driven by a ``BUFx16f`` in the middle of the
+loads. Left to the repairs, the output enable that ``m_axis_tready``
+drives became 19 slew buffers in series along the merge strip. Section Partition port drive and load derives the lanes' pin
 constraints from these repeaters.
 
 The script finds the nets and pins by query rather than by name, and runs

@@ -1,5 +1,5 @@
 # Top clock balance
-source $::env(RATLINE_ROOT)/flow/ratline/no_pin_swap.tcl
+source $::env(RATLINE_ROOT)/flow/ratline/touch_limits.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -258,7 +258,7 @@ if {[llength $chain_cells]} {
   report_worst_slack -max
   report_tns
   log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
-    -sequence "unbuffer,sizeup,clone" -verbose
+    -sequence "unbuffer,sizeup" -verbose
   log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   detailed_placement
   check_placement -verbose

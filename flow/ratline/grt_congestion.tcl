@@ -1,5 +1,5 @@
 # Top global route: repair on its wires, then route again
-source $::env(RATLINE_ROOT)/flow/ratline/no_pin_swap.tcl
+source $::env(RATLINE_ROOT)/flow/ratline/touch_limits.tcl
 
 # The flow's own repair after global route ends in incremental routes. With
 # tiles one wire over at the lanes' west-edge bus pins, an incremental route
@@ -31,7 +31,7 @@ proc ratline_grt_repair {} {
   # is slow, and on run ratline_route5 it went 2,100 iterations without
   # moving the worst slack (-317 ps, a partition pin's fanout)
   log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
-    -sequence "unbuffer,sizeup,buffer,clone" -max_iterations 600 -verbose
+    -sequence "unbuffer,sizeup,buffer" -max_iterations 600 -verbose
   set chain_cells [rebuffer_chain_cells]
   puts "Rebuffer chain cells: [llength $chain_cells]"
   if {[llength $chain_cells]} {

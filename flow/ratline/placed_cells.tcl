@@ -15,3 +15,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "Released $released repeaters to the legaliser"
+
+# Build a tree for every net whose many loads stand far apart
+source $::env(RATLINE_ROOT)/flow/ratline/fanout_trees.tcl

@@ -99,28 +99,6 @@ set ::depth 0
 source $::env(RATLINE_ROOT)/flow/ratline/rows.tcl
 load_rows
 
-# Return the free spot nearest a point within an x window, searching the
-# rows outward from the point's height
-proc nearest_spot {x y low high width} {
-  set order [lsort -integer -index 1 [lmap row_y $::row_ys {list $row_y [expr {abs($row_y - $y)}]}]]
-  foreach entry $order {
-    set row_y [lindex $entry 0]
-    foreach row [dict get $::rows_at $row_y] {
-      lassign $row row_low row_high orient site
-      set start [expr {max($low, $row_low)}]
-      set stop [expr {min($high, $row_high)}]
-      set best ""
-      for {set spot [expr {$row_low + $site * int(ceil(($start - $row_low) / double($site)))}]} \
-          {$spot + $width <= $stop} {incr spot $site} {
-        if {![is_free $row_y $spot [expr {$spot + $width}]]} continue
-        if {$best eq "" || abs($spot - $x) < abs($best - $x)} { set best $spot }
-      }
-      if {$best ne ""} { return [list $best $row_y $orient] }
-    }
-  }
-  return ""
-}
-
 # Place a repeater on the near side of a column edge, at a height
 proc place_repeater {name edge_x side y} {
   set width [$::repeater_master getWidth]

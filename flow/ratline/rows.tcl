@@ -27,6 +27,28 @@ proc is_free {row_y low high} {
   return 1
 }
 
+# Return the free spot nearest a point within an x window, searching the
+# rows outward from the point's height
+proc nearest_spot {x y low high width} {
+  set order [lsort -integer -index 1 [lmap row_y $::row_ys {list $row_y [expr {abs($row_y - $y)}]}]]
+  foreach entry $order {
+    set row_y [lindex $entry 0]
+    foreach row [dict get $::rows_at $row_y] {
+      lassign $row row_low row_high orient site
+      set start [expr {max($low, $row_low)}]
+      set stop [expr {min($high, $row_high)}]
+      set best ""
+      for {set spot [expr {$row_low + $site * int(ceil(($start - $row_low) / double($site)))}]} \
+          {$spot + $width <= $stop} {incr spot $site} {
+        if {![is_free $row_y $spot [expr {$spot + $width}]]} continue
+        if {$best eq "" || abs($spot - $x) < abs($best - $x)} { set best $spot }
+      }
+      if {$best ne ""} { return [list $best $row_y $orient] }
+    }
+  }
+  return ""
+}
+
 # Fix a cell at a spot and mark it taken
 proc fix_at {inst spot} {
   lassign $spot x y orient
