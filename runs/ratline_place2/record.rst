@@ -45,9 +45,18 @@ at FF, with ideal clocks. The worst paths run from ``m_axis_tready`` to the
 192 output data registers' enables: the port's 440 ps budget, then an OR
 gate and 19 slew buffers in series along the merge strip (about 20 ps
 each), since the registers follow their pins over the strip's 380 um and
-the repair buffered the enable net as one chain. A tree for that net, or a
-fan-out built by a script as the repeaters are, is the next fix. Excerpt:
-``place_report.txt``.
+the repair buffered the enable net as one chain.
+
+The top now builds a tree for every net of its own with at least 48 loads
+spread over 150 um (``flow/ratline/fanout_trees.tcl``, after global
+placement), and every timing repair at the top skips gate clones as well,
+since a clone of a gate on a dont-touch wire stopped the repair
+(``ODB-0373``). Placed again with the files of commit ``76c0da3`` in the same side
+build, the top built 8 trees (the output enable's 385 loads over 345 um
+among them) and reads -22.7 ps setup at SS (TNS -0.08 ns), hold +31.2 ps
+at SS and +1.8 ps at FF; the worst paths now end at the merge strip's
+select copies (``u_merge.g_select[3].copy[1]``). Excerpts:
+``place_report.txt`` (before the trees) and ``place_report_trees.txt``.
 
 Clock tree on placed views, stopped
 -----------------------------------
