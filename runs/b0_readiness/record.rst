@@ -287,6 +287,17 @@ are the word gate's enable at -34.1 ps and merge strip registers at -20 to
 by ``-D lane_views=... -D frontend_views=...``, and ``make
 ratline-eco-count`` read 92 cells against a limit of 759.
 
+The new front end
+-----------------
+
+``make frontend-sta-b0`` on the front end routed on its new outline (run
+``frontend_route5``, +17.9 ps at 925 ps) reads -18.1 ps at 889 ps on 28
+endpoints (TNS -0.14 ns), whose cones hold 332 instances (300 cells, 53 of
+them SLVT, and 32 launching registers) against a 5% budget of 3,561 of its
+71,225 cells; SLVT stands at 8.50%. That front end was placed without the
+placer's own buffering and repaired to +3.9 ps, where the first outline's
+reached +46.0 ps, so it lost the margin that B0 was to use.
+
 Not done
 --------
 
