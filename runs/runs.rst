@@ -298,6 +298,42 @@ kit's typical-only fakeram view and are estimates.
      - 
      - 
      - 
+   * - ``frontend_route5`` (new outline 168.9 x 253.4 um, no placer buffering)
+     - GDS, signoff whole
+     - +17.9 signoff (+3.9 placed)
+     - 0
+     - -18.7 / -9.6 signoff
+     - 0
+     - 0 (detailed route); signoff drc passes
+     - 10,518 and 11,236 of macros, routed (52.5%)
+     - 71,225 routed
+   * - ``frontend_place6`` (new outline with the placer's buffering, branch ``s11-fe-keep``)
+     - global route
+     - +46.0 placed
+     - 0 placed
+     - +17.7 / -16.2 placed
+     - 0
+     - not reached
+     - 9,627 and 11,236 of macros, placed (49.8%)
+     - 63,074 placed
+   * - ``lane_route3`` (new outline 191.8 x 190.1 um)
+     - detailed route running at this writing
+     - -30.1 placed, -48.3 after the tree, -85.5 at global route
+     - -29.1 placed
+     - +7.6 / -3.1 placed
+     - 0 at global route
+     - not read yet
+     - 13,831 and 2,107 of macros, placed (44.7%)
+     - 108,549 placed
+   * - ``ratline_place2`` (top on the new partitions' placed views, repeaters, fan-out trees)
+     - detailed placement
+     - -22.7 placed (-83.7 before the fan-out trees)
+     - -0.08 placed
+     - +31.2 / +1.8 placed
+     - not routed
+     - not reached
+     - 2,353 and 188,645 of partitions
+     - 10,902 placed
 
 Front end placement (frontend_place)
 ------------------------------------
@@ -894,3 +930,27 @@ lane misses by 100.7 ps on 4,174 endpoints, whose cones hold 87,938 of its
 119,367 instances against a B0 budget of 5,968, and the top by 152.9 ps on
 40 endpoints over the long wires to the lane clock gates. Record:
 ``runs/b0_readiness/record.rst``.
+
+Front end on its new outline (frontend_route5, frontend_place6)
+---------------------------------------------------------------
+
+The front end was rebuilt on its outline from the RTL freeze's area at 52%
+(168.912 x 253.440 um) with the top's repeater drive on its pins, and
+signed off whole alone: 25 checks pass, the die-area goal among them,
+setup +17.9 ps, and hold (-18.7 ps at SS on one port path, -9.6 ps at FF on
+17 endpoints) and one clock pin's slew (174.2 ps at TT) stay open. It had
+kept none of the placer's own buffering and reached only +3.9 ps placed;
+with that buffering the same outline placed at +46.0 ps (``frontend_place6``,
+global route only). Record: ``runs/frontend_route5/record.rst``.
+
+Top on the new outlines, placed (ratline_place2)
+------------------------------------------------
+
+The top on the new partitions' placed views: 641.952 x 403.200 um, the
+lane columns 8.262 um apart, 1,119 repeaters at the columns' edges, the
+merge word registers of all lanes in the merge strip and the M7 supply
+pairs centred on the partitions. Placed, it read -83.7 ps with the output
+enable from ``m_axis_tready`` chained through 19 slew buffers, and -22.7 ps
+once its spread nets got fan-out trees. Its clock tree on placed views is
+meaningless (every partition's clock net unbuilt) and was stopped. Record:
+``runs/ratline_place2/record.rst``.

@@ -63,7 +63,8 @@ The placer's buffering
 Without the placer's own buffering the front end read -565.5 ps at
 detailed placement before repair, and its repair ended at +3.9 ps against
 the 46 ps margin. The same outline with that buffering (branch
-``s11-fe-keep``, a side build through global route, three threads) read
+``s11-fe-keep``, run ``frontend_place6``, a side build through global route,
+three threads) read
 -55.7 ps before repair and +46.0 ps after it, with SLVT at 1.3%. The front
 end's configuration on that branch keeps it; this run does not.
 
