@@ -298,6 +298,15 @@ them SLVT, and 32 launching registers) against a 5% budget of 3,561 of its
 placer's own buffering and repaired to +3.9 ps, where the first outline's
 reached +46.0 ps, so it lost the margin that B0 was to use.
 
+A first round on a copy of it (``make frontend-b0-round B0_ROUND=b0_1``)
+swapped 16 cells of those cones to SLVT in place and took none back for
+hold: by STA it reads -1.6 ps at 889 ps on one endpoint (TNS -1.6 ps), with
+A0's hold miss of -21.5 ps at SS unchanged and SLVT at 8.52%. Signoff's
+frozen and equiv checks under ``signoff/frontend_b0.toml -D round=b0_1``
+pass (16 cells resized, nothing added, removed, moved or rerouted), and
+``scripts/eco_count.py`` reads 16 of the 3,561 cells allowed (0.02%). Its
+timing, sdc, clock and layout checks were not run, and it has no GDS.
+
 Not done
 --------
 
