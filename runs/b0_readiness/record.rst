@@ -305,7 +305,10 @@ A0's hold miss of -21.5 ps at SS unchanged and SLVT at 8.52%. Signoff's
 frozen and equiv checks under ``signoff/frontend_b0.toml -D round=b0_1``
 pass (16 cells resized, nothing added, removed, moved or rerouted), and
 ``scripts/eco_count.py`` reads 16 of the 3,561 cells allowed (0.02%). Its
-timing, sdc, clock and layout checks were not run, and it has no GDS.
+timing, sdc, clock and layout checks were not run, and it has no GDS. A
+second round from it found the one failing endpoint's cone (46 instances,
+23 of them SLVT already) without a swap left, so the last 1.6 ps needs
+sizing, whose nets must be routed again (``B0_SIZE=1``); that has not run.
 
 Not done
 --------
