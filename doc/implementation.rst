@@ -382,9 +382,8 @@ since its macros do not grow. To end at no more than its target and two
 points, the lane may therefore hold at most 50 / 1.076 = 46.5% after
 placement, and the front end 54 / 1.042 = 51.8%. The floorplan check holds
 a placed partition to that ceiling and its die area to the limits' range.
-Global placement no longer keeps its own buffers (section Placement), so
-the lane reads less there, and how much less will be measured on the
-first run of the new outline.
+On its new outline the lane reads 44.7% placed (run ``lane_route3``) and
+the front end 50.2% (run ``frontend_route5``), which routed at 52.5%.
 
 Macros
 ~~~~~~
@@ -666,14 +665,18 @@ top's segment first; this order is the project's deviation from it.
 Placement
 ---------
 
-Global placement is timing and routability driven, but its timing-driven
-passes keep none of their own buffering (``GPL_KEEP_OVERFLOW = 0``). Kept,
-that buffering rebuffered every net at 63% overflow and left 17,348
-buffers in the routed lane, of 27,878 buffers in all, 6,973 of them hold
-buffers from the clock-tree stage's hold repair (run ``lane_route2``). The
-repairs after placement now buffer where the final placement needs it.
-The routed lane's buffer count under this setting will be measured on its
-next routed run.
+Global placement is timing and routability driven, and the lane keeps the
+buffering of its timing-driven passes (``GPL_KEEP_OVERFLOW = 1``). That
+buffering, placed at 63% overflow, left 17,348 of the routed lane's 27,878
+buffers (run ``lane_route2``; 6,973 others are hold buffers from the
+clock-tree stage), and it was taken out on the new outlines: the lane then
+read -1,315 ps at detailed placement before repair against -228 ps with
+it, because its loop nets fan out to every slot, and the front end
+-565 ps against -56 ps, its repair ending at +3.9 ps against the 46 ps
+margin (runs ``frontend_route5`` and ``frontend_place6``). The lane runs
+with it again; the front end's run ``frontend_route5`` did not, and the
+common setting (``GPL_KEEP_OVERFLOW = 0``) still stands for the front end
+and the top until their next runs.
 
 After detailed placement, a hook repairs setup with a margin of 46 ps
 (5% of 925 ps) against the 925 ps constraints, legalises again, and
