@@ -451,9 +451,10 @@ One supply pair, ``VDD`` and ``VSS``.
        bands stay free everywhere
    * - M7
      - 
-     - 0.544 um straps at 10.8 um pitch over the whole die, landing on the
-       partitions' M6 straps (V6 cuts at 0.34 by 0.08 um pitch, for the
-       deck's cut spacing)
+     - 0.544 um pairs over the whole die at a pitch that divides the lane
+       column pitch (10.53 um), each partition with a pair centred on it,
+       landing on the partitions' M6 straps (V6 cuts at 0.34 by 0.08 um
+       pitch, for the deck's cut spacing)
    * - M8, M9
      - 
      - a 1.6 um mesh at 21.6 um pitch (V8 cuts at 0.114 um pitch), fed from
@@ -462,6 +463,16 @@ One supply pair, ``VDD`` and ``VSS``.
 The SRAMs' M4 rails meet the M5 straps through a macro grid. The static drop
 is split as the limits files give it: 1% inside each partition and 2% at the
 top, 3% in all, which leaves 2% of the 5% budget for the package.
+
+Sign-off's drop analysis feeds a partition's current into each of its M6
+supply pins at the pin's middle, the partition's centre line. On run
+``clean_signoff`` that current ran up to 4.5 um along the 0.288 um pins to
+the nearest V6, which gave 1.2 of the top's 2.14 points (with the M6
+resistance set to zero the drop read 0.91%). The M7 pairs therefore stand
+on a pitch that divides the lane column pitch, with a pair centred on every
+lane, and the front end moves east until its centre line meets one too
+(``flow/ratline/layout.tcl``). The drop of a top built so has not been
+measured yet.
 
 The top
 ~~~~~~~
@@ -478,13 +489,15 @@ a band pitch on each side of the lane rows and the 1.08 um margins, rounded
 up to the band pitch, so the south row starts 5.76 um above the die's edge
 and the north row ends 11.52 um below it.
 
-With the outlines of section Outline, the die is about 642 x 403 um, 1.6
+With the outlines of section Outline, the die is 641.952 x 403.200 um, 1.59
 times as wide as tall, a deviation that the implementation plan records with
-its reason (section Floorplan). The front end's origin is the first site
-past the port strip and its channel, and each lane column's origin is the
-first point past its channel where the site grid (0.054 um from the core's
-edge) meets the routing-tile grid (0.57 um), so the floorplan places the
-partitions at these origins:
+its reason (section Floorplan). Each lane column's origin is the first
+point past its channel where the site grid (0.054 um from the core's edge)
+meets the routing-tile grid (0.57 um). The front end starts at the first
+site past the port strip and its channel and then moves east, by less than
+one M7 supply pitch, until its centre line meets an M7 supply pair as the
+lanes' centre lines do (section Power). The floorplan of
+run ``ratline_place2`` places the partitions at these origins:
 
 .. list-table::
    :header-rows: 1
@@ -493,8 +506,8 @@ partitions at these origins:
      - Origin (um)
      - Neighbour to the east, gap
    * - ``u_frontend``
-     - 14.094, 74.88
-     - spine, 8 um channel on each side
+     - 21.438, 74.88
+     - spine
    * - ``u_lane0``, ``u_lane2``
      - 220.59, 201.60 and 220.59, 5.76
      - east lanes, 8.262 um

@@ -2,7 +2,7 @@ Ratline-MIMO integration notes
 ==============================
 
 Ratline-MIMO is delivered as one hard block, ``ratline``, about
-642 x 403 um in ASAP7, with the front end and four lanes inside it. You
+641.952 x 403.200 um in ASAP7 (run ratline_place2), with the front end and four lanes inside it. You
 place it with the sample stream arriving on the west and the LLR stream
 leaving on the east. The register port, the clocks, the resets and the scan
 enable enter on the north edge, above the block's spine. This is the first

@@ -608,7 +608,7 @@ utilisation plus or minus two points.
 The top's outline follows from the partitions. From west to east it holds a
 5 um port strip, the front end, a 20 um spine, the 2 x 2 lane array and a
 12 um merge strip, with 8 um channels between neighbours and 8.262 um
-between the two lane columns. The die is about 642 x 403 um, about 1.6
+between the two lane columns. The die is 641.952 x 403.200 um (run ``ratline_place2``), 1.59
 times as wide as tall.
 
 The requirements ask for a top about twice as wide as tall, so the ratio
