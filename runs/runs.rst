@@ -914,9 +914,10 @@ On the new lane's placement the tree builder clocks its path gates 4 to
 them than the extra buffer level gives. A post-tree step that balances
 each engine's loop and builder registers halved their skew (46.3 and
 59.4 ps to 32.1 and 32.5 ps) and shortened the worst loop paths by 5 to
-22 ps, but slowed the engine-to-builder paths and moved about 1,100 hold
-endpoints into the repair margin; it is held on branch ``s11-lanects``.
-Record: ``runs/lane_clock/record.rst``.
+22 ps before repair, but after the clock-tree stage's repair the lane read
+-58.5 ps with 7,650 hold buffers against -48.3 ps and 6,461 without it, so
+it is not used (branches ``s11-lanects`` and ``s11-cts2``). Record:
+``runs/lane_clock/record.rst``.
 
 B0 readiness (b0_readiness)
 ---------------------------

@@ -104,9 +104,15 @@ registers on leaves shared with other groups keep the rest of the 32 ps.
 It shortens the worst loop paths by 5 to 22 ps, but the engine-to-builder
 paths lost 6 to 9 ps, since their early launches had helped them, and
 about 1,100 hold endpoints moved from 6 to 12 ps of slack into the repair
-margin. The step is kept on branch ``s11-lanects`` and is not in the flow:
-the lane of run ``lane_route3`` was already past its clock tree, and the
-step needs a run with repair to count its hold buffers.
+margin.
+
+The step was then run in the flow, with the lane's clock-tree stage and its
+repair, on the same placement (branch ``s11-cts2``, six threads). It
+balanced the groups to 14.6 ps (A) and 14.3 ps (B) with 351 delay cells,
+but after repair the lane read -58.5 ps setup at SS (TNS -11.3 ns) and
+took 7,650 hold buffers, against -48.3 ps (TNS -8.1 ns) and 6,461 hold
+buffers without it (run ``lane_route3``). The step is therefore not used,
+and that run was stopped at its global route.
 
 No variant brings the insertion delay near the planned 300 ps. The lasting
 fix is in how the tree is built: every gate with the same depth below it,
