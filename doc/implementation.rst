@@ -737,6 +737,39 @@ top's post-tree hook therefore removes every such cell that sits between two
 buffers with one load, repairs setup again by sizing, pin swaps and cloning
 alone, and then repairs hold.
 
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The mean clock arrival at the registers, from each routed run's final
+report (extracted wires), and the launch and capture latency of the worst
+setup path at SS. With 5% derates each side, a path loses about a tenth of
+its clock latency below the common point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, run
+     - Mean arrival, SS / FF (ps)
+     - Worst setup path, launch / capture at SS (ps)
+   * - Lane, ``lane_route2``
+     - 344.9 / 207.8
+     - 372.3 / 318.2
+   * - Front end, ``frontend_route4``
+     - 344.1 / 211.3
+     - 
+   * - Front end, ``frontend_route5``
+     - 330.1 / 209.5
+     - 391.9 / 292.8 (``u_angles.flight_bank[2]`` to ``u_angles.read_data[112]``)
+   * - Top, ``ratline_route8``
+     - 641.8 / 406.3, from the clock port
+     - 
+
+The top's figures come from a tree balanced against views written without
+the partitions' wires (section Abstracts), so its partitions' registers
+were clocked later than it aimed. The lane's tree builder clocks its path
+gates 4 to 41 ps early against their registers (run ``lane_clock``); no
+setting tried brought the lane near the planned 300 ps at SS.
+
 Routing
 -------
 
