@@ -608,8 +608,14 @@ Abstracts
 A partition's abstract is written from its routed database (``6_final.odb``),
 one corner a session with only that corner's libraries loaded (slow,
 typical and fast), so that each view keeps its own clock-to-output. Each
-session extracts the wires and times the tree as built, so the views carry
-the partition's real clock latency. Until a partition is routed on its
+session extracts the wires, writes them to a SPEF and reads that back
+before ``write_timing_model``, so the views carry the partition's real
+clock latency. Without the SPEF step the model saw no wires at all: the
+lane's view put its clock tree path at 164 to 286 ps at SS against 286 to
+377 ps with its wires (run ``views_flat``). ``write_timing_model`` also
+leaves the 5% derates out of a view's setup and hold checks, so the top's
+constraints add 22 ps of uncertainty to the checks at the partitions'
+clock pins. Until a partition is routed on its
 current RTL, its abstract comes from the placed database with ideal clocks
 and estimated wires instead. The timing views come from the flow SDC with no
 driver on the clock, since the model would count the driver into every
