@@ -114,6 +114,16 @@ took 7,650 hold buffers, against -48.3 ps (TNS -8.1 ns) and 6,461 hold
 buffers without it (run ``lane_route3``). The step is therefore not used,
 and that run was stopped at its global route.
 
+A further trial (e) split every clock gate with more than 40 registers
+into clones, each driving the registers of one stretch of the gate's box,
+so that every gate would have about the same tree below it (172 clones),
+before the same tree build. Read the same way (late arrivals at SS, before
+repair), it lowered the mean insertion delay from 364.1 to 358.9 ps but
+widened each engine group (A 46.3 to 55.6 ps, B 59.4 to 78.3 ps), and
+setup read -185.3 ps (TNS -201 ns) against -178.6 ps (TNS -229 ns), hold
+-59.2 ps against -60.5 ps at FF. It is not used either; the script is not
+in the repository.
+
 No variant brings the insertion delay near the planned 300 ps. The lasting
 fix is in how the tree is built: every gate with the same depth below it,
 or a chain for each gate as the top's clock trunk does.
