@@ -121,7 +121,8 @@ before the same tree build. Read the same way (late arrivals at SS, before
 repair), it lowered the mean insertion delay from 364.1 to 358.9 ps but
 widened each engine group (A 46.3 to 55.6 ps, B 59.4 to 78.3 ps), and
 setup read -185.3 ps (TNS -201 ns) against -178.6 ps (TNS -229 ns), hold
--59.2 ps against -60.5 ps at FF. It is not used either; the script is not
+-59.2 ps against -60.5 ps (worst over both corners, the same script on
+both databases). It is not used either; the script is not
 in the repository.
 
 No variant brings the insertion delay near the planned 300 ps. The lasting
