@@ -317,14 +317,14 @@ kit's typical-only fakeram view and are estimates.
      - 9,627 and 11,236 of macros, placed (49.8%)
      - 63,074 placed
    * - ``lane_route3`` (new outline 191.8 x 190.1 um)
-     - detailed route running at this writing
-     - -30.1 placed, -48.3 after the tree, -85.5 at global route
-     - -29.1 placed
-     - +7.6 / -3.1 placed
-     - 0 at global route
-     - not read yet
-     - 13,831 and 2,107 of macros, placed (44.7%)
-     - 108,549 placed
+     - GDS (detailed route clean, 2 h 32 min)
+     - -62.3 routed (-30.1 placed, -48.3 after the tree, -85.5 at global route)
+     - -53.1 routed
+     - +11.6 / -1.3 routed
+     - 0
+     - 0 (detailed route)
+     - 14,986 and 2,107 of macros, routed (48.3%)
+     - 118,750 routed
    * - ``ratline_place2`` (top on the new partitions' placed views, repeaters, fan-out trees)
      - detailed placement
      - -22.7 placed (-83.7 before the fan-out trees)
@@ -955,3 +955,15 @@ enable from ``m_axis_tready`` chained through 19 slew buffers, and -22.7 ps
 once its spread nets got fan-out trees. Its clock tree on placed views is
 meaningless (every partition's clock net unbuilt) and was stopped. Record:
 ``runs/ratline_place2/record.rst``.
+
+Lane on its new outline (lane_route3)
+-------------------------------------
+
+The lane was rebuilt on its outline from the RTL freeze's area at 48%
+(191.808 x 190.080 um) with the top's repeater drive on its pins. It
+routed clean and reads 48.3% utilisation, on target, but -62.3 ps setup at
+SS (TNS -53.1 ns), as far from closure as the first outline, with the
+worst path losing 61.5 ps between launch and capture latency; hold is
++11.6 ps at SS and -1.3 ps at FF. A first start without the placer's own
+buffering read -1,315 ps before repair and was stopped. At 889 ps it reads
+-98.3 ps on 4,493 endpoints. Record: ``runs/lane_route3/record.rst``.
