@@ -382,8 +382,9 @@ since its macros do not grow. To end at no more than its target and two
 points, the lane may therefore hold at most 50 / 1.076 = 46.5% after
 placement, and the front end 54 / 1.042 = 51.8%. The floorplan check holds
 a placed partition to that ceiling and its die area to the limits' range.
-On its new outline the lane reads 44.7% placed (run ``lane_route3``) and
-the front end 50.2% (run ``frontend_route5``), which routed at 52.5%.
+On its new outline the lane reads 44.7% placed and 48.3% routed (run
+``lane_route3``), and the front end 50.2% placed and 52.5% routed (run
+``frontend_route5``).
 
 Macros
 ~~~~~~
@@ -760,6 +761,9 @@ its clock latency below the common point.
    * - Lane, ``lane_route2``
      - 344.9 / 207.8
      - 372.3 / 318.2
+   * - Lane, ``lane_route3``
+     - 323.4 / 198.0
+     - 356.3 / 294.8 (``a_index[0]`` to ``u_engine_a.g_slot[2].u_slot.fields[76]``)
    * - Front end, ``frontend_route4``
      - 344.1 / 211.3
      - 
