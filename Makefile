@@ -151,7 +151,7 @@ $(1)-gplace: $(1)-floorplan
 
 $(1)-place: $(1)-gplace
 	$(STAGE) $(call stamp,$(1),place) "$(call orfs,$(1)) 'DONT_USE_CELLS=$(DONT_USE)' do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc $(overrides)" -- \
-	  $(call stamp,$(1),gplace) $(call config_inputs,$(1)) flow/common/place_repair.tcl $(if $(filter ratline,$(1)),flow/ratline/place_repair.tcl flow/ratline/touch_limits.tcl)
+	  $(call stamp,$(1),gplace) $(call config_inputs,$(1)) flow/common/place_repair.tcl $(if $(filter ratline,$(1)),flow/ratline/place_repair.tcl flow/ratline/touch_limits.tcl flow/ratline/check_repeater_nets.tcl)
 
 $(1)-report: $(1)-place
 	RATLINE_ROOT=$(CURDIR) RATLINE_BUILD=$(BUILD) RATLINE_LEVEL=$(1) RATLINE_DB=$(call results,$(1))/3_place.odb \

@@ -3,8 +3,9 @@
 # A top wire over a lane can take no cell until it leaves the lane, so every
 # signal net that crosses a lane column gets a repeater at the edge where it
 # enters the column, in the spine, the channel or the merge strip, at the
-# height of the pins it serves. The repeaters are fixed, and their wires
-# over the lanes are kept out of the repairs; the nets between the repeaters and
+# height of the pins it serves, and a receiver where it leaves the column.
+# The repeaters and receivers are fixed, and the wire between each pair, over
+# the lane, is kept out of the repairs; the nets between the receivers and
 # the top's own logic stay in the spine, the channel or the merge strip,
 # where the repairs can buffer them.
 set block [ord::get_db_block]
@@ -40,6 +41,18 @@ proc region_of_x {x} {
   return $region
 }
 
+# Region of a movable cell: one standing over a column counts on the side
+# of the column's nearer edge
+proc region_of_movable_x {x} {
+  foreach column $::columns {
+    lassign $column low high
+    if {$x > $low && $x < $high} {
+      return [region_of_x [expr {$x - $low < $high - $x ? $low - 1 : $high}]]
+    }
+  }
+  return [region_of_x $x]
+}
+
 proc row_of_y {y} {
   expr {$y >= $::middle_y ? "north" : "south"}
 }
@@ -70,9 +83,19 @@ proc terminal {object kind} {
     }
     return [list $object $region [row_of_y $y] $y]
   }
-  if {$::placed_pass || [$inst getPlacementStatus] in {FIRM FIXED LOCKED}} {
+  if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED}} {
     lassign [centre [$inst getBBox]] x y
     return [list $object [region_of_x $x] [row_of_y $y] $y]
+  }
+  # A cell placed but not yet legalised may stand over a lane's edge, where
+  # the legaliser will move it out on the nearer side: the global placer
+  # left 72 cells over the lanes, up to 5 um inside the east column's east
+  # edge, which the pass took for channel cells; legalised into the merge
+  # strip, they hung on the spine repeater's wire over both columns
+  # (ratline, first start of session 12: -1,007 ps placed)
+  if {$::placed_pass} {
+    lassign [centre [$inst getBBox]] x y
+    return [list $object [region_of_movable_x $x] [row_of_y $y] $y]
   }
   set name [$inst getName]
   if {[regexp {^u_\w+\.} $name] && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
@@ -121,17 +144,28 @@ proc place_repeater {name edge_x side y} {
   return $inst
 }
 
-# Move loads onto a new net driven by a repeater fed from a net
-proc drive_through {source loads name edge_x side y} {
+# Drive a net over a column: a repeater at the near edge, fed from the net,
+# and a receiver at the far edge at the same height, which drives the loads
+# beyond the column. Only the wire between the two is kept out of the
+# repairs. With the loads on the repeater's own wire, the merge strip's
+# reset loads spread over the strip's height on a dont-touch net that no
+# repair could buffer: 514 ps to the farthest (first start of session 12,
+# -269 ps placed).
+proc drive_through {source loads name edge_x side y far_x far_side} {
+  set block [ord::get_db_block]
   set repeater [place_repeater $name $edge_x $side $y]
-  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  set net [odb::dbNet_create $block ${name}_net]
   [$repeater findITerm A] connect $source
   [$repeater findITerm Y] connect $net
+  set receiver [place_repeater ${name}_far $far_x $far_side $y]
+  set far_net [odb::dbNet_create $block ${name}_far_net]
+  [$receiver findITerm A] connect $net
+  [$receiver findITerm Y] connect $far_net
   foreach load $loads {
-    [lindex $load 0] connect $net
+    [lindex $load 0] connect $far_net
   }
   lappend ::repeater_nets $net
-  return $net
+  return $far_net
 }
 
 proc median {values} {
@@ -199,6 +233,8 @@ foreach net [$block getNets] {
       set column [lindex $::columns [expr {$direction > 0 ? $region : $next}]]
       set edge_x [lindex $column [expr {$direction > 0 ? 0 : 1}]]
       set side [expr {$direction > 0 ? "west" : "east"}]
+      set far_x [lindex $column [expr {$direction > 0 ? 1 : 0}]]
+      set far_side [expr {$direction > 0 ? "east" : "west"}]
       set rows [dict create]
       foreach sink $sinks {
         set sink_region [lindex $sink 1]
@@ -218,7 +254,7 @@ foreach net [$block getNets] {
           if {[lindex $sink 1] == $next} { lappend loads [list [lindex $sink 0] [lindex $sink 4]] }
         }
         set from [expr {[dict exists $source_by_row $row] ? [dict get $source_by_row $row] : $net}]
-        dict set source_by_row $row [drive_through $from $loads ${prefix}_$count $edge_x $side [median $heights]]
+        dict set source_by_row $row [drive_through $from $loads ${prefix}_$count $edge_x $side [median $heights] $far_x $far_side]
         incr count
       }
     }
@@ -229,4 +265,4 @@ foreach net [$block getNets] {
 # sizing, since the placer's repair stops (RSZ-3006) where it would buffer
 # a net that has a dont-touch cell among its loads.
 foreach net $::repeater_nets { $net setDoNotTouch 1 }
-utl::info FLW 954 "Placed $count top repeaters on $nets nets that cross a lane column, $deferred nets with gates left for the placed pass"
+utl::info FLW 954 "Placed $count top repeaters and as many receivers on $nets nets that cross a lane column, $deferred nets with gates left for the placed pass"
