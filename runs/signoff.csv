@@ -15,19 +15,19 @@ frontend,timed_endpoints,48692
 frontend,wire_length_um,344245
 lane,bench_k,8
 lane,bench_lane_latency,81
-lane,cell_area_um2,15055.5
-lane,core_area_um2,30847.2
-lane,die_area_um2,31626.5
+lane,cell_area_um2,14985.6
+lane,core_area_um2,35638.7
+lane,die_area_um2,36458.9
 lane,excepted_endpoints,0
 lane,exceptions,2
-lane,hold_slack_ns,-0.008837
+lane,hold_slack_ns,-0.001255
 lane,lane_latency_over_search,17
 lane,period_ns,0.925
-lane,power_mw,43.153
-lane,setup_slack_ns,-0.0647
+lane,power_mw,42.963
+lane,setup_slack_ns,-0.062274
 lane,synth_cells,96328
 lane,timed_endpoints,53206
-lane,wire_length_um,557141
+lane,wire_length_um,551962
 ratline,bench_k,8
 ratline,bench_vector_cycles,8
 ratline,cell_area_um2,2374.75
