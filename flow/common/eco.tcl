@@ -215,9 +215,11 @@ repair_design -slew_margin 5 -cap_margin 5 -verbose
 # Repair setup on the extracted wires while every cell may still be
 # resized. Buffer removal and gate cloning stay off: on lane_route2 the
 # incremental global route stopped (GRT-0703, no segment to a pin) right
-# after the repair's third buffer removal.
+# after the repair's third buffer removal. Pin swaps stay off too: on
+# lane_route3 a swap on a gate of a kept net stopped the repair (ODB-0372,
+# after 1,500 iterations).
 if {[info exists ::env(RATLINE_ECO_SETUP)] && $::env(RATLINE_ECO_SETUP)} {
-  repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_gate_cloning -verbose
+  repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
   puts "ECO: after setup repair"
   report_worst_slack -max
   report_tns
