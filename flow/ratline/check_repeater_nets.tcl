@@ -29,7 +29,7 @@ proc check_repeater_nets {} {
     if {![$net isDoNotTouch] || ![string match repeater*_net [$net getName]]} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
-      utl::error FLW 961 "Repeater net [$net getName] has no driver"
+      utl::error FLW 971 "Repeater net [$net getName] has no driver"
     }
     incr nets
     set home [apply $region_of $columns [lindex [[$driver getInst] getLocation] 0]]
@@ -53,9 +53,9 @@ proc check_repeater_nets {} {
       }
     }
   }
-  utl::info FLW 962 "Checked $nets repeater nets: $bad loads stand two regions from their driver"
+  utl::info FLW 972 "Checked $nets repeater nets: $bad loads stand two regions from their driver"
   if {$bad > 0 && ![info exists ::env(RATLINE_CHECK_ONLY)]} {
-    utl::error FLW 963 "$bad loads of repeater nets stand beyond the column that the repeater drives over"
+    utl::error FLW 973 "$bad loads of repeater nets stand beyond the column that the repeater drives over"
   }
   return $bad
 }

@@ -122,6 +122,122 @@ set ::depth 0
 source $::env(RATLINE_ROOT)/flow/ratline/rows.tcl
 load_rows
 
+# M6 band tracks that each lane leaves free for the top's wires over it.
+# The lanes' own pins and their access wiring take band tracks at the lane
+# edges; a wire over a lane must keep to a track that no pin, piece of
+# wiring or supply shape of that lane comes near (half a wire and a space,
+# 48 nm). Repeaters stood at their loads' median height before, and the
+# top's first global route on the routed views left 179 wires of overflow
+# at the lane edges and detoured the wires over the lanes: a frontend
+# r_data wire over u_lane2 read -555 ps after repair at global route,
+# against +353 ps estimated from placement (session 12). Each wire over a
+# lane now gets a free track of its own, and its repeater and receiver
+# stand at that height.
+source $::env(RATLINE_ROOT)/flow/common/bands.tcl
+proc load_free_tracks {} {
+  set block [ord::get_db_block]
+  set tracks [m6_tracks]
+  set first [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $first}]
+  set clear [expr {int(round(0.048 * $::dbu))}]
+
+  # The lane's own band wiring, in the lane's coordinates
+  # beside the lane's abstract, as flow/ratline/route_prepare.tcl finds it
+  set file ""
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    if {[file tail $lef] eq "lane.lef"} {
+      set file [file join [file dirname $lef] lane_band_pins.txt]
+    }
+  }
+  if {$file eq "" || ![file exists $file]} {
+    utl::error FLW 966 "No band wiring list $file"
+  }
+  set pieces {}
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[llength $line] != 6} {
+      utl::error FLW 967 "Unparsed line in $file: $line"
+    }
+    lassign $line pin layer x0 y0 x1 y1
+    if {$layer ne "M6"} continue
+    lappend pieces [list [expr {int(round($y0 * $::dbu))}] [expr {int(round($y1 * $::dbu))}]]
+  }
+  close $handle
+
+  set band_tracks [band_track_positions]
+  set ::free_tracks [dict create]
+  foreach lane {0 1 2 3} {
+    set inst [$block findInst u_lane$lane]
+    if {[$inst getOrient] ne "R0"} {
+      utl::error FLW 968 "u_lane$lane stands in [$inst getOrient]; the band tracks are read for R0"
+    }
+    set box [$inst getBBox]
+    set origin [$box yMin]
+    set shapes [lmap piece $pieces {list [expr {$origin + [lindex $piece 0]}] [expr {$origin + [lindex $piece 1]}]}]
+    foreach mterm [[$inst getMaster] getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          if {[[$geometry getTechLayer] getName] ne "M6"} continue
+          lappend shapes [list [expr {$origin + [$geometry yMin]}] [expr {$origin + [$geometry yMax]}]]
+        }
+      }
+    }
+    # Track indices within reach of a shape
+    set taken [dict create]
+    foreach shape $shapes {
+      lassign $shape y0 y1
+      set low [expr {int(floor(double($y0 - $clear - $first) / $pitch)) + 1}]
+      set high [expr {int(ceil(double($y1 + $clear - $first) / $pitch)) - 1}]
+      for {set index $low} {$index <= $high} {incr index} {
+        dict set taken $index 1
+      }
+    }
+    set free {}
+    foreach y $band_tracks {
+      if {$y <= [$box yMin] || $y >= [$box yMax]} continue
+      if {![dict exists $taken [expr {($y - $first) / $pitch}]]} {
+        lappend free $y
+      }
+    }
+    dict set ::free_tracks $lane $free
+  }
+
+  # Tracks that the pass before placement gave its wires
+  set reused 0
+  foreach inst [$block getInsts] {
+    set track [odb::dbIntProperty_find $inst band_track]
+    if {$track eq "NULL"} continue
+    set lane [[odb::dbIntProperty_find $inst band_lane] getValue]
+    set free [dict get $::free_tracks $lane]
+    set index [lsearch -exact -integer $free [$track getValue]]
+    if {$index >= 0} {
+      dict set ::free_tracks $lane [lreplace $free $index $index]
+      incr reused
+    }
+  }
+  set counts [lmap lane {0 1 2 3} {llength [dict get $::free_tracks $lane]}]
+  utl::info FLW 969 "Free band tracks over u_lane0 to u_lane3: [join $counts {, }] ($reused taken by earlier repeaters)"
+}
+load_free_tracks
+
+# Take the free track nearest a height over a lane
+proc take_track {lane y} {
+  set free [dict get $::free_tracks $lane]
+  if {![llength $free]} {
+    utl::error FLW 970 "No free band track left over u_lane$lane"
+  }
+  set best 0
+  for {set index 1} {$index < [llength $free]} {incr index} {
+    if {abs([lindex $free $index] - $y) < abs([lindex $free $best] - $y)} {
+      set best $index
+    }
+  }
+  set track [lindex $free $best]
+  dict set ::free_tracks $lane [lreplace $free $best $best]
+  return $track
+}
+
 # Place a repeater on the near side of a column edge, at a height
 proc place_repeater {name edge_x side y} {
   set width [$::repeater_master getWidth]
@@ -151,9 +267,12 @@ proc place_repeater {name edge_x side y} {
 # reset loads spread over the strip's height on a dont-touch net that no
 # repair could buffer: 514 ps to the farthest (first start of session 12,
 # -269 ps placed).
-proc drive_through {source loads name edge_x side y far_x far_side} {
+proc drive_through {source loads name edge_x side y far_x far_side lane} {
   set block [ord::get_db_block]
+  set y [take_track $lane $y]
   set repeater [place_repeater $name $edge_x $side $y]
+  odb::dbIntProperty_create $repeater band_track $y
+  odb::dbIntProperty_create $repeater band_lane $lane
   set net [odb::dbNet_create $block ${name}_net]
   [$repeater findITerm A] connect $source
   [$repeater findITerm Y] connect $net
@@ -254,7 +373,8 @@ foreach net [$block getNets] {
           if {[lindex $sink 1] == $next} { lappend loads [list [lindex $sink 0] [lindex $sink 4]] }
         }
         set from [expr {[dict exists $source_by_row $row] ? [dict get $source_by_row $row] : $net}]
-        dict set source_by_row $row [drive_through $from $loads ${prefix}_$count $edge_x $side [median $heights] $far_x $far_side]
+        set lane [expr {($direction > 0 ? $region : $next) + ($row eq "north" ? 0 : 2)}]
+        dict set source_by_row $row [drive_through $from $loads ${prefix}_$count $edge_x $side [median $heights] $far_x $far_side $lane]
         incr count
       }
     }

@@ -58,3 +58,6 @@ if {[llength $missing] > 0} {
   utl::error FLW 953 "[llength $missing] of $checked pieces of band wiring lie outside their pins in the masters, the first on [lindex $missing 0]; build the abstracts again"
 }
 puts "Band wiring inside the partitions' pins: $checked pieces"
+
+# Straight guides for the wires over the lanes, on their band tracks
+source $::env(RATLINE_ROOT)/flow/ratline/straight_guides.tcl
