@@ -1,4 +1,4 @@
-# Continuous integration: model test, four-state check, function checks, the lane through global placement, early checks
+# Continuous integration: model test, four-state check, the check scripts' own tests, function checks, the lane through global placement, early checks
 
 CI_OUT := $(BUILD)/ci
 
@@ -7,9 +7,9 @@ CI_JOBS_lane ?= 3
 CI_JOBS_frontend ?= 3
 CI_JOBS_ratline ?= 8
 
-.PHONY: ci model-test ci-function ci-early
+.PHONY: ci model-test script-tests ci-function ci-early
 
-ci: model-test four-state
+ci: model-test four-state script-tests
 	@mkdir -p $(CI_OUT)
 	@echo "ci: function checks and the lane flow side by side"
 	@$(MAKE) --no-print-directory ci-function > $(CI_OUT)/function.log 2>&1 & function_pid=$$!; \
@@ -25,6 +25,11 @@ ci: model-test four-state
 
 model-test:
 	python3 model/test_model.py
+
+# The project's own check scripts, each seen to fail on bad inputs
+script-tests:
+	python3 scripts/test_eco_count.py
+	python3 scripts/test_views_flat_table.py
 
 # Lock, design, bench, coverage and mutants at every level, each with its own folder
 ci-function:

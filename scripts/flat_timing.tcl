@@ -4,6 +4,13 @@
 # come from the final netlists and parasitics that their signoff runs
 # wrote, each copy with its own read_spef -path; with RATLINE_VIEW=abstract they come from their
 # Liberty views, as the top's own runs time them.
+#
+# With RATLINE_BOUNDARY set (a file name), the session also lists the worst
+# slack through partition pins, for the table of views against flat
+# timing (scripts/views_flat_table.py): the views session lists every
+# partition data pin, and the flat session times again the pins of the
+# views session's list RATLINE_BOUNDARY_FROM, the worst 20 for setup and
+# the worst 20 for hold, each by the worst path through the pin.
 
 set root $::env(RATLINE_ROOT)
 set build $::env(RATLINE_BUILD)
@@ -66,3 +73,50 @@ report_checks -path_delay max -fields {slew cap} -digits 1
 report_checks -path_delay min -fields {slew cap} -digits 1
 puts [format "flat_timing: %s %s %s setup WNS %.1f ps TNS %.1f ps hold WNS %.1f ps TNS %.1f ps" \
   $view $mode $corner $setup $setup_tns $hold $hold_tns]
+
+# Worst slack through partition pins
+proc slack_text {value} {
+  if {![string is double -strict $value] || abs($value) > 1e20} { return "-" }
+  return [format %.1f $value]
+}
+if {[info exists ::env(RATLINE_BOUNDARY)]} {
+  set handle [open $::env(RATLINE_BOUNDARY) w]
+  puts $handle "# pin setup_slack_ps hold_slack_ps ($view, $mode, $corner)"
+  if {$view eq "abstract"} {
+    foreach {instance level} $partitions {
+      foreach pin [get_pins $instance/*] {
+        if {[get_property $pin is_clock]} continue
+        set name [get_full_name $pin]
+        if {[string match */clk $name] || [string match */clk_ctrl $name]} continue
+        puts $handle [list $name [slack_text [get_property $pin slack_max]] [slack_text [get_property $pin slack_min]]]
+      }
+    }
+  } else {
+    set source [open $::env(RATLINE_BOUNDARY_FROM)]
+    set rows {}
+    foreach line [split [read $source] \n] {
+      if {$line eq "" || [string index $line 0] eq "#"} continue
+      if {[llength $line] != 3} { error "unparsed line in $::env(RATLINE_BOUNDARY_FROM): $line" }
+      lappend rows $line
+    }
+    close $source
+    set chosen {}
+    foreach {index count} {1 20 2 20} {
+      set timed [lmap row $rows {expr {[lindex $row $index] eq "-" ? [continue] : $row}}]
+      foreach row [lrange [lsort -real -index $index $timed] 0 [expr {$count - 1}]] {
+        if {[lindex $row 0] ni $chosen} { lappend chosen [lindex $row 0] }
+      }
+    }
+    foreach name $chosen {
+      set pin [get_pins $name]
+      set figures {}
+      foreach delay {max min} {
+        set paths [find_timing_paths -through $pin -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+        lappend figures [expr {[llength $paths] ? [slack_text [get_property [lindex $paths 0] slack]] : "-"}]
+      }
+      puts $handle [list $name {*}$figures]
+    }
+  }
+  close $handle
+  puts "flat_timing: boundary slacks in $::env(RATLINE_BOUNDARY)"
+}
