@@ -577,11 +577,26 @@ Repeaters over the lanes
 Over a lane a top net can take no buffer, and an unbuffered net across both
 lane columns runs about 400 um. Every top signal net that crosses a lane
 column therefore gets a repeater (``BUFx8_ASAP7_75t_L``) at the column's
-edge where it enters: in the spine, in the channel between the columns or
-in the merge strip, at the height of the pins it serves. The repeaters are
-fixed, and their wires over the lanes are marked dont-touch, so the repairs
-neither remove nor move them, and no top net runs unbuffered over more than
-one partition. The repeaters themselves stay open to sizing, because the
+edge where it enters, in the spine, in the channel between the columns or
+in the merge strip, and a receiver of the same cell at the edge where it
+leaves. The receiver drives the loads beyond the column; with the loads on
+the repeater's own wire, the merge strip's reset loads hung along the
+strip's height on a wire that no repair could buffer (514 ps to the
+farthest, run ``ratline_route9``, second start). Each pair stands at the
+height of a band track that the lane leaves free of its pins, their
+access wiring and its supply straps (512 per lane), one wire a track, near
+the height of the pins the net serves. The pairs are fixed, and the wire
+between each pair is marked dont-touch, so the repairs neither remove nor
+move it, and no top net runs unbuffered over more than one partition.
+``flow/ratline/check_repeater_nets.tcl`` stops the top's placement when a
+load of such a wire stands two regions from its repeater. Before the
+detailed route, ``flow/ratline/straight_guides.tcl`` gives each such wire
+straight route guides along its track: the global router counts the
+lanes' edge pins against the M6 capacity of the lanes' edge tiles (0 to 2
+a band where the band holds 30 tracks) and sent most of these wires round
+below the lanes (192 um became about 416 um of M2 to M4, run
+``ratline_route9``, third start), while the detailed router works on the
+tracks themselves. The repeaters themselves stay open to sizing, because the
 placer's repair stops (``RSZ-3006``) where it would buffer a net that has
 a dont-touch cell among its loads, and every timing repair at the top skips
 pin swaps and gate clones, which stop on a gate that takes a dont-touch
@@ -600,8 +615,10 @@ The script finds the nets and pins by query rather than by name, and runs
 twice. With the floorplan it places the repeaters of the nets whose ends
 are known then: lane pins, ports, and registers with the inverters on
 their ``QN`` outputs. After global placement it places those of the other
-nets. The number of repeaters will be measured on the first top run of the
-new outlines.
+nets. A placed cell that the global placer left over a lane counts on the
+side of the lane's nearer edge, where legalisation takes it. On the routed
+views of the new outlines the floorplan pass placed 1,034 pairs on 904
+nets and the placement pass 81 on 46 (run ``ratline_route9``).
 
 Abstracts
 ~~~~~~~~~

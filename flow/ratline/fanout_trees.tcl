@@ -89,7 +89,7 @@ foreach net [$block getNets] {
     set members [lrange $ordered $first $last]
     lassign [centre_of $members] x y
     set leaf [buffer_near $::leaf_master ${name}_$group $x $y]
-    set leaf_net [odb::dbNet_create $block ${name}_$group]
+    set leaf_net [odb::dbNet_create $block ${name}_${group}_net]
     foreach iterm $members {
       $iterm disconnect
       $iterm connect $leaf_net

@@ -84,3 +84,123 @@ Changes:
 
 The global route's own timing still reads these wires round, and its
 repair sees them so; the timing after detailed routing is the measure.
+
+This run (commit ``33a7fb0``)
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figure (setup at SS, hold, by the flow)
+   * - floorplan, global placement (with the repeater passes), placement
+     - 39 s, 301 s, 43 s
+     - 1,034 pairs in the floorplan pass and 81 in the placement pass;
+       free band tracks left over ``u_lane0`` to ``u_lane3``: 197, 318,
+       189, 310; placed +36.4 ps, hold -23.9 ps; no repeater-net load two
+       regions from its driver
+   * - clock tree and its repair
+     - 252 s
+     - -54.3 ps (TNS -3.78 ns), hold +6.1 ps
+   * - global route
+     - 2,283 s: first route 782 s, repair_design 13 s, setup repair
+       390 s, hold repair 442 s, second route 564 s
+     - overflow 11 after the first route and 6 after the second (179 and
+       178 in start 3); -366.8 ps and hold -4.5 ps on the router's own
+       wires, which still send the wires over the lanes round (above)
+
+Against the first pass's 5,032 s (1,263 s first route, 1,791 s
+repair_design on unbufferable wires, 1,015 s hold), repair_design takes
+13 s now that every wire over a lane is a two-pin net between a repeater
+and a receiver, and the overflow fell from hundreds of tiles to 6. Each
+route still spends its 30 congestion iterations on overflow in the lanes'
+edge tiles, which the router cannot remove and the straight guides make
+moot; fewer iterations would save about 10 minutes a route (not yet
+changed).
+
+Detailed route and final stage
+------------------------------
+
+.. image:: ratline_final.png
+   :width: 500px
+   :alt: The routed top of run ratline_route9: the front end west, the four lanes in two columns, the wires over the lanes straight along their band tracks
+
+The detailed route took 6,496 s (1 h 48 min, 16.3 GB at peak, beside the
+front end's ECO route for most of it): 5,543 violations after the 0th
+iteration, 9 after the 3rd, and 8 from then to the 64th. The 8 are M6
+spacing between top nets and the front end at its west edge (``in_data``
+pins 35, 39, 59, 63, 122 and 126, ``cfg_mod[4]`` and a scan input, at
+x = 21.44 um), where the front end's pins on its new outline stand on a
+band's highest track, next to its M6 obstruction; the top on the first
+outline's front end routed clean. All 1,115 wires over the lanes were
+routed within 1.14 times the distance from repeater to receiver (none
+went round). Final stage 277 s, GDS 34 s. Excerpt: ``final_report.txt``.
+
+Sign-off in part
+----------------
+
+``signoff run signoff/ratline.toml --only`` with every layout and timing
+check but drc, lvs and the function checks (``bench``, ``coverage``,
+``mutants``, ``gatesim``, ``rtl``), into ``build/signoff/ratline``.
+Excerpt: ``signoff_partial.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``clean_signoff`` (first outlines)
+     - ``ratline_route9``
+   * - setup at SS, func
+     - -117.0 ps, 20 endpoints
+     - met: 0.0 ps on a lockup latch that borrows, +26.5 ps on the worst
+       register (``u_merge.skid_valid`` to ``u_merge.m_axis_tdata[53]``);
+       +28.4 ps at FF
+   * - hold
+     - -23.0 ps at SS, -34.3 ps at FF (443 endpoints)
+     - -94.6 ps at SS (253 endpoints), -90.6 ps at FF (676), all in the
+       merge strip, worst ``u_merge.g_lane[0].word[0]`` to
+       ``u_merge.g_select[2].copy[2]/SI``
+   * - port register skew (limit 46.25 ps)
+     - 58.1 ps at SS, 53 registers
+     - 58.9 ps at SS (20 of 331), 50.5 ps at TT (5), 47.9 ps at FF (4)
+   * - clock pin slew (60 ps at TT)
+     - passed
+     - one pin at 69.3 ps (``core_rst_n/CLK``)
+   * - data slew over 0.32 ns
+     - 468 pins at SS, 358 at TT, 323 at FF; 8 outputs over their load
+       limit
+     - 88 pins at SS, 48 at TT, 42 at FF, worst ``_07004_/B`` at 0.58 ns;
+       no output over its load limit
+   * - parasitics
+     - passed
+     - failed: 173 nets with no or part of their parasitics, all of them
+       nets of the fan-out trees
+   * - IR drop
+     - 2.14% VDD, 2.04% VSS
+     - not measured: the check stopped reading the netlist (Yosys: ``Cannot
+       add cell `\fanout_11494_0' because a signal with the same name was
+       already created``)
+   * - mean clock arrival at the registers (flow's report)
+     - about 690 ps
+     - 707.5 ps at SS, 447.1 ps at FF
+
+Causes found in these figures:
+
+- Hold. The global route's setup repair swapped 16 of the top's own clock
+  trunk buffers to SLVT (one ``clkroot``, seven ``clkfeed`` and eight
+  ``clkdelay``; ``4_cts.odb`` has none, ``5_1_grt.odb`` has them). The
+  lane 0 merge words' gate chain (seven of them SLVT) then runs faster
+  than the select registers' chain: their clocks arrive at 560 and 837 ps
+  at SS. The routed trunk wires also run slower than the tree's estimate
+  (60 to 92 ps a stage on the select registers' chain); how much of the
+  277 ps each part gives was not measured. For the next run,
+  ``flow/ratline/touch_limits.tcl`` puts the trunk's cells back on LVT
+  after every repair (checked on this database: 16 put back).
+- Parasitics and IR. ``flow/ratline/fanout_trees.tcl`` named each group's
+  net after its buffer, so the netlist has a wire and a cell of the same
+  name; the 173 nets are those groups' nets. Fixed for the next run (the
+  nets end in ``_net``).
+
+Not run on this top: drc, lvs and the function checks, the IR check (see
+above), ``make targets`` and the channel check.
