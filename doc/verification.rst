@@ -688,6 +688,16 @@ first ran in OpenROAD, which stops at ``read_verilog`` without a technology
 (ORD-2010), and reported its figures in seconds as 0.0 ps, so each session
 failed. It now runs in ``sta`` and converts to picoseconds.
 
+Each views session also lists the worst setup and hold slack through every
+partition data pin, and each flat session times again the worst 20 pins
+for setup and the worst 20 for hold of that list, each by the worst path
+through the pin. ``scripts/views_flat_table.py`` sets the two side by side
+for each mode and corner and fails when they differ by more than 10 ps at
+any of those pins, or when a list is missing, a line does not parse or a
+pin is timed on one side only; ``scripts/test_views_flat_table.py`` (in
+``make ci``) sees each of those cases fail and a table within the limit
+pass. The table has not yet been made on a routed top.
+
 .. list-table::
    :header-rows: 1
 

@@ -317,12 +317,12 @@ kit's typical-only fakeram view and are estimates.
      - 9,627 and 11,236 of macros, placed (49.8%)
      - 63,074 placed
    * - ``lane_route3`` (new outline 191.8 x 190.1 um)
-     - GDS (detailed route clean, 2 h 32 min)
-     - -62.3 routed (-30.1 placed, -48.3 after the tree, -85.5 at global route)
-     - -53.1 routed
-     - +11.6 / -1.3 routed
+     - GDS (detailed route clean, 2 h 32 min), signoff whole
+     - -62.3 signoff (-30.1 placed, -48.3 after the tree, -85.5 at global route)
+     - -53.1 signoff
+     - +11.6 / -1.3 signoff
      - 0
-     - 0 (detailed route)
+     - 0 (detailed route); signoff drc passes
      - 14,986 and 2,107 of macros, routed (48.3%)
      - 118,750 routed
    * - ``ratline_place2`` (top on the new partitions' placed views, repeaters, fan-out trees)
@@ -334,6 +334,33 @@ kit's typical-only fakeram view and are estimates.
      - not reached
      - 2,353 and 188,645 of partitions
      - 10,902 placed
+   * - ``lane_eco2`` (ECO on lane_route3)
+     - ECO global route; detailed route stopped
+     - -37.2 estimated (-20.8 after setup repair)
+     - -3.96 estimated
+     - +12.0 estimated
+     - not routed
+     - not reached
+     - 
+     - 118,750 and 3,204 added
+   * - ``frontend_eco4`` (ECO on frontend_route5)
+     - ECO global route; detailed route stopped twice on DRT-1231
+     - +13.2 estimated
+     - 0
+     - +12.0 estimated
+     - not routed
+     - not reached
+     - 
+     - 71,225 and 113 buffers added
+   * - ``ratline_route9`` (top on the routed views of the new outlines, band tracks, receivers)
+     - GDS, signoff without drc, lvs and function checks
+     - +26.5 signoff on the worst register (0.0 on a borrowing latch), +36.4 placed
+     - 0
+     - -94.6 / -90.6 signoff
+     - 6 (global route)
+     - 8 (detailed route, at the front end's west edge)
+     - 2,573 and 188,645 of partitions
+     - 15,479 routed
 
 Front end placement (frontend_place)
 ------------------------------------
@@ -956,6 +983,22 @@ once its spread nets got fan-out trees. Its clock tree on placed views is
 meaningless (every partition's clock net unbuilt) and was stopped. Record:
 ``runs/ratline_place2/record.rst``.
 
+Top on the routed views of the new outlines (ratline_route9)
+------------------------------------------------------------
+
+The top built on the routed lane (``lane_route3``) and front end
+(``frontend_route5``). Three starts found causes in the repeater plan: cells
+over a lane edge taken for channel cells (-1,007 ps placed), loads on the
+wire over a lane (-269 ps), and wires over the lanes that the global
+router sent round below them, since it counts the lanes' edge pins against
+the edge tiles' capacity (-555 ps at global route on one such wire). With
+a receiver for every repeater, a free band track for every wire and
+straight guides, all 1,115 wires routed straight, the global route took
+2,283 s (5,032 s before) and setup is met at every corner on the views;
+hold misses by 94.6 ps where a repair swapped clock trunk buffers to SLVT,
+and the parasitics and IR checks stopped on misnamed fan-out nets (both
+fixed, not yet run). Record: ``runs/ratline_route9/record.rst``.
+
 Lane on its new outline (lane_route3)
 -------------------------------------
 
@@ -966,4 +1009,8 @@ SS (TNS -53.1 ns), as far from closure as the first outline, with the
 worst path losing 61.5 ps between launch and capture latency; hold is
 +11.6 ps at SS and -1.3 ps at FF. A first start without the placer's own
 buffering read -1,315 ps before repair and was stopped. At 889 ps it reads
--98.3 ps on 4,493 endpoints. Record: ``runs/lane_route3/record.rst``.
+-98.3 ps on 4,493 endpoints. Signed off whole it reads SIGNOFF OPEN (25
+checks pass; slack, clocks, electrical open); SLVT swaps alone on a copy
+took it to -42.4 ps on 185 endpoints, and its ECO (``lane_eco2``) to
+-37.2 ps estimated before its detailed route, which was stopped. Records:
+``runs/lane_route3/record.rst``, ``runs/lane_eco2/record.rst``.
