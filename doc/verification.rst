@@ -696,7 +696,7 @@ for each mode and corner and fails when they differ by more than 10 ps at
 any of those pins, or when a list is missing, a line does not parse or a
 pin is timed on one side only; ``scripts/test_views_flat_table.py`` (in
 ``make ci``) sees each of those cases fail and a table within the limit
-pass. The table has not yet been made on a routed top.
+pass. On the routed top of run ``ratline_route9`` it fails on 54 of 288 figures (record of that run).
 
 .. list-table::
    :header-rows: 1

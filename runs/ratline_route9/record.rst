@@ -204,3 +204,54 @@ Causes found in these figures:
 
 Not run on this top: drc, lvs and the function checks, the IR check (see
 above), ``make targets`` and the channel check.
+
+Flat timing and the views against it
+------------------------------------
+
+``scripts/flat_timing.sh`` on this top, the lane of ``lane_route3`` and
+the front end of ``frontend_route5`` (their sign-off netlists and
+parasitics; 561,725 instances flat, about 7 minutes a flat session).
+Excerpts: ``flat_timing_summary.txt`` and ``views_flat_table.txt``. The
+top's fan-out tree nets had no parasitics in the top's SPEF (above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Views: setup, hold WNS (ps)
+     - Flat: setup, hold WNS (ps)
+     - Pin figures compared, over 10 ps
+     - Worst difference where a side is under 50 ps
+   * - func, SS
+     - 0.0, -94.6
+     - -61.2 (inside ``u_lane3``, the lane's own miss), -94.6
+     - 80, 27
+     - ``u_lane3/llr_data[110]`` hold: -10.5 views, -27.7 flat (+17.2);
+       the lane 3 LLR outputs read 16 to 17 ps better on the views
+   * - func, FF
+     - +28.4, -90.6
+     - +28.4, -90.6
+     - 80, 10
+     - ``u_frontend/scan_in[5]`` hold: 39.1 views, 49.4 flat (-10.3)
+   * - shift, SS
+     - +840.6, -22.0
+     - +840.6, -22.0
+     - 64, 2
+     - ``u_lane3/llr_valid`` hold: 34.8 views, 23.3 flat (+11.5)
+   * - shift, FF
+     - +880.0, -57.5
+     - +880.0, -57.5
+     - 64, 15
+     - ``u_frontend/scan_in[5]`` hold: 37.2 views, 53.9 flat (-16.7)
+
+The worst slacks at the top now read the same on the views and flat in
+every mode and corner (the first outlines: -34.3 ps on the views against
+-71.9 ps flat at FF), since the views carry the partitions' wires. At the
+partition pins the table still fails its 10 ps: the lane's LLR outputs
+read up to 17.2 ps better on the views for hold at SS, the front end's
+scan inputs up to 16.7 ps worse at FF, and the largest differences (up to
+60.7 ps) are on pins with hundreds of picoseconds or more of slack
+(``u_lane1/r_ready`` hold, ``u_frontend/cfg_scale[11]`` setup). The
+causes were not read on this run. ``flat_timing.sh`` fails, as it should:
+flat setup -61.2 ps (the lane), flat hold -94.6 ps (the merge strip) and
+the table.
