@@ -113,11 +113,12 @@ This run (commit ``33a7fb0``)
 Against the first pass's 5,032 s (1,263 s first route, 1,791 s
 repair_design on unbufferable wires, 1,015 s hold), repair_design takes
 13 s now that every wire over a lane is a two-pin net between a repeater
-and a receiver, and the overflow fell from hundreds of tiles to 6. Each
-route still spends its 30 congestion iterations on overflow in the lanes'
-edge tiles, which the router cannot remove and the straight guides make
-moot; fewer iterations would save about 10 minutes a route (not yet
-changed).
+and a receiver, and the overflow fell from hundreds of tiles to 6. Most of
+each route's time is its 30 congestion iterations, and they are needed:
+the congestion reports, written every 5 iterations, list over 10,000
+tiles after 5, 264 after 10, 122, 53, 22 and 10 after 30 on the first
+route (11.5 minutes for iterations 5 to 30), and 10,003, 277, 118, 60, 20
+and 6 on the second (8.5 minutes).
 
 Detailed route and final stage
 ------------------------------
