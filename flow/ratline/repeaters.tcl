@@ -126,7 +126,7 @@ load_rows
 # The lanes' own pins and their access wiring take band tracks at the lane
 # edges; a wire over a lane must keep to a track that no pin, piece of
 # wiring or supply shape of that lane comes near (half a wire and a space,
-# 48 nm). Repeaters stood at their loads' median height before, and the
+# 48 nm), and that keeps 72 nm from the lane's M6 obstruction. Repeaters stood at their loads' median height before, and the
 # top's first global route on the routed views left 179 wires of overflow
 # at the lane edges and detoured the wires over the lanes: a frontend
 # r_data wire over u_lane2 read -555 ps after repair at global route,
@@ -183,14 +183,27 @@ proc load_free_tracks {} {
         }
       }
     }
+    # The lane's M6 obstruction between the bands is wider than 32 nm,
+    # so a wire keeps 72 nm from it (the M6 spacing table): the band's
+    # lowest two tracks and its highest are lost. On run ratline_route9
+    # the front end's pins on a band's highest track left 8 spacing
+    # violations against its obstruction.
+    set obstruction_clear [expr {int(round(0.088 * $::dbu))}]
+    set wide {}
+    foreach obstruction [[$inst getMaster] getObstructions] {
+      if {[[$obstruction getTechLayer] getName] ne "M6"} continue
+      lappend wide [list [expr {$origin + [$obstruction yMin]}] [expr {$origin + [$obstruction yMax]}]]
+    }
     # Track indices within reach of a shape
     set taken [dict create]
-    foreach shape $shapes {
-      lassign $shape y0 y1
-      set low [expr {int(floor(double($y0 - $clear - $first) / $pitch)) + 1}]
-      set high [expr {int(ceil(double($y1 + $clear - $first) / $pitch)) - 1}]
-      for {set index $low} {$index <= $high} {incr index} {
-        dict set taken $index 1
+    foreach {list reach} [list $shapes $clear $wide $obstruction_clear] {
+      foreach shape $list {
+        lassign $shape y0 y1
+        set low [expr {int(floor(double($y0 - $reach - $first) / $pitch)) + 1}]
+        set high [expr {int(ceil(double($y1 + $reach - $first) / $pitch)) - 1}]
+        for {set index $low} {$index <= $high} {incr index} {
+          dict set taken $index 1
+        }
       }
     }
     set free {}

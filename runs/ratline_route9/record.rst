@@ -256,3 +256,12 @@ scan inputs up to 16.7 ps worse at FF, and the largest differences (up to
 causes were not read on this run. ``flat_timing.sh`` fails, as it should:
 flat setup -61.2 ps (the lane), flat hold -94.6 ps (the merge strip) and
 the table.
+
+The 8 violations left by the detailed route lie between the front end's
+pins on a band's highest track and the front end's M6 obstruction 32 nm
+above it; M6 wants 72 nm next to a shape wider than 32 nm (the spacing
+table of the kit's technology LEF). The same holds for a band's two
+lowest tracks. ``flow/ratline/repeaters.tcl`` now keeps the wires over
+the lanes off those three tracks (463 free tracks a lane, against 512);
+the partitions' own pin placement (``flow/common/pins.tcl``) still uses
+them and needs the same rule when the partitions are next built.
