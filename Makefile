@@ -127,6 +127,11 @@ checks = failed=0; \
 	if [ $$failed = 0 ]; then exit 0; fi; \
 	scripts/open_checks.sh $(1) $(BUILD)/$(1)/$(3)_constraints_*.txt $(BUILD)/$(1)/$(3)_floorplan.txt
 
+# The ECO's incremental detailed-route runs before it routes every signal
+# net again from the guides (flow/common/eco_detail.tcl); the front end's
+# stopped on DRT-1231 in both of frontend_eco4's
+eco_route_attempts_frontend := 0
+
 # The ECO's settings for level $(1)
 eco_env = RATLINE_ROOT=$(CURDIR) RATLINE_BUILD=$(BUILD) RATLINE_LEVEL=$(1) RATLINE_DB=$(call results,$(1))/6_final.odb \
 	  RATLINE_ECO_DIR=$(call results_eco,$(1)) RATLINE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RATLINE_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) RATLINE_ECO_SETUP=$(ECO_SETUP) \
@@ -196,7 +201,7 @@ $(1)-eco-grt: $(1)-gds
 	  $(call stamp,$(1),gds) $(call late_inputs,$(1)) flow/common/eco.tcl flow/common/eco_nets.tcl scripts/load_level.tcl $(call sdc_inputs,$(1)) $(eco_inputs_$(1))
 
 $(1)-eco: $(1)-eco-grt
-	$(STAGE) $(call stamp,$(1),eco) "$(call eco_env,$(1)) RATLINE_ECO_LOG=$(BUILD)/$(1)/eco.log \
+	$(STAGE) $(call stamp,$(1),eco) "$(call eco_env,$(1)) RATLINE_ECO_LOG=$(BUILD)/$(1)/eco.log $(if $(eco_route_attempts_$(1)),RATLINE_ECO_ROUTE_ATTEMPTS=$(eco_route_attempts_$(1)) )\
 	  $(OPENROAD) flow/common/eco_detail.tcl > $(BUILD)/$(1)/eco.log 2>&1 && \
 	  cp $(call results,$(1))/6_final.sdc $(call results_eco,$(1))/6_1_fill.sdc && \
 	  $(call orfs_late,$(1)) FLOW_VARIANT=eco do-6_report do-gds $(overrides)" -- \

@@ -16,8 +16,14 @@ set_routing_layers -signal M2-$::env(RATLINE_MAX_LAYER) -clock M2-$::env(RATLINE
 # Route. A pin left without an access point (DRT-1231) has stopped such a
 # route on nets that were not touched (on frontend_eco2, a scan flop's SE
 # pin). The named pin's net is then routed again too, and the route run
-# once more; only after three such stops is every signal net routed again
-# from the guides, which served on frontend_route4's first ECO.
+# once more; after RATLINE_ECO_ROUTE_ATTEMPTS such runs (three unless the
+# level sets it) every signal net is routed again from the guides, which
+# served on frontend_route4's first ECO. On frontend_eco4 both incremental
+# runs stopped in the second search-and-repair iteration, each on another
+# untouched scan pin of an unmoved flop (givens5 stage 40 SI, then givens1
+# stage 10 SE), about 50 minutes into the run; the front end therefore goes
+# to the whole route from the guides at once (0 attempts), which took
+# 1 h 18 min on frontend_route5.
 set route_args [list -output_drc $::env(RATLINE_ECO_DIR)/eco_route_drc.rpt -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1]
 proc access_point_nets {block} {
   # The stop's pins, from this session's own log
@@ -42,7 +48,11 @@ proc access_point_nets {block} {
   return $nets
 }
 set routed 0
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
+set attempts 3
+if {[info exists ::env(RATLINE_ECO_ROUTE_ATTEMPTS)]} {
+  set attempts $::env(RATLINE_ECO_ROUTE_ATTEMPTS)
+}
+for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
   flush stdout
   if {![catch {detailed_route {*}$route_args} message]} {
     set routed 1
