@@ -40,6 +40,20 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# The partitions' views give each clock-to-output arc from the late
+# analysis, which takes the high end of the kit's input capacitance ranges,
+# and the early analysis takes the low end: timed flat, a partition's
+# outputs arrive about 5% sooner than its view's arc says (median ratio of
+# early to late arrival 0.947 at SS and 0.955 at FF over the lane's 205
+# outputs, 0.947 and 0.952 over the front end's 337; routed lane_route3 and
+# frontend_route5, derates off). That made the views 16 to 17 ps
+# optimistic for hold on lane 3's LLR outputs at SS (ratline_route9). The
+# views' arcs take the 5% on top of the early derate. Flat timing, where
+# the partitions are netlists, has no such cells and skips this.
+if {[llength [get_lib_cells -quiet {*/lane */frontend}]] > 0} {
+  set_timing_derate -early [expr {0.95 * 0.95}] -cell_delay [get_cells {u_frontend u_lane*}]
+}
+
 # Budgets from the mean clock arrival
 set core [at_mean_arrival clk]
 set control [at_mean_arrival clk_ctrl]

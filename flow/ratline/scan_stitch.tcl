@@ -97,6 +97,55 @@ for {set chain 0} {$chain < $chains - 1} {incr chain} {
 }
 lappend bands [lrange $by_height $rest end]
 
+# A chain's last flop drives its scan_out port on the east edge, a path
+# that func mode times (463 ps of output budget). A band whose upper half
+# has no flop east of the lane columns would end its chain west of them,
+# two lane columns and 400 um from the port: on the first placement of
+# ratline_route10, chain 7 ended at u_distribution.r_data[191] in the spine
+# and read -253 ps placed. Such a chain takes as its last flop the flop east
+# of the lanes nearest its port, from a band that keeps another flop there.
+set lane_east 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "lane"} {
+    set lane_east [expr {max($lane_east, [[$inst getBBox] xMax])}]
+  }
+}
+set tails [dict create]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  lassign [halves [lindex $bands $chain]] lower upper
+  set tail_x 0
+  foreach entry $upper {
+    set tail_x [expr {max($tail_x, [lindex $entry 1])}]
+  }
+  if {$tail_x > $lane_east} continue
+  set port_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  set best ""
+  for {set other 0} {$other < $chains} {incr other} {
+    if {$other == $chain} continue
+    set east {}
+    foreach entry [lindex $bands $other] {
+      if {[lindex $entry 1] > $lane_east} { lappend east $entry }
+    }
+    if {[llength $east] < 2} continue
+    foreach entry $east {
+      set distance [expr {abs([lindex $entry 1] - $port_x) + abs([lindex $entry 2] - $port_y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $other $entry]
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 975 "scan chain $chain has no flop east of the lane columns, and no other band can spare one"
+  }
+  lassign $best distance other entry
+  set index [lsearch -exact [lindex $bands $other] $entry]
+  lset bands $other [lreplace [lindex $bands $other] $index $index]
+  dict set tails $chain [lindex $entry 0]
+  utl::info FLW 976 "Scan chain $chain ends at [[lindex $entry 0] getName] from band $other, [expr {$distance / double([$block getDbUnitsPerMicron])}] um from its port (its band ends [expr {($lane_east - $tail_x) / double([$block getDbUnitsPerMicron])}] um west of the lanes' east edge)"
+}
+
 # Return the net on a flop's output, creating one if it has none
 proc output_net {flop} {
   set iterm [$flop findITerm QN]
@@ -188,6 +237,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     puts -nonewline $report "scan_lockup_${chain}_ctrl "
   }
   foreach flop $eastward {
+    [$flop findITerm SI] connect $feed
+    set feed [output_net $flop]
+    puts -nonewline $report "[$flop getName] "
+  }
+  if {[dict exists $tails $chain]} {
+    set flop [dict get $tails $chain]
     [$flop findITerm SI] connect $feed
     set feed [output_net $flop]
     puts -nonewline $report "[$flop getName] "
