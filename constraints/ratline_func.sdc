@@ -18,11 +18,25 @@ foreach {from to} {clk clk_ctrl clk_ctrl clk} {
 
 # The partitions' timing views carry their input checks without the 5%
 # derates that flat timing puts on the partition's own tree and paths
-# (write_timing_model leaves them out), about 22 ps at SS and 15 ps at FF
-# on the first pass (run clean_signoff). The checks at the partitions'
-# clock pins take the larger as uncertainty; flat timing has no check there.
+# (write_timing_model leaves them out), so the checks at the partitions'
+# clock pins take a margin as uncertainty; flat timing has no check there.
+# The hold error grows with the partition's clock latency, so the margin
+# follows the corner that the views' library names (lane_slow, _typical,
+# _fast): with 22 ps at every corner the views read partition input hold
+# 7 ps optimistic at SS and 8 to 15 ps pessimistic at FF against flat
+# timing (medians, ratline_route9), hence 30 ps at SS and 11 ps at FF, and
+# 22 ps at TT, which flat timing does not time. A session with several
+# corners loaded (the flow's) takes the largest; so does one without views.
+set view_margin 0
+foreach library [get_libs -quiet {lane_*}] {
+  set view_corner [string range [get_name $library] 5 end]
+  set view_margin [expr {max($view_margin, [dict get {slow 30 typical 22 fast 11} $view_corner])}]
+}
+if {$view_margin == 0} {
+  set view_margin 30
+}
 set_clock_uncertainty -setup [expr {25 + 22}] [get_pins {u_frontend/clk u_lane*/clk}]
-set_clock_uncertainty -hold [expr {8 + 22}] [get_pins {u_frontend/clk u_lane*/clk}]
+set_clock_uncertainty -hold [expr {8 + $view_margin}] [get_pins {u_frontend/clk u_lane*/clk}]
 
 # Hold scan enable low in functional mode
 set_case_analysis 0 [get_ports scan_en]
