@@ -41,13 +41,14 @@ partition_floorplan := $(addprefix flow/common/,outline.tcl bands.tcl pins.tcl s
 lane_floorplan := $(partition_floorplan) flow/lane/pins.tcl flow/lane/macros.tcl
 frontend_floorplan := $(partition_floorplan) flow/frontend/pins.tcl flow/frontend/macros.tcl
 ratline_floorplan := $(addprefix flow/common/,bands.tcl pins.tcl scan_swap.tcl) $(addprefix flow/ratline/,outline.tcl layout.tcl pins.tcl macros.tcl pdn.tcl fixed_cells.tcl merge_place.tcl repeaters.tcl rows.tcl fastroute.tcl) $(BUILD)/lane/abstract/lane_band_pins.txt
-lane_stitch := flow/common/scan_stitch.tcl
+lane_stitch := flow/common/scan_stitch.tcl flow/lane/global_place.tcl flow/lane/fanout_trees.tcl
 frontend_stitch := flow/common/scan_stitch.tcl
 ratline_stitch := flow/ratline/placed_cells.tcl flow/ratline/scan_stitch.tcl flow/ratline/repeaters.tcl flow/ratline/fanout_trees.tcl flow/ratline/rows.tcl flow/ratline/gplace_hold.tcl $(BUILD)/lane/abstract/lane_band_pins.txt
 late_inputs = $(call config_inputs,$(1)) flow/common/route.mk flow/common/rc.tcl $(if $(filter ratline,$(1)),flow/ratline/final_rc.tcl)
 cts_hooks := $(addprefix flow/common/,cts_sram_clocks.tcl cts_repair.tcl)
 ratline_cts_hooks := $(addprefix flow/ratline/,cts_trunk.tcl cts_balance.tcl rebuffer_chains.tcl touch_limits.tcl)
 ratline_grt_hooks := flow/ratline/grt_congestion.tcl flow/ratline/rebuffer_chains.tcl flow/ratline/touch_limits.tcl
+lane_grt_hooks := flow/lane/grt_repair.tcl
 route_hooks := flow/common/route_fill.tcl
 ratline_route_hooks := flow/ratline/route_prepare.tcl flow/ratline/straight_guides.tcl $(foreach part,lane frontend,$(BUILD)/$(part)/abstract/$(part)_band_pins.txt)
 

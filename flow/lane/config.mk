@@ -45,3 +45,9 @@ export MACRO_COLUMN = 0.30
 # loop nets fan out to every slot, and without those buffers the placed
 # lane read -1,315 ps before repair, against -228 ps with them
 export GPL_KEEP_OVERFLOW = 1
+
+# Trees for the placer's widest nets, after the scan chains are stitched
+export POST_GLOBAL_PLACE_TCL = $(RATLINE_ROOT)/flow/lane/global_place.tcl
+
+# Vt swaps on the failing paths after the global route's repair
+export POST_GLOBAL_ROUTE_TCL = $(RATLINE_ROOT)/flow/lane/grt_repair.tcl
