@@ -352,6 +352,15 @@ kit's typical-only fakeram view and are estimates.
      - not reached
      - 
      - 71,225 and 113 buffers added
+   * - ``frontend_eco5`` (ECO on frontend_route5, every signal net routed again from the guides)
+     - GDS, signoff whole: SIGNOFF PASS
+     - +5.7 signoff
+     - 0
+     - +17.8 / +6.2 signoff
+     - 0
+     - 0 (detailed route); signoff drc passes
+     - 10,662 and 11,236 of macros
+     - 71,225 and 113 buffers added
    * - ``ratline_route9`` (top on the routed views of the new outlines, band tracks, receivers)
      - GDS, signoff without drc, lvs and function checks
      - +26.5 signoff on the worst register (0.0 on a borrowing latch), +36.4 placed
@@ -970,6 +979,17 @@ setup +17.9 ps, and hold (-18.7 ps at SS on one port path, -9.6 ps at FF on
 kept none of the placer's own buffering and reached only +3.9 ps placed;
 with that buffering the same outline placed at +46.0 ps (``frontend_place6``,
 global route only). Record: ``runs/frontend_route5/record.rst``.
+
+Front end ECO, routed (frontend_eco5)
+-------------------------------------
+
+The front end's ECO on frontend_route5 (leaf clock buffers, hold repair to
+12 ps) was routed by routing every signal net again from the guides, since
+both incremental routes of frontend_eco4 had stopped on DRT-1231. The
+route ended with no violation in 55 minutes, and the front end's whole
+signoff run reads SIGNOFF PASS: setup +5.7 ps, hold +6.2 ps at FF, clock
+pin slew 42.7 ps at TT. It is the first level signed off. Record:
+``runs/frontend_eco5/record.rst``.
 
 Top on the new outlines, placed (ratline_place2)
 ------------------------------------------------

@@ -1,18 +1,18 @@
 name,figure,value
 frontend,bench_k,8
 frontend,bench_vector_cycles,8
-frontend,cell_area_um2,10517.9
+frontend,cell_area_um2,10661.9
 frontend,core_area_um2,41871.4
 frontend,die_area_um2,42809.1
 frontend,excepted_endpoints,0
 frontend,exceptions,2
-frontend,hold_slack_ns,-0.018711
+frontend,hold_slack_ns,0.006194
 frontend,period_ns,0.925
-frontend,power_mw,67.3795
-frontend,setup_slack_ns,0.017926
+frontend,power_mw,67.4239
+frontend,setup_slack_ns,0.005718
 frontend,synth_cells,64264
 frontend,timed_endpoints,48692
-frontend,wire_length_um,344245
+frontend,wire_length_um,345572
 lane,bench_k,8
 lane,bench_lane_latency,81
 lane,cell_area_um2,14985.6
