@@ -114,6 +114,7 @@ help:
 	@echo "  LEVEL-sta-b0                              STA of a routed level at the B0 period (B0_DB=...)"
 	@echo "  LEVEL-eco-count                           cells that the B0 rounds changed, against 5% of A0's"
 	@echo "  LEVEL-b0-round                            a B0 round on a copy of the routed level (B0_ROUND=b0_1)"
+	@echo "  LEVEL-b0-final                            a B0 round's detailed route if it sized cells, its report and GDS"
 
 # Constraint checks in every mode, then the floorplan checks, on one database
 checks = failed=0; \
@@ -356,6 +357,28 @@ $(addsuffix -b0-round,$(b0_levels)): %-b0-round:
 	  nice -n 10 openroad -threads 2 -no_init -exit eco/b0_round.tcl > $(BUILD)/$*/b0_round_$(B0_ROUND).log 2>&1; \
 	  status=$$?; grep -E '^b0_(round|apply):' $(BUILD)/$*/b0_round_$(B0_ROUND).log; \
 	  if [ $$status != 0 ]; then echo "b0-round: $* failed (see $(BUILD)/$*/b0_round_$(B0_ROUND).log)"; exit 1; fi
+
+# A B0 round's layout: the detailed route of a round that sized cells
+# (flow/common/eco_detail.tcl on the round's eco_grt.odb), or the swapped
+# database as it is, then the final report and GDS of the round's flow
+# variant. The report times the round with A0's flow SDC; the round's own
+# signoff configuration times it at the B0 period.
+.PHONY: $(addsuffix -b0-final,$(b0_levels))
+$(addsuffix -b0-final,$(b0_levels)): %-b0-final:
+	@dir=$(BUILD)/$*/results/asap7/$*/$(B0_ROUND); \
+	  if [ -f $$dir/eco_grt.odb ]; then \
+	    echo "b0-final: $* $(B0_ROUND), detailed route of the sized cells"; \
+	    $(call eco_env,$*) RATLINE_ECO_DIR=$$dir RATLINE_ECO_LOG=$(BUILD)/$*/b0_detail_$(B0_ROUND).log \
+	      $(if $(eco_route_attempts_$*),RATLINE_ECO_ROUTE_ATTEMPTS=$(eco_route_attempts_$*)) \
+	      $(OPENROAD) flow/common/eco_detail.tcl > $(BUILD)/$*/b0_detail_$(B0_ROUND).log 2>&1 || exit 1; \
+	  elif [ -f $$dir/6_final.odb ]; then \
+	    echo "b0-final: $* $(B0_ROUND), swaps in place"; \
+	    cp $$dir/6_final.odb $$dir/6_1_fill.odb || exit 1; \
+	  else \
+	    echo "b0-final: $* $(B0_ROUND) has no round database in $$dir"; exit 1; \
+	  fi; \
+	  cp $(call results,$*)/6_final.sdc $$dir/6_1_fill.sdc
+	$(call orfs_late,$*) FLOW_VARIANT=$(B0_ROUND) do-6_report do-gds
 
 # Every level to GDS, then each level's signoff alone, then the project's
 # own checks. The builds may run side by side; the signoff runs do not,

@@ -2,16 +2,17 @@ include = ["signoff/frontend.limits.toml", "signoff/parts/frontend_function.toml
 design = "designs/frontend.json"
 name = "frontend_b0-$round"
 
-# A0's signed-off results (the start database and the frozen netlist), and
-# the B0 round under judgement, written as the flow variant of that name
-# next to them: signoff run signoff/frontend_b0.toml -D round=b0_2
+# A0's signed-off results (the ECO's routed database, run frontend_eco5,
+# and the flow's synthesised netlist), and the B0 round under judgement,
+# written as the flow variant of that name next to them:
+# signoff run signoff/frontend_b0.toml -D round=b0_2
 [vars]
-a0 = "build/frontend/results/asap7/frontend/base"
+a0 = "build/frontend/results/asap7/frontend/eco"
 results = "build/frontend/results/asap7/frontend"
 round = "b0_1"
 
 [files]
-synth = "$a0/1_2_yosys.v"
+synth = "$results/base/1_2_yosys.v"
 odb = "$results/$round/6_final.odb"
 gds = "$results/$round/6_final.gds"
 
