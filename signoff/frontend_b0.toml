@@ -45,8 +45,8 @@ name = "*"
 modes = ["func"]
 input_pct = [0, 60]
 output_pct = [0, 60]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 10
+driver = "BUFx8_ASAP7_75t_L"
+load_ff = 3
 
 # Every pin at 3 ns in scan shift
 [[timing.port]]
@@ -54,8 +54,8 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 10
+driver = "BUFx8_ASAP7_75t_L"
+load_ff = 3
 
 # The input word's top 32 bits carry nothing
 [[allow]]
@@ -72,3 +72,7 @@ max = 0.889
 [[goal]]
 figure = "b0_changed_cells"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
+
+# Activity for power: the sustained workload at the B0 period
+[power]
+workload = "test=workload,cases=workload +period_ns=0.889"

@@ -121,3 +121,7 @@ max = 1.778
 [[goal]]
 figure = "b0_changed_cells"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
+
+# Activity for power: the sustained workload at the B0 period
+[power]
+workload = "test=workload,cases=workload +period_ns=0.889"

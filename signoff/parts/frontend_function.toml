@@ -1,9 +1,5 @@
 # frontend: bench, coverage and mutant settings
 
-# Activity for power: the sustained workload
-[power]
-workload = "test=workload,cases=workload"
-
 # Project's SRAM models: the kit's ORs a write into the old word
 [[macro]]
 name = "fakeram_256x128"

@@ -1,9 +1,5 @@
 # lane: bench, coverage and mutant settings
 
-# Activity for power: the sustained workload
-[power]
-workload = "test=latency,cases=workload,lane=0"
-
 # Project's SRAM models: the kit's ORs a write into the old word
 [[macro]]
 name = "fakeram_256x128"
