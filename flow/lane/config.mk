@@ -49,5 +49,5 @@ export GPL_KEEP_OVERFLOW = 1
 # Trees for the placer's widest nets, after the scan chains are stitched
 export POST_GLOBAL_PLACE_TCL = $(RATLINE_ROOT)/flow/lane/global_place.tcl
 
-# Vt swaps on the failing paths after the global route's repair
-export POST_GLOBAL_ROUTE_TCL = $(RATLINE_ROOT)/flow/lane/grt_repair.tcl
+# Vt swaps on the failing paths ahead of the global route's repair
+export PRE_GLOBAL_ROUTE_TCL = $(RATLINE_ROOT)/flow/lane/grt_repair.tcl

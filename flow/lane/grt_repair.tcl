@@ -1,15 +1,18 @@
-# Lane, after global route
+# Lane, before global route
 
 # Swap the failing paths to SLVT
 # The flow's repair gives up (RSZ-0062) with most cells on the failing
 # paths still LVT: 5,932 of 8,455 on the 2,615 failing endpoints of run
 # lane_route3. Every LVT cell on a path under the margin is swapped, in
-# three passes since each pass moves the worst paths. repair_timing with
-# Vt swaps alone took an hour for 1,700 swaps on the same database; on
-# lane_route3's global route database (placement wires) the passes swapped
-# 10,303, 2,058 and 888 cells in 157 s, SLVT 13.1% to 23.8%, setup -45.5 to
-# -15.8 ps, and left hold at -24.0 ps for the repair below.
-estimate_parasitics -global_routing
+# three passes since each pass moves the worst paths, ahead of the global
+# route's own repair, which then sizes and repairs hold on routed wires.
+# repair_timing with Vt swaps alone took an hour for 1,700 swaps on
+# lane_route3's global route database; these passes swapped 10,303, 2,058
+# and 888 cells there in 157 s (placement wires), SLVT 13.1% to 23.8%,
+# setup -45.5 to -15.8 ps. Run after the global route instead, the swaps
+# left the estimated parasitics stale: the timing did not move and the
+# incremental route stopped on EST-0104.
+estimate_parasitics -placement
 set db [ord::get_db]
 set margin $::env(SETUP_SLACK_MARGIN)
 for {set pass 1} {$pass <= 3} {incr pass} {
@@ -31,13 +34,3 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   utl::info FLW 978 "Vt pass $pass: $swapped cells to SLVT, setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
   if {$swapped == 0} break
 }
-
-# Repair the hold that the swaps took
-global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns
