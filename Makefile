@@ -74,7 +74,7 @@ eco_inputs_ratline := flow/ratline/eco_route.tcl flow/ratline/fastroute.tcl
 # The abstract's source: the routed database, or the placed or clock-tree
 # one while a partition is not yet routed on its current RTL
 abstract_from_lane ?= final
-abstract_from_frontend ?= final
+abstract_from_frontend ?= eco
 abstract_from_ratline ?= final
 abstract_db_place := 3_place.odb
 abstract_db_cts := 4_cts.odb
@@ -83,9 +83,10 @@ abstract_db_eco := ../eco/6_final.odb
 
 # The stage that signoff's run needs. The ECO is two stages of its own
 # (make LEVEL-eco-grt, then LEVEL-eco, then signoff with -D variant=eco);
-# no level's signoff target reads it yet
+# the front end signs off on its ECO (run frontend_eco5), and the top
+# reads that ECO's views and GDS
 signoff_from_lane ?= gds
-signoff_from_frontend ?= gds
+signoff_from_frontend ?= eco
 signoff_from_ratline ?= gds
 
 # The top reads the partitions' abstracts

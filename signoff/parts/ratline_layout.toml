@@ -13,7 +13,8 @@ synth = "build/ratline/results/asap7/ratline/base/1_2_yosys.v"
 odb = "build/ratline/results/asap7/ratline/$variant/6_final.odb"
 gds = "build/ratline/results/asap7/ratline/$variant/6_final.gds"
 
-# Partitions, from the abstracts of their routed databases
+# Partitions, from the abstracts of their routed databases (the front
+# end's after its ECO)
 [[macro]]
 name = "lane"
 lef = "build/lane/abstract/lane.lef"
@@ -23,7 +24,7 @@ lib = { slow = "build/lane/abstract/lane_slow.lib", typical = "build/lane/abstra
 [[macro]]
 name = "frontend"
 lef = "build/frontend/abstract/frontend.lef"
-gds = "build/frontend/results/asap7/frontend/base/6_final.gds"
+gds = "build/frontend/results/asap7/frontend/eco/6_final.gds"
 lib = { slow = "build/frontend/abstract/frontend_slow.lib", typical = "build/frontend/abstract/frontend_typical.lib", fast = "build/frontend/abstract/frontend_fast.lib" }
 
 # Kit SRAMs inside the partitions, simulated by the project's model
