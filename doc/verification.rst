@@ -696,7 +696,19 @@ for each mode and corner and fails when they differ by more than 10 ps at
 any of those pins, or when a list is missing, a line does not parse or a
 pin is timed on one side only; ``scripts/test_views_flat_table.py`` (in
 ``make ci``) sees each of those cases fail and a table within the limit
-pass. On the routed top of run ``ratline_route9`` it fails on 54 of 288 figures (record of that run).
+pass.
+
+The views differ from flat timing for two reasons, which the top's
+constraints now allow for. ``write_timing_model`` writes each
+clock-to-output arc from the late analysis, which uses the high end of
+the kit's input capacitance ranges, while the early analysis uses the low
+end, so a partition output arrives about 5% sooner flat than its arc says
+(median 0.947 at SS and 0.95 at FF over both partitions' 542 outputs).
+The views' arcs therefore take an extra early derate of 0.95. The model
+also leaves out the derates on the partition's own tree and paths at its
+input checks, so the checks at the partition clock pins take a hold
+margin of 30 ps at SS, 22 ps at TT and 11 ps at FF, read from the views'
+library names.
 
 .. list-table::
    :header-rows: 1
@@ -705,24 +717,26 @@ pass. On the routed top of run ``ratline_route9`` it fails on 54 of 288 figures 
      - Flat setup / hold (ps)
      - On the views setup / hold (ps)
    * - func, SS
-     - -452.2 / -73.0
-     - -220.6 / -73.0
+     - -61.3 / -29.3
+     - -11.7 / -29.3
    * - func, FF
-     - -34.3 / -90.3
-     - +25.0 / -104.7
+     - +23.5 / -60.7
+     - +23.5 / -62.9
    * - shift, SS
-     - +804.0 / +3.8
-     - +804.0 / -23.2
+     - +841.4 / -16.0
+     - +841.4 / -20.7
    * - shift, FF
-     - +856.4 / -25.1
-     - +856.4 / -44.8
+     - +880.5 / -51.1
+     - +880.5 / -51.1
 
-The figures are those of run ratline_route5 on frontend_route4 and
-lane_route2. Flat, the front end's ``in_ready`` register is clocked 904 ps
-after the clock edge and the input buffer's words 609 ps after it, so the
-path is 232 ps worse than on the views, whose insertion delay the top's
-clock balance took for the front end. Hold is up to 20 ps better flat than
-on the views.
+The figures are those of run ``ratline_route10`` on ``lane_route3`` and
+``frontend_route5``. The flat setup miss lies inside a lane. The worst
+hold on the views is at or below the flat figure in every mode and
+corner. The table at the partition pins fails its 10 ps on 49 of 288
+figures (54 on ``ratline_route9``): the lanes' LLR outputs are now within
+it, while the front end's ``scan_in`` pins stay 10 to 19 ps off, with a
+sign that changes with the mode, and pins with hundreds of picoseconds
+of slack differ by up to 68.9 ps.
 
 Target checks
 -------------

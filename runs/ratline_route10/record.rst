@@ -144,5 +144,44 @@ Causes read
 - Setup: the 21 endpoints are the LLR output registers behind
   ``m_axis_tready``'s enable tree.
 
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` on this run with ``lane_route3`` and
+``frontend_route5`` (``flat_timing_summary.txt``, four threads a
+session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Views setup / hold (ps)
+     - Flat setup / hold (ps)
+   * - func, SS
+     - -11.7 / -29.3
+     - -61.3 (inside a lane) / -29.3
+   * - func, FF
+     - +23.5 / -62.9
+     - +23.5 / -60.7
+   * - shift, SS
+     - +841.4 / -20.7
+     - +841.4 / -16.0
+   * - shift, FF
+     - +880.5 / -51.1
+     - +880.5 / -51.1
+
+The worst hold on the views is now at or below the flat figure in every
+mode and corner. The table at the partition pins
+(``views_flat_table.txt``) fails its 10 ps on 49 of 288 figures (54 on
+``ratline_route9``). The lanes' LLR outputs, which read 16 to 17 ps
+optimistic for hold at SS there, now read within 10 ps, on the
+pessimistic side (``u_lane3/llr_data[145]``: -22.5 ps on the views,
+-14.8 ps flat). Left over: the front end's ``scan_in`` pins, 13 to 19 ps
+pessimistic for setup and 10 to 14 ps optimistic for hold in func, and
+10 to 13 ps pessimistic for hold in shift at SS, so the error there
+depends on the mode as well as the corner; and pins with 180 to 420 ps of
+hold slack (``r_ready``, up to 68.9 ps) or nanoseconds of setup slack
+(``cfg_scale[9]`` in shift, 46.4 ps).
+
 Not done: the top's drc, lvs and function checks, the hold ECO on the
 routed database, and a top on the front end's ECO views (frontend_eco5).
