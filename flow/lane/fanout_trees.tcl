@@ -187,4 +187,7 @@ foreach net $roots {
   puts [format "Fan-out tree for %s: %d loads over %.0f um, %d placer buffers out, %d kept on the driver, %d leaf and %d trunk buffers" \
     [$net getName] [llength $leaves] [expr {$span / double($dbu)}] [llength $buffers] $kept $index $trunks]
 }
+
+# Tie the new buffers' supplies
+global_connect
 utl::info FLW 977 "Rebuilt $rebuilt fan-out trees: $removed placer buffers out, $added buffers in"
