@@ -84,5 +84,7 @@ wires, and the route's own repair follows it (commit ``9c0699b``). The
 gain of the rebuilt trees at placement did not survive the clock tree
 (-65.9 against -48.3 ps), which points at the skew above; the tree's
 structure is the next change. The lane was started again from synthesis
-with the moved pass and stopped before its global route at the end of the
-session, so no routed figure of these changes exists.
+with the moved pass and stopped in its clock tree stage, when CI's
+floorplan check at global placement found the rebuilt trees' 1,172
+supply pins loose (the script now ties them); no routed figure of these
+changes exists.
