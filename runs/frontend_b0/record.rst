@@ -28,9 +28,11 @@ SLVT 8.33%.
      - 7 cells sized, 15 nets to route
      - -21.4 / -1.6 ps (8 / 1 endpoint), before routing
      - +6.2 ps
-     - not signed off: its detailed route stopped once on DRT-1231
-       (``u_rotator.u_phase5.stages[30]/SI``, an untouched pin) and went
-       on to route every signal net again
+     - not signed off: its detailed route (``make frontend-b0-final``)
+       stopped once on DRT-1231 (``u_rotator.u_phase5.stages[30]/SI``,
+       an untouched pin), routed every signal net again, and ended its
+       64 iterations with 546 metal spacing violations on M1 and M2
+       (216 and 330), from 17,144 after the first; cause not read
 
 The ECO budget (``scripts/eco_count.py``, ``eco_count.txt``) counts 49
 changed cells over the signed-off round against 3,632 (5% of A0's 72,632
