@@ -24,9 +24,10 @@ stamp = $(BUILD)/$(1)/stamps/$(2).key
 orfs = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) RATLINE_BUILD=$(BUILD) NUM_CORES=$(NUM_CORES)
 
 # From the clock tree on, the flow also reads flow/common/route.mk, which
-# includes the level's config.mk. Its settings join only the later stages'
-# keys, so a change there restarts the flow at the clock tree.
-orfs_late = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/common/route.mk RATLINE_LEVEL_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+# includes the level's config.mk; a level's own flow/LEVEL/route.mk, where it
+# has one, comes first and includes it. Their settings join only the later
+# stages' keys, so a change there restarts the flow at the clock tree.
+orfs_late = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(if $(wildcard flow/$(1)/route.mk),$(1),common)/route.mk RATLINE_LEVEL_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(BUILD)/$(1) RATLINE_BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
 
 # Command-line settings reach the flow through make, and join each stage's key
@@ -44,8 +45,9 @@ ratline_floorplan := $(addprefix flow/common/,bands.tcl pins.tcl scan_swap.tcl) 
 lane_stitch := flow/common/scan_stitch.tcl flow/lane/global_place.tcl flow/lane/fanout_trees.tcl
 frontend_stitch := flow/common/scan_stitch.tcl
 ratline_stitch := flow/ratline/placed_cells.tcl flow/ratline/scan_stitch.tcl flow/ratline/repeaters.tcl flow/ratline/fanout_trees.tcl flow/ratline/rows.tcl flow/ratline/gplace_hold.tcl $(BUILD)/lane/abstract/lane_band_pins.txt
-late_inputs = $(call config_inputs,$(1)) flow/common/route.mk flow/common/rc.tcl $(if $(filter ratline,$(1)),flow/ratline/final_rc.tcl)
+late_inputs = $(call config_inputs,$(1)) flow/common/route.mk $(wildcard flow/$(1)/route.mk) flow/common/rc.tcl $(if $(filter ratline,$(1)),flow/ratline/final_rc.tcl)
 cts_hooks := $(addprefix flow/common/,cts_sram_clocks.tcl cts_repair.tcl)
+lane_cts_hooks := flow/lane/cts_prepare.tcl
 ratline_cts_hooks := $(addprefix flow/ratline/,cts_trunk.tcl cts_balance.tcl rebuffer_chains.tcl touch_limits.tcl)
 ratline_grt_hooks := flow/ratline/grt_congestion.tcl flow/ratline/rebuffer_chains.tcl flow/ratline/touch_limits.tcl
 lane_grt_hooks := flow/lane/grt_repair.tcl
