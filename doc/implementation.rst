@@ -735,6 +735,17 @@ The tree is built of ``BUFx12`` alone, from the flow's settings in
 rather than at the platform's 51 ohm/um, since the tree is routed on M4 to
 M6 and the platform's figure overstates its insertion delay.
 
+The lane's tree is built of SLVT ``BUFx12``, and its clock gates are swapped
+to SLVT ahead of the tree (``flow/lane/route.mk``). The tree builder puts
+the lane's 149 clock gates on a tree of their own and the 2,624 ungated
+flops on another, and the two share only the ``clk`` port. The 5% OCV
+therefore acts on the whole insertion delay of both, about 32 ps of the
+44 ps that the routed lane of run lane_route3 lost to its clock on each
+failing path. On that database SLVT clock buffers took the worst launch's
+insertion from 356 to 306 ps, and setup from -56.6 to -50.0 ps on top of
+the Vt swaps. On the same placement the clock-tree stage of run
+lane_route5 read -101.6 ps before its repair, against -147.9 ps with LVT.
+
 The tree builder would put the SRAMs on a macro tree of their own, clocked
 well ahead of the flops, and every SRAM input would then need hold buffers.
 A hook therefore takes the SRAMs' clock pins off the net before the tree is

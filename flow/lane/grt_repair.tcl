@@ -6,6 +6,9 @@
 # lane_route3. Every LVT cell on a path under the margin is swapped, in
 # three passes since each pass moves the worst paths, ahead of the global
 # route's own repair, which then sizes and repairs hold on routed wires.
+# The swaps leave their nets' estimates stale, and the route's repair_design
+# then stopped on EST-0104 (run lane_route5), so the pass ends with a fresh
+# estimate of every net.
 # repair_timing with Vt swaps alone took an hour for 1,700 swaps on
 # lane_route3's global route database; these passes swapped 10,303, 2,058
 # and 888 cells there in 157 s (placement wires), SLVT 13.1% to 23.8%,
@@ -34,3 +37,4 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   utl::info FLW 978 "Vt pass $pass: $swapped cells to SLVT, setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
   if {$swapped == 0} break
 }
+estimate_parasitics -placement
