@@ -107,7 +107,8 @@ help:
 	@echo "  LEVEL-final-report LEVEL-final-check      figures and checks of the routed level"
 	@echo "  LEVEL-final-image                         picture of the routed level"
 	@echo "  LEVEL-abstract                            LEF and slow, typical and fast Liberty of a level"
-	@echo "  LEVEL-handoff, handoff                    GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode"
+	@echo "  LEVEL-handoff, handoff                    A0: GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode"
+	@echo "  LEVEL-handoff-b0, handoff-b0              the same for B0, from the level's last B0 round (b0_round_LEVEL)"
 	@echo "  LEVEL-signoff                             the level to GDS, then signoff run signoff/LEVEL.toml"
 	@echo "  signoff                                   every level to GDS and through signoff, then own-checks"
 	@echo "  own-checks                                targets, scan shift, four-state check and flat timing"
@@ -141,6 +142,32 @@ eco_route_attempts_frontend := 0
 eco_env = RATLINE_ROOT=$(CURDIR) RATLINE_BUILD=$(BUILD) RATLINE_LEVEL=$(1) RATLINE_DB=$(call results,$(1))/6_final.odb \
 	  RATLINE_ECO_DIR=$(call results_eco,$(1)) RATLINE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RATLINE_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) RATLINE_ECO_SETUP=$(ECO_SETUP) \
 	  RATLINE_MAX_LAYER=$(max_layer_$(1)) MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=$(max_layer_$(1)) RATLINE_FASTROUTE=$(fastroute_$(1))
+
+# Copy a level's views for the hand-off: level, revision, results, views
+define handoff_views
+rm -rf $(HANDOFF)/$(2)/$(1) && mkdir -p $(HANDOFF)/$(2)/$(1)
+cp $(3)/6_final.gds $(HANDOFF)/$(2)/$(1)/$(1).gds
+cp $(3)/6_final.v $(HANDOFF)/$(2)/$(1)/$(1).v
+cp $(3)/6_final.spef $(HANDOFF)/$(2)/$(1)/$(1).spef
+cp $(BUILD)/$(1)/$(4)/$(1).lef $(foreach corner,slow typical fast,$(BUILD)/$(1)/$(4)/$(1)_$(corner).lib) $(HANDOFF)/$(2)/$(1)/
+for mode in func shift; do \
+  RATLINE_ROOT=$(CURDIR) RATLINE_BUILD=$(BUILD) RATLINE_LEVEL=$(1) RATLINE_MODE=$$mode RATLINE_DB=$(3)/6_final.odb RATLINE_REVISION=$(2) \
+    RATLINE_SDC_OUT=$(HANDOFF)/$(2)/$(1)/$(1)_$$mode.sdc $(OPENROAD) flow/common/handoff_sdc.tcl > $(HANDOFF)/$(2)/$(1)/$(1)_$$mode.sdc.log 2>&1 || exit 1; \
+done
+ls -l $(HANDOFF)/$(2)/$(1)
+endef
+
+# Write a level's B0 views from its round's database: level, results
+define b0_views
+mkdir -p $(BUILD)/$(1)/abstract_b0
+$(if $(filter ratline,$(1)),,RATLINE_ROOT=$(CURDIR) RATLINE_LEVEL=$(1) RATLINE_DB=$(2)/6_final.odb \
+  RATLINE_BAND_PINS=$(BUILD)/$(1)/abstract_b0/$(1)_band_pins.txt $(OPENROAD) flow/common/band_pins.tcl > $(BUILD)/$(1)/abstract_b0/band_pins.log 2>&1 || exit 1)
+for corner in slow typical fast; do \
+  RATLINE_ROOT=$(CURDIR) RATLINE_BUILD=$(BUILD) RATLINE_LEVEL=$(1) RATLINE_CORNER=$$corner RATLINE_STAGE=final RATLINE_REVISION=b0 \
+    RATLINE_DB=$(2)/6_final.odb RATLINE_ABSTRACT_DIR=$(BUILD)/$(1)/abstract_b0 \
+    $(OPENROAD) flow/common/abstract.tcl > $(BUILD)/$(1)/abstract_b0/$$corner.log 2>&1 || exit 1; \
+done
+endef
 
 # Per-level stages, each rerun only when its inputs' contents change
 define level_rules
@@ -239,20 +266,22 @@ $(1)-abstract: $(if $(filter ratline,$(1)),$(1)-$(abstract_from_$(1)),$(1)-band-
 	  $(if $(filter ratline,$(1)),$(foreach part,lane frontend,$(foreach corner,slow typical fast,$(BUILD)/$(part)/abstract/$(part)_$(corner).lib)),$(BUILD)/$(1)/abstract/$(1)_band_pins.txt) \
 	  flow/common/abstract.tcl flow/common/corner_libraries.tcl flow/common/bands.tcl flow/common/rc.tcl $(call sdc_inputs,$(1))
 
-# Hand-off views of a level under build/handoff/LEVEL: GDS, LEF, Liberty
-# at SS, TT and FF, netlist, SPEF, and each sign-off mode's SDC as the
-# timer reads it (write_sdc), with no file of signoff's sourced
-$(1)-handoff: $(1)-gds $(1)-abstract
-	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
-	cp $(call results,$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp $(call results,$(1))/6_final.v $(HANDOFF)/$(1)/$(1).v
-	cp $(call results,$(1))/6_final.spef $(HANDOFF)/$(1)/$(1).spef
-	cp $(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,slow typical fast,$(BUILD)/$(1)/abstract/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
-	for mode in func shift; do \
-	  RATLINE_ROOT=$(CURDIR) RATLINE_BUILD=$(BUILD) RATLINE_LEVEL=$(1) RATLINE_MODE=$$$$mode RATLINE_DB=$(call results,$(1))/6_final.odb \
-	    RATLINE_SDC_OUT=$(HANDOFF)/$(1)/$(1)_$$$$mode.sdc $(OPENROAD) flow/common/handoff_sdc.tcl > $(HANDOFF)/$(1)/$(1)_$$$$mode.sdc.log 2>&1 || exit 1; \
-	done
-	ls -l $(HANDOFF)/$(1)
+# Hand-off views of a level under build/handoff/a0/LEVEL: GDS, LEF,
+# Liberty at SS, TT and FF, netlist, SPEF, and each sign-off mode's SDC as
+# the timer reads it (write_sdc), with no file of signoff's sourced. They
+# come from the database that the level signs off on (its ECO's where it
+# has one).
+$(1)-handoff: $(1)-$(signoff_from_$(1)) $(1)-abstract
+	$$(call handoff_views,$(1),a0,$(if $(filter eco,$(signoff_from_$(1))),$(call results_eco,$(1)),$(call results,$(1))),abstract)
+
+# B0's hand-off views under build/handoff/b0/LEVEL, from the level's last
+# B0 round (b0_round_LEVEL), with views written at 889 ps
+$(1)-handoff-b0:
+	@test -n "$$(b0_round_$(1))" || { echo "handoff-b0: $(1) has no B0 round to hand off (b0_round_$(1))"; exit 1; }
+	@test -f $(BUILD)/$(1)/results/asap7/$(1)/$$(b0_round_$(1))/6_final.odb || \
+	  { echo "handoff-b0: no database of round $$(b0_round_$(1)) for $(1)"; exit 1; }
+	$$(call b0_views,$(1),$(BUILD)/$(1)/results/asap7/$(1)/$$(b0_round_$(1)))
+	$$(call handoff_views,$(1),b0,$(BUILD)/$(1)/results/asap7/$(1)/$$(b0_round_$(1)),abstract_b0)
 
 # The partition's M6 wiring in its bands, by pin, which its abstract draws into the pins
 $(1)-band-pins: $(1)-$(abstract_from_$(1))
@@ -318,6 +347,11 @@ B0_STA_OUT := $(BUILD)/b0_sta
 B0_VIEWS ?= $(BUILD)
 B0_MEMORY_KB := 8388608
 b0_levels := lane frontend ratline
+
+# The B0 round that each level hands off, its last signed-off one
+b0_round_lane ?=
+b0_round_frontend ?= b0_a
+b0_round_ratline ?=
 .PHONY: $(addsuffix -sta-b0,$(b0_levels))
 $(addsuffix -sta-b0,$(b0_levels)): %-sta-b0:
 	@mkdir -p $(B0_STA_OUT)
@@ -391,8 +425,9 @@ $(addsuffix -b0-final,$(b0_levels)): %-b0-final:
 # settings can replace. A level whose signoff fails does not stop the
 # others, nor the own checks; the target fails if any of them failed.
 SIGNOFF_TOP ?= ratline-signoff
-.PHONY: handoff
+.PHONY: handoff handoff-b0
 handoff: lane-handoff frontend-handoff ratline-handoff
+handoff-b0: lane-handoff-b0 frontend-handoff-b0 ratline-handoff-b0
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory -k lane-$(signoff_from_lane) frontend-$(signoff_from_frontend) \

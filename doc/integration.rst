@@ -129,9 +129,28 @@ uncertainty of every crossing, in both directions and both modes.
 Clock latency
 ~~~~~~~~~~~~~
 
-The insertion delay from each clock pin to the block's registers comes
-from the routed databases. It has not yet been measured on the current
-outlines, and will be given here from the first routed block on them.
+The insertion delay from each clock pin to the block's port registers, as
+the routed block of run ``ratline_route10`` gives it (mean over the port
+registers, from sign-off's clock check), is listed below. The chip's tree
+can balance the block's pins against these figures. The block was routed
+on partition views that are not yet signed off, so the figures will move
+with the next build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 730 ps
+     - 560 ps
+     - 460 ps
+   * - ``clk_ctrl``
+     - 753 ps
+     - 556 ps
+     - 439 ps
 
 Resets
 ------
@@ -203,17 +222,34 @@ The static IR drop is budgeted at 5% of the supply. The block takes 3%: 2.0%
 in the block's own grid from the M9 pins down, and 1.0% inside each
 partition, where a cell sees the top's drop and its partition's together.
 The other 2% is left to the package and the chip's grid. The analysis takes
-each SRAM at 3 mW and ideal supplies at the M9 pins. On the first routed
-block the top's own grid read 2.14% on VDD and 2.04% on VSS (run
-``clean_signoff``), over its 2.0%, and this is still open.
+each SRAM at 3 mW and ideal supplies at the M9 pins. The routed block of
+run ``ratline_route10`` read 1.47% on VDD and 1.66% on VSS in the block's
+own grid, and 2.03% and 2.53% with the partitions' drop added, within the
+2.0% and 3% shares.
 
 Timing views for A0 and B0
 --------------------------
 
-A0 is timed at 925 ps and B0 at 889 ps, by timing ECO on A0's routed
-databases. The Liberty views and constraints that you use for each
-revision come from the routed databases, and have not yet been made on the
-current outlines.
+A0 is timed at 925 ps and B0 at 889 ps. B0 is a timing ECO on A0's routed
+databases, so the two revisions share their RTL, floorplan, pins, SRAM
+placement and clock tree structure, and differ only in the cells that the
+B0 rounds swap to SLVT or resize and in the wires to those cells.
+
+Each revision's views are built by make from the routed databases:
+``make handoff`` for A0 and ``make handoff-b0`` for B0, under
+``build/handoff/a0`` and ``build/handoff/b0``. Each level gets its GDS, an
+abstract LEF, Liberty views at SS, TT and FF, the netlist, the SPEF, and an
+SDC for each mode (``func``, ``shift``) that stands alone. Every Liberty
+view is written in a session of its own with only its corner loaded, from
+the extracted wires and without a driving cell on the clock pins. The B0
+views are written from the level's last B0 round with the B0 constraints,
+so their clock is 889 ps and their port budgets scale with it. Use the
+views of one revision together, since the top's B0 views are written on
+the partitions' B0 views.
+
+Only the front end has a B0 round so far (round ``b0_a``, not signed
+off). ``make -k handoff-b0`` therefore builds the front end's B0 views and
+fails on the lane and the top, which have no round yet.
 
 Known deviations
 ----------------

@@ -8,6 +8,12 @@
 set level $::env(RATLINE_LEVEL)
 set corner $::env(RATLINE_CORNER)
 set out $::env(RATLINE_ABSTRACT_DIR)
+
+# B0's views are written from its round with its own constraints, and the
+# top's from the partitions' B0 views
+set revision [expr {[info exists ::env(RATLINE_REVISION)] ? $::env(RATLINE_REVISION) : ""}]
+set views [expr {$revision eq "b0" ? "abstract_b0" : "abstract"}]
+set sdc_suffix [expr {$revision eq "b0" ? "_b0" : ""}]
 set platform /opt/orfs/flow/platforms/asap7
 source $platform/liberty_suppressions.tcl
 
@@ -16,7 +22,7 @@ source $::env(RATLINE_ROOT)/flow/common/corner_libraries.tcl
 read_corner_libraries [dict get {slow SS typical TT fast FF} $corner]
 if {$level eq "ratline"} {
   foreach part {lane frontend} {
-    read_liberty $::env(RATLINE_BUILD)/$part/abstract/${part}_$corner.lib
+    read_liberty $::env(RATLINE_BUILD)/$part/$views/${part}_$corner.lib
   }
 }
 read_db $::env(RATLINE_DB)
@@ -53,7 +59,7 @@ set routed [expr {$::env(RATLINE_STAGE) in {final eco}}]
 if {$::env(RATLINE_STAGE) ne "place"} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(RATLINE_ROOT)/constraints/${level}_flow.sdc
+read_sdc $::env(RATLINE_ROOT)/constraints/${level}_flow$sdc_suffix.sdc
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
