@@ -45,7 +45,7 @@ ratline_floorplan := $(addprefix flow/common/,bands.tcl pins.tcl scan_swap.tcl) 
 lane_stitch := flow/common/scan_stitch.tcl flow/lane/global_place.tcl flow/lane/fanout_trees.tcl
 frontend_stitch := flow/common/scan_stitch.tcl
 ratline_stitch := flow/ratline/placed_cells.tcl flow/ratline/scan_stitch.tcl flow/ratline/repeaters.tcl flow/ratline/fanout_trees.tcl flow/ratline/rows.tcl flow/ratline/gplace_hold.tcl $(BUILD)/lane/abstract/lane_band_pins.txt
-late_inputs = $(call config_inputs,$(1)) flow/common/route.mk $(wildcard flow/$(1)/route.mk) flow/common/rc.tcl $(if $(filter ratline,$(1)),flow/ratline/final_rc.tcl)
+late_inputs = $(call config_inputs,$(1)) flow/common/route.mk $(wildcard flow/$(1)/route.mk) flow/common/rc.tcl $(if $(filter ratline,$(1)),flow/ratline/final_rc.tcl $(ratline_typical_views))
 cts_hooks := $(addprefix flow/common/,cts_sram_clocks.tcl cts_repair.tcl)
 lane_cts_hooks := flow/lane/cts_prepare.tcl
 ratline_cts_hooks := $(addprefix flow/ratline/,cts_trunk.tcl cts_balance.tcl rebuffer_chains.tcl touch_limits.tcl)
@@ -94,6 +94,8 @@ signoff_from_ratline ?= gds
 # The top reads the partitions' abstracts
 ratline_rtl := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv))
 ratline_blocks := $(foreach part,lane frontend,$(addprefix $(BUILD)/$(part)/abstract/$(part),.lef _slow.lib _fast.lib))
+# and from the clock tree on, their typical views (flow/ratline/route.mk)
+ratline_typical_views := $(foreach part,lane frontend,$(BUILD)/$(part)/abstract/$(part)_typical.lib)
 ratline_gds := $(foreach part,lane frontend,$(call results,$(part))/6_final.gds)
 
 .PHONY: help lane frontend ratline ci-flow early signoff

@@ -2,13 +2,16 @@
 source $::env(RATLINE_ROOT)/flow/ratline/touch_limits.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# SLVT delay buffers, so that a delayed chain keeps pace with the latest
+# ones at every corner: from SS to FF an SLVT BUFx4 falls to 0.65 of its
+# delay, as do those chains, whose wires do not scale; an LVT one to 0.61
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 source /opt/signoff/sdc.tcl
 
 # Return the middle of a partition's insertion delay at a corner, from the
 # clock-tree paths of its Liberty view
 proc insertion_delay {master corner} {
-  set files [dict get [list slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES)] $corner]
+  set files $::env([string toupper $corner]_LIB_FILES)
   foreach file $files {
     if {![string match "*/${master}_*.lib" $file]} continue
     set handle [open $file]
@@ -183,13 +186,66 @@ detailed_placement
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set latencies [chain_latencies slow]
-set target [tcl::mathfunc::max {*}[dict values $latencies]]
-report_chains "Chain latencies at the slow corner before delays" $latencies $target
 
-# Delay each chain ahead of its last buffer to the latest chain's latency,
-# in rounds. The first round stops short, at 24 ps a buffer, and later
-# rounds use the step that each chain showed.
+# Return each chain's latency at every corner of the session
+proc corner_latencies {} {
+  set found {}
+  foreach corner $::env(CORNERS) {
+    dict for {name value} [chain_latencies $corner] { dict set found $name $corner $value }
+  }
+  return $found
+}
+
+# Return the number of delay buffers that brings a chain closest to the
+# targets at its worst corner
+proc delay_count {latency steps} {
+  set limit 0
+  dict for {corner step} $steps {
+    set limit [expr {max($limit, int(ceil(([dict get $::targets $corner] - [dict get $latency $corner]) / $step)) + 1)}]
+  }
+  set best 0
+  set best_error Inf
+  for {set count 0} {$count <= $limit} {incr count} {
+    set error 0.0
+    dict for {corner step} $steps {
+      set error [expr {max($error, abs([dict get $::targets $corner] - [dict get $latency $corner] - $count * $step))}]
+    }
+    if {$error < $best_error - 0.01} {
+      set best $count
+      set best_error $error
+    }
+  }
+  return $best
+}
+
+proc report_corners {title latencies} {
+  foreach corner $::env(CORNERS) {
+    set values [dict map {name corners} $latencies {dict get $corners $corner}]
+    report_chains "$title at the $corner corner" $values [dict get $::targets $corner]
+    set low [tcl::mathfunc::min {*}[dict values $values]]
+    set high [tcl::mathfunc::max {*}[dict values $values]]
+    puts [format "  spread %.1f ps" [expr {$high - $low}]]
+  }
+}
+
+# Targets: the latest chain at each corner
+set latencies [corner_latencies]
+set ::targets {}
+foreach corner $::env(CORNERS) {
+  dict set ::targets $corner [tcl::mathfunc::max {*}[dict values [dict map {name corners} $latencies {dict get $corners $corner}]]]
+}
+report_corners "Chain latencies before delays" $latencies
+
+# Delay each chain ahead of its last buffer towards the targets, in rounds.
+# Wire delay does not scale with the corner as a buffer's does, so no count
+# of delay buffers meets every corner's target at once: each chain takes the
+# count with the least error at its worst corner. The first round stops
+# short, at nominal steps, and later rounds use the steps that each chain
+# showed.
+set nominal {}
+foreach corner $::env(CORNERS) {
+  dict set nominal $corner [dict get {slow 19.0 typical 15.0 fast 12.5} $corner]
+}
 set heads {}
 foreach feed $::clock_feeds {
   lassign $feed kind name last
@@ -200,11 +256,11 @@ set added {}
 set previous {}
 for {set round 0} {$round < 4} {incr round} {
   set changed 0
-  dict for {name value} $latencies {
+  dict for {name latency} $latencies {
     if {[dict exists $steps $name]} {
-      set count [expr {int(floor(($target - $value) / [dict get $steps $name] + 0.5))}]
+      set count [delay_count $latency [dict get $steps $name]]
     } else {
-      set count [expr {int(floor(0.8 * ($target - $value) / 24.0))}]
+      set count [expr {int(floor(0.8 * [delay_count $latency $nominal]))}]
     }
     if {$count <= 0} continue
     set head [dict get $heads $name]
@@ -220,22 +276,24 @@ for {set round 0} {$round < 4} {incr round} {
     $head connect $source
     dict set heads $name $first
     dict set added $name [expr {[dict exists $added $name] ? [dict get $added $name] + $count : $count}]
-    dict set previous $name [list $value $count]
+    dict set previous $name [list $latency $count]
     set changed 1
   }
   if {!$changed} break
   estimate_parasitics -placement
-  set latencies [chain_latencies slow]
+  set latencies [corner_latencies]
   dict for {name entry} $previous {
-    lassign $entry value count
-    set gained [expr {([dict get $latencies $name] - $value) / $count}]
-    if {$gained > 2.0} { dict set steps $name $gained }
+    lassign $entry latency count
+    set gained {}
+    foreach corner $::env(CORNERS) {
+      dict set gained $corner [expr {([dict get $latencies $name $corner] - [dict get $latency $corner]) / $count}]
+    }
+    if {[tcl::mathfunc::min {*}[dict values $gained]] > 2.0} { dict set steps $name $gained }
   }
   set previous {}
 }
 set total [tcl::mathop::+ 0 {*}[dict values $added]]
-report_chains "Chain latencies at the slow corner after $total delay buffers" $latencies $target
-report_chains "Chain latencies at the fast corner" [chain_latencies fast] [tcl::mathfunc::max {*}[dict values [chain_latencies fast]]]
+report_corners "Chain latencies after $total delay buffers" $latencies
 detailed_placement
 
 # Repair after the tree
