@@ -69,10 +69,16 @@ foreach net [$block getNets] {
   set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   if {max($dx, $dy) < $min_span} continue
 
-  # Root in the middle of the loads, on a net of its own
+  # Root at the point of the loads' box nearest the driver, on a net of its
+  # own. In the middle of the loads, the root made the near loads' path run
+  # to it and back: the output enable from m_axis_tready went 177 um down
+  # the merge strip to its root and up again to the registers next to the
+  # port, and missed setup by 11.3 ps at SS there (run ratline_route10).
   set axis [expr {$dy >= $dx ? 1 : 0}]
   set name "fanout_[$net getId]"
-  lassign [centre_of $loads] x y
+  lassign [centre_of [list $driver]] x y
+  set x [expr {min(max($x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
+  set y [expr {min(max($y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
   set root [buffer_near $::root_master ${name}_root $x $y]
   [$root findITerm A] connect $net
   set trunk [odb::dbNet_create $block ${name}_trunk]
