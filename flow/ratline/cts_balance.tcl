@@ -1,5 +1,6 @@
 # Top clock balance
 source $::env(RATLINE_ROOT)/flow/ratline/touch_limits.tcl
+source $::env(RATLINE_ROOT)/flow/ratline/trunk_rc.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 # SLVT delay buffers, so that a delayed chain keeps pace with the latest

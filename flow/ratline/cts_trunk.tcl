@@ -101,11 +101,38 @@ foreach inst [$block getInsts] {
     set partition_top [expr {max($partition_top, [[$inst getBBox] yMax])}]
   }
 }
-set ::north [expr {($partition_top + [$core yMax]) / 2}]
+
+# Each chain runs along a lane of its own in the strip, every second row,
+# and drops to its point at an offset of its own. Laid side by side, the
+# chains' routed wires coupled about 11 fF per 100 um a neighbour, which
+# sign-off counts as grounded, and put their latencies up to 92 ps off the
+# estimate (run ratline_route10). A non-default rule with the spacing for
+# that stops the global router (GRT-0228).
+set ::lane_ys {}
+set row_ys {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $partition_top && [$box yMax] <= [$core yMax]} { lappend row_ys [$box yMin] }
+}
+set row_ys [lsort -integer -unique $row_ys]
+set row_height [expr {[lindex $row_ys 1] - [lindex $row_ys 0]}]
+foreach row_y [lrange $row_ys 0 end-1] {
+  if {[llength $::lane_ys] == 0 || $row_y - [lindex $::lane_ys end] >= 2 * $row_height - $row_height / 2} {
+    lappend ::lane_ys [expr {$row_y + $row_height / 2}]
+  }
+}
+set ::lane_pitch [expr {2 * $row_height}]
+set ::lanes_used {east 0 west 0}
+puts "Trunk lanes in the strip north of the partitions: [llength $::lane_ys]"
 proc feed_path {port x y} {
   lassign [shape_centre $port] port_x port_y
+  set side [expr {$x >= $port_x ? "east" : "west"}]
+  set index [dict get $::lanes_used $side]
+  dict incr ::lanes_used $side
+  set lane_y [lindex $::lane_ys [expr {$index % [llength $::lane_ys]}]]
+  set drop_x [expr {$x + (($index % 5) - 2) * $::lane_pitch}]
   list [list $port_x [expr {$port_y - 2 * [[ord::get_db_block] getDbUnitsPerMicron]}]] \
-    [list $port_x $::north] [list $x $::north] [list $x $y]
+    [list $port_x $lane_y] [list $drop_x $lane_y] [list $drop_x $y]
 }
 
 # Sort each clock port's loads into partition pins, clock gates and groups

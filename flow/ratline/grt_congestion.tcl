@@ -1,5 +1,6 @@
 # Top global route: repair on its wires, then route again
 source $::env(RATLINE_ROOT)/flow/ratline/touch_limits.tcl
+source $::env(RATLINE_ROOT)/flow/ratline/trunk_rc.tcl
 
 # The flow's own repair after global route ends in incremental routes. With
 # tiles one wire over at the lanes' west-edge bus pins, an incremental route
