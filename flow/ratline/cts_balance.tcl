@@ -327,3 +327,14 @@ if {[llength $chain_cells]} {
   report_worst_slack -min
   report_tns
 }
+
+# Delay the paths that the hold repair left short
+source $::env(RATLINE_ROOT)/flow/ratline/hold_mend.tcl
+if {[mend_hold -placement] > 0} {
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  estimate_parasitics -placement
+  report_worst_slack -max
+  report_worst_slack -min
+}
