@@ -266,7 +266,7 @@ $(1)-abstract: $(if $(filter ratline,$(1)),$(1)-$(abstract_from_$(1)),$(1)-band-
 	  done" -- \
 	  $(call stamp,$(1),$(abstract_from_$(1))) \
 	  $(if $(filter ratline,$(1)),$(foreach part,lane frontend,$(foreach corner,slow typical fast,$(BUILD)/$(part)/abstract/$(part)_$(corner).lib)),$(BUILD)/$(1)/abstract/$(1)_band_pins.txt) \
-	  flow/common/abstract.tcl flow/common/corner_libraries.tcl flow/common/bands.tcl flow/common/rc.tcl $(call sdc_inputs,$(1))
+	  flow/common/abstract.tcl flow/common/m6_shapes.tcl flow/common/corner_libraries.tcl flow/common/bands.tcl flow/common/rc.tcl $(call sdc_inputs,$(1))
 
 # Hand-off views of a level under build/handoff/a0/LEVEL: GDS, LEF,
 # Liberty at SS, TT and FF, netlist, SPEF, and each sign-off mode's SDC as
@@ -290,7 +290,7 @@ $(1)-band-pins: $(1)-$(abstract_from_$(1))
 	$(STAGE) $(call stamp,$(1),band_pins) "mkdir -p $(BUILD)/$(1)/abstract && \
 	  RATLINE_ROOT=$(CURDIR) RATLINE_LEVEL=$(1) RATLINE_DB=$(call results,$(1))/$(abstract_db_$(abstract_from_$(1))) \
 	  RATLINE_BAND_PINS=$(BUILD)/$(1)/abstract/$(1)_band_pins.txt $(OPENROAD) flow/common/band_pins.tcl" -- \
-	  $(call stamp,$(1),$(abstract_from_$(1))) flow/common/band_pins.tcl flow/common/bands.tcl
+	  $(call stamp,$(1),$(abstract_from_$(1))) flow/common/band_pins.tcl flow/common/m6_shapes.tcl flow/common/bands.tcl
 
 $(1): $(1)-place $(1)-report $(1)-check $(1)-image
 endef

@@ -98,11 +98,34 @@ foreach layer {M1 M2 M3 M4 M5} {
   append obstruction "    LAYER $layer ;\n      RECT 0 0 $width $height ;\n"
 }
 
-# Leave the bands and the M6 supply straps (the partition's pins) open
+# Leave the bands and the M6 supply straps (the partition's pins) open,
+# and draw the partition's own M6 shapes beside each band as they are. A
+# layer-wide obstruction at the band's edge stood 32 to 64 nm from the top's
+# wires on the band's edge tracks, where the kit's spacing table wants 72 nm
+# beside a wide shape (ratline_route10, 8 violations at the front end's
+# pins); the shapes there are the partition's wires of minimum width.
 set m6 [[ord::get_db_tech] findLayer M6]
+set margin [expr {int(0.25 * $dbu)}]
 set open {}
+set strips {}
 foreach band [band_boxes] {
-  lappend open $band
+  lassign $band low high
+  lappend open [list [expr {$low - $margin}] [expr {$high + $margin}]]
+  lappend strips [list [expr {$low - $margin}] $low] [list $high [expr {$high + $margin}]]
+}
+source $::env(RATLINE_ROOT)/flow/common/m6_shapes.tcl
+set edge_rects {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  foreach rect [m6_wire_rects $net $m6] {
+    lassign $rect x0 y0 x1 y1
+    foreach strip $strips {
+      lassign $strip strip_low strip_high
+      if {$y1 > $strip_low && $y0 < $strip_high} {
+        lappend edge_rects [list $x0 [expr {max($y0, $strip_low)}] $x1 [expr {min($y1, $strip_high)}]]
+      }
+    }
+  }
 }
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
@@ -125,6 +148,11 @@ foreach gap [lsort -integer -index 0 $open] {
 if {$low < [$die yMax]} {
   append obstruction "      RECT 0 [expr {$low / $dbu}] $width $height ;\n"
 }
+foreach rect [lsort -unique $edge_rects] {
+  lassign $rect x0 y0 x1 y1
+  append obstruction "      RECT [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] [expr {$x1 / $dbu}] [expr {$y1 / $dbu}] ;\n"
+}
+puts "Drew [llength [lsort -unique $edge_rects]] of the partition's M6 shapes beside the bands"
 
 append obstruction "  END\n"
 

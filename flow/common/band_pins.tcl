@@ -8,6 +8,7 @@
 # is listed under the name "-" and becomes a routing blockage.
 
 source $::env(RATLINE_ROOT)/flow/common/bands.tcl
+source $::env(RATLINE_ROOT)/flow/common/m6_shapes.tcl
 read_db $::env(RATLINE_DB)
 set level $::env(RATLINE_LEVEL)
 set block [ord::get_db_block]
@@ -24,42 +25,18 @@ proc in_band {y0 y1} {
   return 0
 }
 
-set itr [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
 set lines {}
 set pinless 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
+  if {[$net getWire] eq "NULL"} continue
   set bterms [$net getBTerms]
   if {[llength $bterms] > 1} {
     utl::error FLW 954 "Net [$net getName] of $level reaches [llength $bterms] pins"
   }
   set name [expr {[llength $bterms] == 1 ? [[lindex $bterms 0] getName] : "-"}]
-  set rects {}
-  $itr begin $wire
-  while {[$itr getNextPath $path]} {
-    while {[$itr getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          utl::error FLW 955 "Net [$net getName] of $level has a generated via; only tech vias are read"
-        }
-        lassign [$shape getViaXY] x y
-        foreach box [$via getBoxes] {
-          if {[$box getTechLayer] eq $m6} {
-            lappend rects [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-          }
-        }
-      } elseif {[$shape getTechLayer] eq $m6} {
-        lappend rects [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-    }
-  }
-  foreach rect [lsort -unique $rects] {
+  set rects [m6_wire_rects $net $m6]
+  foreach rect $rects {
     lassign $rect x0 y0 x1 y1
     if {![in_band $y0 $y1]} continue
     if {$name eq "-"} { incr pinless }
