@@ -135,9 +135,9 @@ checks = failed=0; \
 	if [ $$failed = 0 ]; then exit 0; fi; \
 	scripts/open_checks.sh $(1) $(BUILD)/$(1)/$(3)_constraints_*.txt $(BUILD)/$(1)/$(3)_floorplan.txt
 
-# The ECO's incremental detailed-route runs before it routes every signal
-# net again from the guides (flow/common/eco_detail.tcl); the front end's
-# stopped on DRT-1231 in both of frontend_eco4's
+# The ECO routes only the nets that it changed, or with 0 every signal net
+# again from the guides (flow/common/eco_detail.tcl); the front end's
+# incremental routes stopped on DRT-1231 in both of frontend_eco4's
 eco_route_attempts_frontend := 0
 
 # The ECO's settings for level $(1)
@@ -235,7 +235,7 @@ $(1)-eco-grt: $(1)-gds
 	  $(call stamp,$(1),gds) $(call late_inputs,$(1)) flow/common/eco.tcl flow/common/eco_nets.tcl scripts/load_level.tcl $(call sdc_inputs,$(1)) $(eco_inputs_$(1))
 
 $(1)-eco: $(1)-eco-grt
-	$(STAGE) $(call stamp,$(1),eco) "$(call eco_env,$(1)) RATLINE_ECO_LOG=$(BUILD)/$(1)/eco.log $(if $(eco_route_attempts_$(1)),RATLINE_ECO_ROUTE_ATTEMPTS=$(eco_route_attempts_$(1)) )\
+	$(STAGE) $(call stamp,$(1),eco) "$(call eco_env,$(1)) $(if $(eco_route_attempts_$(1)),RATLINE_ECO_ROUTE_ATTEMPTS=$(eco_route_attempts_$(1)) )\
 	  $(OPENROAD) flow/common/eco_detail.tcl > $(BUILD)/$(1)/eco.log 2>&1 && \
 	  cp $(call results,$(1))/6_final.sdc $(call results_eco,$(1))/6_1_fill.sdc && \
 	  $(call orfs_late,$(1)) FLOW_VARIANT=eco do-6_report do-gds $(overrides)" -- \
@@ -407,7 +407,7 @@ $(addsuffix -b0-final,$(b0_levels)): %-b0-final:
 	@dir=$(BUILD)/$*/results/asap7/$*/$(B0_ROUND); \
 	  if [ -f $$dir/eco_grt.odb ]; then \
 	    echo "b0-final: $* $(B0_ROUND), detailed route of the sized cells"; \
-	    $(call eco_env,$*) RATLINE_ECO_DIR=$$dir RATLINE_ECO_LOG=$(BUILD)/$*/b0_detail_$(B0_ROUND).log \
+	    $(call eco_env,$*) RATLINE_ECO_DIR=$$dir \
 	      $(if $(eco_route_attempts_$*),RATLINE_ECO_ROUTE_ATTEMPTS=$(eco_route_attempts_$*)) \
 	      $(OPENROAD) flow/common/eco_detail.tcl > $(BUILD)/$*/b0_detail_$(B0_ROUND).log 2>&1 || exit 1; \
 	  elif [ -f $$dir/6_final.odb ]; then \

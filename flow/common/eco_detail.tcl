@@ -13,62 +13,27 @@ set ::clock_tree_built 1
 read_sdc $::env(RATLINE_ROOT)/constraints/${level}_flow.sdc
 set_routing_layers -signal M2-$::env(RATLINE_MAX_LAYER) -clock M2-$::env(RATLINE_MAX_LAYER)
 
-# Route. A pin left without an access point (DRT-1231) has stopped such a
-# route on nets that were not touched (on frontend_eco2, a scan flop's SE
-# pin). The named pin's net is then routed again too, and the route run
-# once more; after RATLINE_ECO_ROUTE_ATTEMPTS such runs (three unless the
-# level sets it) every signal net is routed again from the guides, which
-# served on frontend_route4's first ECO. On frontend_eco4 both incremental
-# runs stopped in the second search-and-repair iteration, each on another
-# untouched scan pin of an unmoved flop (givens5 stage 40 SI, then givens1
-# stage 10 SE), about 50 minutes into the run; the front end therefore goes
-# to the whole route from the guides at once (0 attempts), which took
-# 1 h 18 min on frontend_route5.
+# Route the nets that eco.tcl left without wires, or with
+# RATLINE_ECO_ROUTE_ATTEMPTS = 0 (the front end) every signal net again
+# from the guides.
+#
+# A stopped route (DRT-1231, a pin without access point on an untouched
+# flop) is not routed again in this session. A second detailed_route here
+# keeps the first one's markers: the whole routes after frontend_eco2's
+# and B0 round b0_b's stops ended all 64 iterations on the 577 and 546
+# markers of the stopped runs, while the same whole route in a new session
+# (frontend_eco5) ended with none.
 set route_args [list -output_drc $::env(RATLINE_ECO_DIR)/eco_route_drc.rpt -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1]
-proc access_point_nets {block} {
-  # The stop's pins, from this session's own log
-  set handle [open $::env(RATLINE_ECO_LOG)]
-  set text [read $handle]
-  close $handle
-  set nets [dict create]
-  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    set name [string map {\\ {}} $pin]
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm $pin]
-    }
-    if {$iterm eq "NULL"} {
-      utl::error FLW 959 "DRT-1231 names pin $pin, which the database does not have"
-    }
-    set net [$iterm getNet]
-    if {$net ne "NULL"} {
-      dict set nets [$net getName] $net
-    }
-  }
-  return $nets
+set incremental 1
+if {[info exists ::env(RATLINE_ECO_ROUTE_ATTEMPTS)] && $::env(RATLINE_ECO_ROUTE_ATTEMPTS) == 0} {
+  set incremental 0
 }
-set routed 0
-set attempts 3
-if {[info exists ::env(RATLINE_ECO_ROUTE_ATTEMPTS)]} {
-  set attempts $::env(RATLINE_ECO_ROUTE_ATTEMPTS)
-}
-for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+if {$incremental} {
   flush stdout
-  if {![catch {detailed_route {*}$route_args} message]} {
-    set routed 1
-    break
+  if {[catch {detailed_route {*}$route_args} message]} {
+    utl::error FLW 960 "detailed route stopped ($message); route every signal net again in a new session (RATLINE_ECO_ROUTE_ATTEMPTS=0)"
   }
-  flush stdout
-  set nets [access_point_nets $block]
-  puts "ECO: detailed route stopped ($message), attempt $attempt; routing [dict size $nets] more nets again: [dict keys $nets]"
-  if {[dict size $nets] == 0} break
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-if {!$routed} {
+} else {
   puts "ECO: routing every signal net again"
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
