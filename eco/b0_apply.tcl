@@ -33,9 +33,14 @@ proc apply_swaps {input out} {
     if {$master eq "NULL" || [$master getWidth] != [[$inst getMaster] getWidth]} {
       error "b0_apply: $new is missing or not a swap for $old"
     }
+    # Swap under a dont_touch flag that an earlier round's session left
+    # in its database, and keep the flag
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     if {![$inst swapMaster $master]} {
       error "b0_apply: swapMaster refused $name to $new"
     }
+    $inst setDoNotTouch $kept
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {

@@ -62,6 +62,7 @@ foreach inst [$block getInsts] {
 # a cell that drives a clock net, a clock gate among them, belongs to the
 # tree
 set free 0
+set guarded {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[master_kind $master] ne "cell"} continue
@@ -76,9 +77,11 @@ foreach inst [$block getInsts] {
     }
   }
   if {$touch} {
+    $inst setDoNotTouch 0
     incr free
-  } else {
+  } elseif {![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
+    lappend guarded $inst
   }
 }
 puts "b0_round: $free cells may change"
@@ -118,6 +121,23 @@ repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_pin_swap -skip_gate
   -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
 report_state "after SLVT swaps"
 
+# Swap the failing endpoints' registers to SLVT too. The Vt swap leaves
+# registers alone, and round b0_b's last miss (-2.2 ps) ran through SLVT
+# cells alone into an LVT flop with 23.8 ps of setup time.
+set registers {}
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+  set cell [get_cells -of_objects [get_property $path_end endpoint]]
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst eq "NULL"} continue
+  if {![regexp {^((SDFH|DFF)\S+)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base]} continue
+  if {[[ord::get_db] findMaster ${base}_ASAP7_75t_SL] eq "NULL"} continue
+  $inst setDoNotTouch 0
+  replace_cell $cell ${base}_ASAP7_75t_SL
+  lappend registers [$inst getName]
+}
+puts "b0_round: [llength $registers] failing endpoints' registers to SLVT"
+report_state "after register swaps"
+
 # Take back each swap whose cell now carries a hold miss at FF worse than
 # the level had before
 proc changed_cells {} {
@@ -134,7 +154,8 @@ proc changed_cells {} {
 set reverted 0
 foreach cell [changed_cells] {
   set worst ""
-  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+  set direction [expr {[lsearch -exact $registers [[sta::sta_to_db_inst $cell] getName]] >= 0 ? "input" : "output"}]
+  foreach pin [get_pins -of_objects $cell -filter "direction == $direction"] {
     set slack [get_property $pin slack_min]
     if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
       set worst $slack
@@ -220,5 +241,10 @@ global_route -end_incremental
 filler_placement $fillers
 global_connect
 check_placement
+
+# Clear the session's dont_touch guards, which write_db would keep
+foreach inst $guarded {
+  $inst setDoNotTouch 0
+}
 write_db $out/eco_grt.odb
 puts "b0_round: wrote $out/eco_grt.odb"

@@ -28,12 +28,51 @@ SLVT 8.33%.
      - 7 cells sized, 15 nets to route
      - -21.4 / -1.6 ps (8 / 1 endpoint), before routing
      - +6.2 ps
-     - not signed off: its detailed route (``make frontend-b0-final``)
-       stopped once on DRT-1231 (``u_rotator.u_phase5.stages[30]/SI``,
-       an untouched pin), routed every signal net again, and ended its
-       64 iterations with 546 metal spacing violations on M1 and M2
-       (216 and 330), from 17,144 after the first; cause not read
+     - its first detailed route stopped on DRT-1231 and left 546
+       markers (see below); routed again from the guides in a new
+       session with 0 violations
 
 The ECO budget (``scripts/eco_count.py``, ``eco_count.txt``) counts 49
 changed cells over the signed-off round against 3,632 (5% of A0's 72,632
 instances).
+
+Round b0_b's detailed route
+---------------------------
+
+The first detailed route of ``b0_b`` ran the incremental route, which
+stopped on DRT-1231 at an untouched pin
+(``u_rotator.u_phase5.stages[30]/SI``), and then, in the same session,
+routed every signal net again from the guides. That second route ended
+all 64 iterations on 546 metal spacing markers on M1 and M2 (216 and
+330), each between a clock net under the tree's double-spacing rule and
+a supply rail, most of them a clock buffer's or clock gate's own pin
+18 nm from its own rail. Routed again from the same ``eco_grt.odb`` in a
+new session, the whole route counted exactly 546 fewer markers at every
+iteration and ended with none after 7 (84 min, 26.8 GB), with the same
+clock wiring (all 82,542 clock-net shapes equal, 27 of 72,835 nets of
+another length):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Same session as the stopped route
+     - New session
+   * - 0
+     - 17,144
+     - 16,598
+   * - 1
+     - 2,025
+     - 1,479
+   * - last
+     - 546 after 64
+     - 0 after 7
+
+A second ``detailed_route`` in one session keeps the markers of the
+first (``frontend_eco2``'s whole route after its stop ended on 577 such
+markers in the same way). The ECO's detailed route now runs once a
+session: a stopped incremental route ends the run (``FLW-0960``), to be
+routed again with ``RATLINE_ECO_ROUTE_ATTEMPTS=0`` (commit ``f6cb792``).
+``b0_b``'s routed database is the new session's, with its final report
+and GDS from ``make frontend-b0-final``'s last step.
+
