@@ -30,11 +30,38 @@ SLVT 8.33%.
      - +6.2 ps
      - its first detailed route stopped on DRT-1231 and left 546
        markers (see below); routed again from the guides in a new
-       session with 0 violations
+       session with 0 violations. Sign-off without drc, lvs and the
+       function checks (``b0_b_signoff_part.txt``): frozen, equiv and
+       routing pass; setup -2.2 ps on one endpoint
+       (``u_vectors.head_data[18]``), hold +5.6 ps; IR on VSS 1.0196%
+   * - ``b0_c`` (from ``b0_b``)
+     - the one failing endpoint's flop to SLVT in place
+     - -2.2 / +0.6 ps
+     - +5.6 ps
+     - without drc, lvs and the function checks
+       (``b0_c_signoff_part.txt``): slack passes at 889 ps (+0.58 ps,
+       hold +5.6 ps), frozen and equiv pass, 59 cells changed against A0;
+       IR on VSS 1.0196% against 1%; the routing check was stopped by the
+       machine's memory limit beside the lane's detailed route (exit -9)
 
-The ECO budget (``scripts/eco_count.py``, ``eco_count.txt``) counts 49
-changed cells over the signed-off round against 3,632 (5% of A0's 72,632
-instances).
+The ECO budget (``scripts/eco_count.py``, ``eco_count.txt``) counts 166
+changed cells over the three rounds against 3,632 (5% of A0's 72,632
+instances). Each round's frozen check compares with A0, so the sum counts
+``b0_a``'s swaps three times and is an upper bound; ``b0_c`` alone
+changes 59 cells.
+
+B0's IR drop on VSS is the front end's last open figure at 889 ps. The
+worst node is ``delaybuf_42_clk`` at (80.892, 87.48) um, a clock-tree
+delay buffer at the east end of a short row beside an SRAM, with
+``clkbuf_3_2_0_clk_regs`` and a tree dummy load on the same rail end.
+A0 reads 0.983% there (6.88 mV) and B0 7.14 mV, since the power rises
+with the clock (69.1 against 67.4 mW). Swaps in place cannot lower it; a
+round that moves those clock cells toward the grid's vias needs a
+detailed route, which did not fit beside the lane's this session.
+
+The configuration errors of ``b0_a``'s whole run were fixed: rerun with
+``--only power,ir,sdc`` (``b0_a_signoff_fix.txt``), power and sdc pass
+and IR reads 1.0219% on VSS.
 
 Round b0_b's detailed route
 ---------------------------
