@@ -350,9 +350,9 @@ B0_VIEWS ?= $(BUILD)
 B0_MEMORY_KB := 8388608
 b0_levels := lane frontend ratline
 
-# The B0 round that each level hands off, its last signed-off one
+# The B0 round that each level hands off, its last one
 b0_round_lane ?=
-b0_round_frontend ?= b0_a
+b0_round_frontend ?= b0_c
 b0_round_ratline ?=
 .PHONY: $(addsuffix -sta-b0,$(b0_levels))
 $(addsuffix -sta-b0,$(b0_levels)): %-sta-b0:
