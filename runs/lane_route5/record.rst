@@ -71,7 +71,8 @@ no violations (8 left after the fourth iteration, none after the last),
 
 Sign-off of the routed lane, parasitics, slack, clocks and electrical only
 (``signoff run signoff/lane.toml --only parasitics,slack,clocks,electrical``,
-folder ``build/signoff/lane_route5``):
+folder ``build/signoff/lane_route5``, ``signoff_part.txt``; its electrical
+FAIL is only the stale pending row, since removed):
 
 .. list-table::
    :header-rows: 1
@@ -88,6 +89,9 @@ folder ``build/signoff/lane_route5``):
    * - Slew, capacitance, fan-out (electrical)
      - 49 to 71 pins over 0.32 ns
      - passes at every corner in both modes
+   * - Clock pin slew at TT
+     - 81.7 ps, 35 pins over 60 ps
+     - 73.2 ps, 16 pins over (port register skew passes)
    * - Parasitics
      - passes
      - passes
