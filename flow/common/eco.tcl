@@ -79,11 +79,15 @@ foreach inst [$block getInsts] {
 # limit. Sign-off holds clock pins to 60 ps at the typical corner, which is
 # faster, so the slow corner's figure leaves margin.
 set clock_slew_limit $::env(RATLINE_ECO_CLOCK_SLEW)
-set larger {
-  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-  ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
-  ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
+# The next size of each clock driver, in its own flavour: the lane's tree
+# and clock gates are SLVT (flow/lane/route.mk, flow/lane/cts_prepare.tcl),
+# and on lane_route5 all 39 drivers over the limit were BUFx12 SLVT, which
+# a map of LVT cells alone left as they were (FLW-0944)
+set larger {}
+foreach flavour {L SL} {
+  foreach {from to} {BUFx12 BUFx16f BUFx12f BUFx16f BUFx16f BUFx24 ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4} {
+    dict set larger ${from}_ASAP7_75t_$flavour ${to}_ASAP7_75t_$flavour
+  }
 }
 set upsized [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
@@ -107,7 +111,6 @@ puts "ECO: [dict size $upsized] clock drivers upsized"
 # branch wire (on frontend_route4, a flop 92 um from its tree buffer read
 # 96 ps at TT after the upsizing): give it a leaf buffer of its own beside it
 set dbu [$block getDbUnitsPerMicron]
-set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set leaves 0
 foreach pin [get_pins -hierarchical */CLK] {
   if {[get_property $pin slew_max] <= $clock_slew_limit} continue
@@ -119,6 +122,10 @@ foreach pin [get_pins -hierarchical */CLK] {
   lassign [$sink getLocation] x y
   lassign [[$driver getInst] getLocation] dx dy
   if {abs($x - $dx) + abs($y - $dy) < 20 * $dbu} continue
+  # The leaf buffer takes its driver's flavour, so that an SLVT tree's
+  # branch gains no LVT delay
+  set flavour [expr {[string match *_ASAP7_75t_SL [[$driver getInst] getMaster] getName]] ? "SL" : "L"}]
+  set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_$flavour]
   set buffer [odb::dbInst_create $block $leaf_master eco_clock_leaf_$leaves]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
