@@ -124,7 +124,8 @@ foreach pin [get_pins -hierarchical */CLK] {
   if {abs($x - $dx) + abs($y - $dy) < 20 * $dbu} continue
   # The leaf buffer takes its driver's flavour, so that an SLVT tree's
   # branch gains no LVT delay
-  set flavour [expr {[string match *_ASAP7_75t_SL [[$driver getInst] getMaster] getName]] ? "SL" : "L"}]
+  set driver_master [[[$driver getInst] getMaster] getName]
+  set flavour [expr {[string match *_ASAP7_75t_SL $driver_master] ? "SL" : "L"}]
   set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_$flavour]
   set buffer [odb::dbInst_create $block $leaf_master eco_clock_leaf_$leaves]
   $buffer setLocation $x $y
