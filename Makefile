@@ -381,6 +381,7 @@ eco-count-test:
 # The round writes the variant B0_ROUND: 6_final.odb when every change kept
 # its footprint, else eco_grt.odb for flow/common/eco_detail.tcl
 # (B0_SIZE=1). B0_BUDGET caps the cells that the round may change.
+# B0_RESIZE lists clock buffers to resize, as pairs of instance and master.
 B0_ROUND ?= b0_1
 B0_SIZE ?= 0
 .PHONY: $(addsuffix -b0-round,$(b0_levels))
@@ -390,7 +391,7 @@ $(addsuffix -b0-round,$(b0_levels)): %-b0-round:
 	  echo "b0-round: $* from a copy of $$from into $(B0_ROUND)"; \
 	  cp $$from $$copy/start.odb && cp $${from%.odb}.spef $$copy/start.spef || exit 1; \
 	  RATLINE_ROOT=$(CURDIR) RATLINE_BUILD=$(B0_VIEWS) RATLINE_LEVEL=$* RATLINE_DB=$$copy/start.odb \
-	  RATLINE_B0_DIR=$(BUILD)/$*/results/asap7/$*/$(B0_ROUND) RATLINE_CONE=$(B0_STA_OUT)/$*_cone.txt RATLINE_B0_SIZE=$(B0_SIZE) \
+	  RATLINE_B0_DIR=$(BUILD)/$*/results/asap7/$*/$(B0_ROUND) RATLINE_CONE=$(B0_STA_OUT)/$*_cone.txt RATLINE_B0_SIZE=$(B0_SIZE) RATLINE_B0_RESIZE='$(B0_RESIZE)' \
 	  $(if $(B0_BUDGET),RATLINE_B0_BUDGET=$(B0_BUDGET)) RATLINE_DONT_USE='$(DONT_USE)' \
 	  RATLINE_MAX_LAYER=$(max_layer_$*) MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=$(max_layer_$*) RATLINE_FASTROUTE=$(fastroute_$*) \
 	  nice -n 10 openroad -threads 2 -no_init -exit eco/b0_round.tcl > $(BUILD)/$*/b0_round_$(B0_ROUND).log 2>&1; \

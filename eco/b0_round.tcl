@@ -8,6 +8,13 @@ set out [file normalize $::env(RATLINE_B0_DIR)]
 set spef [expr {[info exists ::env(RATLINE_SPEF)] ? $::env(RATLINE_SPEF) : "[file rootname $input].spef"}]
 set cone_file $::env(RATLINE_CONE)
 set size [expr {[info exists ::env(RATLINE_B0_SIZE)] && $::env(RATLINE_B0_SIZE)}]
+# Clock buffers that the round resizes, as pairs of instance and master
+# (RATLINE_B0_RESIZE); each stands under [frozen] except in the level's B0
+# configuration, with its reason
+set resize [expr {[info exists ::env(RATLINE_B0_RESIZE)] ? $::env(RATLINE_B0_RESIZE) : ""}]
+if {[llength $resize] % 2} {
+  error "b0_round: RATLINE_B0_RESIZE wants pairs of instance and master: $resize"
+}
 set slvt_limit 35.0
 
 # Refuse a round that would write into the folder it reads, or into a base
@@ -97,7 +104,7 @@ set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
 # Note the fillers, which sizing takes out
 set fillers {}
-if {$size} {
+if {$size || $resize ne ""} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] eq "CORE_SPACER" && [lsearch -exact $fillers [$master getName]] < 0} {
@@ -114,6 +121,21 @@ if {$size} {
 set_routing_layers -signal M2-$::env(RATLINE_MAX_LAYER) -clock M2-$::env(RATLINE_MAX_LAYER)
 source $::env(RATLINE_FASTROUTE)
 global_route -start_incremental
+
+# Resize the listed clock buffers first, at their places
+foreach {name master} $resize {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[ord::get_db] findMaster $master] eq "NULL"} {
+    error "b0_round: cannot resize $name to $master"
+  }
+  set from [[$inst getMaster] getName]
+  $inst setDoNotTouch 0
+  replace_cell [get_cells $name] $master
+  puts "b0_round: $name resized from $from to $master"
+}
+if {$resize ne ""} {
+  report_state "after the clock buffer resizes"
+}
 
 # Swap cells on the failing paths to SLVT first. The flavours share their
 # layout, so no cell moves.
@@ -216,7 +238,7 @@ foreach inst [$block getInsts] {
   }
 }
 close $handle
-if {!$size} {
+if {!$size && [llength $sized] == 0} {
   source $root/eco/b0_apply.tcl
   apply_swaps $input $out
   exit

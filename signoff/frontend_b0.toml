@@ -24,6 +24,11 @@ gds = "$results/$round/6_final.gds"
 [frozen]
 start = "$a0/6_final.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
+# Round b0_d resizes one delay buffer of the clock tree, at its place and
+# with its sinks, for the static drop on VSS at B0 (7.14 mV against 7.0 mV
+# on round b0_c at the end of its row beside an SRAM)
+except = ["delaybuf_42_clk"]
+reason = "round b0_d resizes the clock delay buffer delaybuf_42_clk from BUFx12 to BUFx6f at its place, which lowers its internal power at the end of a VSS rail without a near strap; the tree's cells, places and sinks are otherwise as A0's"
 
 [[mode]]
 name = "func"
