@@ -60,6 +60,10 @@ ratline_route_hooks := flow/ratline/route_prepare.tcl flow/ratline/straight_guid
 # a margin of 20 ps asked for 6,874 hold buffers on the front end's scan
 # hops, against 96 at 10 ps
 ECO_HOLD_MARGIN ?= 12
+# The lane's ECO repairs hold to 5 ps (run lane_eco3): its flow figures
+# equalled sign-off's on lane_route5 (hold +1.72 ps at FF both), and at
+# 8 ps its first stage added 1,198 hold buffers
+eco_hold_margin_lane ?= 5
 ECO_CLOCK_SLEW ?= 58
 # Setup repair in the ECO, ahead of the hold repair (1 or 0)
 ECO_SETUP ?= 1
@@ -142,7 +146,7 @@ eco_route_attempts_frontend := 0
 
 # The ECO's settings for level $(1)
 eco_env = RATLINE_ROOT=$(CURDIR) RATLINE_BUILD=$(BUILD) RATLINE_LEVEL=$(1) RATLINE_DB=$(call results,$(1))/6_final.odb \
-	  RATLINE_ECO_DIR=$(call results_eco,$(1)) RATLINE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RATLINE_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) RATLINE_ECO_SETUP=$(ECO_SETUP) \
+	  RATLINE_ECO_DIR=$(call results_eco,$(1)) RATLINE_ECO_HOLD_MARGIN=$(or $(eco_hold_margin_$(1)),$(ECO_HOLD_MARGIN)) RATLINE_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) RATLINE_ECO_SETUP=$(ECO_SETUP) \
 	  RATLINE_MAX_LAYER=$(max_layer_$(1)) MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=$(max_layer_$(1)) RATLINE_FASTROUTE=$(fastroute_$(1))
 
 # Copy a level's views for the hand-off: level, revision, results, views

@@ -260,6 +260,9 @@ detailed_placement
 estimate_parasitics -placement
 annotate
 repair_design -slew_margin 5 -cap_margin 5 -verbose
+puts "ECO: after legalisation and slew repair"
+report_worst_slack -max
+report_tns
 
 # The kept nets and their drivers are free again for hold repair, which
 # puts its buffers beside the loads; on a kept net it stopped with RSZ-3009
@@ -274,6 +277,29 @@ foreach net $kept_nets {
 
 # Repair hold to the margin, with setup held at its own
 repair_timing -hold -hold_margin $::env(RATLINE_ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+puts "ECO: after hold repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Hold buffers cost setup where a path misses both (lane_eco3's first
+# stage: -6.6 ps after the setup repair, -16.3 ps after 1,198 hold
+# buffers). Swap cells on the paths that fail again to SLVT, which keeps
+# every footprint, so nothing moves and the hold repair's work stands.
+if {[info exists ::env(RATLINE_ECO_SETUP)] && $::env(RATLINE_ECO_SETUP)} {
+  repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
+    -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
+  puts "ECO: after the second setup repair (Vt swaps)"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  # A faster cell shortens hold paths too: repair them again
+  repair_timing -hold -hold_margin $::env(RATLINE_ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+  puts "ECO: after the second hold repair"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
 set added {}
 foreach inst [$block getInsts] {
   if {![dict exists $old_names [$inst getName]]} {
