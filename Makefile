@@ -52,7 +52,7 @@ ratline_cts_hooks := $(addprefix flow/ratline/,cts_trunk.tcl cts_balance.tcl reb
 ratline_grt_hooks := flow/ratline/grt_congestion.tcl flow/ratline/rebuffer_chains.tcl flow/ratline/touch_limits.tcl flow/ratline/trunk_rc.tcl
 lane_grt_hooks := flow/lane/grt_repair.tcl
 route_hooks := flow/common/route_fill.tcl
-ratline_route_hooks := flow/ratline/route_prepare.tcl flow/ratline/straight_guides.tcl $(foreach part,lane frontend,$(BUILD)/$(part)/abstract/$(part)_band_pins.txt)
+ratline_route_hooks := flow/ratline/route_prepare.tcl flow/ratline/straight_guides.tcl flow/ratline/trunk_ndr.tcl $(foreach part,lane frontend,$(BUILD)/$(part)/abstract/$(part)_band_pins.txt)
 
 # The hold ECO's margin over the SDC's uncertainty, the routing layers and
 # the global-route adjustments of each level. Signoff read the front end's
@@ -356,7 +356,7 @@ b0_levels := lane frontend ratline
 
 # The B0 round that each level hands off, its last one
 b0_round_lane ?=
-b0_round_frontend ?= b0_c
+b0_round_frontend ?= b0_d
 b0_round_ratline ?=
 .PHONY: $(addsuffix -sta-b0,$(b0_levels))
 $(addsuffix -sta-b0,$(b0_levels)): %-sta-b0:
@@ -423,6 +423,29 @@ $(addsuffix -b0-final,$(b0_levels)): %-b0-final:
 	  fi; \
 	  cp $(call results,$*)/6_final.sdc $$dir/6_1_fill.sdc
 	$(call orfs_late,$*) FLOW_VARIANT=$(B0_ROUND) do-6_report do-gds
+
+# The front end's B0 rounds in the order that run frontend_b0 made them,
+# each from the last one's database and the cones of an STA of it at
+# 889 ps: b0_a swaps to SLVT, b0_b sizes, b0_c swaps the last failing
+# flop, b0_d resizes a clock delay buffer for the drop on VSS. The round
+# script gained its register swaps after b0_a, so a rebuild may change
+# other cells than the recorded rounds did. Not yet run from a clean
+# checkout, and not part of make signoff.
+fe_b0 = $(BUILD)/frontend/results/asap7/frontend
+.PHONY: frontend-b0
+frontend-b0: frontend-eco
+	$(MAKE) --no-print-directory frontend-sta-b0 B0_DB=$(call results_eco,frontend)/6_final.odb
+	$(MAKE) --no-print-directory frontend-b0-round B0_ROUND=b0_a B0_FROM=$(call results_eco,frontend)/6_final.odb
+	$(MAKE) --no-print-directory frontend-b0-final B0_ROUND=b0_a
+	$(MAKE) --no-print-directory frontend-sta-b0 B0_DB=$(fe_b0)/b0_a/6_final.odb
+	$(MAKE) --no-print-directory frontend-b0-round B0_ROUND=b0_b B0_FROM=$(fe_b0)/b0_a/6_final.odb B0_SIZE=1
+	$(MAKE) --no-print-directory frontend-b0-final B0_ROUND=b0_b
+	$(MAKE) --no-print-directory frontend-sta-b0 B0_DB=$(fe_b0)/b0_b/6_final.odb
+	$(MAKE) --no-print-directory frontend-b0-round B0_ROUND=b0_c B0_FROM=$(fe_b0)/b0_b/6_final.odb
+	$(MAKE) --no-print-directory frontend-b0-final B0_ROUND=b0_c
+	$(MAKE) --no-print-directory frontend-b0-round B0_ROUND=b0_d B0_FROM=$(fe_b0)/b0_c/6_final.odb \
+	  B0_RESIZE="delaybuf_42_clk BUFx6f_ASAP7_75t_L"
+	$(MAKE) --no-print-directory frontend-b0-final B0_ROUND=b0_d
 
 # Every level to GDS, then each level's signoff alone, then the project's
 # own checks. The builds may run side by side; the signoff runs do not,

@@ -61,3 +61,6 @@ puts "Band wiring inside the partitions' pins: $checked pieces"
 
 # Straight guides for the wires over the lanes, on their band tracks
 source $::env(RATLINE_ROOT)/flow/ratline/straight_guides.tcl
+
+# The trunk's long chain nets on tracks of their own
+source $::env(RATLINE_ROOT)/flow/ratline/trunk_ndr.tcl
