@@ -44,11 +44,11 @@ SLVT 8.33%.
        IR on VSS 1.0196% against 1%; the routing check was stopped by the
        machine's memory limit beside the lane's detailed route (exit -9)
 
-The ECO budget (``scripts/eco_count.py``, ``eco_count.txt``) counts 166
-changed cells over the three rounds against 3,632 (5% of A0's 72,632
+The ECO budget (``scripts/eco_count.py``, ``eco_count.txt``) counts 226
+changed cells over the four rounds against 3,632 (5% of A0's 72,632
 instances). Each round's frozen check compares with A0, so the sum counts
-``b0_a``'s swaps three times and is an upper bound; ``b0_c`` alone
-changes 59 cells.
+``b0_a``'s swaps four times and is an upper bound; ``b0_d`` alone
+changes 60 cells (``b0_c`` 59).
 
 B0's IR drop on VSS is the front end's last open figure at 889 ps. The
 worst node is ``delaybuf_42_clk`` at (80.892, 87.48) um, a clock-tree
@@ -103,3 +103,93 @@ routed again with ``RATLINE_ECO_ROUTE_ATTEMPTS=0`` (commit ``f6cb792``).
 ``b0_b``'s routed database is the new session's, with its final report
 and GDS from ``make frontend-b0-final``'s last step.
 
+
+Round b0_d: one clock delay buffer resized for the drop on VSS
+---------------------------------------------------------------
+
+On ``b0_c``'s sign-off drop map the VSS rail at y = 87.48 um rises from
+0.4 mV at x = 70 um to 7.14 mV at its east end (x = 81.4 um, beside the
+SRAM), with no strap via between. Almost all of its current is that of
+two clock cells at the end, ``clkbuf_3_2_0_clk_regs`` (``BUFx16f``, 36.3 uW
+at TT) at x = 79.16 um and ``delaybuf_42_clk`` (``BUFx12``, 21.5 uW) at
+x = 80.89 um. From the map, the end's drop is about 72.6 ohm x (I1 + I2) +
+37 ohm x I2, so 1.3 uA less in the delay buffer (0.9 uW) brings it to
+7.0 mV. The frozen clock tree keeps both cells in place; a round may resize
+a clock buffer under ``except``.
+
+Read on ``b0_c``'s database with the flow's extraction at 889 ps (SS
+power, the buffer's output load unchanged):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``delaybuf_42_clk``
+     - internal power
+     - setup WNS
+     - hold WNS
+   * - ``BUFx12`` (b0_c)
+     - 5.18 uW
+     - +0.58 ps
+     - +5.55 ps
+   * - ``BUFx10``
+     - 4.36 uW
+     - +0.59 ps
+     - +5.55 ps
+   * - ``BUFx8``
+     - 3.49 uW
+     - +0.41 ps
+     - +5.44 ps
+   * - ``BUFx6f``
+     - 2.73 uW
+     - +0.59 ps
+     - +5.56 ps
+
+Round ``b0_d`` (``make frontend-b0-round B0_ROUND=b0_d
+B0_FROM=.../b0_c/6_final.odb B0_RESIZE="delaybuf_42_clk
+BUFx6f_ASAP7_75t_L"``) resizes that one cell at its place and leaves two
+nets to route. The incremental route of those two nets (first route of
+its session) stood at 547 markers after its first iteration and at 547
+through the next ones, as ``b0_b``'s had: the markers are those of the
+untouched clock wiring as the incremental route reads it, not of a second
+route in one session. It was stopped, and the round routed every signal
+net again from the guides in a new session.
+
+Routed again from the guides in a new session (``make frontend-b0-final
+B0_ROUND=b0_d``): 16,597 markers after the first iteration, none after
+the sixth (52 min 38 s of detailed route, 26.5 GB); at A0's 925 ps the
+flow's extraction reads setup +20.8 ps and hold +5.55 ps.
+
+Sign-off, whole, without ``--record`` (run folder
+``build/signoff/frontend_b0-b0_d``; ``b0_d_signoff.txt`` holds its summary
+lines): every check passes but ``record``, which wants a run with
+``--record`` and its row in ``runs/signoff.csv``. The run with ``--record``
+that followed was stopped by the machine's memory limit beside the lane's
+detailed route (the kernel ended its signoff process, which had the
+highest out-of-memory score that the project sets on its own expendable
+runs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``b0_c``
+     - ``b0_d``
+   * - setup at 889 ps, SS
+     - +0.58 ps
+     - +0.06 ps
+   * - hold, FF
+     - +5.6 ps
+     - +5.5 ps
+   * - IR drop (worst of VDD and VSS)
+     - 1.0196% (VSS)
+     - 0.938%
+   * - power
+     - 69.1 mW
+     - 69.1 mW
+   * - cells changed against A0 (added + removed + resized + moved)
+     - 59
+     - 60 (58 resized, 2 moved)
+   * - frozen (with ``delaybuf_42_clk`` excepted), equiv, drc, lvs,
+       function checks
+     - frozen and equiv pass; the rest not run
+     - pass
