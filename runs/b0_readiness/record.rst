@@ -336,3 +336,21 @@ Not done
   than the one here.
 - Of A0's databases only the front end ran sign-off's timing checks at
   889 ps. The top's have not run on any database at 889 ps.
+
+The lane's routed database of run lane_route5
+---------------------------------------------
+
+``make lane-sta-b0 B0_DB=build/lane/results/asap7/lane/base/6_final.odb``
+(two threads, 8 GB limit), on the lane with the SLVT clock tree, the
+lane's A0 database of the closure pass:
+
+::
+
+   b0_sta: lane failing endpoints 1372 (timer 1372)
+   b0_sta: lane setup WNS -68.1 ps TNS -25646.3 ps
+   b0_sta: lane cone instances 69898: 63958 cells (22389 SLVT) and 5940 registers that launch into them
+   b0_sta: lane SLVT share 24.64% (29038 of 117851 cells)
+
+against -98.3 ps on 4,493 endpoints on ``lane_route3``. The cones hold
+more than half of the lane's cells, a third of them already SLVT; the
+lane's B0 rounds wait for its A0 sign-off.

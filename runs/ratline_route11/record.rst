@@ -129,3 +129,17 @@ trunk nets (a non-default spacing rule stopped the global router,
 GRT-0228, on ``ratline_route10``'s rebuild), or the chains' wires laid by
 script before the route. Not done in this run; the hold ECO has not run
 on it.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` on this database with the sign-off folders of
+``lane_route5``, the front end's ECO and this run (``flat_timing_summary.txt``,
+``views_flat_table.txt``): setup -31.7 ps flat at SS in func, inside a lane
+(the lane's own miss; 0.0 ps on the views), hold -120.5 ps at SS and
+-111.9 ps at FF flat against -124.9 and -115.3 ps on the views, and
+-2.1 ps at FF in shift on both. The table of views against flat at the
+partition pins is over its 10 ps on 36 of 288 figures (``ratline_route10``:
+49): the front end's ``scan_in`` pins by 20 to 24 ps, and pins with a
+hundred picoseconds of slack or more; the lanes' LLR outputs are within
+10 ps.
