@@ -225,7 +225,10 @@ The other 2% is left to the package and the chip's grid. The analysis takes
 each SRAM at 3 mW and ideal supplies at the M9 pins. The routed block of
 run ``ratline_route10`` read 1.47% on VDD and 1.66% on VSS in the block's
 own grid, and 2.03% and 2.53% with the partitions' drop added, within the
-2.0% and 3% shares.
+2.0% and 3% shares; run ``ratline_route11`` read 1.665% at worst in the
+block's own grid. At B0 the front end's round ``b0_d`` reads 0.938% (its
+round ``b0_c`` read 1.0196% on VSS, at a clock delay buffer on a row end
+beside an SRAM, which ``b0_d`` resizes in place).
 
 Timing views for A0 and B0
 --------------------------
@@ -247,7 +250,7 @@ so their clock is 889 ps and their port budgets scale with it. Use the
 views of one revision together, since the top's B0 views are written on
 the partitions' B0 views.
 
-Only the front end has B0 rounds so far (its last, ``b0_c``, not signed
+Only the front end has B0 rounds so far (its last, ``b0_d``, not signed
 off). ``make -k handoff-b0`` therefore builds the front end's B0 views and
 fails on the lane and the top, which have no round yet.
 
