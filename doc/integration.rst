@@ -250,8 +250,8 @@ so their clock is 889 ps and their port budgets scale with it. Use the
 views of one revision together, since the top's B0 views are written on
 the partitions' B0 views.
 
-Only the front end has B0 rounds so far (its last, ``b0_d``, not signed
-off). ``make -k handoff-b0`` therefore builds the front end's B0 views and
+Only the front end has B0 rounds so far (its last, ``b0_d``, signed off
+at 889 ps). ``make -k handoff-b0`` therefore builds the front end's B0 views and
 fails on the lane and the top, which have no round yet.
 
 Known deviations

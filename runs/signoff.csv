@@ -13,6 +13,21 @@ frontend,setup_slack_ns,0.005718
 frontend,synth_cells,64264
 frontend,timed_endpoints,48692
 frontend,wire_length_um,345572
+frontend_b0-b0_d,b0_changed_cells,60
+frontend_b0-b0_d,bench_k,8
+frontend_b0-b0_d,bench_vector_cycles,8
+frontend_b0-b0_d,cell_area_um2,10662
+frontend_b0-b0_d,core_area_um2,41871.4
+frontend_b0-b0_d,die_area_um2,42809.1
+frontend_b0-b0_d,excepted_endpoints,0
+frontend_b0-b0_d,exceptions,2
+frontend_b0-b0_d,hold_slack_ns,0.005548
+frontend_b0-b0_d,period_ns,0.889
+frontend_b0-b0_d,power_mw,69.1343
+frontend_b0-b0_d,setup_slack_ns,6.3e-05
+frontend_b0-b0_d,synth_cells,64264
+frontend_b0-b0_d,timed_endpoints,48692
+frontend_b0-b0_d,wire_length_um,345582
 lane,bench_k,8
 lane,bench_lane_latency,81
 lane,cell_area_um2,14985.6

@@ -159,14 +159,14 @@ B0_ROUND=b0_d``): 16,597 markers after the first iteration, none after
 the sixth (52 min 38 s of detailed route, 26.5 GB); at A0's 925 ps the
 flow's extraction reads setup +20.8 ps and hold +5.55 ps.
 
-Sign-off, whole, without ``--record`` (run folder
-``build/signoff/frontend_b0-b0_d``; ``b0_d_signoff.txt`` holds its summary
-lines): every check passes but ``record``, which wants a run with
-``--record`` and its row in ``runs/signoff.csv``. The run with ``--record``
-that followed was stopped by the machine's memory limit beside the lane's
-detailed route (the kernel ended its signoff process, which had the
-highest out-of-memory score that the project sets on its own expendable
-runs).
+Sign-off, whole (run folder ``build/signoff/frontend_b0-b0_d``;
+``b0_d_signoff.txt`` holds its summary lines): a first run without
+``--record`` passed every check but ``record``, a run with ``--record``
+beside the lane's detailed route was ended by the machine's memory limit
+(the kernel ended its signoff process, which had the highest
+out-of-memory score, set by the project on its own expendable runs), and
+the run with ``--record`` alone afterwards reads SIGNOFF PASS: 29 checks
+pass, its row is in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -192,4 +192,4 @@ runs).
    * - frozen (with ``delaybuf_42_clk`` excepted), equiv, drc, lvs,
        function checks
      - frozen and equiv pass; the rest not run
-     - pass
+     - pass (SIGNOFF PASS)
