@@ -73,6 +73,16 @@ foreach net {VDD VSS} {
   }
 }
 
+# Beside each band the abstract leaves a strip of 0.25 um open but for the
+# partition's own M6 shapes there (flow/common/abstract.tcl, commit
+# 467b421): a piece in such a strip may be open or obstructed
+set strip [expr {int(0.25 * $dbu)}]
+set beside {}
+foreach band $bands {
+  lassign [lmap y $band {expr {$y - [$die yMin]}}] low high
+  lappend beside [list [expr {$low - $strip}] $low] [list $high [expr {$high + $strip}]]
+}
+
 # Cut the die at every edge, and judge each piece by its centre
 set xs [list 0 [$die dx]]
 set ys [list 0 [$die dy]]
@@ -81,7 +91,7 @@ foreach box $obstructions {
   lappend xs $x0 $x1
   lappend ys $y0 $y1
 }
-foreach row $open {
+foreach row [concat $open $beside] {
   lappend ys {*}$row
 }
 set xs [lsort -integer -unique [lmap x $xs {expr {min(max($x, 0), [$die dx])}}]]
@@ -98,6 +108,7 @@ foreach x0 [lrange $xs 0 end-1] x1 [lrange $xs 1 end] {
       if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} { set blocked 1 }
     }
     set free [in_bands $open $y $y]
+    if {!$free && [in_bands $beside $y $y]} continue
     set place [format "%.3f %.3f um" [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]
     if {!$free && !$blocked} { lappend uncovered $place }
     if {$free && $blocked} { lappend covered $place }
