@@ -632,8 +632,9 @@ clock latency. Without the SPEF step the model saw no wires at all: the
 lane's view put its clock tree path at 164 to 286 ps at SS against 286 to
 377 ps with its wires (run ``views_flat``). ``write_timing_model`` also
 leaves the 5% derates out of a view's setup and hold checks, so the top's
-constraints add 22 ps of uncertainty to the checks at the partitions'
-clock pins. Until a partition is routed on its
+functional constraints add uncertainty to the checks at the partitions'
+clock pins: 22 ps for setup, and 30, 22 and 11 ps for hold at SS, TT and
+FF. Until a partition is routed on its
 current RTL, its abstract comes from the placed database with ideal clocks
 and estimated wires instead. The timing views come from the flow SDC with no
 driver on the clock, since the model would count the driver into every

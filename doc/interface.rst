@@ -245,21 +245,23 @@ The input stage accepts every beat and acts on it as follows.
 A PPDU that is closed in the middle of a data symbol, by ``tlast`` or by the
 next PPDU's first column, has the rest of that symbol filled with zero
 vectors, so that every data symbol has ``T`` tones. Each filled vector is
-counted in ``ERRORS``, and ``s_axis_tready`` is low while they are inserted.
-Their LLRs are sent like any others. A PPDU that the next first column
-closes at a symbol boundary is complete, and nothing is filled or counted. A
-PPDU whose preamble is cut short has no data symbols, and its LLRs never
-appear. ``s_axis_tlast`` on a dropped beat has no effect.
+counted in ``ERRORS``, and the input stage takes no beat while they are
+inserted. Their LLRs are sent like any others. A PPDU that the next first
+column closes at a symbol boundary is complete, and nothing is filled or
+counted. A PPDU whose preamble is cut short has no data symbols, and its LLRs
+never appear. ``s_axis_tlast`` on a dropped beat has no effect.
 
 The PPDU's settings (``CONFIG``, ``LLR_SCALE`` and ``TONES``) are copied in
-the cycle in which its first column is accepted. A register write that lands
-later takes effect at the next PPDU. The values copied are those held by the
-registers in that cycle, so a write whose update lands on the same ``clk``
-edge as the acceptance is not seen by that PPDU.
+the cycle of its first column's handshake on ``s_axis``, even when the column
+then waits inside the block. A register write that lands later takes effect
+at the next PPDU. The values copied are those held by the registers in that
+cycle, so a write whose update lands on the same ``clk`` edge as the
+handshake is not seen by that PPDU.
 
-``s_axis_tready`` is low while the core is in reset, while the front end's
-buffers are full, and while filled vectors are inserted. It is also low while
-a new PPDU's first column waits for the previous preamble's QR to finish.
+``s_axis_tready`` is low while the core is in reset. It falls once the input
+buffer's three entries are full while the front end's buffers are full, while
+filled vectors are inserted, or while a new PPDU's first column waits for the
+previous preamble's QR.
 
 Output stream
 -------------
@@ -284,12 +286,11 @@ is in reset. With ``m_axis_tready`` low the detector stalls without loss, and
 Throughput and latency
 ----------------------
 
-From the second data symbol of a PPDU on, with ``m_axis_tready`` high and
-the input kept full, one LLR word leaves every ``K`` cycles (``K = 8``,
-135 M words/s at 1.08 GHz). The first data symbol leaves at the QR's pace of
-one tone every 12 cycles, since its vectors wait for their tones' QR. A
-tone's LLR word leaves a lane at most ``8K + 40`` cycles after the lane
-accepts its vector.
+From the second data symbol of a PPDU on, with ``m_axis_tready`` high and the
+input kept full, one LLR word leaves every ``K`` cycles (``K = 8``, 135 M
+words/s at 1.08 GHz). The first data symbol leaves at one tone every 12 cycles
+at the slowest, the QR's pace. A tone's LLR word leaves a lane at most ``8K +
+40`` cycles after the lane accepts its vector.
 
 Registers
 ---------
@@ -334,7 +335,7 @@ as 0 and ignore writes. ``s_axil_wstrb`` selects the bytes written.
      - ``PPDUS``
      - RO
      - 0
-     - First columns accepted, modulo 2^32
+     - First columns taken by the input stage, modulo 2^32
    * - 0x018
      - ``WORDS``
      - RO
@@ -368,9 +369,9 @@ Requests that meet
    * - Register write while a PPDU is in flight
      - The PPDU keeps the settings copied at its first column. The write applies from the next first column accepted after the register has changed.
    * - Counter read while it counts
-     - The value is the counter's on the ``clk`` edge that coincides with the ``clk_ctrl`` edge on which the read address is accepted. Events in that cycle are not included, and ``WORDS`` also leaves out a handshake in the cycle before.
+     - The value is the counter's on the ``clk`` edge E that coincides with the ``clk_ctrl`` edge on which the read address is accepted. ``WORDS`` counts the ``m_axis`` handshakes on edges up to E - 2. ``PPDUS`` and ``ERRORS`` count an event in the cycle after the input stage acts on its beat, which can be many cycles after the beat's handshake while earlier beats are held.
    * - Read and write of one register together
-     - The read returns the value before the write.
+     - The read returns the value before the write. A write lands on the ``clk_ctrl`` edge that raises its B response. A read whose address is accepted on that edge or later returns the new value, and one accepted earlier the old value.
    * - QR writes and rotator reads of one angle-memory bank
      - The rotator's read is taken, and the write waits for the next free cycle. Both orders give the same data, because a tone is read only once it is written.
    * - Input writes and rotator reads of one vector-buffer bank
@@ -425,8 +426,12 @@ high.
      - As for ``rst_ctrl_n``
      - Both
 
-After a reset ends, the first access or beat is accepted in the first cycle
-in which the synchronised reset is released at the port's register, at most
-5 ``clk`` cycles (core) or 4 ``clk_ctrl`` cycles (control) after the pin
-rises. The core reset reaches the ``clk_ctrl`` domain through one flop timed
-as an ordinary path.
+The ports that a reset closes accept no transfer later than 10 ``clk``
+cycles after its pin falls. A transfer accepted before then is in flight.
+
+After a reset ends, the first access or beat is accepted in the first cycle in
+which the synchronised reset is released at the port's register, at most 5
+``clk`` cycles (core) or 4 ``clk_ctrl`` cycles (control) after the pin rises,
+and the register port after ``rst_n`` alone at most 5 ``clk_ctrl`` cycles
+after the pin rises. The core reset reaches the ``clk_ctrl`` domain through
+one flop timed as an ordinary path.

@@ -431,8 +431,10 @@ cycle to a word's path, and a word can still leave in every cycle while
 its merge register, so the lane never holds a word that it cannot place.
 
 **Counters and status.** ``PPDUS`` counts ``ev_ppdu``, ``ERRORS`` counts
-``ev_error`` and ``WORDS`` counts output handshakes, each one a cycle after
-it happens. ``BUSY`` is the front end's ``busy`` or any credit out.
+``ev_error`` and ``WORDS`` counts output handshakes, each one a cycle after it
+happens. ``BUSY`` is set while the input buffer, the front end or the
+distribution holds a beat, a word or an open PPDU, while a credit is out, or
+while ``m_axis_tvalid`` is high.
 
 Clocks, resets and test
 -----------------------
