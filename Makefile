@@ -3,7 +3,9 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 6
 BUILD := $(CURDIR)/build
-STAGE := $(CURDIR)/scripts/stage.sh
+# The stage runner; RATLINE_STAGE_SCRIPT from the environment can replace it
+RATLINE_STAGE_SCRIPT ?= $(CURDIR)/scripts/stage.sh
+STAGE := $(RATLINE_STAGE_SCRIPT)
 OPENROAD := openroad -threads $(NUM_CORES) -no_init -exit
 
 # The platform's list, plus DFFHQx4, which has no scan twin. The weak
@@ -28,7 +30,7 @@ orfs = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_
 # has one, comes first and includes it. Their settings join only the later
 # stages' keys, so a change there restarts the flow at the clock tree.
 orfs_late = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(if $(wildcard flow/$(1)/route.mk),$(1),common)/route.mk RATLINE_LEVEL_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-  WORK_HOME=$(BUILD)/$(1) RATLINE_BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
+  WORK_HOME=$(BUILD)/$(1) RATLINE_BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)'$(if $(filter ratline,$(1)), 'RATLINE_PARTITION_GDS=$(ratline_gds)')
 
 # Command-line settings reach the flow through make, and join each stage's key
 overrides = \# $(MAKEOVERRIDES)
@@ -100,7 +102,10 @@ ratline_rtl := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv))
 ratline_blocks := $(foreach part,lane frontend,$(addprefix $(BUILD)/$(part)/abstract/$(part),.lef _slow.lib _fast.lib))
 # and from the clock tree on, their typical views (flow/ratline/route.mk)
 ratline_typical_views := $(foreach part,lane frontend,$(BUILD)/$(part)/abstract/$(part)_typical.lib)
-ratline_gds := $(foreach part,lane frontend,$(call results,$(part))/6_final.gds)
+# The top merges, and its GDS stage keys on, each partition's layout as the
+# partition signs off on it
+signoff_results = $(if $(filter eco,$(signoff_from_$(1))),$(call results_eco,$(1)),$(call results,$(1)))
+ratline_gds = $(foreach part,lane frontend,$(call signoff_results,$(part))/6_final.gds)
 
 .PHONY: help lane frontend ratline ci-flow early signoff
 help:
@@ -319,7 +324,9 @@ early:
 # Targets that signoff does not measure, on each level's latest database,
 # the partitions' abstracts and the signoff runs' reports. A missing input
 # fails its check.
-latest_db = $(lastword $(wildcard $(addprefix $(call results,$(1))/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
+# A level's database is the ECO's where the level signs off on its ECO, else
+# its furthest stage's
+latest_db = $(if $(filter eco,$(signoff_from_$(1))),$(call results_eco,$(1))/6_final.odb,$(lastword $(wildcard $(addprefix $(call results,$(1))/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb))))
 SIGNOFF_OUT ?= $(BUILD)/signoff
 TARGETS_OUT := $(BUILD)/targets
 level_dbs = RATLINE_LANE_DB=$(call latest_db,lane) RATLINE_FRONTEND_DB=$(call latest_db,frontend) RATLINE_TOP_DB=$(call latest_db,ratline)
@@ -358,6 +365,7 @@ b0_levels := lane frontend ratline
 b0_round_lane ?=
 b0_round_frontend ?= b0_d
 b0_round_ratline ?=
+ratline_gds_b0 = $(foreach part,lane frontend,$(BUILD)/$(part)/results/asap7/$(part)/$(or $(b0_round_$(part)),none)/6_final.gds)
 .PHONY: $(addsuffix -sta-b0,$(b0_levels))
 $(addsuffix -sta-b0,$(b0_levels)): %-sta-b0:
 	@mkdir -p $(B0_STA_OUT)
@@ -422,7 +430,9 @@ $(addsuffix -b0-final,$(b0_levels)): %-b0-final:
 	    echo "b0-final: $* $(B0_ROUND) has no round database in $$dir"; exit 1; \
 	  fi; \
 	  cp $(call results,$*)/6_final.sdc $$dir/6_1_fill.sdc
-	$(call orfs_late,$*) FLOW_VARIANT=$(B0_ROUND) do-6_report do-gds
+	$(if $(filter ratline,$*),@for gds in $(ratline_gds_b0); do \
+	  test -f $$gds || { echo "b0-final: no B0 layout $$gds of a partition (b0_round_lane, b0_round_frontend)"; exit 1; }; done)
+	$(call orfs_late,$*) FLOW_VARIANT=$(B0_ROUND) do-6_report do-gds$(if $(filter ratline,$*), 'RATLINE_PARTITION_GDS=$(ratline_gds_b0)')
 
 # The front end's B0 rounds in the order that run frontend_b0 made them,
 # each from the last one's database and the cones of an STA of it at

@@ -52,13 +52,16 @@ ci-early: frontend-synth
 	signoff run signoff/ratline.toml --early $(BUILD)/ratline/early/ratline.v --out $(CI_OUT)/ratline-early || failed=1; \
 	exit $$failed
 
-# Four-state check of the top's RTL, and scan shift of each placed partition
+# Four-state check of the top's RTL, and scan shift of each level
 .PHONY: four-state scan-shift
 
 four-state:
 	@scripts/four_state.sh
 
+# Each level's chains on the database that it signs off on
 scan-shift:
 	@failed=0; \
-	for level in frontend lane ratline; do scripts/scan_shift.sh $$level || failed=1; done; \
+	scripts/scan_shift.sh frontend $(call latest_db,frontend) || failed=1; \
+	scripts/scan_shift.sh lane $(call latest_db,lane) || failed=1; \
+	scripts/scan_shift.sh ratline $(call latest_db,ratline) $(call latest_db,frontend) $(call latest_db,lane) || failed=1; \
 	exit $$failed

@@ -536,7 +536,6 @@ under `Top level`_ below.
 
    scripts/scan_shift.sh frontend
    scripts/scan_shift.sh lane build/lane/results/asap7/lane/base/3_3_place_gp.odb
-   scripts/scan_shift.sh ratline
    make scan-shift                      # the front end, the lane and the top
 
 ``scripts/scan_shift.py`` traces each chain from ``scan_in[i]`` through
@@ -605,14 +604,16 @@ serves all four instances.
 
 .. code-block:: sh
 
-   scripts/scan_shift.sh ratline                                 # each level's furthest database
    scripts/scan_shift.sh ratline TOP.odb FRONTEND.odb LANE.odb   # or netlist files
 
-Without arguments the script takes, for each level, the first database
-under ``build/LEVEL/results/asap7/LEVEL/base`` in the order ``6_final``,
-``5_route``, ``5_1_grt``, ``4_cts`` and ``3_place``. Note that it does not
-look at file dates, so a partition rebuilt only up to synthesis still
-gives its older ``6_final.odb``.
+``make scan-shift`` runs every level on the database that it signs off on:
+the ECO's where the Makefile's ``signoff_from_LEVEL`` is ``eco`` (the front
+end), else the level's furthest database under
+``build/LEVEL/results/asap7/LEVEL/base`` in the order ``6_final``,
+``5_route``, ``4_cts`` and ``3_place``. The top's run takes those of all
+three levels. Note that the choice does not look at file dates, so a
+partition rebuilt only up to synthesis still gives its older
+``6_final.odb``.
 
 Each partition's chains are traced first. A top chain that reaches a
 partition's ``scan_in[i]`` takes that partition's chain ``i`` whole, with

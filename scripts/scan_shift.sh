@@ -2,9 +2,10 @@
 # Scan shift simulation of a level's placed netlist
 #
 # Usage: scripts/scan_shift.sh lane|frontend [DB.odb | NETLIST.v]
-#        scripts/scan_shift.sh ratline [TOP [FRONTEND [LANE]]]
+#        scripts/scan_shift.sh ratline TOP FRONTEND LANE
 # A partition's default input is its placed database (3_place.odb). The top
-# and the partitions below it default to each level's furthest database.
+# names all three, since each partition must come from the database that it
+# signs off on (make scan-shift passes them).
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
@@ -17,18 +18,6 @@ fail() {
   exit 1
 }
 
-# Print the database of a level's furthest flow stage
-latest_database() {
-  local base=build/$1/results/asap7/$1/base stage
-  for stage in 6_final 5_route 5_1_grt 4_cts 3_place; do
-    if [ -f "$base/$stage.odb" ]; then
-      echo "$base/$stage.odb"
-      return
-    fi
-  done
-  echo "$base/3_place.odb"
-}
-
 # The top's chains run through the partitions, so it reads their netlists too
 case $level in
   lane|frontend)
@@ -37,11 +26,12 @@ case $level in
     timeout_seconds=3600
     ;;
   ratline)
-    inputs=("${2:-$(latest_database ratline)}" "${3:-$(latest_database frontend)}" "${4:-$(latest_database lane)}")
+    [ $# = 4 ] || fail "the top needs its own, the front end's and the lane's database or netlist"
+    inputs=("$2" "$3" "$4")
     names=(ratline frontend lane)
     timeout_seconds=7200
     ;;
-  *) fail "usage: scripts/scan_shift.sh lane|frontend [DB.odb | NETLIST.v], or ratline [TOP [FRONTEND [LANE]]]" ;;
+  *) fail "usage: scripts/scan_shift.sh lane|frontend [DB.odb | NETLIST.v], or ratline TOP FRONTEND LANE" ;;
 esac
 out=build/verification/scan_shift/$level
 

@@ -18,7 +18,14 @@ export SDC_FILE = $(RATLINE_ROOT)/constraints/ratline_flow.sdc
 PARTITIONS = lane frontend
 export ADDITIONAL_LEFS = $(foreach part,$(PARTITIONS),$(RATLINE_BUILD)/$(part)/abstract/$(part).lef)
 export ADDITIONAL_LIBS = $(foreach part,$(PARTITIONS),$(RATLINE_BUILD)/$(part)/abstract/$(part)_slow.lib)
-export ADDITIONAL_GDS = $(foreach part,$(PARTITIONS),$(RATLINE_BUILD)/$(part)/results/asap7/$(part)/base/6_final.gds)
+# Their layouts as each partition signs off on them, which the project's
+# Makefile names (RATLINE_PARTITION_GDS)
+export ADDITIONAL_GDS = $(RATLINE_PARTITION_GDS)
+ifneq ($(filter do-gds,$(MAKECMDGOALS)),)
+  ifneq ($(words $(RATLINE_PARTITION_GDS)),2)
+    $(error RATLINE_PARTITION_GDS must name the two partitions' GDS files)
+  endif
+endif
 
 include $(RATLINE_ROOT)/flow/common/asap7.mk
 
