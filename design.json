@@ -34,7 +34,8 @@
       "+test=reset_ctrl +cases=nss3 +seed=5",
       "+test=reset_both +cases=qam256 +restart=restart +seed=6",
       "+test=reset_sweep +cases=nss1 +seed=7",
-      "+test=cases +cases=ranks,ranks_long +gaps=10 +drops=20 +seed=12"
+      "+test=cases +cases=ranks,ranks_long +gaps=10 +drops=20 +seed=12",
+      "+test=settings +cases=settings_wait,settings_fill"
     ]
   },
   "spec": "doc/spec.rst",

@@ -261,6 +261,16 @@ Cases
      - 20
      - 600
      - Rare schedules of the search engines over 1024 vectors: a slot's third and later children in engine B, and a slot of engine A that wins twice just before the last cycle of layer 5. The seed (121) was chosen among twelve tried so that the second shows in an LLR. Hard-decision BER 34.7%.
+   * - ``settings_wait``
+     - Three PPDUs. A: 4 streams of 64-QAM, 64 tones, 20 symbols, vectors back to back. B: 2 streams (16-QAM, 64-QAM), 64 tones, 1 symbol, right behind A. C: 4 streams (256-QAM, 256-QAM, 16-QAM, QPSK), 16 tones, 1 symbol. B's settings are written between A's preamble and its vectors, and C's right after B's first column.
+     - 28, 22, 30
+     - 291 to 987 over the three PPDUs
+     - A first column that waits inside the block behind a full vector buffer while the next PPDU's settings are written
+   * - ``settings_fill``
+     - Three PPDUs. A: 4 streams of 16-QAM, 1024 tones, closed by ``tlast`` on its fourth vector, so that 1020 vectors are filled. B: 3 streams (64-QAM, QPSK, 16-QAM), 16 tones, 2 symbols, 20 idle cycles after A's ``tlast``. C: 1 stream of 256-QAM, 8 tones, 2 symbols. C's settings are written right after B's first column.
+     - 20, 22, 24
+     - 157 to 347 over the three PPDUs
+     - A first column that waits through a fill while the next PPDU's settings are written
 
 The ``errors`` case runs through the following, in order.
 

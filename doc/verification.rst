@@ -129,7 +129,7 @@ Runs
      - Reset values, read and write of every field with reserved bits, all 16 byte-strobe patterns and random ones, unaligned addresses, writes to read-only registers, SLVERR on unmapped offsets (reads 0, writes nothing), address before data and data before address, read and write of one register together (the read returns the old value), held B and R responses with the next request waiting, writes and reads back to back on both channels, ``WORDS`` read while it counts, and register writes just after the last first column that must not reach that PPDU.
      - The register table and the requests that meet, of the interface specification
    * - ``+test=reset_core +cases=mixed +restart=restart +seed=4``
-     - ``rst_n`` alone for 16 cycles in mid-traffic. A write accepted just before it has its B response held into the reset and must complete, a read issued during the reset must wait for its end and return ``WORDS`` = 0, a write is issued from the first cycle after, and a beat held from inside the reset must be taken within 5 cycles. The registers keep their values, the counters clear, and the restart case must then come out exactly.
+     - ``rst_n`` alone for 16 cycles in mid-traffic. A write accepted just before it has its B response held into the reset and must complete, a read issued during the reset must wait for its end and return ``WORDS`` = 0, a write is issued from the first cycle after, and a beat held from inside the reset must be taken within 5 cycles. The registers keep their values, the counters clear, and the restart case must then come out exactly. Then 16 more resets of ``rst_n`` alone, each after the restart case has been played again, so that ``WORDS`` holds 32 (64 before the first). ``WORDS`` is read back to back from a ``clk_ctrl`` drive point, a read address every 6 cycles, and ``rst_n`` falls 0 to 15 ``clk`` cycles into the reads, so that a read address is offered on every edge from 1 to 12 after the fall, at both phases of ``clk_ctrl``. A read accepted while ``rst_n`` is low must return the count from before the reset, never the cleared 0, and one accepted after ``rst_n`` rises must return 0. The log lists each read accepted while ``rst_n`` is low, with the number of edges since the fall, and the run fails if no read is accepted then.
      - R7, the reset table of the interface specification
    * - ``+test=reset_ctrl +cases=nss3 +seed=5``
      - ``rst_ctrl_n`` alone for 8 ``clk_ctrl`` cycles in mid-traffic, after the last register write and first column. A read and a write in flight are lost with no response, a read issued during the reset returns the reset value of ``CONFIG``, and a write is issued from the first cycle after. The traffic must complete unchanged and the counters keep counting.
@@ -143,6 +143,9 @@ Runs
    * - ``+test=cases +cases=ranks,ranks_long +gaps=10 +drops=20 +seed=12``
      - The 256 ill-conditioned tones of the ``ranks`` case, described under Lane testbench, then the ``ranks_long`` case described below, with random gaps and ``m_axis_tready`` low in 20% of the cycles.
      - Small diagonals in the QR and the search, rare schedules of the search engines
+   * - ``+test=settings +cases=settings_wait,settings_fill``
+     - Two cases, the second after both resets, in which PPDU B's first column waits inside the block while the settings of the next PPDU, C, are written. ``settings_wait``: PPDU A of 64 tones with 20 data symbols, 1280 vectors back to back, so that the vector buffer fills and ``s_axis`` takes a beat about every 8 cycles, then B (64 tones, one symbol) with no gap, then C (16 tones). ``settings_fill``: PPDU A of 1024 tones closed by ``tlast`` on its fourth vector, so that 1020 vectors are filled, then B (16 tones, two symbols) 20 idle cycles later, while the fill runs, then C (8 tones). B's own settings are written between A's preamble and A's vectors. The writes of ``CONFIG``, ``LLR_SCALE`` and ``TONES`` for C follow B's first column in ``stimulus.hex``, and the bench issues them back to back from its handshake. Each must be answered within 24 cycles of the handshake, before the column can have left: behind a full input buffer it waits about 26 cycles. B must be detected with the settings held at its handshake and C with the new ones. The log gives the cycle of the handshake, of each write's acceptance and response, and of the next four beats, which in ``settings_fill`` show the input closed for about 1160 cycles. A mismatch in B's words names B, its handshake and the cycles of the responses.
+     - The settings copy of the interface specification (sections Input stream and Requests that meet)
 
 Directed cases
 ~~~~~~~~~~~~~~

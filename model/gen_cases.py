@@ -633,6 +633,42 @@ def case_late(rng):
     return ppdu.writes() + ppdu.beats(rng), [ppdu]
 
 
+def case_settings_wait(rng):
+    """PPDU B's first column waits behind A's last vectors, with the vector buffer
+    full, while C's settings are written; B keeps those held at its handshake."""
+    first = Ppdu(rng, 4, [2, 2, 2, 2], 64, 20, 28.0)
+    second = Ppdu(rng, 2, [1, 2, 0, 3], 64, 1, 22.0)
+    third = Ppdu(rng, 4, [3, 3, 1, 0], 16, 1, 30.0)
+
+    # B's settings go in between A's preamble and its vectors; A and B share TONES
+    stimulus = first.writes() + first.column_beats(rng) + second.writes()[:2]
+    vectors = []
+    for symbol in range(20):
+        vectors += first.vector_beats(rng, symbol)
+    stimulus += mark_last(vectors)
+
+    # C's writes follow B's first column at once
+    beats = second.beats(rng)
+    stimulus += beats[:1] + third.writes() + beats[1:]
+    return stimulus + third.beats(rng), [first, second, third]
+
+
+def case_settings_fill(rng):
+    """PPDU A of 1024 tones closed by tlast on its fourth vector, so that 1020
+    vectors are filled while B's first column waits and C's settings are written."""
+    first = Ppdu(rng, 4, [1, 1, 1, 1], 1024, 1, 20.0)
+    second = Ppdu(rng, 3, [2, 0, 1, 3], 16, 2, 22.0)
+    third = Ppdu(rng, 1, [3, 1, 2, 0], 8, 2, 24.0)
+    stimulus = first.writes() + first.column_beats(rng) + second.writes()
+    stimulus += mark_last(first.vector_beats(rng, 0)[:4])
+
+    # B's first column comes once the fill has begun, so that it waits for all of it
+    stimulus += [("idle", 20)]
+    beats = second.beats(rng)
+    stimulus += beats[:1] + third.writes() + beats[1:]
+    return stimulus + third.beats(rng), []
+
+
 CASES = [
     ("qam256", case_qam256, 101),
     ("qpsk2", case_qpsk2, 102),
@@ -651,6 +687,8 @@ CASES = [
     ("strong", case_strong, 115),
     ("late", case_late, 116),
     ("ranks_long", case_ranks_long, 121),
+    ("settings_wait", case_settings_wait, 122),
+    ("settings_fill", case_settings_fill, 123),
 ]
 
 README = """Test cases

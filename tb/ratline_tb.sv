@@ -29,6 +29,14 @@ module ratline_tb;
   // Cycles after a core reset in which no LLR word may leave
   localparam int AFTER_RESET_SILENT_CYCLES = 40;
 
+  // Register writes behind a first column must be answered within this many
+  // cycles of its handshake. Behind a full input buffer the column waits about
+  // 26 cycles, one beat every 8, so a later answer may come after it has left.
+  localparam int LATE_WRITE_CYCLES = 24;
+
+  // Offsets of the core reset against back-to-back counter reads
+  localparam int RESET_READ_OFFSETS = 16;
+
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CONFIG = 12'h004;
@@ -188,6 +196,8 @@ module ratline_tb;
 
   // Input monitor and input stage rules
   int beats_seen;
+  int beat_edge_history [0:15];
+  int first_column_edge;
   int last_progress_cycle = 0;
   bit model_exact;
   int model_state;
@@ -230,6 +240,12 @@ module ratline_tb;
   int last_w_edge;
   int last_ar_ctrl_edge;
   int last_aw_ctrl_edge;
+  int last_b_edge;
+
+  // Words whose mismatch message carries a note
+  int note_first_word = -1;
+  int note_last_word = -1;
+  string note_text = "";
 
   // Channel locks
   bit write_busy;
@@ -536,6 +552,9 @@ module ratline_tb;
         held_word = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
       end
       if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
+        beat_edge_history[beats_seen % 16] = cycle + 1;
+        if (s_axis_tuser === 2'b11)
+          first_column_edge = cycle + 1;
         beats_seen++;
         last_progress_cycle = cycle;
         if (!core_low)
@@ -560,7 +579,8 @@ module ratline_tb;
     end
     want = expected[out_index][193:0];
     if (got !== want) begin
-      fail($sformatf("case %s word %0d mismatch", case_name, out_index));
+      fail($sformatf("case %s word %0d mismatch%s", case_name, out_index,
+                     out_index >= note_first_word && out_index <= note_last_word ? note_text : ""));
       $display("  expected %s", hex_word(want));
       $display("  got      %s", hex_word(got));
       for (int i = 0; i < 32; i++)
@@ -676,8 +696,10 @@ module ratline_tb;
           w_count++;
           last_w_edge = cycle + 1;
         end
-        if (b_hs)
+        if (b_hs) begin
           b_count++;
+          last_b_edge = cycle + 1;
+        end
         if (ar_hs) begin
           ar_count++;
           last_ar_ctrl_edge = ctrl_cycle + 1;
@@ -1750,6 +1772,77 @@ module ratline_tb;
     check_counters("after the core reset");
     play_case(restart);
     check_counters($sformatf("after %s", restart));
+    reset_read_sweep(restart);
+  endtask
+
+  // Counter reads back to back while rst_n falls at each clk offset. A read
+  // accepted while rst_n is low comes before the counters clear, since the port
+  // must close first, so it returns the count from before the reset.
+  task automatic reset_read_sweep(input string name);
+    int low_reads;
+    low_reads = 0;
+    for (int offset = 0; offset < RESET_READ_OFFSETS; offset++) begin
+      int count;
+      int start;
+      int edges [$];
+      logic [31:0] values [$];
+      logic [1:0] responses [$];
+
+      // Count some words, then start the reads at a clk_ctrl drive point
+      play_case(name);
+      count = words_total;
+      ctrl_tick();
+      start = cycle;
+      fork
+        begin
+          logic [31:0] data;
+          logic [1:0] response;
+          bit lost;
+          int edge_cycle;
+          do begin
+            axil_read(ADDR_WORDS, data, response, lost, edge_cycle, 0, 0, 1'b1);
+            edges.push_back(edge_cycle);
+            values.push_back(data);
+            responses.push_back(lost ? 2'bxx : response);
+          end while (!(core_rise_cycle > start && edge_cycle > core_rise_cycle));
+        end
+        begin
+          ticks(offset);
+          $display("reset reads: offset %0d: rst_n falls in cycle %0d, clk_ctrl %0b, WORDS %0d", offset, cycle, clk_ctrl, count);
+          reset_pulse(1'b1, 1'b0);
+        end
+      join
+
+      // Judge each read by the edge that accepted its address
+      foreach (edges[n]) begin
+        int after_fall;
+        bit low;
+        logic [31:0] want;
+        after_fall = edges[n] - core_fall_cycle;
+        low = edges[n] > core_fall_cycle && edges[n] <= core_rise_cycle;
+        want = edges[n] > core_rise_cycle ? 32'h0 : count;
+        if (low) begin
+          low_reads++;
+          $display("reset reads: offset %0d: read accepted %0d clk edge%s after rst_n fell returned %0d", offset, after_fall, after_fall == 1 ? "" : "s", values[n]);
+        end
+        check_count++;
+        if (responses[n] !== RESP_OKAY)
+          fail($sformatf("reset reads, offset %0d: WORDS read accepted %0d clk edge%s after rst_n fell answered %b", offset, after_fall, after_fall == 1 ? "" : "s", responses[n]));
+        else if (low && values[n] === 32'h0)
+          fail($sformatf("reset reads, offset %0d: WORDS read accepted in cycle %0d, %0d clk edge%s after rst_n fell and while it is low, returned the cleared count 0 instead of %0d from before the reset",
+                         offset, edges[n], after_fall, after_fall == 1 ? "" : "s", count));
+        else if (values[n] !== want)
+          fail($sformatf("reset reads, offset %0d: WORDS read accepted in cycle %0d, %0d clk edges from rst_n's fall, returned %0d, expected %0d",
+                         offset, edges[n], after_fall, values[n], want));
+      end
+    end
+    check_count++;
+    if (low_reads == 0)
+      fail("reset reads: no read was accepted while rst_n was low");
+    else
+      $display("reset reads: %0d reads accepted while rst_n was low over %0d offsets", low_reads, RESET_READ_OFFSETS);
+    play_case(name);
+    check_counters($sformatf("after %s and the reset reads", name));
   endtask
 
   // Control reset alone in mid-traffic; traffic goes on
@@ -1919,6 +2012,109 @@ module ratline_tb;
     check_counters($sformatf("after %s", name));
   endtask
 
+  // Register writes behind a first column that waits inside the block; the
+  // case's writes that follow a first column must not reach that PPDU
+  task automatic test_settings(input string names[$]);
+    foreach (names[i]) begin
+      int column_line;
+      int writes_end;
+      int ppdu;
+      int ppdu_words;
+      int first_word;
+      int last_word;
+      int handshake;
+      int first_answer;
+      int last_answer;
+      int errors_before;
+      if (i > 0) begin
+        reset_pulse(1'b1, 1'b1);
+        ticks(8);
+      end
+      load_case(names[i]);
+
+      // Find the first column that register writes follow at once
+      column_line = -1;
+      ppdu = 0;
+      for (int line = 0; line + 1 < stimulus_lines && column_line < 0; line++)
+        if (stimulus[line][135:132] == 4'd0 && stimulus[line][129:128] == 2'b11) begin
+          if (stimulus[line + 1][135:132] == 4'd1)
+            column_line = line;
+          else
+            ppdu++;
+        end
+      if (column_line < 0) begin
+        fatal($sformatf("case %s has no register write right after a first column", names[i]));
+      end
+      writes_end = column_line + 1;
+      while (writes_end < stimulus_lines && stimulus[writes_end][135:132] == 4'd1)
+        writes_end++;
+
+      // Words of that PPDU, found by their first-word flags
+      first_word = expected_lines;
+      last_word = expected_lines - 1;
+      ppdu_words = -1;
+      for (int word = 0; word < expected_lines; word++)
+        if (expected[word][193]) begin
+          ppdu_words++;
+          if (ppdu_words == ppdu)
+            first_word = word;
+          else if (ppdu_words == ppdu + 1 && last_word == expected_lines - 1)
+            last_word = word - 1;
+        end
+
+      // Play up to the first column, then each write alone
+      expect_case();
+      play_stimulus(0, column_line + 1);
+      handshake = first_column_edge;
+      $display("settings: %s: PPDU %0d's first column taken at cycle %0d, the 8 beats before it over %0d cycles",
+               names[i], ppdu, handshake, handshake - beat_edge_history[(beats_seen - 9) % 16]);
+      first_answer = 0;
+      last_answer = 0;
+      for (int line = column_line + 1; line < writes_end; line++) begin
+        logic [1:0] response;
+        bit lost;
+
+        // Writes back to back, each from the drive point where the last one ended
+        axil_write(stimulus[line][43:32], stimulus[line][31:0], 4'hF, response, lost, 0, 0, 0, line > column_line + 1);
+        check_count++;
+        if (lost || response !== RESP_OKAY)
+          fail($sformatf("case %s: write to 0x%03h behind the first column answered %b", names[i], stimulus[line][43:32], response));
+        if (first_answer == 0)
+          first_answer = last_b_edge;
+        last_answer = last_b_edge;
+        $display("settings: write of 0x%08h to 0x%03h accepted at cycle %0d, answered at cycle %0d, %0d cycles after the first column",
+                 stimulus[line][31:0], stimulus[line][43:32], last_aw_edge > last_w_edge ? last_aw_edge : last_w_edge,
+                 last_b_edge, last_b_edge - handshake);
+        check_count++;
+        if (last_b_edge - handshake > LATE_WRITE_CYCLES)
+          fail($sformatf("case %s: write to 0x%03h answered %0d cycles after the first column, more than %0d, so it may land after the column has left the input buffer",
+                         names[i], stimulus[line][43:32], last_b_edge - handshake, LATE_WRITE_CYCLES));
+      end
+      note_first_word = first_word;
+      note_last_word = last_word;
+      note_text = $sformatf(": PPDU %0d (words %0d to %0d) is not detected with the settings held at its first column's handshake in cycle %0d; writes were answered after it in cycles %0d to %0d",
+                            ppdu, first_word, last_word, handshake, first_answer, last_answer);
+      errors_before = error_count;
+
+      // The next beats show how long the input stays closed behind the column
+      for (int line = writes_end; line < writes_end + 4; line++) begin
+        play_stimulus(line, line + 1);
+        $display("settings: beat %0d after the first column taken at cycle %0d, %0d cycles after it", line - writes_end + 1,
+                 beat_edge_history[(beats_seen - 1) % 16], beat_edge_history[(beats_seen - 1) % 16] - handshake);
+      end
+      play_stimulus(writes_end + 4, stimulus_lines);
+      wait_outputs();
+      drain();
+      if (error_count == errors_before)
+        $display("settings: %s: PPDU %0d (words %0d to %0d) kept the settings of its first column, and the writes reached the next PPDU",
+                 names[i], ppdu, first_word, last_word);
+      note_first_word = -1;
+      note_last_word = -1;
+      check_configuration($sformatf(" after %s", names[i]));
+      check_counters($sformatf("after %s", names[i]));
+    end
+  endtask
+
   // ------------------------------------------------------------------
   // Sequencer
 
@@ -1991,6 +2187,8 @@ module ratline_tb;
     last_w_edge = 0;
     last_aw_ctrl_edge = 0;
     last_ar_ctrl_edge = 0;
+    last_b_edge = 0;
+    first_column_edge = 0;
     core_rise_ctrl_cycle = 0;
     ctrl_rise_ctrl_cycle = 0;
     write_busy = 1'b0;
@@ -2036,7 +2234,7 @@ module ratline_tb;
 
     case_names = names;
     restart_name = restart;
-    if (!(test_name inside {"workload", "stall", "cases", "registers", "reset_core", "reset_ctrl", "reset_both", "reset_sweep"})) begin
+    if (!(test_name inside {"workload", "stall", "cases", "registers", "reset_core", "reset_ctrl", "reset_both", "reset_sweep", "settings"})) begin
       fatal($sformatf("unknown test %s", test_name));
     end
     tests_start = 1'b1;
@@ -2105,6 +2303,14 @@ module ratline_tb;
     wait (tests_start);
     if (test_name == "reset_sweep") begin
       test_reset_sweep(case_names[0]);
+      tests_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (tests_start);
+    if (test_name == "settings") begin
+      test_settings(case_names);
       tests_done = 1'b1;
     end
   end
