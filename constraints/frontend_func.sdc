@@ -45,7 +45,7 @@ set_input_delay {*}$outside -min 0 [get_ports {in_data[*] in_user[*] in_last in_
 set_output_delay {*}$outside -max $budget [get_ports in_ready]
 set_output_delay {*}$outside -min 0 [get_ports in_ready]
 
-# Register fields from the control domain, timed as one core period
+# Register fields, carried with each beat from the top's input buffer
 set_input_delay {*}$outside -max $budget [get_ports {cfg_nss_m1[*] cfg_mod[*] cfg_scale[*] cfg_tones_m4[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {cfg_nss_m1[*] cfg_mod[*] cfg_scale[*] cfg_tones_m4[*]}]
 

@@ -206,9 +206,9 @@ to the pin, and the setup time (or the clock-to-output and the output
 buffer), about 100 ps. The budget gives the outside 60% of the period,
 555 ps, on every partition input and output, with a minimum of 0. The
 partition then has 925 - 555 - 25 = 345 ps inside, over three times what
-it needs, and the top has 555 ps for its 230 ps. The front end's inputs
-from the top's port registers and its register fields from the control
-domain keep the same budget. The top times the crossings against the
+it needs, and the top has 555 ps for its 230 ps. The front end's inputs,
+its register fields among them, come from the top's input buffer and keep
+the same budget. The top times the crossings against the
 partitions' own views, so the budget only has to leave both sides room.
 
 Partition port drive and load

@@ -77,7 +77,7 @@ Front end:
    * - ``cfg_nss_m1``, ``cfg_mod``, ``cfg_scale``, ``cfg_tones_m4``
      - 2, 8, 12, 8
      - in
-     - Register fields, copied at each PPDU's first column
+     - Register fields as they stood at the beat's handshake on ``s_axis``, copied at each PPDU's first column
    * - ``r_data``, ``r_setting``
      - 192, 1
      - out
@@ -391,23 +391,36 @@ The synchronised core reset is registered again to drive each partition's
 ``rst_n`` and the top's own logic, and reaches the ``clk_ctrl`` domain
 through one more flop. The distribution and the merge strip each have their
 own copy of that register, loaded from the same synchroniser stage, so that
-no reset net crosses the die from the spine to the merge strip.
+no reset net crosses the die from the spine to the merge strip. The stream
+ports close a cycle ahead of their logic: ``s_axis_tready`` and
+``m_axis_tvalid`` also fall on the synchroniser's output, so no beat or word
+is taken on the edge that clears what is behind it. The counters and the
+busy flag enter reset four cycles after the registered core reset, once the
+register port's readies have fallen, and leave it with that reset. In the
+``clk_ctrl`` domain the port's readies and valids take the synchronised
+control reset, and the registers and the port's held requests take it one
+edge later.
 
 **Registers.** The AXI4-Lite slave and the configuration registers are in the
 ``clk_ctrl`` domain. The counters are in the ``clk`` domain and are read
 directly, since the two clocks are timed together.
 
-**Input buffer.** The ``s_axis`` beat is registered at the pins, then held
-in one of three entries, which are written and read in turn: a one-hot write
-slot names the entry for the next beat and a one-hot read slot the oldest,
-which goes to the front end. A three-bit thermometer counts the beats held.
-The front end's ``in_ready`` therefore reaches only the read slot, the count
-and ``s_axis_tready``, never an entry's load or its clock gate, which open on
-a beat's arrival alone. ``s_axis_tready`` is registered and takes a beat only
-while at most one beat is held, or two with none on its way from the pins,
-so an arriving beat always finds a free entry. Beats leave in the order they
-came, and a beat that finds no older one waiting reaches the front end in
-the cycle after it reaches the pin register.
+**Input buffer.** The ``s_axis`` beat is registered at the pins, together
+with the register fields (``CONFIG``, ``LLR_SCALE`` and ``TONES``) of the
+same cycle, then held in one of three entries, which are written and read in
+turn: a one-hot write slot names the entry for the next beat and a one-hot
+read slot the oldest, which goes to the front end. A three-bit thermometer
+counts the beats held. The front end's ``in_ready`` therefore reaches only
+the read slot, the count and ``s_axis_tready``, never an entry's load or its
+clock gate, which open on a beat's arrival alone. ``s_axis_tready`` is
+registered and takes a beat only while at most one beat is held, or two with
+none on its way from the pins, so an arriving beat always finds a free
+entry. Beats leave in the order they came, and a beat that finds no older
+one waiting reaches the front end in the cycle after it reaches the pin
+register. The front end's ``cfg_`` ports take the fields of the entry at the
+head, so a first column that waits in the buffer starts its PPDU with the
+settings of its own handshake. The fields reach the pin register from the
+``clk_ctrl`` domain in one core period.
 
 **Distribution.** The R bus and the vector bus are each one register stage,
 with a valid per lane. The R bus register is held in one copy per lane, so

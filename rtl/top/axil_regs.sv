@@ -45,6 +45,8 @@ module axil_regs (
   localparam logic [2:0] INDEX_ERRORS = 3'd7;
 
   logic        port_open;
+  logic        held_rst_n;
+  logic        regs_rst_n;
   logic [9:0]  write_address;
   logic [11:0] write_data;
   logic [1:0]  write_strobe;
@@ -78,6 +80,16 @@ module axil_regs (
   // Keep the ports closed during a core reset
   assign port_open = core_rst_n;
 
+  // Hold the reset of the logic behind the port back by one edge
+  // The readies and valids take rst_n itself and so fall on the first edge
+  // that sees it, and an access accepted on that edge meets logic that is
+  // not yet in reset. The release is not delayed.
+  always_ff @(posedge clk_ctrl) begin
+    held_rst_n <= rst_n;
+  end
+
+  assign regs_rst_n = rst_n | held_rst_n;
+
   // Capture write address and data while ready
   always_ff @(posedge clk_ctrl) begin
     if (s_axil_awready)
@@ -101,15 +113,21 @@ module axil_regs (
   assign write_mapped = write_address[9:3] == 7'd0;
 
   always_ff @(posedge clk_ctrl) begin
-    if (!rst_n) begin
+    if (!regs_rst_n) begin
       address_held <= 1'b0;
       data_held <= 1'b0;
+    end else begin
+      address_held <= address_held_next;
+      data_held <= data_held_next;
+    end
+  end
+
+  always_ff @(posedge clk_ctrl) begin
+    if (!rst_n) begin
       s_axil_bvalid <= 1'b0;
       s_axil_awready <= 1'b0;
       s_axil_wready <= 1'b0;
     end else begin
-      address_held <= address_held_next;
-      data_held <= data_held_next;
       s_axil_bvalid <= bvalid_next;
       s_axil_awready <= port_open & ~address_held_next & ~bvalid_next;
       s_axil_wready <= port_open & ~data_held_next & ~bvalid_next;
@@ -125,7 +143,7 @@ module axil_regs (
 
   // Update the writable registers
   always_ff @(posedge clk_ctrl) begin
-    if (!rst_n) begin
+    if (!regs_rst_n) begin
       config_value <= 10'h3FF;
       scale_value <= 12'h100;
       tones_value <= 8'hF8;
@@ -159,12 +177,17 @@ module axil_regs (
   assign rvalid_next = read_held | (s_axil_rvalid & ~s_axil_rready);
 
   always_ff @(posedge clk_ctrl) begin
-    if (!rst_n) begin
+    if (!regs_rst_n)
       read_held <= 1'b0;
+    else
+      read_held <= read_take;
+  end
+
+  always_ff @(posedge clk_ctrl) begin
+    if (!rst_n) begin
       s_axil_rvalid <= 1'b0;
       s_axil_arready <= 1'b0;
     end else begin
-      read_held <= read_take;
       s_axil_rvalid <= rvalid_next;
       s_axil_arready <= port_open & ~read_take & ~rvalid_next;
     end
@@ -173,7 +196,7 @@ module axil_regs (
   // Sample the core side on the edge that accepts the address
   clock_gate u_snapshot_gate (
     .clk(clk_ctrl),
-    .enable(s_axil_arready | ~rst_n),
+    .enable(s_axil_arready | ~regs_rst_n),
     .test_enable(scan_en),
     .gclk(snapshot_clk)
   );

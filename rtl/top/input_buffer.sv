@@ -8,21 +8,30 @@
 module input_buffer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
   input  logic [127:0] s_axis_tdata,
   input  logic [1:0]   s_axis_tuser,
   input  logic         s_axis_tlast,
   input  logic         s_axis_tvalid,
   output logic         s_axis_tready,
+  input  logic [1:0]   cfg_nss_m1,
+  input  logic [7:0]   cfg_mod,
+  input  logic [11:0]  cfg_scale,
+  input  logic [7:0]   cfg_tones_m4,
   output logic [127:0] in_data,
   output logic [1:0]   in_user,
   output logic         in_last,
+  output logic [1:0]   in_nss_m1,
+  output logic [7:0]   in_mod,
+  output logic [11:0]  in_scale,
+  output logic [7:0]   in_tones_m4,
   output logic         in_valid,
   input  logic         in_ready,
   output logic         busy
 );
 
-  localparam int WIDTH = 131;
+  localparam int WIDTH = 161;
   localparam int DEPTH = 3;
 
   logic [WIDTH-1:0] pin_beat;
@@ -36,9 +45,12 @@ module input_buffer (
   logic             pop;
   logic [WIDTH-1:0] head;
 
-  // Capture the pins
+  // Capture the pins, with the settings of the same cycle
+  // Each beat carries the register fields from its handshake, so that a
+  // first column that waits here still starts its PPDU with them. The
+  // fields come from the clk_ctrl domain, a timed path of one core period.
   always_ff @(posedge clk) begin
-    pin_beat <= {s_axis_tlast, s_axis_tuser, s_axis_tdata};
+    pin_beat <= {cfg_tones_m4, cfg_scale, cfg_mod, cfg_nss_m1, s_axis_tlast, s_axis_tuser, s_axis_tdata};
   end
 
   always_ff @(posedge clk) begin
@@ -112,15 +124,18 @@ module input_buffer (
   end
 
   // Keep room for the beat in flight and the next one
+  // port_rst_n runs a cycle ahead of rst_n, so the port closes on the edge
+  // before the buffer clears and takes no beat that the reset would drop.
+  // Both must be high to reopen, which keeps the release as it was.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n || !port_rst_n)
       s_axis_tready <= 1'b0;
     else
       s_axis_tready <= ~next_filled[DEPTH-1] & ~(next_filled[DEPTH-2] & s_axis_tready);
   end
 
   assign in_valid = filled[0];
-  assign {in_last, in_user, in_data} = head;
+  assign {in_tones_m4, in_scale, in_mod, in_nss_m1, in_last, in_user, in_data} = head;
   assign busy = pin_valid | filled[0];
 
 endmodule

@@ -2,6 +2,7 @@
 module merge (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  port_rst_n,
   input  logic                  scan_en,
   input  logic [3:0][191:0]     llr_data,
   input  logic [3:0]            llr_first,
@@ -145,19 +146,28 @@ module merge (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      m_axis_tvalid <= 1'b0;
       skid_valid <= 1'b0;
       word_sent <= 1'b0;
       busy <= 1'b0;
       port_flags <= 2'b00;
     end else begin
-      m_axis_tvalid <= ~advance | skid_valid | take;
       skid_valid <= skid_valid_next;
       word_sent <= m_axis_tvalid & m_axis_tready;
       busy <= m_axis_tvalid;
       if (fill)
         port_flags <= skid_valid ? skid_word[193:192] : next_word[193:192];
     end
+  end
+
+  // Drop the valid a cycle ahead of the reset
+  // port_rst_n leads rst_n by one cycle, so no word leaves on the edge that
+  // clears word_sent and WORDS counts every word taken. Both must be high
+  // to raise it again.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_rst_n)
+      m_axis_tvalid <= 1'b0;
+    else
+      m_axis_tvalid <= ~advance | skid_valid | take;
   end
 
   // Load the data on each fill

@@ -40,12 +40,18 @@ module ratline (
   logic              core_rst_n;
   logic              distribution_rst_n;
   logic              merge_rst_n;
+  logic [2:0]        counter_hold_n;
+  logic              counter_rst_n;
   logic              ctrl_rst_n;
   logic              core_rst_ctrl_n;
 
   logic [127:0]      in_data;
   logic [1:0]        in_user;
   logic              in_last;
+  logic [1:0]        in_nss_m1;
+  logic [7:0]        in_mod;
+  logic [11:0]       in_scale;
+  logic [7:0]        in_tones_m4;
   logic              in_valid;
   logic              in_ready;
   logic [1:0]        cfg_nss_m1;
@@ -134,19 +140,41 @@ module ratline (
     core_rst_ctrl_n <= core_rst_n;
   end
 
+  // Hold the counters' reset back until the register port has closed
+  // The port's readies fall up to two clk_ctrl edges after core_rst_n, so
+  // the counters and the busy flag enter reset four clk edges after it, and
+  // a read accepted before then returns the count from before the reset.
+  // The reset ends with core_rst_n, before the port reopens.
+  always_ff @(posedge clk) begin
+    counter_hold_n <= {counter_hold_n[1:0], core_rst_n};
+  end
+
+  always_ff @(posedge clk) begin
+    counter_rst_n <= core_sync_n | counter_hold_n[2];
+  end
+
   // Buffer the input stream
   input_buffer u_input_buffer (
     .clk(clk),
     .rst_n(core_rst_n),
+    .port_rst_n(core_sync_n),
     .scan_en(scan_en),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tuser(s_axis_tuser),
     .s_axis_tlast(s_axis_tlast),
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tready(s_axis_tready),
+    .cfg_nss_m1(cfg_nss_m1),
+    .cfg_mod(cfg_mod),
+    .cfg_scale(cfg_scale),
+    .cfg_tones_m4(cfg_tones_m4),
     .in_data(in_data),
     .in_user(in_user),
     .in_last(in_last),
+    .in_nss_m1(in_nss_m1),
+    .in_mod(in_mod),
+    .in_scale(in_scale),
+    .in_tones_m4(in_tones_m4),
     .in_valid(in_valid),
     .in_ready(in_ready),
     .busy(input_busy)
@@ -164,10 +192,10 @@ module ratline (
     .in_last(in_last),
     .in_valid(in_valid),
     .in_ready(in_ready),
-    .cfg_nss_m1(cfg_nss_m1),
-    .cfg_mod(cfg_mod),
-    .cfg_scale(cfg_scale),
-    .cfg_tones_m4(cfg_tones_m4),
+    .cfg_nss_m1(in_nss_m1),
+    .cfg_mod(in_mod),
+    .cfg_scale(in_scale),
+    .cfg_tones_m4(in_tones_m4),
     .r_data(frontend_r_data),
     .r_setting(frontend_r_setting),
     .r_valid(frontend_r_valid),
@@ -302,6 +330,7 @@ module ratline (
   merge u_merge (
     .clk(clk),
     .rst_n(merge_rst_n),
+    .port_rst_n(core_sync_n),
     .scan_en(scan_en),
     .llr_data(llr_data),
     .llr_first(llr_first),
@@ -321,7 +350,7 @@ module ratline (
   // Count events
   event_counter u_ppdus (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(counter_rst_n),
     .scan_en(scan_en),
     .increment(ev_ppdu),
     .count(ppdus)
@@ -329,7 +358,7 @@ module ratline (
 
   event_counter u_words (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(counter_rst_n),
     .scan_en(scan_en),
     .increment(word_sent),
     .count(words)
@@ -337,17 +366,17 @@ module ratline (
 
   event_counter u_errors (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(counter_rst_n),
     .scan_en(scan_en),
     .increment(ev_error),
     .count(errors)
   );
 
-  // Collect the busy flags
+  // Collect the busy flags, held while the counters' reset waits
   always_ff @(posedge clk) begin
-    if (!core_rst_n)
+    if (!counter_rst_n)
       status_busy <= 1'b0;
-    else
+    else if (core_rst_n)
       status_busy <= frontend_busy | input_busy | distribution_busy | output_busy;
   end
 
