@@ -606,8 +606,10 @@ After global placement the top also builds a tree for every net of its
 own with at least 48 loads spread over 150 um or more
 (``flow/ratline/fanout_trees.tcl``): the loads go in groups of about 16,
 in order along the longer side of their box, each group to a
-``BUFx8`` at its centre, driven by a ``BUFx16f`` in the middle of the
-loads. Left to the repairs, the output enable that ``m_axis_tready``
+``BUFx8`` at its centre, driven by a ``BUFx16f`` at the point of the
+loads' box nearest the net's driver. A combinational driver moves first
+to the mean of its input nets' centres and of that point, since global
+placement left it at the centre of the loads that the tree takes from it. Left to the repairs, the output enable that ``m_axis_tready``
 drives became 19 slew buffers in series along the merge strip. Section Partition port drive and load derives the lanes' pin
 constraints from these repeaters.
 

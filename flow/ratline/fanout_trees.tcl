@@ -45,6 +45,66 @@ proc centre_of {iterms} {
   list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
 }
 
+# The centre of a net's pins other than one
+proc net_centre {net skip} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $skip} continue
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr count
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr count
+  }
+  if {$count == 0} { return "" }
+  list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+
+proc move_driver {driver xs ys} {
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED"} return
+  if {[string match repeater* [$inst getName]]} return
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] eq "CLK"} return
+  }
+  set points {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set centre [net_centre [$iterm getNet] $iterm]
+    if {$centre ne ""} { lappend points $centre }
+  }
+  if {[llength $points] == 0} return
+  set in_x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set in_y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  lappend points [list [expr {min(max($in_x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}] \
+    [expr {min(max($in_y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  set reach [expr {int(20 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set width [$master getWidth]
+  set spot [nearest_spot $x $y [expr {$x - $reach}] [expr {$x + $reach}] $width]
+  if {$spot eq ""} {
+    utl::error FLW 963 "No row for the tree driver [$inst getName] near ($x, $y)"
+  }
+  lassign [$inst getLocation] old_x old_y
+  lassign $spot spot_x spot_y orient
+  $inst setOrient $orient
+  $inst setLocation $spot_x $spot_y
+  dict lappend ::taken $spot_y [list $spot_x [expr {$spot_x + $width}]]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  puts [format "Tree driver %s moved %.1f um, from (%.1f, %.1f) to (%.1f, %.1f)" [$inst getName] \
+    [expr {(abs($spot_x - $old_x) + abs($spot_y - $old_y)) / double($dbu)}] \
+    [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] [expr {$spot_x / double($dbu)}] [expr {$spot_y / double($dbu)}]]
+}
+
 set trees 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} continue
@@ -68,6 +128,17 @@ foreach net [$block getNets] {
   set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   if {max($dx, $dy) < $min_span} continue
+
+  # The driver between its inputs and the loads. Global placement leaves it
+  # at the centre of the net's loads and inputs, which the tree then takes
+  # away: on the RTL of b1dbe7e the OR gate of the output enable
+  # (advance, from m_axis_tready and m_axis_tvalid) stood 80 um west of
+  # its inputs and of the root, and the path from m_axis_tready ran there
+  # and back, -107 ps at SS after placement and -180.8 ps after the clock
+  # tree (first placement of ratline_route12). A combinational driver that
+  # the placer may move goes to the mean of its input nets' centres and of
+  # the nearest point of the loads' box to them.
+  move_driver $driver $xs $ys
 
   # Root at the point of the loads' box nearest the driver, on a net of its
   # own. In the middle of the loads, the root made the near loads' path run
