@@ -64,3 +64,27 @@ foreach lane {0 1 2 3} {
   }
 }
 puts "Placed $placed merge word registers in the merge strip"
+
+# The LLR stream's valid register beside its port, fixed for global
+# placement like the word registers. Its next state takes m_axis_tready
+# through the output enable, and on the RTL of b1dbe7e, where it also
+# takes the synchronised core reset, the placer put it in the channel
+# between the lane columns, 200 um west of the port: m_axis_tready reached
+# it over a repeater pair across u_lane1 (143.8 ps of wire), -44.6 ps at SS
+# after the clock tree (second placement of ratline_route12).
+set port [$block findBTerm m_axis_tvalid]
+set flops [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] {u_merge.m_axis_tvalid$*}]
+if {$port eq "NULL" || [llength $flops] != 1} {
+  utl::error FLW 948 "No m_axis_tvalid port or no single register u_merge.m_axis_tvalid ([llength $flops] found)"
+}
+set flop [$block findInst [lindex $flops 0]]
+set port_box [$port getBBox]
+set width [[$flop getMaster] getWidth]
+set x [expr {[$port_box xMin] - int(12 * $dbu)}]
+set y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set spot [nearest_spot $x $y [expr {$x - int(20 * $dbu)}] [$port_box xMin] $width]
+if {$spot eq ""} {
+  utl::error FLW 949 "No row for [$flop getName] beside its port"
+}
+fix_at $flop $spot
+puts [format "Placed %s at (%.1f, %.1f) beside its port" [$flop getName] [expr {[lindex $spot 0] / double($dbu)}] [expr {[lindex $spot 1] / double($dbu)}]]
