@@ -549,11 +549,12 @@ placement, and the scan hook after it hands them back to the legaliser.
 Left to the placer, the registers of lanes 0 and 2 spread over 200 um
 between that channel and the merge strip, and each lane's gate then drove
 one tree over both (745 to 1,074 ps of clock arrival in one lane's
-registers, run ratline_route5). The LLR stream's valid register is fixed
-in the same way, about 12 um west of its port: its next state takes
-``m_axis_tready`` through the output enable, and the placer had put it in
-the channel between the lane columns, where that input reached it over a
-repeater pair across a lane.
+registers, run ratline_route5). The LLR stream's handshake registers, the
+valid register and the sent flag of the word counter, are fixed in the
+same way, about 12 um west of the ``m_axis_tvalid`` port: both take
+``m_axis_tready`` in their next state, and the placer had put them in the
+channel between the lane columns, where that input reached them over
+repeater pairs across a lane.
 
 Over a partition the top can route horizontally only in the M6 bands and
 vertically only on M7. The shared R and vector buses cross the west lanes

@@ -65,26 +65,35 @@ foreach lane {0 1 2 3} {
 }
 puts "Placed $placed merge word registers in the merge strip"
 
-# The LLR stream's valid register beside its port, fixed for global
-# placement like the word registers. Its next state takes m_axis_tready
-# through the output enable, and on the RTL of b1dbe7e, where it also
-# takes the synchronised core reset, the placer put it in the channel
-# between the lane columns, 200 um west of the port: m_axis_tready reached
-# it over a repeater pair across u_lane1 (143.8 ps of wire), -44.6 ps at SS
-# after the clock tree (second placement of ratline_route12).
+# The LLR stream's handshake registers beside its port, fixed for global
+# placement like the word registers: the valid register and the sent flag
+# (m_axis_tvalid & m_axis_tready, for the word counter) both take
+# m_axis_tready in their next state. On the RTL of b1dbe7e, where the
+# valid register's reset also takes the synchronised core reset, the placer
+# put both in the channel between the lane columns, 200 um west of the
+# port: m_axis_tready reached the valid register over a repeater pair
+# across u_lane1 (143.8 ps of wire, -44.6 ps at SS after the clock tree),
+# and with the valid register alone fixed, the sent flag's next state
+# crossed u_lane1 twice (-34.5 ps) (placements of ratline_route12).
 set port [$block findBTerm m_axis_tvalid]
-set flops [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] {u_merge.m_axis_tvalid$*}]
-if {$port eq "NULL" || [llength $flops] != 1} {
-  utl::error FLW 948 "No m_axis_tvalid port or no single register u_merge.m_axis_tvalid ([llength $flops] found)"
+if {$port eq "NULL"} {
+  utl::error FLW 948 "No m_axis_tvalid port"
 }
-set flop [$block findInst [lindex $flops 0]]
 set port_box [$port getBBox]
-set width [[$flop getMaster] getWidth]
-set x [expr {[$port_box xMin] - int(12 * $dbu)}]
-set y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-set spot [nearest_spot $x $y [expr {$x - int(20 * $dbu)}] [$port_box xMin] $width]
-if {$spot eq ""} {
-  utl::error FLW 949 "No row for [$flop getName] beside its port"
+set names [lmap inst [$block getInsts] {$inst getName}]
+foreach pattern {{u_merge.m_axis_tvalid$*} {u_merge.word_sent$*}} {
+  set flops [lsearch -all -inline -glob $names $pattern]
+  if {[llength $flops] != 1} {
+    utl::error FLW 948 "No single register $pattern ([llength $flops] found)"
+  }
+  set flop [$block findInst [lindex $flops 0]]
+  set width [[$flop getMaster] getWidth]
+  set x [expr {[$port_box xMin] - int(12 * $dbu)}]
+  set y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  set spot [nearest_spot $x $y [expr {$x - int(20 * $dbu)}] [$port_box xMin] $width]
+  if {$spot eq ""} {
+    utl::error FLW 949 "No row for [$flop getName] beside the m_axis_tvalid port"
+  }
+  fix_at $flop $spot
+  puts [format "Placed %s at (%.1f, %.1f) beside the m_axis_tvalid port" [$flop getName] [expr {[lindex $spot 0] / double($dbu)}] [expr {[lindex $spot 1] / double($dbu)}]]
 }
-fix_at $flop $spot
-puts [format "Placed %s at (%.1f, %.1f) beside its port" [$flop getName] [expr {[lindex $spot 0] / double($dbu)}] [expr {[lindex $spot 1] / double($dbu)}]]

@@ -32,16 +32,16 @@ proc clock_root {net} {
 }
 
 # Release the merge word registers that the floorplan fixed beside their
-# lanes, and the LLR stream's valid register beside its port, for global
-# placement
+# lanes, and the LLR stream's handshake registers beside its port, for
+# global placement
 set released 0
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && ([string match {u_merge.g_lane*word*} [$inst getName]] || [string match {u_merge.m_axis_tvalid$*} [$inst getName]])} {
+  if {[$inst getPlacementStatus] eq "FIRM" && ([string match {u_merge.g_lane*word*} [$inst getName]] || [string match {u_merge.m_axis_tvalid$*} [$inst getName]] || [string match {u_merge.word_sent$*} [$inst getName]])} {
     $inst setPlacementStatus PLACED
     incr released
   }
 }
-puts "Released $released merge word registers and the stream's valid register to the legaliser"
+puts "Released $released merge word registers and the stream's handshake registers to the legaliser"
 
 # Sort the scan flops by domain, with their centres
 set core {}
