@@ -81,6 +81,8 @@ The following checks run at every cycle of every run.
      - From 5 ``clk_ctrl`` cycles after ``rst_ctrl_n`` falls until it rises, every AXI4-Lite ready and valid is low.
    * - After a core reset
      - No LLR word leaves in the first 40 cycles.
+   * - Input port after a core reset
+     - Once ``s_axis_tready`` is high after a core reset, it stays high until the second beat after that reset has been taken. The interface specification (section Input stream) lets it fall only once the input buffer is full, and the implementation plan (section Top, input buffer) has it take a beat while at most one beat is held. The buffer holds no more beats than were taken since the reset.
    * - Watchdog
      - A run fails when no transfer happens on any port for 20000 cycles (plus the length of a planned output stall), or when it passes 3 million cycles.
 
@@ -373,7 +375,18 @@ same draw caught 27 of 30 and 15 of 20. ``ranks_long`` catches lane 1's
 engine B with the clock gate of slot 6's run fronts held open, and lane 2's
 engine A taking slot 4's look-ahead in flight as the winner's when slot 4
 did not win. The top's coverage figures are from the earlier run described
-below and were not measured again.
+below. ``.ci/run`` on this bench, with the input port check of section
+Checks in every run, read 99.76% of lines and 99.25% of branches, caught
+27 of 30 and 17 of 20 mutants (``-j 8``) and left the survivors listed
+below (run of 2026-12-29).
+
+The input port check catches a registered ``s_axis_tready`` that falls
+after every cycle in which it was high (the input buffer's hold term taken
+as ``next_filled[DEPTH-2] | s_axis_tready``). That fault changes no word
+and no figure: on the bench of commit ``e425a82``, without the check,
+every top run passes with it (``FIGURE vector_cycles`` 8.0). With the
+check, each of the 12 top runs fails in the sixth cycle after ``rst_n``
+rises, before any beat is taken.
 
 The top's earlier figures are those of the lane with its slicers split into a
 level stage and a metric stage. On that lane the top's draw first caught
@@ -863,6 +876,10 @@ The benches judge the ports only, so note the following.
 * ``s_axis_tready`` is not checked to be low while filled vectors are
   inserted, nor to fall within a set time under output back-pressure. The
   ``stall`` run only reports whether it fell.
+* ``s_axis_tready`` is checked to stay high only up to the second beat
+  after a core reset. Later, the ports do not show how many beats the input
+  buffer holds, so a ready that falls too early there is caught only if it
+  changes a word or raises ``FIGURE vector_cycles`` above its bound.
 * A register write that lands on the same edge as a first column, and a
   first column that arrives during a control reset, are not tested.
 * The reset sweep places each reset in the cycles of a write. Reads in

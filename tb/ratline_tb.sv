@@ -226,6 +226,10 @@ module ratline_tb;
   int ctrl_epoch;
   bit judging = 1'b0;
 
+  // Input port after a core reset: s_axis_tready seen high, beats taken
+  bit in_port_open;
+  int beats_since_core_reset;
+
   // AXI4-Lite monitor
   int aw_count;
   int w_count;
@@ -551,7 +555,28 @@ module ratline_tb;
         held_valid = m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1;
         held_word = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
       end
+      // s_axis_tready falls only once the input buffer is full (interface
+      // specification, section Input stream) and takes a beat while at most
+      // one beat is held (implementation plan, section Top, input buffer).
+      // The buffer holds no more beats than were taken since the core reset,
+      // so once high after the reset it stays high until the second is taken.
+      if (core_low) begin
+        in_port_open = 1'b0;
+        beats_since_core_reset = 0;
+      end
+      else if (in_port_open && beats_since_core_reset < 2) begin
+        check_count++;
+        if (s_axis_tready !== 1'b1) begin
+          fail($sformatf("s_axis_tready fell in cycle %0d after rst_n rose, with %0d beats taken since",
+                         cycle - core_rise_cycle, beats_since_core_reset));
+          in_port_open = 1'b0;
+        end
+      end
+      else if (s_axis_tready === 1'b1)
+        in_port_open = 1'b1;
       if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
+        if (!core_low)
+          beats_since_core_reset++;
         beat_edge_history[beats_seen % 16] = cycle + 1;
         if (s_axis_tuser === 2'b11)
           first_column_edge = cycle + 1;
@@ -2167,6 +2192,8 @@ module ratline_tb;
     saw_input_stall = 1'b0;
     silent_until = 0;
     beats_seen = 0;
+    in_port_open = 1'b0;
+    beats_since_core_reset = 0;
     model_exact = 1'b1;
     model_clear();
     shadow_reset();
